@@ -72,8 +72,8 @@ port                   dir    width  function
 ``lkpN_thread``        in     2      requesting thread
 ``predN_valid``        out    1      prediction for the port's oldest lookup
 ``predN_hit``          out    1      the entry and its region word are usable
-``predN_type``         out    2      entry type; 0 when ``predN_hit`` is low
-``predN_target``       out    48     predicted target; 0 when no entry matched
+``predN_type``         out    2      entry type; 0 when no entry hit (see Lookup)
+``predN_target``       out    48     predicted target; 0 when no entry hit
 ``upd_valid``          in     1      update from branch resolution
 ``upd_ready``          out    1      the update queue accepts at the next edge
 ``upd_addr``           in     48     branch address
@@ -82,7 +82,7 @@ port                   dir    width  function
 ``upd_target``         in     48     resolved target
 ``upd_correct``        in     1      the branch was predicted by a hit with this target
 ``aclken``             in     1      high in the ``clk`` cycle that ends on a bus clock edge
-``axi_aresetn``        in     1      AXI4-Lite and configuration reset, synchronous, active low
+``axi_aresetn``        in     1      AXI4-Lite and configuration reset, sampled at bus edges, active low
 ``axi_awvalid``        in     1
 ``axi_awready``        out    1
 ``axi_awaddr``         in     8      byte address; bits 1:0 ignored
@@ -271,7 +271,7 @@ updates. At the end of each window of ``WINDOW`` cycles it updates, per thread
 and with integers truncated:
 
 * predicted misses ``P = (W x M + P) / (W + 1)``, W = 2^k - 1, M the window's
-  misses;
+  misses (with k = 0, P and Q keep their values);
 * long-run misses ``A = (7 x A + M) / 8``;
 * predicted useful updates ``Q = (W x U + Q) / (W + 1)``.
 
@@ -330,10 +330,12 @@ the cycle after edge R+260. A lookup or update offered in the first cycle
 after the reset is therefore not accepted until then. The AXI4-Lite port and
 everything under ``axi_aresetn`` keep working through ``rst_n``.
 
-``axi_aresetn`` low resets the AXI4-Lite interface, the configuration
-registers and the MBIST result registers. At every edge n that samples it low
-the configuration registers take their defaults, and at edge n+1 the quota
-controller applies them as an apply would. Lookups and updates go on.
+``axi_aresetn`` belongs to the bus clock, so it changes only at bus edges
+and is sampled only there, like every AXI4-Lite input. It resets the AXI4-Lite
+interface, the configuration registers and the MBIST result registers. At
+every bus edge n that samples it low the configuration registers take their
+defaults, and at edge n+1 the quota controller applies them as an apply would.
+Lookups and updates go on.
 
 ``mbist_en`` high closes ``lkpN_ready`` and ``upd_ready`` (low from the cycle
 after the first edge that samples it high). Lookups already accepted finish,
@@ -351,6 +353,8 @@ S+2,564, together with ``mbist_fail`` when any macro failed and the result
 registers ``MBIST_FAIL`` and ``MBIST_STATUS``. ``mbist_done`` and ``mbist_fail``
 stay high until the first edge that samples ``mbist_en`` low. The result
 registers keep their values until the next march start or ``axi_aresetn``.
+One march at most runs in each period of ``mbist_en`` high; ``mbist_start``
+is ignored after the first start until ``mbist_en`` falls.
 
 Let F be the first edge that samples ``mbist_en`` low after it was high. At F
 the core takes its reset state, except the MBIST result registers, as if
@@ -449,8 +453,9 @@ late in the cycle, and load the partition's request registers at edge E1 = s.
 For a lookup, ``rsp_*`` are registered at E4 = s+3. For an update or repair, the
 decision, ``rsp_write_skip`` and the events are registered at s+3, the target
 quarter's write-data register takes the new entry at s+4, and the macro is
-written at edge s+5, with its inputs driven in the cycle of slot s+4, which the
-top leaves empty unless the write was released. ``cfg_mask``, ``cfg_isolate`` and
+written at edge s+5. Its inputs are driven in the cycle after edge s+4, in
+place of the access that slot s+4 would bring, which the top leaves empty
+unless the write was released. ``cfg_mask``, ``cfg_isolate`` and
 the ``bist_*`` commands are registered at the pins like the request.
 
 =======================  =====  =====  ================================================

@@ -1,0 +1,160 @@
+Iridium-BTB design review
+=========================
+
+The plan was reviewed against the block implementation specification by
+working concrete cases through it, and every fault below was shown with its
+failing case. The specification carries each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 31 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - An update reads set 5 of a bank's half 0, and a lookup to set 9 of the
+       same half follows in the next slot. The lookup reloads the capture
+       flops before the update merges, so set 9's entries are written into
+       set 5 with good parity.
+     - high
+     - At E4 the update copies its four words into four write-data registers,
+       one per quarter, and merges there. The capture flops are free for the
+       next read.
+     - bench run hazards, bench run random
+   * - R2
+     - With isolation on, a lent way makes a thread's branch miss, so the next
+       update allocates a second copy in the thread's own ways. After a
+       rollback both copies match and the one-hot select ORs two targets.
+       Clearing isolation does the same.
+     - high
+     - Updates match in every way whatever the masks. In isolation mode a
+       match outside the mask is invalidated instead of duplicated. An
+       assertion checks that the hit select is one-hot.
+     - bench run isolation
+   * - R3
+     - Updates had no slot budget. With both ports busy and updates issued in
+       order, the block either fell below 1.5 lookups a cycle or refused part
+       of the update load. Region writes block both table copies as well.
+     - high
+     - The workload is stated (0.25 updates a cycle, one in ten writing a
+       region). Lookups take priority, updates issue out of order across
+       banks, unchanged writes release their slot, and a filter of recent
+       regions avoids most region writes.
+     - bench run workload (``lookups_per_kcycle`` at least 1,500), bench run
+       hazards
+   * - R4
+     - The plan counted six cycles from E0 to E6 and kept a spare stage, but
+       fetch samples at E7, so the spare stage would have made the latency
+       eight.
+     - medium
+     - Latency is counted from acceptance to fetch's sampling edge, exactly
+       seven. There is no spare stage, and a closure register must replace a
+       stage.
+     - bench run latency (``lookup_latency_cycles`` at most 7), in RTL and
+       netlist simulation
+   * - R5
+     - ``mbist_start`` arrives with an update in flight. Its write collides
+       with the march at the BIST mux, lookups compare against march data,
+       and afterwards the occupancy counters no longer match the zeroed
+       tables.
+     - medium
+     - Ports close while ``mbist_en`` is high, the march starts only on an
+       idle block, and leaving MBIST resets the core as ``rst_n`` does except
+       the result registers.
+     - bench run mbist_exit, bench run mbist (``mbist_cycles`` at most 4,000)
+   * - R6
+     - Masks and floors sat under ``axi_aresetn`` and the step record under
+       ``rst_n``. An ``axi_aresetn`` between a step and its rollback returns a
+       way to its owner, and the rollback then gives it to the recipient too,
+       so two threads own one way.
+     - medium
+     - The quota controller owns the current masks and the step record under
+       ``rst_n``. Any change of the configuration cancels a pending rollback.
+       Floors are at least one and sum to at most 16.
+     - bench runs quota and resets, with the mask assertion in every run
+   * - R7
+     - In mode shift the clock gates' test enable is held at 1, and OpenSTA
+       passes no clock through such a gate. The flow never saw the gated
+       flops in shift, so their scan-input hold at the fast corner went
+       unrepaired.
+     - medium
+     - The flow's repair constraints leave ``scan_en`` and ``test_mode`` free.
+       Only the sign-off modes set them by case analysis.
+     - signoff run --only timing, mode shift at the fast corner
+   * - R8
+     - The top had power only on M7 to M9. The region tables and the top's
+       cells in the bands, spine and strips had no supply path, and the top's
+       IR share left them out.
+     - medium
+     - The top has its own rails and M5 and M6 straps in every band and
+       strip, M5 straps over the region tables, and M7 straps into the M8 and
+       M9 mesh. Its 1.0% share covers its own cells and tables.
+     - top flow through global placement (unconnected supply), signoff checks
+       grid, macros and ir at the top
+   * - R9
+     - The region word's valid bit and parity reached flops only at the output
+       registers, so a flipped upper target bit gave a hit with a wrong target
+       and was never counted. An entry written before its region word
+       predicted upper bits of zero.
+     - low
+     - ``predN_hit`` is gated after the E6 registers by the region word's
+       valid bit and parity. The error is counted and the word repaired. A
+       region is written before any entry that points to it.
+     - bench run parity, signoff run --only timing (``pred*`` outputs in mode
+       func at the slow corner)
+   * - R10
+     - The plan gave 64 Ki entries, but 4 banks x 128 sets x 16 ways is
+       8,192. Counters sized from the wrong figure would be 17 bits instead
+       of 14.
+     - low
+     - 8,192 entries, and occupancy counters from 0 to 8,192 in 14 bits.
+     - bench run fill
+
+A second reading of the plan, with the fixes above in place, found four more
+cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 31 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Lookups always win a bank slot over the queue. A fetch stream that
+       keeps hitting one bank holds off an update to that bank for as long as
+       it lasts, and the full queue then stops all updates.
+     - medium
+     - An update that has waited 32 slots becomes urgent and takes its bank
+       ahead of lookups.
+     - bench run hazards
+   * - S2
+     - Base masks and floors were written one register at a time. Between two
+       writes the new masks could overlap or break a floor, and no step could
+       take them into the current masks safely.
+     - medium
+     - Masks, floors and quota parameters are staged, and the apply bit checks
+       them together before they take effect in one edge. ``axi_aresetn``
+       applies the defaults by the same path.
+     - bench runs quota and resets
+   * - S3
+     - After a region word was repaired to invalid, the filter still held its
+       pointer, so new entries were given a region that no longer existed and
+       never hit.
+     - medium
+     - The filter drops the index in the slot of the repair's write. A new
+       allocation at the index of a pending repair cancels that repair.
+     - bench run parity
+   * - S4
+     - Dropping ``mbist_en`` without a completed march left old entries, or
+       march words of all ones (which have good parity and the valid bit set)
+       that could hit, while the occupancy counters had been reset to 0.
+     - medium
+     - The zeroing sweep runs at every MBIST exit, and the ports stay closed
+       until it ends.
+     - bench run mbist_exit
