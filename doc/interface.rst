@@ -320,15 +320,18 @@ port's reset low is discarded, and the ready outputs are low from the cycle
 after that edge.
 
 ``rst_n`` low resets the core (banks, queue, arbiter, filter, region allocator,
-quota controller, MBIST controller and the counters under it). Every output
-that the core drives takes its reset value (0) in the cycle after an edge that
-samples ``rst_n`` low, so lookups and updates in flight are lost and their
-predictions are never given. Let R be the first edge that samples ``rst_n``
-high again. The block then writes 0 into every word of all 34 macros (256
-cycles, set by the region tables), and ``lkpN_ready`` and ``upd_ready`` rise in
-the cycle after edge R+260. A lookup or update offered in the first cycle
-after the reset is therefore not accepted until then. The AXI4-Lite port and
-everything under ``axi_aresetn`` keep working through ``rst_n``.
+quota controller, MBIST controller and the counters under it). The top
+registers ``rst_n`` once, so for an edge e that samples it low, ``lkpN_ready`` and
+``upd_ready`` are low in the cycle after e, and the core takes its reset state
+at edge e+1: every output that the core drives is at its reset value (0) in
+the cycle after e+1, and lookups and updates in flight are lost without a
+prediction. Let R be the first edge that samples ``rst_n`` high again. The block
+then writes 0 into every word of all 34 macros (256 cycles, set by the region
+tables), and ``lkpN_ready`` and ``upd_ready`` rise in the cycle after edge R+260.
+A lookup or update offered in the first cycle after the reset is therefore not
+accepted until then. The AXI4-Lite port and everything under ``axi_aresetn``
+keep working through ``rst_n``, although a read in the cycle after e+1 may still
+return a core value from before the reset.
 
 ``axi_aresetn`` belongs to the bus clock, so it changes only at bus edges
 and is sampled only there, like every AXI4-Lite input. It resets the AXI4-Lite
@@ -351,15 +354,17 @@ and all-1 words, one operation a cycle: 640 cycles for the bank macros and
 2,560 for the region tables. ``mbist_done`` rises in the cycle after edge
 S+2,564, together with ``mbist_fail`` when any macro failed and the result
 registers ``MBIST_FAIL`` and ``MBIST_STATUS``. ``mbist_done`` and ``mbist_fail``
-stay high until the first edge that samples ``mbist_en`` low. The result
+stay high until the first edge that samples ``mbist_en`` low, or the core
+reset at e+1. The result
 registers keep their values until the next march start or ``axi_aresetn``.
 One march at most runs in each period of ``mbist_en`` high; ``mbist_start``
 is ignored after the first start until ``mbist_en`` falls.
 
-Let F be the first edge that samples ``mbist_en`` low after it was high. At F
-the core takes its reset state, except the MBIST result registers, as if
-``rst_n`` had been low in the cycle before F, and the zeroing sweep runs with
-R = F. This happens whether or not a march was run or finished, so the block
+Let F be the first edge that samples ``mbist_en`` low after it was high.
+``mbist_done`` and ``mbist_fail`` fall at F. At edge F+1 the core takes its
+reset state, except the MBIST result registers, as after an edge e = F that
+sampled ``rst_n`` low, and the zeroing sweep runs with R = F, so the ports open
+in the cycle after edge F+260. This happens whether or not a march was run or finished, so the block
 always restarts empty. A march stopped by ``mbist_en`` falling writes no
 results.
 
