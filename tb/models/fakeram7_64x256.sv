@@ -1,4 +1,5 @@
-// Behavioural model of fakeram7_64x256: registered read, a write replaces the word
+// Behavioural model of fakeram7_64x256: registered read, a write replaces the word;
+// flips and stuck bits come from btb_fault_pkg
 module fakeram7_64x256 (
   output logic [255:0] rd_out,
   input  logic [5:0]   addr_in,
@@ -10,12 +11,26 @@ module fakeram7_64x256 (
 
   logic [255:0] memory [0:63];
 
-  always_ff @(posedge clk) begin
+  string instance_path;
+  logic [255:0] read_word;
+
+  initial begin
+    instance_path = $sformatf("%m");
+  end
+
+  always @(posedge clk) begin
+    if (btb_fault_pkg::flip_pending && btb_fault_pkg::path_matches(instance_path, btb_fault_pkg::flip_macro)) begin
+      memory[btb_fault_pkg::flip_word][btb_fault_pkg::flip_bit] = ~memory[btb_fault_pkg::flip_word][btb_fault_pkg::flip_bit];
+    end
     if (ce_in) begin
-      if (we_in) begin
-        memory[addr_in] <= wd_in;
+      read_word = memory[addr_in];
+      if (btb_fault_pkg::stuck_enable && btb_fault_pkg::path_matches(instance_path, btb_fault_pkg::stuck_macro)) begin
+        read_word[btb_fault_pkg::stuck_bit] = btb_fault_pkg::stuck_value;
       end
-      rd_out <= memory[addr_in];
+      if (we_in) begin
+        memory[addr_in] = wd_in;
+      end
+      rd_out <= read_word;
     end
   end
 
