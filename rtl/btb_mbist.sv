@@ -8,6 +8,7 @@ module btb_mbist (
   input  logic        clk,
   input  logic        rst_q,
   input  logic        axi_aresetn,
+  input  logic        aclken,
   input  logic        mbist_en,
   input  logic        mbist_start,
   input  logic        idle,
@@ -180,7 +181,7 @@ module btb_mbist (
 
   // result registers, kept through rst_n
   always_ff @(posedge clk) begin
-    if (!axi_aresetn || start) begin
+    if ((aclken && !axi_aresetn) || start) begin
       result_done <= 1'b0;
       result_fail <= 1'b0;
       result_fail_bits <= '0;

@@ -2,7 +2,7 @@
 // Every port register loads only at bus edges (aclken high), because the port
 // is timed as a two-cycle path. Quota settings are written to staged copies;
 // an apply checks them and loads the active copies one clk edge after the
-// CTRL write, and repeats at every edge while axi_aresetn is low.
+// CTRL write, and repeats after every bus edge that samples axi_aresetn low.
 module btb_regs (
   input  logic        clk,
   input  logic        axi_aresetn,
@@ -111,6 +111,7 @@ module btb_regs (
   logic [3:0]  floor_set;
   logic [3:0]  floor_held;
   logic        check_ok;
+  logic        axi_reset;
 
   // write channel
   assign axi_awready = write_ready;
@@ -194,10 +195,10 @@ module btb_regs (
   end
 
   // control and staged registers
-  // These take their defaults at every edge that samples axi_aresetn low, not
-  // only at bus edges, because the apply that follows is timed from that edge.
+  assign axi_reset = aclken && !axi_aresetn;
+
   always_ff @(posedge clk) begin
-    if (!axi_aresetn) begin
+    if (axi_reset) begin
       isolate_q <= 1'b0;
       quota_enable_q <= 1'b0;
       staged_mask <= 64'hF000_0F00_00F0_000F;
@@ -273,14 +274,14 @@ module btb_regs (
 
   // apply
   always_ff @(posedge clk) begin
-    apply_q <= !axi_aresetn || (write_fire && (write_index == CTRL) && axi_wstrb[0] && axi_wdata[2]);
+    apply_q <= axi_reset || (write_fire && (write_index == CTRL) && axi_wstrb[0] && axi_wdata[2]);
   end
 
   assign apply = apply_q && check_ok;
   assign apply_mask = staged_mask;
 
   always_ff @(posedge clk) begin
-    if (!axi_aresetn) begin
+    if (axi_reset) begin
       apply_error <= 1'b0;
     end else if (apply_q) begin
       apply_error <= !check_ok;
