@@ -120,7 +120,8 @@ contention the prediction is driven in the cycle after edge E6 and sampled by
 fetch at E7. A request that waits for its bank (see Arbitration) is delayed by
 the number of cycles it waited.
 
-The prediction is computed as follows. The lookup reads the 16 ways of its
+While ``predN_valid`` is low, ``predN_hit``, ``predN_type`` and ``predN_target``
+are 0. The prediction is computed as follows. The lookup reads the 16 ways of its
 set. A way matches when it is valid, its thread equals the request's thread,
 and its tag equals the request's tag. In isolation mode the way must also be
 in the thread's current mask. When the matching way has a parity error the
@@ -152,8 +153,8 @@ its region pointer:
   turn), and a region write of ``{1, upd_target[47:16], parity}`` to that index
   in both tables is requested.
 
-Updates are counted per thread as they are accepted: ``upd_correct`` high adds
-one to the thread's useful count for the quota window.
+Updates are counted per thread as they enter the queue: ``upd_correct`` high
+adds one to the thread's useful count for the quota window at edge U+1.
 
 An issued update reads its set and, four slots later, writes one macro word.
 In the read's E3 to E4 cycle the bank decides what to write:
@@ -237,9 +238,12 @@ samples the prediction.
 Repairs
 -------
 
-A lookup that meets a parity error on its matching way stores the set and way
-in the bank (if no repair is pending there already) and raises ``repair_req``.
-A repair issues like an update. Its read checks the stored way again; when it
+A lookup read in slot s that meets a parity error on its matching way reports
+it at edge s+3. The bank then stores the set and way at edge s+4, unless a
+repair is pending there and does not issue in that slot, and ``repair_req``
+rises at the same edge, so the repair can issue in slot s+5 at the earliest.
+``repair_req`` falls at the edge that issues the repair. A repair issues like
+an update. Its read checks the stored way again; when it
 still has a parity error the way is written as the all-zero word (a victim
 event for the thread in its bits, when its valid bit is set), and otherwise
 the write is released.
@@ -301,9 +305,9 @@ WE+4.
 
 The current masks and the isolate bit are registered in the quota controller
 (or CTRL) and again in each bank, so a change at edge n governs lookups and
-updates whose read was issued in slot n+1 or later. Lookup counts are taken at
-the edge that samples the prediction, and useful counts at the update's
-acceptance edge U.
+updates whose read was issued in slot n+1 or later. The predictions are
+registered once more before they are counted, so a prediction sampled by
+fetch at edge n counts at edge n+1, and useful counts are taken at edge U+1.
 
 Occupancy counters
 ------------------

@@ -90,13 +90,22 @@ module btb_bank
   logic [63:1]                   write_entry;
   logic                          write_clear;
 
+  logic                          reset_n;
+
   // Scan chains are stitched by the flow.
   assign scan_out = '0;
+
+  // The reset arrives from the top late in the cycle and fans out to every
+  // pseudo-LRU flop, so it is registered once more here. The sweep after a
+  // reset leaves the bank alone long enough for the extra cycle.
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
 
   // Request
   btb_bank_request u_request (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (reset_n),
     .req_valid      (req_valid),
     .req_op         (req_op),
     .req_port       (req_port),
@@ -129,7 +138,7 @@ module btb_bank
   // Half 0, quarter 0
   btb_bank_collar u_collar_h0_q0 (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (reset_n),
     .test_mode   (test_mode),
     .ce_next     (ram_ce_next[0]),
     .we_next     (ram_we_next[0]),
@@ -165,7 +174,7 @@ module btb_bank
   // Half 0, quarter 1
   btb_bank_collar u_collar_h0_q1 (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (reset_n),
     .test_mode   (test_mode),
     .ce_next     (ram_ce_next[1]),
     .we_next     (ram_we_next[1]),
@@ -201,7 +210,7 @@ module btb_bank
   // Half 0, quarter 2
   btb_bank_collar u_collar_h0_q2 (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (reset_n),
     .test_mode   (test_mode),
     .ce_next     (ram_ce_next[2]),
     .we_next     (ram_we_next[2]),
@@ -237,7 +246,7 @@ module btb_bank
   // Half 0, quarter 3
   btb_bank_collar u_collar_h0_q3 (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (reset_n),
     .test_mode   (test_mode),
     .ce_next     (ram_ce_next[3]),
     .we_next     (ram_we_next[3]),
@@ -273,7 +282,7 @@ module btb_bank
   // Half 1, quarter 0
   btb_bank_collar u_collar_h1_q0 (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (reset_n),
     .test_mode   (test_mode),
     .ce_next     (ram_ce_next[4]),
     .we_next     (ram_we_next[4]),
@@ -309,7 +318,7 @@ module btb_bank
   // Half 1, quarter 1
   btb_bank_collar u_collar_h1_q1 (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (reset_n),
     .test_mode   (test_mode),
     .ce_next     (ram_ce_next[5]),
     .we_next     (ram_we_next[5]),
@@ -345,7 +354,7 @@ module btb_bank
   // Half 1, quarter 2
   btb_bank_collar u_collar_h1_q2 (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (reset_n),
     .test_mode   (test_mode),
     .ce_next     (ram_ce_next[6]),
     .we_next     (ram_we_next[6]),
@@ -381,7 +390,7 @@ module btb_bank
   // Half 1, quarter 3
   btb_bank_collar u_collar_h1_q3 (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (reset_n),
     .test_mode   (test_mode),
     .ce_next     (ram_ce_next[7]),
     .we_next     (ram_we_next[7]),
@@ -417,7 +426,7 @@ module btb_bank
   // Compare and decision
   btb_bank_match u_match (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (reset_n),
     .capture           (capture),
     .fresh             (fresh),
     .lookup            (lookup),
@@ -455,7 +464,7 @@ module btb_bank
   // Pseudo-LRU
   btb_bank_lru u_lru (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (reset_n),
     .read_set   (read_set),
     .set        (access.set),
     .mask       (mask),

@@ -83,15 +83,19 @@ module btb_prediction (
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < 2; p++) begin
+      // The fields are cleared too, so that no stale type or target shows
+      // while predN_valid is low after a reset.
       if (core_rst) begin
-        e5_valid[p] <= 1'b0;
-        e5_hit[p]   <= 1'b0;
+        e5_valid[p]  <= 1'b0;
+        e5_hit[p]    <= 1'b0;
+        e5_type[p]   <= 2'b0;
+        e5_target[p] <= 16'b0;
       end else begin
-        e5_valid[p] <= lookup_issued[p];
-        e5_hit[p]   <= lookup_issued[p] & steer_hit[p];
+        e5_valid[p]  <= lookup_issued[p];
+        e5_hit[p]    <= lookup_issued[p] & steer_hit[p];
+        e5_type[p]   <= (lookup_issued[p] & steer_hit[p]) ? steer_type[p] : 2'b0;
+        e5_target[p] <= (lookup_issued[p] & steer_hit[p]) ? steer_target[p] : 16'b0;
       end
-      e5_type[p]   <= (lookup_issued[p] & steer_hit[p]) ? steer_type[p] : 2'b0;
-      e5_target[p] <= (lookup_issued[p] & steer_hit[p]) ? steer_target[p] : 16'b0;
       e5_region[p] <= steer_region[p];
       e5_thread[p] <= lookup_issued_thread[p];
     end

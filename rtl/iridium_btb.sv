@@ -179,6 +179,11 @@ module iridium_btb (
   logic [7:0]  push_region;
   logic        push_correct;
 
+  // Quota counts
+  logic [1:0]       counted_valid;
+  logic [1:0]       counted_hit;
+  logic [1:0][1:0]  counted_thread;
+
   // Region tables
   logic             region_slot;
   logic             region_write;
@@ -416,7 +421,9 @@ module iridium_btb (
 
   // Bank partitions, scan chains in daisy order
   assign scan_chain[0] = scan_in;
-  assign scan_out      = scan_chain[4];
+  // Scan outputs stay low outside shift, so they neither toggle nor need
+  // timing at the core clock in the functional modes.
+  assign scan_out      = scan_chain[4] & {8{scan_en}};
 
   btb_bank u_bank0 (
     .clk               (clk),
@@ -590,6 +597,18 @@ module iridium_btb (
     .scan_out          (scan_chain[4])
   );
 
+  // Quota counts, registered in the north band so that the parity tree of
+  // predN_hit and the fetch ports do not reach the south band in one cycle
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      counted_valid <= '0;
+    end else begin
+      counted_valid <= pred_valid;
+    end
+    counted_hit <= pred_hit;
+    counted_thread <= pred_thread;
+  end
+
   // Quota controller, counting bank events only for accesses we issued
   btb_quota u_quota (
     .clk               (clk),
@@ -602,12 +621,12 @@ module iridium_btb (
     .k                 (quota_k),
     .threshold         (threshold),
     .quota_enable      (quota_enable),
-    .pred_valid        (pred_valid),
-    .pred_hit          (pred_hit),
-    .pred_thread       (pred_thread),
-    .upd_accept        (upd_accept),
-    .upd_thread        (upd_thread),
-    .upd_correct       (upd_correct),
+    .pred_valid        (counted_valid),
+    .pred_hit          (counted_hit),
+    .pred_thread       (counted_thread),
+    .upd_accept        (push),
+    .upd_thread        (push_thread),
+    .upd_correct       (push_correct),
     .evt_valid         (evt_valid & update_issued),
     .evt_thread        (evt_thread),
     .evt_victim_valid  (evt_victim_valid & update_issued),

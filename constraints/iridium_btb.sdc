@@ -1,0 +1,92 @@
+# Iridium-BTB top level; times in ps, capacitance in fF
+# The mode comes from signoff (SIGNOFF_MODE) or from the flow (BTB_SDC_MODE). Mode "flow" is the
+# repair view: scan_en, test_mode and mbist_en stay free so that shift hold paths into gated flops
+# are repaired too (OpenSTA passes no edge through a clock gate whose test enable is held at 1).
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set btb_mode $::env(SIGNOFF_MODE)
+} elseif {[info exists ::env(BTB_SDC_MODE)]} {
+  set btb_mode $::env(BTB_SDC_MODE)
+} else {
+  set btb_mode flow
+}
+
+# Clock
+if {$btb_mode eq "shift"} {
+  set clock_period 10000
+} else {
+  set clock_period 1000
+}
+create_clock -name clk -period $clock_period [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# Mode
+if {$btb_mode eq "func"} {
+  # functional mode: scan and MBIST off
+  set_case_analysis 0 [get_ports scan_en]
+  # functional mode: clock gates follow their enables
+  set_case_analysis 0 [get_ports test_mode]
+  # functional mode: MBIST off
+  set_case_analysis 0 [get_ports mbist_en]
+} elseif {$btb_mode eq "mbist"} {
+  # MBIST mode: scan off
+  set_case_analysis 0 [get_ports scan_en]
+  # MBIST mode: clock gates follow their enables
+  set_case_analysis 0 [get_ports test_mode]
+  # MBIST mode: march controller active, fetch and update ports closed
+  set_case_analysis 1 [get_ports mbist_en]
+} elseif {$btb_mode eq "shift"} {
+  # shift mode: chains shift
+  set_case_analysis 1 [get_ports scan_en]
+  # shift mode: clock gates open
+  set_case_analysis 1 [get_ports test_mode]
+}
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# Derates: 5% on-chip variation, 10% on the typical-only macro views
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram7_256x34]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram7_256x34]
+
+# Port budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+set all_data_inputs [lsearch -all -inline -not -exact [all_inputs] [get_ports clk]]
+set_input_delay {*}$outside -min 0 $all_data_inputs
+set_input_delay {*}$outside -max 400 $all_data_inputs
+set_output_delay {*}$outside -min 0 [all_outputs]
+set_output_delay {*}$outside -max 450 [all_outputs]
+
+# Update interface, east edge
+set_input_delay {*}$outside -max 550 [get_ports upd_*]
+
+# AXI4-Lite, south edge
+set axi_inputs [get_ports {axi_aresetn axi_awvalid axi_awaddr* axi_wvalid axi_wdata* axi_wstrb* axi_bready axi_arvalid axi_araddr* axi_rready}]
+set axi_outputs [get_ports {axi_awready axi_wready axi_bvalid axi_bresp* axi_arready axi_rvalid axi_rdata* axi_rresp*}]
+set_input_delay {*}$outside -max 900 $axi_inputs
+set_output_delay {*}$outside -max 900 $axi_outputs
+# The bus runs at 500 MHz in phase with clk. AXI4-Lite registers load only in cycles with aclken
+# high, so bus inputs are sampled and bus outputs change every second clk edge; the testbench
+# asserts both.
+set_multicycle_path 2 -setup -from $axi_inputs
+set_multicycle_path 1 -hold -from $axi_inputs
+# Same reason as above, for the bus outputs
+set_multicycle_path 2 -setup -to $axi_outputs
+set_multicycle_path 1 -hold -to $axi_outputs
+
+# Scan, south edge
+if {$btb_mode eq "shift"} {
+  set_input_delay {*}$outside -max 4000 [get_ports scan_in*]
+  set_output_delay {*}$outside -max 4000 [get_ports scan_out*]
+}
+if {$btb_mode eq "flow"} {
+  # scan_en and test_mode switch only between patterns, at the 10 ns shift clock
+  set_input_delay {*}$outside -max 0 [get_ports {scan_en test_mode}]
+  # scan outputs come from falling-edge lockup latches and matter only in shift
+  set_output_delay {*}$outside -max 0 [get_ports scan_out*]
+}
