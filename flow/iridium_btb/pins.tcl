@@ -1,0 +1,22 @@
+# Fetch and predictions north, update east, bus, scan and MBIST south, clock
+# and reset at the south-west corner. Sourced again after the first global
+# placement.
+proc port_names {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    foreach port [get_ports $pattern] {
+      lappend names [get_full_name $port]
+    }
+  }
+  return $names
+}
+
+set die_box [[ord::get_db_block] getDieArea]
+set die_width [ord::dbu_to_microns [$die_box xMax]]
+set_io_pin_constraint -pin_names [port_names {lkp* pred*}] -region top:*
+set_io_pin_constraint -pin_names [port_names {upd_*}] -region right:*
+set_io_pin_constraint -pin_names [port_names {axi_* aclken scan_* test_mode mbist_*}] \
+  -region bottom:20-[expr {$die_width - 20}]
+place_pin -pin_name clk -layer M5 -pin_size {0.048 0.4} -location {4.0 0}
+place_pin -pin_name rst_n -layer M5 -pin_size {0.048 0.4} -location {8.0 0}
+place_pins -hor_layers $hor_pin_layers -ver_layers $ver_pin_layers

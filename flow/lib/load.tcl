@@ -1,0 +1,71 @@
+# Technology, cells, macros and timing views for an OpenROAD session
+
+source [file dirname [info script]]/kit.tcl
+set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 4}]
+suppress_message STA 1212
+
+# physical views
+read_lef $kit_dir/lef/asap7_tech_1x_201209.lef
+foreach lef [kit_cell_lefs] {
+  read_lef $lef
+}
+foreach name $macro_masters {
+  read_lef [macro_lef $name]
+}
+foreach name $block_masters {
+  read_lef $::env(BLOCK_VIEWS)/$name.lef
+}
+
+# OpenSTA keeps one library of a name, so the SRAMs' single typical view gets
+# a renamed run-time copy for each corner.
+proc corner_copy {lib corner} {
+  set name [file rootname [file tail $lib]]
+  set copy $::env(BUILD_DIR)/liberty/${name}_$corner.lib
+  file mkdir [file dirname $copy]
+  set text [read [open $lib]]
+  regsub {library\s*\(\s*(\w+)\s*\)} $text "library (\\1_$corner)" text
+  set handle [open $copy w]
+  puts -nonewline $handle $text
+  close $handle
+  return $copy
+}
+
+# timing views, one corner each
+define_corners {*}$kit_corners
+foreach corner $kit_corners {
+  foreach vt $kit_vts {
+    foreach lib [kit_liberty $corner $vt] {
+      read_liberty -corner $corner $lib
+    }
+  }
+  foreach name $macro_masters {
+    read_liberty -corner $corner [corner_copy [macro_liberty $name] $corner]
+  }
+  foreach name $block_masters {
+    read_liberty -corner $corner $::env(BLOCK_VIEWS)/${name}_$corner.lib
+  }
+}
+
+# A stage starts from the netlist or the previous stage's database. The OCV
+# derates are set again after the SDC, so that repair sees them whatever the
+# SDC holds. The sign-off SDC must carry them as well.
+proc load_design {source} {
+  if {[file extension $source] eq ".v"} {
+    read_verilog $source
+    link_design $::design
+  } else {
+    read_db $source
+  }
+  source $::kit_dir/setRC.tcl
+  set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.5e-1
+  set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.5e-1
+  set_dont_use [get_lib_cells $::kit_dont_use]
+
+  read_sdc $::env(SDC)
+  set_timing_derate -early 0.95
+  set_timing_derate -late 1.05
+  foreach name $::macro_masters {
+    set_timing_derate -cell_delay -early 0.90 [get_lib_cells */$name]
+    set_timing_derate -cell_delay -late 1.10 [get_lib_cells */$name]
+  }
+}

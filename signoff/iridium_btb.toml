@@ -1,0 +1,42 @@
+include = "signoff/iridium_btb.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/iridium_btb/synth.v"
+odb = "build/iridium_btb/final.odb"
+gds = "build/iridium_btb/final.gds"
+
+# modes: one constraint file, the mode taken from SIGNOFF_MODE
+[[mode]]
+name = "func"
+sdc = ["constraints/iridium_btb.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/iridium_btb.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/iridium_btb.sdc"]
+
+[[macro]]
+name = "fakeram7_256x34"
+model = ["tb/btb_fault_pkg.sv", "tb/models/fakeram7_256x34.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/btb_fault_pkg.sv", "tb/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "btb_bank"
+lef = "build/btb_bank/abstract/btb_bank.lef"
+gds = "build/btb_bank/final.gds"
+lib = { slow = "build/btb_bank/abstract/btb_bank_SS.lib", fast = "build/btb_bank/abstract/btb_bank_FF.lib" }
+
+# scan chains are stitched by the flow after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and the top's chain segments are inserted after placement"
