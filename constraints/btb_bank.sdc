@@ -71,7 +71,7 @@ if {$btb_mode eq "shift"} {
   set_output_delay {*}$outside -max 4000 [get_ports {scan_out*}]
 } else {
   set_input_delay {*}$outside -max 400 [get_ports {scan_in*}]
-  set_output_delay {*}$outside -max 0 [get_ports {scan_out*}]
+  set_output_delay {*}$outside -max 100 [get_ports {scan_out*}]
 }
 if {$btb_mode eq "flow"} {
   # scan_en and test_mode switch only between patterns, at the 10 ns shift clock

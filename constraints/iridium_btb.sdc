@@ -63,7 +63,7 @@ set_output_delay {*}$outside -min 0 [all_outputs]
 set_output_delay {*}$outside -max 450 [all_outputs]
 
 # Update interface, east edge
-set_input_delay {*}$outside -max 550 [get_ports upd_*]
+set_input_delay {*}$outside -max 550 [get_ports {upd_valid upd_addr* upd_thread* upd_type* upd_target* upd_correct}]
 
 # AXI4-Lite, south edge
 set axi_inputs [get_ports {axi_aresetn axi_awvalid axi_awaddr* axi_wvalid axi_wdata* axi_wstrb* axi_bready axi_arvalid axi_araddr* axi_rready}]

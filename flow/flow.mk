@@ -1,6 +1,7 @@
 # Physical design flow, included by the root Makefile.
-# Stages per level: synth, floorplan, scan, power, place, then cts, route and
-# final (not written yet). Each stage writes build/<level>/<stage>.odb.
+# Stages per level: synth, floorplan, scan, power, gplace, place, then cts,
+# route and final (not written yet). Each stage writes build/<level>/<stage>.odb.
+# CI stops at gplace, which checks constraints, macros and supplies.
 
 FLOW_DIR ?= flow
 BUILD ?= build
@@ -63,7 +64,10 @@ $(BUILD)/$(1)/scan.odb: $(BUILD)/$(1)/floorplan.odb $$(call sums,$(1),$(FLOW_DIR
 $(BUILD)/$(1)/power.odb: $(BUILD)/$(1)/scan.odb $$(call sums,$(1),$(FLOW_DIR)/$(1)/power.tcl $$($(1)_SETUP))
 	$$(call run_stage,$(1),$(FLOW_DIR)/$(1)/power.tcl,power)
 
-$(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/power.odb $$(call sums,$(1),$(FLOW_DIR)/$(1)/place.tcl $(FLOW_DIR)/scan/stitch.tcl $$(SDC_$(1)) $$($(1)_SETUP))
+$(BUILD)/$(1)/gplace.odb: $(BUILD)/$(1)/power.odb $$(call sums,$(1),$(FLOW_DIR)/$(1)/gplace.tcl $(FLOW_DIR)/$(1)/pins.tcl $(FLOW_DIR)/scan/stitch.tcl $$(SDC_$(1)) $$($(1)_SETUP))
+	$$(call run_stage,$(1),$(FLOW_DIR)/$(1)/gplace.tcl,gplace)
+
+$(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/gplace.odb $$(call sums,$(1),$(FLOW_DIR)/$(1)/place.tcl $$(SDC_$(1)) $$($(1)_SETUP))
 	$$(call run_stage,$(1),$(FLOW_DIR)/$(1)/place.tcl,place)
 
 $(BUILD)/$(1)/place.png: $(BUILD)/$(1)/place.odb $(FLOW_DIR)/lib/image.tcl
@@ -71,11 +75,12 @@ $(BUILD)/$(1)/place.png: $(BUILD)/$(1)/place.odb $(FLOW_DIR)/lib/image.tcl
 	$(OPENROAD) -no_init -no_splash -gui $(FLOW_DIR)/lib/image.tcl < /dev/null > $(BUILD)/$(1)/logs/image.log 2>&1 \
 	  || { tail -20 $(BUILD)/$(1)/logs/image.log; exit 1; }
 
-.PHONY: synth-$(1) floorplan-$(1) scan-$(1) power-$(1) place-$(1) image-$(1) check-floorplan-$(1) clean-$(1)
+.PHONY: synth-$(1) floorplan-$(1) scan-$(1) power-$(1) gplace-$(1) place-$(1) image-$(1) check-floorplan-$(1) clean-$(1)
 synth-$(1): $(BUILD)/$(1)/synth.v
 floorplan-$(1): $(BUILD)/$(1)/floorplan.odb
 scan-$(1): $(BUILD)/$(1)/scan.odb
 power-$(1): $(BUILD)/$(1)/power.odb
+gplace-$(1): $(BUILD)/$(1)/gplace.odb
 place-$(1): $(BUILD)/$(1)/place.odb
 image-$(1): $(BUILD)/$(1)/place.png
 
@@ -99,7 +104,7 @@ $(BUILD)/iridium_btb/floorplan.odb: $(BLOCK_VIEWS)/btb_bank.lef
 $(BLOCK_VIEWS)/btb_bank.lef: $(BUILD)/btb_bank/$(ABSTRACT_STAGE).odb $(call sums,btb_bank,$(FLOW_DIR)/btb_bank/abstract.tcl $(btb_bank_SETUP))
 	@mkdir -p $(BLOCK_VIEWS)
 	grep -v 'set_driving_cell' $(SDC_btb_bank) > $(BLOCK_VIEWS)/btb_bank_views.sdc
-	@for corner in SS FF LEF; do \
+	@for corner in SS FF TT LEF; do \
 	  DESIGN=btb_bank BUILD_DIR=$(BUILD)/btb_bank SDC=$(BLOCK_VIEWS)/btb_bank_views.sdc ABSTRACT_STAGE=$(ABSTRACT_STAGE) \
 	  VIEW=$$corner BLOCK_VIEWS=$(BLOCK_VIEWS) FLOW_THREADS=$(FLOW_THREADS) FLOW_HOME=$(FLOW_HOME) \
 	  $(OPENROAD) -no_init -no_splash -exit $(FLOW_DIR)/btb_bank/abstract.tcl \

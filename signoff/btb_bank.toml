@@ -20,6 +20,63 @@ sdc = ["constraints/btb_bank.sdc"]
 name = "shift"
 sdc = ["constraints/btb_bank.sdc"]
 
+# Port budgets of the partition, derived from the top's timing (specification,
+# section Partition port budgets); they follow constraints/btb_bank.sdc
+[[timing.port]]
+name = "*"
+modes = ["func", "mbist", "shift"]
+input_ns = [0.0, 0.40]
+output_ns = [0.0, 0.10]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# request from the top's arbiter, unregistered at the top
+[[timing.port]]
+name = "req_*"
+modes = ["func", "mbist", "shift"]
+input_ns = [0.0, 0.60]
+
+# registered at the top
+[[timing.port]]
+name = "rst_n"
+modes = ["func", "mbist", "shift"]
+input_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["func", "mbist", "shift"]
+input_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "bist_*"
+modes = ["func", "mbist", "shift"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.55]
+
+# response to the top's steering and region table address
+[[timing.port]]
+name = "rsp_*"
+modes = ["func", "mbist", "shift"]
+output_ns = [0.0, 0.60]
+
+[[timing.port]]
+name = "repair_req"
+modes = ["func", "mbist", "shift"]
+output_ns = [0.0, 0.60]
+
+# events to the quota controller
+[[timing.port]]
+name = "evt_*"
+modes = ["func", "mbist", "shift"]
+output_ns = [0.0, 0.55]
+
+# scan at the shift clock
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
 [[macro]]
 name = "fakeram7_64x256"
 model = ["tb/btb_fault_pkg.sv", "tb/models/fakeram7_64x256.sv"]

@@ -32,7 +32,7 @@ model = ["tb/btb_fault_pkg.sv", "tb/models/fakeram7_64x256.sv"]
 name = "btb_bank"
 lef = "build/btb_bank/abstract/btb_bank.lef"
 gds = "build/btb_bank/final.gds"
-lib = { slow = "build/btb_bank/abstract/btb_bank_SS.lib", fast = "build/btb_bank/abstract/btb_bank_FF.lib" }
+lib = { slow = "build/btb_bank/abstract/btb_bank_SS.lib", typical = "build/btb_bank/abstract/btb_bank_TT.lib", fast = "build/btb_bank/abstract/btb_bank_FF.lib" }
 
 # scan chains are stitched by the flow after placement
 [[inserted]]
