@@ -461,6 +461,7 @@ module btb_tb;
       if (axi_wvalid && dut_axi_wready) begin
         w_handshakes++;
         last_write_edge = edge_count;
+        note($sformatf("AXI write 0x%08h strobe %b to 0x%02h", axi_wdata, axi_wstrb, axi_awaddr));
       end
       if ((axi_awvalid && dut_axi_awready) != (axi_wvalid && dut_axi_wready)) begin
         fail("write address and data handshakes at different edges");
@@ -480,6 +481,7 @@ module btb_tb;
         last_r_edge = edge_count;
         last_rdata = dut_axi_rdata;
         last_rresp = dut_axi_rresp;
+        note($sformatf("AXI read of 0x%02h: 0x%08h response %0d", last_araddr, dut_axi_rdata, dut_axi_rresp));
       end
     end
     if (previous_aresetn_bus_low && compare_enable
@@ -502,6 +504,11 @@ module btb_tb;
           prediction.edge_sampled = edge_count;
           prediction.latency = edge_count - lookup.accept_edge;
           results[lookup.id] = prediction;
+          if (trace_enable) begin
+            $display("bench: cycle %0d: port %0d lookup %0d of 0x%0h thread %0d from edge %0d: hit %0d type %0d target 0x%0h",
+                     edge_count, p, lookup.id, lookup.address, lookup.thread, lookup.accept_edge, prediction.hit,
+                     prediction.branch_type, prediction.target);
+          end
           if (prediction.latency > latency_max) latency_max = prediction.latency;
           if (prediction.latency < latency_min) latency_min = prediction.latency;
           if (prediction.latency < 7) begin
@@ -554,11 +561,18 @@ module btb_tb;
         last_accepted_update = upd_id;
         update_accept_edge[upd_id] = edge_count;
         update_region[upd_id] = shadow_region(upd_target[47:16]);
+        if (trace_enable) begin
+          $display("bench: cycle %0d: update %0d of 0x%0h thread %0d type %0d target 0x%0h correct %0d", edge_count, upd_id,
+                   upd_addr, upd_thread, upd_type, upd_target, upd_correct);
+        end
         accepted_updates++;
       end
     end
     if (!dut_upd_ready) upd_ready_low_cycles++;
 
+    if (!rst_n && !core_in_reset) note("rst_n low");
+    if (aclken && !axi_aresetn) note("axi_aresetn low at a bus edge");
+    if (mbist_en && !mbist_seen_high) note("mbist_en high");
     if (!rst_n) begin
       in_flight[0].delete();
       in_flight[1].delete();
@@ -1886,6 +1900,32 @@ module btb_tb;
 
     cycle_limit = 7000;
     start_block();
+
+    // An apply in the middle of a window restarts it. Thread 1 misses only before that apply, so a
+    // step to thread 1 at the next window end shows that the apply kept the window's counts.
+    stream_stop[1] = 1'b0;
+    apply_configuration(DEFAULT_MASK01, DEFAULT_MASK23, DEFAULT_FLOORS, 32'd100, 32'h0014_0002, CTRL_QUOTA_ENABLE, apply_edge);
+    fork
+      miss_stream(1, 2'd2, 2, 1);
+    join_none
+    wait_until_edge(apply_edge + 90);
+    stream_stop[1] = 1'b1;
+    wait_until_edge(apply_edge + 200);
+    stream_stop[0] = 1'b0;
+    fork
+      miss_stream(0, 2'd1, 1, 0);
+    join_none
+    wait_until_edge(apply_edge + 240);
+    stream_stop[0] = 1'b1;
+    settle(4);
+    write_register(REG_CTRL, CTRL_QUOTA_ENABLE | CTRL_APPLY);
+    apply_edge = last_write_edge + 1;
+    wait_until_edge(apply_edge + 100 + 6);
+    read_register(REG_CUR_MASK01, steps);
+    $display("quota: after an apply in mid-window, CUR_MASK01 0x%08h (0x08f0000f if the apply kept the window's counts)", steps);
+    write_register(REG_CTRL, 32'h0);
+    core_reset(2);
+    wait_core_ready();
 
     // thread 1 misses all the time; thread 2 misses in the first window only
     stream_stop[0] = 1'b0;
