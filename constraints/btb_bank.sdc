@@ -76,6 +76,9 @@ if {$btb_mode eq "shift"} {
 if {$btb_mode eq "flow"} {
   # scan_en and test_mode switch only between patterns, at the 10 ns shift clock
   set_input_delay {*}$outside -max 0 [get_ports {scan_en test_mode}]
+  # Repair view only: scan_en and test_mode are held by sign-off's modes, and their setup is
+  # timed there in shift at 10 ns. They stay free here so that shift hold paths are repaired.
+  set_false_path -setup -from [get_ports {scan_en test_mode}]
 } else {
   set_input_delay {*}$outside -max 400 [get_ports {scan_en test_mode}]
 }

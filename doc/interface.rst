@@ -154,7 +154,7 @@ its region pointer:
   in both tables is requested.
 
 Updates are counted per thread as they enter the queue: ``upd_correct`` high
-adds one to the thread's useful count for the quota window at edge U+1.
+adds one to the thread's useful count for the quota window at edge U+2.
 
 An issued update reads its set and, four slots later, writes one macro word.
 In the read's E3 to E4 cycle the bank decides what to write:
@@ -307,7 +307,7 @@ The current masks and the isolate bit are registered in the quota controller
 (or CTRL) and again in each bank, so a change at edge n governs lookups and
 updates whose read was issued in slot n+1 or later. The predictions are
 registered once more before they are counted, so a prediction sampled by
-fetch at edge n counts at edge n+1, and useful counts are taken at edge U+1.
+fetch at edge n counts at edge n+1, and useful counts are taken at edge U+2.
 
 Occupancy counters
 ------------------

@@ -183,6 +183,9 @@ module iridium_btb (
   logic [1:0]       counted_valid;
   logic [1:0]       counted_hit;
   logic [1:0][1:0]  counted_thread;
+  logic             counted_push;
+  logic [1:0]       counted_push_thread;
+  logic             counted_push_correct;
 
   // Region tables
   logic             region_slot;
@@ -598,7 +601,8 @@ module iridium_btb (
   );
 
   // Quota counts, registered in the north band so that the parity tree of
-  // predN_hit and the fetch ports do not reach the south band in one cycle
+  // predN_hit and the update queue's push do not reach the south band in the
+  // same cycle
   always_ff @(posedge clk) begin
     if (core_rst) begin
       counted_valid <= '0;
@@ -607,6 +611,16 @@ module iridium_btb (
     end
     counted_hit <= pred_hit;
     counted_thread <= pred_thread;
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      counted_push <= 1'b0;
+    end else begin
+      counted_push <= push;
+    end
+    counted_push_thread <= push_thread;
+    counted_push_correct <= push_correct;
   end
 
   // Quota controller, counting bank events only for accesses we issued
@@ -624,9 +638,9 @@ module iridium_btb (
     .pred_valid        (counted_valid),
     .pred_hit          (counted_hit),
     .pred_thread       (counted_thread),
-    .upd_accept        (push),
-    .upd_thread        (push_thread),
-    .upd_correct       (push_correct),
+    .upd_accept        (counted_push),
+    .upd_thread        (counted_push_thread),
+    .upd_correct       (counted_push_correct),
     .evt_valid         (evt_valid & update_issued),
     .evt_thread        (evt_thread),
     .evt_victim_valid  (evt_victim_valid & update_issued),
