@@ -267,7 +267,6 @@ module btb_tb;
   int          predictions_seen = 0;
   int          latency_max = 0;
   int          latency_min = 1000;
-  int          uncontended_latency_checks = 0;
 
   // last prediction per branch and thread, for upd_correct
   bit          last_hit [longint];
@@ -363,9 +362,16 @@ module btb_tb;
   logic [87:0] axi_in_previous;
   bit          bus_previous = 1'b0;
 
-  // output comparison
-  task automatic compare_port(string name, logic [63:0] dut_value, logic [63:0] model_value);
-    if (dut_value !== model_value) begin
+  // output comparison; a difference is reported once while it lasts unchanged on its port
+  logic [63:0] reported_dut [32];
+  logic [63:0] reported_model [32];
+
+  task automatic compare_port(int index, string name, logic [63:0] dut_value, logic [63:0] model_value);
+    if (dut_value === model_value) begin
+      reported_dut[index] = 'x;
+    end else if (dut_value !== reported_dut[index] || model_value !== reported_model[index]) begin
+      reported_dut[index] = dut_value;
+      reported_model[index] = model_value;
       fail($sformatf("%s dut 0x%0h model 0x%0h", name, dut_value, model_value));
     end
   endtask
@@ -385,25 +391,28 @@ module btb_tb;
   endfunction
 
   task automatic compare_outputs();
-    if (dut_outputs() === model_outputs()) return;
-    for (int p = 0; p < 2; p++) begin
-      compare_port($sformatf("lkp%0d_ready", p), 64'(dut_lkp_ready[p]), 64'(model_lkp_ready[p]));
-      compare_port($sformatf("pred%0d_valid", p), 64'(dut_pred_valid[p]), 64'(model_pred_valid[p]));
-      compare_port($sformatf("pred%0d_hit", p), 64'(dut_pred_hit[p]), 64'(model_pred_hit[p]));
-      compare_port($sformatf("pred%0d_type", p), 64'(dut_pred_type[p]), 64'(model_pred_type[p]));
-      compare_port($sformatf("pred%0d_target", p), 64'(dut_pred_target[p]), 64'(model_pred_target[p]));
+    if (dut_outputs() === model_outputs()) begin
+      for (int i = 0; i < 32; i++) reported_dut[i] = 'x;
+      return;
     end
-    compare_port("upd_ready", 64'(dut_upd_ready), 64'(model_upd_ready));
-    compare_port("axi_awready", 64'(dut_axi_awready), 64'(model_axi_awready));
-    compare_port("axi_wready", 64'(dut_axi_wready), 64'(model_axi_wready));
-    compare_port("axi_bvalid", 64'(dut_axi_bvalid), 64'(model_axi_bvalid));
-    compare_port("axi_bresp", 64'(dut_axi_bresp), 64'(model_axi_bresp));
-    compare_port("axi_arready", 64'(dut_axi_arready), 64'(model_axi_arready));
-    compare_port("axi_rvalid", 64'(dut_axi_rvalid), 64'(model_axi_rvalid));
-    compare_port($sformatf("axi_rdata (read of 0x%02h)", last_araddr), 64'(dut_axi_rdata), 64'(model_axi_rdata));
-    compare_port("axi_rresp", 64'(dut_axi_rresp), 64'(model_axi_rresp));
-    compare_port("mbist_done", 64'(dut_mbist_done), 64'(model_mbist_done));
-    compare_port("mbist_fail", 64'(dut_mbist_fail), 64'(model_mbist_fail));
+    for (int p = 0; p < 2; p++) begin
+      compare_port(5 * p, $sformatf("lkp%0d_ready", p), 64'(dut_lkp_ready[p]), 64'(model_lkp_ready[p]));
+      compare_port(5 * p + 1, $sformatf("pred%0d_valid", p), 64'(dut_pred_valid[p]), 64'(model_pred_valid[p]));
+      compare_port(5 * p + 2, $sformatf("pred%0d_hit", p), 64'(dut_pred_hit[p]), 64'(model_pred_hit[p]));
+      compare_port(5 * p + 3, $sformatf("pred%0d_type", p), 64'(dut_pred_type[p]), 64'(model_pred_type[p]));
+      compare_port(5 * p + 4, $sformatf("pred%0d_target", p), 64'(dut_pred_target[p]), 64'(model_pred_target[p]));
+    end
+    compare_port(10, "upd_ready", 64'(dut_upd_ready), 64'(model_upd_ready));
+    compare_port(11, "axi_awready", 64'(dut_axi_awready), 64'(model_axi_awready));
+    compare_port(12, "axi_wready", 64'(dut_axi_wready), 64'(model_axi_wready));
+    compare_port(13, "axi_bvalid", 64'(dut_axi_bvalid), 64'(model_axi_bvalid));
+    compare_port(14, "axi_bresp", 64'(dut_axi_bresp), 64'(model_axi_bresp));
+    compare_port(15, "axi_arready", 64'(dut_axi_arready), 64'(model_axi_arready));
+    compare_port(16, "axi_rvalid", 64'(dut_axi_rvalid), 64'(model_axi_rvalid));
+    compare_port(17, $sformatf("axi_rdata (read of 0x%02h)", last_araddr), 64'(dut_axi_rdata), 64'(model_axi_rdata));
+    compare_port(18, "axi_rresp", 64'(dut_axi_rresp), 64'(model_axi_rresp));
+    compare_port(19, "mbist_done", 64'(dut_mbist_done), 64'(model_mbist_done));
+    compare_port(20, "mbist_fail", 64'(dut_mbist_fail), 64'(model_mbist_fail));
   endtask
 
   function automatic bit core_outputs_zero();
@@ -1132,7 +1141,6 @@ module btb_tb;
         for (int t = 0; t < 2; t++) begin
           lookup(port, address[bank][t], 2'(t + 2 * port), prediction);
           check(prediction.latency == 7, $sformatf("port %0d bank %0d: lookup predicted after %0d cycles, expected 7", port, bank, prediction.latency));
-          uncontended_latency_checks++;
           if (expect_hits) begin
             check(prediction.hit && prediction.target == target[bank][t] && prediction.branch_type == branch_type[bank][t],
                   $sformatf("port %0d bank %0d: expected a hit 0x%0h, got hit %0d 0x%0h", port, bank, target[bank][t],
@@ -1392,6 +1400,7 @@ module btb_tb;
     int update_id;
     int apply_edge;
     int release_edge;
+    int reset_read_edge;
     prediction_t prediction;
 
     cycle_limit = 9000;
@@ -1411,12 +1420,26 @@ module btb_tb;
       working_set_updates(40, 10);
       begin
         cycles(50);
+        // A read of OCCUPANCY1 completes at the bus edge right after the edge that samples rst_n
+        // low. The core takes its reset state one edge later, so the read may still return the
+        // old count, and the model comparison checks the value; reads during the sweep return 0.
+        bus_step();
+        axi_arvalid = 1'b1;
+        axi_araddr = REG_OCCUPANCY0 + 8'h4;
+        axi_rready = 1'b1;
+        bus_step();
         rst_n = 1'b0;
-        cycles(3);
+        reset_read_edge = edge_count + 2;
+        bus_step();
+        axi_arvalid = 1'b0;
+        bus_step();
+        axi_rready = 1'b0;
         stop_lookups = 1'b1;
         stop_updates = 1'b1;
       end
     join_any
+    check(last_ar_edge == reset_read_edge,
+          $sformatf("OCCUPANCY1 read completed at edge %0d, not at the edge after rst_n was sampled low", last_ar_edge));
     cycles(1);
     disable fork;
     withdraw_offers();
@@ -1791,7 +1814,8 @@ module btb_tb;
         end
       join
       settle();
-      $display("hazards: update ceiling with %s, %s updates accepted per cycle", loaded ? "both ports busy" : "ports idle", fraction(count, 400));
+      if (loaded) $display("hazards: update ceiling with both ports busy, %s updates accepted per cycle", fraction(count, 400));
+      else $display("hazards: update ceiling with the ports idle, %s updates accepted per cycle", fraction(count, 400));
     end
   endtask
 
@@ -2693,7 +2717,7 @@ module btb_tb;
     for (int p = 0; p < 2; p++) begin
       check(in_flight[p].size() == 0, $sformatf("%0d lookups on port %0d never got a prediction", in_flight[p].size(), p));
     end
-    $display("bench: %0d cycles, %0d lookups, %0d updates, latency %0d to %0d", edge_count, accepted_lookups, accepted_updates,
+    $display("bench: %0d cycles, %0d lookups, %0d predictions, %0d updates, latency %0d to %0d", edge_count, accepted_lookups, predictions_seen, accepted_updates,
              latency_min, latency_max);
     if (errors == 0) begin
       $display("BENCH PASS");
