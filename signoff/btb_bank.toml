@@ -92,3 +92,9 @@ reason = "scan flops and chains are inserted after placement; the RTL ties scan_
 what = "latch"
 names = ["*lockup*"]
 reason = "DLLx1 lockup latches at the chain ends, so the next partition's first flop is not clocked early"
+
+# the partition alone: replacement order in high sets, parity repairs on every way, BIST fail bits
+[[extra_bench]]
+top = "btb_bank_tb"
+files = ["tb/btb_fault_pkg.sv", "tb/models/fakeram7_64x256.sv", "tb/btb_bank_tb.sv"]
+plusargs = ["+test=replacement", "+test=repairs"]

@@ -40,3 +40,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and the top's chain segments are inserted after placement"
+
+# directed runs: replacement order, useful bit, parity repairs, simultaneous victims, MBIST
+[[extra_bench]]
+top = "btb_directed_tb"
+files = ["tb/btb_fault_pkg.sv", "tb/models/fakeram7_64x256.sv", "tb/models/fakeram7_256x34.sv", "model/btb_model.sv",
+         "tb/btb_tb_pkg.sv", "tb/btb_directed_tb.sv"]
+plusargs = ["+test=replacement", "+test=useful", "+test=parity_ways", "+test=victims", "+test=mbist_twice"]
