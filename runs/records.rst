@@ -1,0 +1,105 @@
+First synthesis (runs 1 and 2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both levels were synthesized at the slow corner with RVT, LVT and SLVT cells
+and flops mapped to ``DFFHQN`` for the later scan swap. The partition came to
+28,017 cells, of which 4,101 are ABC's fan-out buffers that placement removes
+first, so about 23,900 standard cells with 5,572 flops and 8 clock gates. The
+top came to 17,994 cells with its four partitions and two macros, about 13,990
+standard cells. Against the specification's estimates (22,000 and 14,000) the
+partition is 9% over and the top on target; the plan's own breakdown (23,500
+per partition) matches. The quota controller alone is 6,252 cells against the
+plan's 3,000, and the update queue 4,035 against 2,500; both hold only the
+state the specification asks for. ``WAYS`` stays 16. The estimates in the
+specification are not corrected yet.
+
+Partition placement 1 (run 3)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+   worst slack max -87.3
+   Startpoint: scan_lockup_2 (negative level-sensitive latch clocked by clk)
+   Endpoint: scan_out[2] (output port clocked by clk)
+   Startpoint: scan_en (input port clocked by clk)
+   Endpoint: u_lru.state[103]$_SDFFE_PN0P_          -74.6
+
+Three causes, none in the function: the lockup latches open on the falling
+edge, so ``scan_out`` cannot meet a 450 ps output budget at 1 GHz; ``scan_en``
+reaches 5,572 scan-enable pins with a 400 ps budget; and the registered reset
+from the top fans out to all 1,920 pseudo-LRU flops. The flow's repair view now
+times ``scan_en``, ``test_mode`` and ``scan_out`` as the shift mode does, the
+partition registers its reset once more before the fan-out, and the top holds
+``scan_out`` low outside shift. What remained was register to register at the
+E4 compare (-53 ps).
+
+Top placement 1 (run 4)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+   worst slack max -890.9
+   Startpoint: upd_thread[1] (input port clocked by clk)
+   Endpoint: u_quota.g_thread[0].u_thread.predicted_useful[15]$_SDFFE_PP0P_
+
+The useful count was taken straight from the update port into the quota
+controller's averaging arithmetic in the south band. The prediction and
+update counts are now registered in the north band before the quota
+controller; the interface document moved the count edges accordingly.
+
+Partition placement 2 (run 5)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the reset register and the repair view's scan budgets, global
+placement read -41.6 ps and placement with repair +16.9 ps, TNS 0, at 50%
+utilization. The worst path is the half select (``fresh`` flop) through the
+16-way tag compare and parity to ``u_match.rsp_region`` and
+``u_match.evt_victim_valid`` (17 to 18 ps slack).
+
+Top global placement 2 (run 6)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+   worst slack max -519.0
+   Startpoint: scan_en (input port clocked by clk)      Endpoint: u_bank1
+   Startpoint: u_mbist.exit_q$_DFF_P_                   Endpoint: u_update_queue.room   -502.0
+   Startpoint: u_region_filter.held$_SDFF_PP0_          Endpoint: u_quota...predicted_useful[14]  -498.6
+
+``scan_en`` into the partitions is a shift-only path and now has no setup
+check in the repair view. The update count still crossed the die in one
+cycle from the update input register; it now passes a register in the north
+band. The core reset from the MBIST controller in the south band to the
+queue in the north band is a high fan-out net that global placement does not
+buffer; it is judged after repair.
+
+Testbench compile time (runs S1 and S2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first sign-off bench run took 885 s, 14 minutes of it in the C++
+compiler: Verilator inlines every task into its calling process, and all
+twelve tests sat in one process, a single coroutine of 100,816 lines. One
+process per test brought the compile to about 1.5 minutes; the twelve runs
+take under 2 s together. The same run found three bench faults (region-write
+ratio of the workload, a lookup stream left running after ``disable fork``,
+an address reused during the sweep), fixed in the bench.
+
+Mutants (runs S3 and S4)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+22 of 30 mutants were caught at the top and 24 of 30 at the partition (26
+needed). The survivors sit in the parity repair, the pseudo-LRU read and
+touch logic, the useful-bit hysteresis, the BIST fail bit, the quota
+controller's victim counts and its donor comparison. Two directed benches
+were written for them (``btb_directed_tb``, ``btb_bank_tb``); five survivors
+planted by hand in copies of the RTL were caught by them. The donor
+comparison survivor needs a thread with more than 8,192 misses in a window
+and has no test yet.
+
+Early sign-off (runs S5 and S6)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's port budgets were missing from its configuration, and the
+top's update budget named ``upd_ready``, an output. With both fixed and a
+typical view added to the partition's abstract, ``--early`` passes every
+judged check at both levels.

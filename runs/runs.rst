@@ -1,0 +1,37 @@
+Runs
+====
+
+Every run that decided something, in order. Slack is at the slow corner
+(SS, 0.63 V, 100 C) with 5% OCV, 10% on the typical-only macro views, 30 ps
+setup uncertainty and ideal clocks, from the flow's own report after the
+stage. Hold, overflow and DRC are not measured before clock tree and routing.
+
+=====  ==========================  ==========  =========  ========  ======  ========  =====  ==============================
+no.    run                         stage       WNS (ps)   TNS (ns)  hold    overflow  DRC    area (cells / um2, util.)
+=====  ==========================  ==========  =========  ========  ======  ========  =====  ==============================
+1      partition, first RTL        synthesis   --         --        --      --        --     28,017 cells (23,900 without ABC buffers)
+2      top, first RTL              synthesis   --         --        --      --        --     17,994 cells (13,990 without partitions, macros)
+3      partition, placement 1      placement   -87.3      -35.5     n/m     n/m       n/m    33,834 cells, 50.9%
+4      top, placement 1            placement   -890.9     -497.4    n/m     n/m       n/m    32,846 cells
+5      partition, placement 2      placement   +16.9      0.0       n/m     n/m       n/m    33,252 cells, 17,045 um2, 50%
+6      top, global placement 2     gplace      -519.0     -240.5    n/m     n/m       n/m    33,272 cells
+=====  ==========================  ==========  =========  ========  ======  ========  =====  ==============================
+
+n/m: not measured at this stage. Further rows are added by each later run;
+run records follow below the bench and sign-off table.
+
+=====  ================================================  =========================================================
+no.    sign-off run                                      result
+=====  ================================================  =========================================================
+S1     top ``--only bench``, first bench                 12 of 15 items; 885 s, of which 14 minutes C++ compile
+S2     top ``--only bench``                              15 of 15; 105 s; 1,630 lookups/kcycle, latency 7, march 2,565 cycles
+S3     top ``--only mutants``                            22 of 30 caught (26 needed); control passed; 518 s
+S4     partition ``--only bench,mutants``                bench 15 of 15; 24 of 30 caught (26 needed); 384 s
+S5     both levels ``--early``, first                    sdc failed (partition: no port entries; top: upd_ready in an input list)
+S6     both levels ``--early``                           PARTIAL, every judged check passed
+=====  ================================================  =========================================================
+
+Run records
+-----------
+
+.. include:: records.rst
