@@ -266,7 +266,8 @@ ways, each floor at least 1, their sum at most 16, and each mask holding at
 least its floor. On success, at the same edge, the active base masks, floors,
 window length, k and threshold take the staged values, the current masks take
 the new base masks, a pending rollback is cancelled and the window restarts.
-On failure nothing changes and ``STATUS.apply_error`` is set. While
+On failure nothing changes and ``STATUS.apply_error`` is set; a successful
+apply clears it. Restarting the window clears its counts. While
 ``axi_aresetn`` is low every cycle applies the default values.
 
 The quota controller counts, per thread and window, lookups (every

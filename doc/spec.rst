@@ -475,16 +475,25 @@ partition's own configuration. The request inputs arrive late, because they
 come from the arbiter without a register, so the partition registers them at
 its pins.
 
+Until the top's placed timing with the partition's abstract is final, the
+partition uses first budgets set from the top's floorplan: the arbiter and the
+spine take about 600 ps of the request's cycle, the registered configuration
+and BIST commands cross the spine in about 450 ps, and the steering and the
+region table address after the response flops take about 600 ps. They are
+kept in the partition's configuration and constraints and will be replaced by
+the measured values.
+
 =================================================  =====================  =====================
 partition ports                                    input delay (ps)       output delay (ps)
 =================================================  =====================  =====================
-``req_*``                                          to be filled
-``cfg_mask``, ``cfg_isolate``                      to be filled
-``bist_*`` commands, ``rst_n``                     to be filled
-``rsp_*``, ``repair_req``                                                 to be filled
-``evt_*``                                                                 to be filled
-``bist_fail``                                                             to be filled
-``scan_in``, ``scan_out`` (shift)                  to be filled           to be filled
+``req_*``                                          600
+``cfg_mask``, ``cfg_isolate``                      450
+``bist_*`` commands, ``rst_n``                     450
+``rsp_*``, ``repair_req``                                                 600
+``evt_*``                                                                 550
+``bist_fail``                                                             550
+``scan_in``, ``scan_out`` (shift, 10 ns)           4,000                  4,000
+``scan_in``, ``scan_out`` (other modes)            400                    100
 =================================================  =====================  =====================
 
 Scan and clock gating

@@ -18,11 +18,43 @@ The design is **not signed off**. The figures below come from commit
 
 | target | specification | measured | run |
 |---|---|---|---|
-@TARGET_ROWS@
+| clock | 1.0 GHz, setup at SS 0.63 V 100 C with 5% OCV, 30 ps uncertainty | partition placed: worst slack +16.9 ps, TNS 0 | run 5 |
+| | | top placed: see the run table (not yet within -50 ps) | run 6 |
+| hold at SS and FF, 8 ps | no hold violation | not measured (no clock tree yet) | -- |
+| port budgets | fetch 400/450 ps, update 550 ps, AXI4-Lite 900 ps two cycles, scan 4 ns | in the SDC; early sign-off passes at both levels | S6 |
+| lookup to prediction | at most 7 cycles | 7 on every port and bank | S2 |
+| throughput, sustained workload | 1.5 lookups a cycle | 1.630 | S2 |
+| MBIST march over 34 macros | at most 4,000 cycles, pass/fail per macro | 2,565 cycles; planted fault found in its bit | S2 |
+| insertion delay, skew | 595 ps, 100 ps across both levels | not measured (no clock tree yet) | -- |
+| hold buffers, SLVT share | under 10% of cell area, at most 32% of cells | not measured / see run 5 record | -- |
+| partition utilization | 52% | 50% placed, about 52% estimated after clock tree and repair | run 5 |
+| top channels | at most 12 um | 11.8 um | run 6 |
+| static IR drop | 2% per rail (1.0% partition, 1.0% top) | not measured | -- |
+| scan | 8 chains per partition and 8 top segments, within 10% | partition 8 x 696-697 flops, top 8 x 343-344 | run 5, 6 |
+| cells | 22,000 per partition, 14,000 top | about 23,900 and 13,990 after synthesis | run 1, 2 |
+| mutants | 26 of 30, 14 of 20 control | top 22 of 30, partition 24 of 30 before the directed benches | S3, S4 |
 
 ## What is closed and what is open
 
-@STATUS@
+Closed (issue of the trial netlist, in part): the specification, interface,
+design review and integration notes in `doc/`; the reference model; the full
+RTL at both levels with `WAYS` = 16; the self-checking testbench, whose twelve
+runs pass against the model on every output every cycle; constraints for the
+three modes at both levels; synthesis, floorplan, scan and placement of both
+levels; early sign-off at both levels.
+
+Open, each with its figure in `signoff/pending` where the sign-off command
+judges it:
+
+- mutants at both levels (22 and 24 of 30 caught before the directed
+  benches were added; not measured since);
+- the top's placed timing (run 6 and later rows of the run table);
+- clock trees, routing, GDS, the full sign-off run, flat timing, coverage,
+  power and IR drop, and the project's own scripts for scan shift, MBIST on
+  the netlist, four-state reset, insertion and skew, hold-buffer and SLVT
+  shares: none of these has been run yet;
+- the cell estimates of the specification are not corrected yet (the
+  partition is about 9% over its estimate).
 
 ## Layout of the repository
 
