@@ -108,6 +108,7 @@ module btb_model (
     logic          write;
     logic [1:0]    write_quarter;
     logic [255:0]  write_word;
+    logic [3:0]    repair_way;
   } access_t;
 
   typedef struct packed {
@@ -146,6 +147,9 @@ module btb_model (
   logic        bank_repair_valid [4];
   logic [6:0]  bank_repair_set [4];
   logic [3:0]  bank_repair_way [4];
+  logic        bank_report_valid [4];
+  logic [6:0]  bank_report_set [4];
+  logic [3:0]  bank_report_way [4];
 
   // Lookup ports
 
@@ -199,6 +203,9 @@ module btb_model (
   int          entry_errors;
   int          entry_errors_pending;
   int          region_errors;
+  int          misses_pending [4];
+  logic        useful_stage_valid [2];
+  logic [1:0]  useful_stage_thread [2];
 
   // Core reset, sweep and ready
 
@@ -206,6 +213,8 @@ module btb_model (
   logic        core_ready;
   logic        update_ready;
   logic        mbist_en_previous;
+  logic        reset_registered;
+  logic        exit_registered;
 
   // Configuration: staged and active values
 
@@ -545,6 +554,9 @@ module btb_model (
       bank_repair_valid[b] = 1'b0;
       bank_repair_set[b] = 7'b0;
       bank_repair_way[b] = 4'b0;
+      bank_report_valid[b] = 1'b0;
+      bank_report_set[b] = 7'b0;
+      bank_report_way[b] = 4'b0;
       plan_bank_op[b] = OP_NONE;
       plan_queue_slot[b] = 0;
     end
@@ -588,6 +600,7 @@ module btb_model (
     for (int t = 0; t < 4; t++) begin
       occupancy[t] = 0;
       occupancy_pending[t] = 0;
+      misses_pending[t] = 0;
       current_mask[t] = active_mask[t];
       predicted_misses[t] = 0;
       average_misses[t] = 0;
@@ -596,6 +609,10 @@ module btb_model (
     entry_errors = 0;
     entry_errors_pending = 0;
     region_errors = 0;
+    for (int i = 0; i < 2; i++) begin
+      useful_stage_valid[i] = 1'b0;
+      useful_stage_thread[i] = 2'b0;
+    end
     restart_quota_window();
     step_donor = 2'b0;
     step_recipient = 2'b0;
@@ -661,13 +678,10 @@ module btb_model (
     if (way >= 0) begin
       entry = data[64 * way +: 64];
       if (^entry) begin
-        // The repair request is set at E4 and seen by the next slot.
         entry_errors_pending += 1;
-        if (!bank_repair_valid[bank]) begin
-          bank_repair_valid[bank] = 1'b1;
-          bank_repair_set[bank] = access.set;
-          bank_repair_way[bank] = 4'(way);
-        end
+        bank_report_valid[bank] = 1'b1;
+        bank_report_set[bank] = access.set;
+        bank_report_way[bank] = 4'(way);
       end else begin
         response.entry_hit = 1'b1;
         response.branch_type = entry[60:59];
@@ -751,7 +765,7 @@ module btb_model (
     int way;
     access = bank_flight[bank][3];
     data = access.data;
-    way = int'(bank_repair_way[bank]);
+    way = int'(access.repair_way);
     entry = data[64 * way +: 64];
     if (^entry) begin
       if (entry[63]) occupancy_pending[entry[62:61]] -= 1;
@@ -759,9 +773,6 @@ module btb_model (
     end else begin
       write_decision(bank, way, entry);
     end
-    // The pending repair is kept until its own E4, so a parity error met in
-    // between is not stored.
-    bank_repair_valid[bank] = 1'b0;
   endtask
 
   task automatic bank_write(int bank);
@@ -942,7 +953,9 @@ module btb_model (
         access.valid = 1'b1;
         access.op = OP_REPAIR;
         access.set = bank_repair_set[b];
+        access.repair_way = bank_repair_way[b];
         bank_flight[b][0] = access;
+        bank_repair_valid[b] = 1'b0;
       end
     end
     kept = 0;
@@ -1122,6 +1135,9 @@ module btb_model (
     update_t queued;
     int thread;
     logic [7:0] pointer;
+    logic report_valid [4];
+    logic [6:0] report_set [4];
+    logic [3:0] report_way [4];
 
     // Conditions seen in the slot that ends at this edge
     idle = !lookup_held[0] && !lookup_held[1] && !update_held && queue_count == 0 &&
@@ -1143,6 +1159,23 @@ module btb_model (
     end
     entry_errors = entry_errors + entry_errors_pending > 65535 ? 65535 : entry_errors + entry_errors_pending;
     entry_errors_pending = 0;
+    for (int b = 0; b < 4; b++) begin
+      report_valid[b] = bank_report_valid[b];
+      report_set[b] = bank_report_set[b];
+      report_way[b] = bank_report_way[b];
+      bank_report_valid[b] = 1'b0;
+    end
+
+    // Quota counts taken one edge after the prediction and two after the update
+    for (int t = 0; t < 4; t++) begin
+      window_misses[t] = window_misses[t] + misses_pending[t] > 65535 ? 65535 : window_misses[t] + misses_pending[t];
+      misses_pending[t] = 0;
+    end
+    if (useful_stage_valid[1] && window_useful[useful_stage_thread[1]] < 65535)
+      window_useful[useful_stage_thread[1]] += 1;
+    useful_stage_valid[1] = useful_stage_valid[0];
+    useful_stage_thread[1] = useful_stage_thread[0];
+    useful_stage_valid[0] = 1'b0;
 
     // Pipelines move one edge
     for (int b = 0; b < 4; b++) begin
@@ -1198,8 +1231,8 @@ module btb_model (
       result = port_flight[p][6];
       if (result.valid) begin
         thread = int'(result.thread);
-        if (!(result.entry_hit && result.region_word[33] && !(^result.region_word)) && window_misses[thread] < 65535)
-          window_misses[thread] += 1;
+        if (!(result.entry_hit && result.region_word[33] && !(^result.region_word)))
+          misses_pending[thread] += 1;
         if (result.entry_hit && !(result.region_word[33] && !(^result.region_word))) begin
           if (region_errors < 65535) region_errors += 1;
           // Port 0 is stored first when both ports find a bad word at one edge.
@@ -1225,6 +1258,16 @@ module btb_model (
 
     // Slot that ends at this edge
     issue_slot(slot_masks, slot_isolate);
+
+    // A parity error reported at s+3 is stored at s+4, unless the bank still
+    // holds a repair that did not issue in this slot.
+    for (int b = 0; b < 4; b++) begin
+      if (report_valid[b] && !bank_repair_valid[b]) begin
+        bank_repair_valid[b] = 1'b1;
+        bank_repair_set[b] = report_set[b];
+        bank_repair_way[b] = report_way[b];
+      end
+    end
 
     // Queue ages, then the update input register enters the queue
     for (int i = 0; i < queue_count; i++) begin
@@ -1262,23 +1305,24 @@ module btb_model (
       update_held = 1'b0;
     end
 
-    // Transfers accepted at this edge
-    if (upd_valid && update_ready) begin
+    // Transfers accepted at this edge, none while rst_n is low
+    if (upd_valid && update_ready && rst_n) begin
       update_held = 1'b1;
       update_held_addr = upd_addr;
       update_held_target = upd_target;
       update_held_thread = upd_thread;
       update_held_type = upd_type;
       update_held_correct = upd_correct;
-      if (upd_correct && window_useful[upd_thread] < 65535) window_useful[upd_thread] += 1;
+      useful_stage_valid[0] = upd_correct;
+      useful_stage_thread[0] = upd_thread;
     end
-    if (lkp0_valid && lookup_ready[0]) begin
+    if (lkp0_valid && lookup_ready[0] && rst_n) begin
       lookup_held[0] = 1'b1;
       lookup_held_addr[0] = lkp0_addr;
       lookup_held_thread[0] = lkp0_thread;
       lookup_wait[0] = 3'd0;
     end
-    if (lkp1_valid && lookup_ready[1]) begin
+    if (lkp1_valid && lookup_ready[1] && rst_n) begin
       lookup_held[1] = 1'b1;
       lookup_held_addr[1] = lkp1_addr;
       lookup_held_thread[1] = lkp1_thread;
@@ -1287,7 +1331,10 @@ module btb_model (
 
     // MBIST idle counter and march. One march runs per period of mbist_en high
     // (or per core reset within it), and the counter does not wait for the sweep.
-    if (march_active) begin
+    // The exit edge F stops a march before it can write its results.
+    if (march_active && !mbist_en) begin
+      march_active = 1'b0;
+    end else if (march_active) begin
       march_time += 1;
       march_step();
     end else if (mbist_en && mbist_start && idle_count == 8 && !march_taken) begin
@@ -1380,6 +1427,8 @@ module btb_model (
     axi_reset();
     apply_pending = 1'b0;
     mbist_en_previous = 1'b0;
+    reset_registered = 1'b0;
+    exit_registered = 1'b0;
     for (int p = 0; p < 2; p++) begin
       lookup_ready[p] = 1'b0;
       prediction[p] = '0;
@@ -1408,16 +1457,39 @@ module btb_model (
     mbist_exit = mbist_en_previous && !mbist_en;
     mbist_en_previous = mbist_en;
 
-    if (!rst_n || mbist_exit) begin
+    // The core takes rst_n and the MBIST exit one edge late, at e+1 and F+1.
+    // The sampling edge itself only closes the ports, and F also drops
+    // mbist_done.
+    if (!reset_registered || exit_registered) begin
       if (slot_apply) perform_apply();
       core_reset();
-      // The MBIST exit edge F leaves the reset state (window counter 0) and
-      // also counts as R for the sweep.
-      if (rst_n) sweep_timer = 1;
+      if (rst_n && !reset_registered) begin
+        sweep_timer = 1;
+      end else if (rst_n) begin
+        // F+1 after an MBIST exit, with the sweep already one edge on from R = F
+        sweep_timer = 2;
+        for (int p = 0; p < 2; p++) region_memory[p][0] = 34'b0;
+        for (int b = 0; b < 4; b++)
+          for (int h = 0; h < 2; h++)
+            for (int q = 0; q < 4; q++) bank_memory[b][h][q][0] = 256'b0;
+      end
     end else begin
       core_step(slot_masks, slot_isolate, slot_quota_enable, slot_apply && staged_values_valid());
       if (slot_apply) perform_apply();
+      // The lookups still in flight at e are lost, so the prediction due in
+      // the cycle after e is not presented either.
+      if (!rst_n || mbist_exit) begin
+        core_ready = 1'b0;
+        update_ready = 1'b0;
+        for (int p = 0; p < 2; p++) port_flight[p][5] = '0;
+      end
+      if (mbist_exit) begin
+        mbist_done_state = 1'b0;
+        mbist_fail_state = 1'b0;
+      end
     end
+    reset_registered = rst_n;
+    exit_registered = mbist_exit;
 
     // Every register under axi_aresetn loads only at bus edges, so the reset
     // and the apply that follows it count bus edges that sample it low.

@@ -101,15 +101,11 @@ module btb_quota (
   logic [6:0]  ways_total;
 
   // window
-  // The core reset reaches us one edge after the reset edge of the
-  // specification, so the count restarts at 1 there to keep window ends in place.
   assign window_count_next = window_count + 24'd1;
   assign window_end = !core_rst && !apply && (window_count_next == window);
 
   always_ff @(posedge clk) begin
-    if (core_rst) begin
-      window_count <= {23'd0, !apply};
-    end else if (apply || window_end) begin
+    if (core_rst || apply || window_end) begin
       window_count <= '0;
     end else begin
       window_count <= window_count_next;
