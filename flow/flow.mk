@@ -98,6 +98,9 @@ $(eval $(call level_rules,iridium_btb))
 # the top reads the partition's abstract
 $(BUILD)/iridium_btb/floorplan.odb: $(BLOCK_VIEWS)/btb_bank.lef
 
+# the top's band regions
+$(BUILD)/iridium_btb/gplace.odb $(BUILD)/iridium_btb/place.odb: $(call sums,iridium_btb,$(FLOW_DIR)/iridium_btb/bands.tcl)
+
 # Each timing view is written in a session of its own: with several corners
 # loaded, the fast view gets the slow clock-to-output. The views' SDC has no
 # driving cell, which write_timing_model would add into every arc.

@@ -41,8 +41,7 @@ foreach ram [get_cells -filter "ref_name == fakeram7_64x256" $ram_pattern] {
   regexp {u_ram_h(\d)_q(\d)} $name -> half quarter
   set x [lindex $column_x $quarter]
   set y [expr {$half == 0 ? $north_y : $south_y}]
-  set orientation [expr {$quarter % 2 == 0 ? "MY" : "R0"}]
-  place_macro -macro_name $name -location "$x $y" -orientation $orientation
+  place_macro -macro_name $name -location "$x $y" -orientation [planned_orientation $name]
 }
 puts [format "channels %.2f um wide, band %.2f um tall" $channel_width [expr {$core_height - 2 * $ram_height}]]
 

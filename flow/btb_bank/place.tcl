@@ -1,27 +1,12 @@
-# btb_bank placement: global placement, scan stitch, repair, legalisation
+# btb_bank placement: electrical and setup repair, legalisation
 
 set flow_dir [file dirname [file dirname [info script]]]
 source $flow_dir/btb_bank/setup.tcl
 source $flow_dir/lib/load.tcl
 source $flow_dir/lib/report.tcl
 
-load_design $::env(BUILD_DIR)/power.odb
+load_design $::env(BUILD_DIR)/gplace.odb
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
-
-# ABC's buffers go, so that repair buffers by the placed wires.
-remove_buffers
-
-# first placement, pins free
-global_placement -skip_io -density $place_density
-
-# scan chains by location
-source $flow_dir/scan/stitch.tcl
-
-# pins by the placed cells
-source $flow_dir/btb_bank/pins.tcl
-
-# timing-driven placement
-global_placement -density $place_density -timing_driven -routability_driven
 
 # electrical repair
 estimate_parasitics -placement
@@ -36,7 +21,16 @@ report_tns -max -digits 1
 repair_timing -setup -setup_margin $setup_margin_ps
 detailed_placement
 check_placement -verbose
+global_connect
+
+# checks
+estimate_parasitics -placement
+check_constraints
+check_macros
+check_supplies
+check_power_grid -net VDD
+check_power_grid -net VSS
+check_vt_share SLVT $slvt_limit
 
 write_db $::env(BUILD_DIR)/place.odb
-estimate_parasitics -placement
 report_stage place 1

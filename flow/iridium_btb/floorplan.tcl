@@ -29,14 +29,13 @@ set east_x [expr {$west_x + $bank_width + $channel_width}]
 set south_y [expr {$core_margin + $south_band}]
 set north_y [expr {$south_y + $bank_height + $channel_width}]
 set bank_places [dict create \
-  u_bank0 [list $west_x $north_y R0] \
-  u_bank1 [list $east_x $north_y MY] \
-  u_bank2 [list $west_x $south_y R0] \
-  u_bank3 [list $east_x $south_y MY]]
+  u_bank0 [list $west_x $north_y] \
+  u_bank1 [list $east_x $north_y] \
+  u_bank2 [list $west_x $south_y] \
+  u_bank3 [list $east_x $south_y]]
 foreach bank [get_cells -filter "ref_name == btb_bank" $bank_pattern] {
   set name [get_full_name $bank]
-  lassign [dict get $bank_places $name] x y orientation
-  place_macro -macro_name $name -location "$x $y" -orientation $orientation
+  place_macro -macro_name $name -location [dict get $bank_places $name] -orientation [planned_orientation $name]
 }
 
 # region tables
@@ -52,12 +51,11 @@ set table_y [expr {$band_bottom + ($core_margin + $core_height - $band_bottom - 
 foreach table [get_cells -filter "ref_name == fakeram7_256x34" $table_pattern] {
   set name [get_full_name $table]
   if {[string match *u_region0* $name]} {
-    place_macro -macro_name $name -orientation MY \
-      -location "[expr {$spine_west - $spine_gap - $table_width}] $table_y"
+    set x [expr {$spine_west - $spine_gap - $table_width}]
   } else {
-    place_macro -macro_name $name -orientation R0 \
-      -location "[expr {$spine_east + $spine_gap}] $table_y"
+    set x [expr {$spine_east + $spine_gap}]
   }
+  place_macro -macro_name $name -location "$x $table_y" -orientation [planned_orientation $name]
 }
 puts [format "outline %.2f x %.2f um, channels %.2f um" $die_width $die_height $channel_width]
 

@@ -17,6 +17,9 @@ set_io_pin_constraint -pin_names [port_names {lkp* pred*}] -region top:*
 set_io_pin_constraint -pin_names [port_names {upd_*}] -region right:*
 set_io_pin_constraint -pin_names [port_names {axi_* aclken scan_* test_mode mbist_*}] \
   -region bottom:20-[expr {$die_width - 20}]
-place_pin -pin_name clk -layer M5 -pin_size {0.048 0.4} -location {4.0 0}
-place_pin -pin_name rst_n -layer M5 -pin_size {0.048 0.4} -location {8.0 0}
+set corner_depth 0.2
+place_pin -pin_name clk -layer M5 -pin_size "0.024 $corner_depth" \
+  -location "[on_track M5 x 4.0] [expr {$corner_depth / 2}]"
+place_pin -pin_name rst_n -layer M5 -pin_size "0.024 $corner_depth" \
+  -location "[on_track M5 x 8.0] [expr {$corner_depth / 2}]"
 place_pins -hor_layers $hor_pin_layers -ver_layers $ver_pin_layers

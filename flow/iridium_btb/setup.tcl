@@ -18,6 +18,7 @@ set macro_halo 1.0
 set spine_gap 2.0
 set bank_pattern {u_bank*}
 set table_pattern {*u_region*u_macro}
+set macro_orientations {u_bank0 R0 u_bank1 MY u_bank2 R0 u_bank3 MY *u_region0* MY *u_region1* R0}
 set hor_pin_layers {M4 M6}
 set ver_pin_layers {M5 M7}
 
@@ -31,8 +32,18 @@ set upper_strap_pitch 10.8
 set mesh_pitch 21.6
 
 # placement
+# Quota, bus registers and MBIST in the south band, fetch, arbiter, update
+# queue, prediction and region logic in the north band
+set south_modules {u_quota.* u_regs.* u_mbist.*}
+set north_modules {u_arbiter.* u_update_queue.* u_prediction.* u_region_filter.* u_table0.* u_table1.* counted_*}
 set place_density 0.55
+set fanout_limit 48
+set fanout_leaf_buffer BUFx4_ASAP7_75t_R
+set fanout_trunk_buffer BUFx12f_ASAP7_75t_R
+set fanout_leaf 16
+set fanout_branch 8
 set setup_margin_ps 0
+set slvt_limit 0.32
 
 # routing
 set min_routing_layer M2

@@ -1,6 +1,7 @@
 # Technology, cells, macros and timing views for an OpenROAD session
 
 source [file dirname [info script]]/kit.tcl
+source [file dirname [info script]]/checks.tcl
 set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 4}]
 suppress_message STA 1212
 
@@ -61,11 +62,36 @@ proc load_design {source} {
   set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.5e-1
   set_dont_use [get_lib_cells $::kit_dont_use]
 
-  read_sdc $::env(SDC)
+  read_constraints $::env(SDC)
   set_timing_derate -early 0.95
   set_timing_derate -late 1.05
   foreach name $::macro_masters {
     set_timing_derate -cell_delay -early 0.90 [get_lib_cells */$name]
     set_timing_derate -cell_delay -late 1.10 [get_lib_cells */$name]
   }
+}
+
+# The orientation that the floorplan plans for a macro instance
+proc planned_orientation {name} {
+  foreach {pattern orientation} $::macro_orientations {
+    if {[string match $pattern $name]} {
+      return $orientation
+    }
+  }
+  return ""
+}
+
+# Nearest track of a layer to a coordinate in microns, along x or y
+proc on_track {layer_name axis value} {
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set grid [[ord::get_db_block] findTrackGrid $layer]
+  set tracks [expr {$axis eq "x" ? [$grid getGridX] : [$grid getGridY]}]
+  set target [ord::microns_to_dbu $value]
+  set best [lindex $tracks 0]
+  foreach track $tracks {
+    if {abs($track - $target) < abs($best - $target)} {
+      set best $track
+    }
+  }
+  ord::dbu_to_microns $best
 }
