@@ -103,3 +103,22 @@ The partition's port budgets were missing from its configuration, and the
 top's update budget named ``upd_ready``, an output. With both fixed and a
 typical view added to the partition's abstract, ``--early`` passes every
 judged check at both levels.
+
+Function sign-off with the directed benches (runs S7 and S8)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Before these runs the reference model was brought to the revised count,
+reset and repair edges, and 2,000 random seeds were run against the design.
+Sixteen failed, all on the quota window, which the RTL restarted one edge
+before the core reset; after the fix the sixteen and seeds 1 to 60 pass.
+With the directed benches the mutant check passes at both levels::
+
+   iridium_btb  mutants  28 of 30 caught (1 others proved equivalent); control 18 of 20
+   btb_bank     mutants  30 of 30 caught; control 20 of 20
+
+The design's own bench alone catches 73% (top) and 80% (partition); the
+directed benches do not count at a release. Four top-level survivors remain
+without a test: the useful-bit keep in ``btb_bank_match`` on bank 3, the
+donor comparison at more than 8,192 misses a window in ``btb_quota``, the
+second parity error while a repair is pending in ``btb_bank_request`` on
+bank 3, and the step record's recipient in ``btb_quota``.

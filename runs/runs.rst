@@ -29,6 +29,8 @@ S3     top ``--only mutants``                            22 of 30 caught (26 nee
 S4     partition ``--only bench,mutants``                bench 15 of 15; 24 of 30 caught (26 needed); 384 s
 S5     both levels ``--early``, first                    sdc failed (partition: no port entries; top: upd_ready in an input list)
 S6     both levels ``--early``                           PARTIAL, every judged check passed
+S7     top ``--only lock,design,bench,mutants``          bench 15 of 15; mutants 28 of 30 (control 18 of 20) with the directed bench; 7 min
+S8     partition ``--only lock,design,bench,mutants``    bench 15 of 15; mutants 30 of 30 (control 20 of 20) with the directed bench; 3.5 min
 =====  ================================================  =========================================================
 
 Run records

@@ -32,7 +32,7 @@ The design is **not signed off**. The figures below come from commit
 | static IR drop | 2% per rail (1.0% partition, 1.0% top) | not measured | -- |
 | scan | 8 chains per partition and 8 top segments, within 10% | partition 8 x 696-697 flops, top 8 x 343-344 | run 5, 6 |
 | cells | 22,000 per partition, 14,000 top | about 23,900 and 13,990 after synthesis | run 1, 2 |
-| mutants | 26 of 30, 14 of 20 control | top 22 of 30, partition 24 of 30 before the directed benches | S3, S4 |
+| mutants | 26 of 30, 14 of 20 control | top 28 of 30 (18 of 20), partition 30 of 30 (20 of 20), with the directed benches | S7, S8 |
 
 ## What is closed and what is open
 
@@ -46,8 +46,9 @@ levels; early sign-off at both levels.
 Open, each with its figure in `signoff/pending` where the sign-off command
 judges it:
 
-- mutants at both levels (22 and 24 of 30 caught before the directed
-  benches were added; not measured since);
+- four surviving mutants at the top have no test yet (runs S7 record), and
+  the design's own bench alone catches 73% and 80%, below what a release
+  needs;
 - the top's placed timing (run 6 and later rows of the run table);
 - clock trees, routing, GDS, the full sign-off run, flat timing, coverage,
   power and IR drop, and the project's own scripts for scan shift, MBIST on
