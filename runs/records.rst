@@ -43,14 +43,18 @@ Top placement 1 (run 4)
    Endpoint: u_quota.g_thread[0].u_thread.predicted_useful[15]$_SDFFE_PP0P_
 
 The useful count was taken straight from the update port into the quota
-controller's averaging arithmetic in the south band. The prediction and
+controller's averaging arithmetic in the south band. The picture
+(``img/iridium_btb_place_run4.png``) shows the top's logic packed into the
+spine and the east-west channel: the quota controller sat between the
+partitions instead of in the south band, which the later runs guide. The prediction and
 update counts are now registered in the north band before the quota
 controller; the interface document moved the count edges accordingly.
 
 Partition placement 2 (run 5)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-With the reset register and the repair view's scan budgets, global
+Picture: ``img/btb_bank_place_small.png``. With the reset register and the
+repair view's scan budgets, global
 placement read -41.6 ps and placement with repair +16.9 ps, TNS 0, at 50%
 utilization. The worst path is the half select (``fresh`` flop) through the
 16-way tag compare and parity to ``u_match.rsp_region`` and

@@ -15,5 +15,7 @@ gui::fit
 
 set die [[ord::get_db_block] getDieArea]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {ord::dbu_to_microns $value}]
-save_image -area $area -resolution 0.15 $::env(BUILD_DIR)/$::env(STAGE).png
+set resolution [expr {[info exists ::env(IMAGE_RESOLUTION)] ? $::env(IMAGE_RESOLUTION) : 0.15}]
+set image [expr {[info exists ::env(IMAGE_FILE)] ? $::env(IMAGE_FILE) : "$::env(BUILD_DIR)/$::env(STAGE).png"}]
+save_image -area $area -resolution $resolution $image
 exit
