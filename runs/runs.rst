@@ -31,6 +31,7 @@ S5     both levels ``--early``, first                    sdc failed (partition: 
 S6     both levels ``--early``                           PARTIAL, every judged check passed
 S7     top ``--only lock,design,bench,mutants``          bench 15 of 15; mutants 28 of 30 (control 18 of 20) with the directed bench; 7 min
 S8     partition ``--only lock,design,bench,mutants``    bench 15 of 15; mutants 30 of 30 (control 20 of 20) with the directed bench; 3.5 min
+S9     ``.ci/run`` on a clean clone of 765b6e3           9 of 9 steps passed in 18 minutes (function sign-off beside the partition's flow)
 =====  ================================================  =========================================================
 
 Run records

@@ -12,7 +12,7 @@ tables at the top).
 ![placed partition](runs/img/btb_bank_place_small.png)
 
 The design is **not signed off**. The figures below come from commit
-`@FIGURES_COMMIT@`; each names the run that produced it (runs/runs.rst).
+`765b6e3`; each names the run that produced it (runs/runs.rst).
 
 ## Targets and results
 
