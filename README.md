@@ -36,12 +36,13 @@ The design is **not signed off**. The figures below come from commit
 
 ## What is closed and what is open
 
-Closed (issue of the trial netlist, in part): the specification, interface,
+Closed: the specification, interface,
 design review and integration notes in `doc/`; the reference model; the full
 RTL at both levels with `WAYS` = 16; the self-checking testbench, whose twelve
 runs pass against the model on every output every cycle; constraints for the
-three modes at both levels; synthesis, floorplan, scan and placement of both
-levels; early sign-off at both levels.
+three modes at both levels; synthesis, floorplan, scan and placement of the
+partition within its timing target, and of the top with its timing open;
+early sign-off at both levels; CI on a clean clone (run S9).
 
 Open, each with its figure in `signoff/pending` where the sign-off command
 judges it:
