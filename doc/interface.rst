@@ -230,7 +230,8 @@ is high in the cycle after edge n when the core is ready and, after edge n,
 the queue and the update input register hold at most seven updates together.
 
 Counters and events follow the slots. For an access read in slot s, the
-allocation and victim events change the occupancy counters at edge s+4, and a
+allocation and victim events change the occupancy counters at edge s+6,
+because they are registered twice on their way to the quota controller, and a
 lookup's parity error counts in ``ENTRY_ERRORS`` at edge s+4. A region error
 counts in ``REGION_ERRORS``, and a region repair is recorded, at the edge that
 samples the prediction.

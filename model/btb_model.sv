@@ -200,6 +200,7 @@ module btb_model (
 
   int          occupancy [4];
   int          occupancy_pending [4];
+  int          occupancy_late [2][4];
   int          entry_errors;
   int          entry_errors_pending;
   int          region_errors;
@@ -600,6 +601,8 @@ module btb_model (
     for (int t = 0; t < 4; t++) begin
       occupancy[t] = 0;
       occupancy_pending[t] = 0;
+      occupancy_late[0][t] = 0;
+      occupancy_late[1][t] = 0;
       misses_pending[t] = 0;
       current_mask[t] = active_mask[t];
       predicted_misses[t] = 0;
@@ -1152,9 +1155,14 @@ module btb_model (
         filter_pointer = filter_index[i];
       end
 
-    // Events decided at the previous edge
+    // Events decided three edges back (s+6)
     for (int t = 0; t < 4; t++) begin
-      occupancy[t] = int'(14'(occupancy[t] + occupancy_pending[t]));
+      occupancy[t] = occupancy[t] + occupancy_late[1][t];
+      // A fault on a valid bit can push a count past 0 or 8,192; it is held at the limit.
+      if (occupancy[t] < 0) occupancy[t] = 0;
+      if (occupancy[t] > 8192) occupancy[t] = 8192;
+      occupancy_late[1][t] = occupancy_late[0][t];
+      occupancy_late[0][t] = occupancy_pending[t];
       occupancy_pending[t] = 0;
     end
     entry_errors = entry_errors + entry_errors_pending > 65535 ? 65535 : entry_errors + entry_errors_pending;

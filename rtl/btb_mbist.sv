@@ -16,6 +16,7 @@ module btb_mbist (
   input  logic [1:0]  table_fail,
   output logic        core_rst,
   output logic        core_ready,
+  output logic        ready_next,
   output logic        bank_bist_en,
   output logic        bank_bist_ce,
   output logic        bank_bist_we,
@@ -85,12 +86,18 @@ module btb_mbist (
   assign table_sweep = rst_q && !sweep_count[8];
   assign bank_sweep = rst_q && (sweep_count[8:6] == 3'd1);
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     if (!rst_q || leaving || mbist_en) begin
-      ready_q <= 1'b0;
+      ready_next = 1'b0;
     end else if (sweep_count == SWEEP_END - 9'd1) begin
-      ready_q <= 1'b1;
+      ready_next = 1'b1;
+    end else begin
+      ready_next = ready_q;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    ready_q <= ready_next;
   end
 
   // rst_q gates the ready so that the ports close right after rst_n is sampled low

@@ -1,7 +1,7 @@
 // Quota controller: current way masks, window statistics and occupancy.
-// Each thread counts its misses and useful updates over a window. At the window
-// end WE we fold the counts into the averages (WE and WE+1), pick the recipient
-// (WE+2) and the donor (WE+3), and move the way at WE+4. A step is remembered
+// Each thread counts its misses and useful updates over a window. We close the
+// counts at the window end WE, fold them into the averages at WE+1, pick the
+// recipient (WE+2) and the donor (WE+3), and move the way at WE+4. A step is remembered
 // until the next window end, which may roll it back.
 module btb_quota (
   input  logic        clk,
@@ -64,6 +64,8 @@ module btb_quota (
   logic        thread_useful [4];
   logic [2:0]  thread_allocations [4];
   logic [2:0]  thread_victims [4];
+  logic [2:0]  allocations_q [4];
+  logic [2:0]  victims_q [4];
   logic [15:0] window_misses [4];
   logic [15:0] predicted_misses [4];
   logic [15:0] longrun_misses [4];
@@ -75,7 +77,10 @@ module btb_quota (
   logic [1:0]  lower_leader;
   logic [1:0]  upper_leader;
   logic [1:0]  recipient_pick;
-  logic [15:0] recipient_misses;
+  logic [3:0]      below_longrun;
+  logic [3:0]      spare;
+  logic [3:0][3:0] fewer_misses;
+  logic [3:0][3:0] less_useful;
   logic [3:0]  is_candidate;
   logic [1:0]  lower_donor;
   logic [1:0]  upper_donor;
@@ -135,6 +140,20 @@ module btb_quota (
     end
   end
 
+  // The per-thread allocation and victim counts are registered ahead of the
+  // occupancy sums.
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < 4; t++) begin
+      if (core_rst) begin
+        allocations_q[t] <= '0;
+        victims_q[t] <= '0;
+      end else begin
+        allocations_q[t] <= thread_allocations[t];
+        victims_q[t] <= thread_victims[t];
+      end
+    end
+  end
+
   for (genvar t = 0; t < 4; t++) begin : g_thread
     btb_quota_thread u_thread (
       .clk              (clk),
@@ -145,8 +164,8 @@ module btb_quota (
       .k                (k),
       .misses           (thread_misses[t]),
       .useful           (thread_useful[t]),
-      .allocations      (thread_allocations[t]),
-      .victims          (thread_victims[t]),
+      .allocations      (allocations_q[t]),
+      .victims          (victims_q[t]),
       .window_misses    (window_misses[t]),
       .predicted_misses (predicted_misses[t]),
       .longrun_misses   (longrun_misses[t]),
@@ -198,21 +217,31 @@ module btb_quota (
   end
 
   // donor, at WE+3
-  assign recipient_misses = predicted_misses[recipient];
+  // The comparisons are registered at every edge. At WE+3 they hold the
+  // averages folded at WE+1 and the masks of the window end, since masks
+  // change only at a commit or an apply, and an apply cancels the decision.
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < 4; t++) begin
+      below_longrun[t] <= predicted_misses[t] < longrun_misses[t];
+      spare[t] <= held[t] > floor[t];
+      for (int other = 0; other < 4; other++) begin
+        fewer_misses[t][other] <= predicted_misses[t] < predicted_misses[other];
+        less_useful[t][other] <= predicted_useful[t] < predicted_useful[other];
+      end
+    end
+  end
 
   always_comb begin
     for (int t = 0; t < 4; t++) begin
-      is_candidate[t] = (predicted_misses[t] < longrun_misses[t])
-                        && (predicted_misses[t] < recipient_misses)
-                        && (held[t] > floor[t]);
+      is_candidate[t] = below_longrun[t] && fewer_misses[t][recipient] && spare[t];
     end
   end
 
   assign lower_found = is_candidate[0] || is_candidate[1];
   assign upper_found = is_candidate[2] || is_candidate[3];
-  assign lower_donor = (!is_candidate[0] || (is_candidate[1] && (predicted_useful[1] < predicted_useful[0]))) ? 2'd1 : 2'd0;
-  assign upper_donor = (!is_candidate[2] || (is_candidate[3] && (predicted_useful[3] < predicted_useful[2]))) ? 2'd3 : 2'd2;
-  assign donor_pick = (!lower_found || (upper_found && (predicted_useful[upper_donor] < predicted_useful[lower_donor]))) ? upper_donor : lower_donor;
+  assign lower_donor = (!is_candidate[0] || (is_candidate[1] && less_useful[1][0])) ? 2'd1 : 2'd0;
+  assign upper_donor = (!is_candidate[2] || (is_candidate[3] && less_useful[3][2])) ? 2'd3 : 2'd2;
+  assign donor_pick = (!lower_found || (upper_found && less_useful[upper_donor][lower_donor])) ? upper_donor : lower_donor;
 
   always_ff @(posedge clk) begin
     if (resolve_stage) begin

@@ -21,6 +21,7 @@ module btb_quota_thread (
 
   logic [15:0] miss_count;
   logic [15:0] useful_count;
+  logic [15:0] window_useful;
   logic [16:0] miss_sum;
   logic [16:0] useful_sum;
   logic [15:0] miss_total;
@@ -61,35 +62,38 @@ module btb_quota_thread (
     end
   end
 
+  // closing useful count
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      window_useful <= '0;
+    end else if (window_end) begin
+      window_useful <= useful_total;
+    end
+  end
+
   // averages
   // (W x V + past) / (W + 1) with W + 1 = 2^k equals V + floor((past - V) / 2^k),
   // and (7 x A + M) / 8 equals A + floor((M - A) / 8). An arithmetic shift of the
-  // signed difference gives the floor exactly. The useful average is folded at
-  // the window end itself, the miss averages one edge later.
+  // signed difference gives the floor exactly. All averages are folded one edge
+  // after the window end, from the closing counts.
   assign miss_difference = {1'b0, predicted_misses} - {1'b0, window_misses};
   assign longrun_difference = {1'b0, window_misses} - {1'b0, longrun_misses};
-  assign useful_difference = {1'b0, predicted_useful} - {1'b0, useful_total};
+  assign useful_difference = {1'b0, predicted_useful} - {1'b0, window_useful};
   assign miss_step = miss_difference >>> k;
   assign longrun_step = longrun_difference >>> 3;
   assign useful_step = useful_difference >>> k;
   assign miss_average = {1'b0, window_misses} + miss_step;
   assign longrun_average = {1'b0, longrun_misses} + longrun_step;
-  assign useful_average = {1'b0, useful_total} + useful_step;
+  assign useful_average = {1'b0, window_useful} + useful_step;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       predicted_misses <= '0;
       longrun_misses <= '0;
+      predicted_useful <= '0;
     end else if (average) begin
       predicted_misses <= miss_average[15:0];
       longrun_misses <= longrun_average[15:0];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      predicted_useful <= '0;
-    end else if (window_end) begin
       predicted_useful <= useful_average[15:0];
     end
   end

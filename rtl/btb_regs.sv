@@ -111,6 +111,7 @@ module btb_regs (
   logic [3:0]  floor_set;
   logic [3:0]  floor_held;
   logic        check_ok;
+  logic        check_ok_q;
   logic        axi_reset;
 
   // write channel
@@ -273,18 +274,22 @@ module btb_regs (
                     && (staged_window[23:4] != 20'd0);
 
   // apply
+  // The check is registered. The staged settings never change at the edge
+  // that writes CTRL, because each bus write carries one register, and the
+  // defaults that axi_aresetn loads always pass.
   always_ff @(posedge clk) begin
     apply_q <= axi_reset || (write_fire && (write_index == CTRL) && axi_wstrb[0] && axi_wdata[2]);
+    check_ok_q <= axi_reset || check_ok;
   end
 
-  assign apply = apply_q && check_ok;
+  assign apply = apply_q && check_ok_q;
   assign apply_mask = staged_mask;
 
   always_ff @(posedge clk) begin
     if (axi_reset) begin
       apply_error <= 1'b0;
     end else if (apply_q) begin
-      apply_error <= !check_ok;
+      apply_error <= !check_ok_q;
     end
   end
 

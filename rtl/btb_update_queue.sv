@@ -1,8 +1,8 @@
 // Eight-entry update queue with per-bank oldest-first issue.
 // Entries stay in place and an order matrix records which of two arrived
 // first, so the head of a bank is its valid entry with no older one of the
-// same bank. Head flags are found from the next state and registered, which
-// keeps the search out of the request path to the partitions.
+// same bank. Head flags are found from the next state and registered per
+// bank, which keeps the search out of the request path to the partitions.
 module btb_update_queue (
   input  logic             clk,
   input  logic             core_rst,
@@ -48,6 +48,7 @@ module btb_update_queue (
   logic [Entries-1:0][7:0]   region;
   logic [Entries-1:0]        correct;
   logic [Entries-1:0][5:0]   age;
+  logic [Entries-1:0]        urgent;
   // older[i][j] is set when entry i arrived before entry j
   logic [Entries-1:0][Entries-1:0] older;
 
@@ -62,15 +63,6 @@ module btb_update_queue (
   logic [Entries-1:0]        valid_next;
   logic [3:0]                count_next;
 
-  // Head of each bank
-  always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      for (int i = 0; i < Entries; i++) begin
-        head_select[b][i] = is_head[i] & (bank[i] == 2'(b));
-      end
-    end
-  end
-
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       head_valid[b]   = |head_select[b];
@@ -84,7 +76,7 @@ module btb_update_queue (
       head_correct[b] = 1'b0;
       for (int i = 0; i < Entries; i++) begin
         if (head_select[b][i]) begin
-          head_urgent[b]  = head_urgent[b]  | (age[i] == UrgentAge);
+          head_urgent[b]  = head_urgent[b]  | urgent[i];
           head_set[b]     = head_set[b]     | set[i];
           head_tag[b]     = head_tag[b]     | tag[i];
           head_thread[b]  = head_thread[b]  | thread[i];
@@ -135,15 +127,23 @@ module btb_update_queue (
     end
   end
 
+  // The head flags are also kept per bank, so that a bank's head needs no
+  // bank compare in the request path.
   always_ff @(posedge clk) begin
     if (core_rst) begin
-      valid   <= '0;
-      is_head <= '0;
-      room    <= 1'b1;
+      valid       <= '0;
+      is_head     <= '0;
+      head_select <= '0;
+      room        <= 1'b1;
     end else begin
       valid   <= valid_next;
       is_head <= head_next;
-      room    <= (count_next + 4'(accept)) <= 4'd7;
+      for (int b = 0; b < 4; b++) begin
+        for (int i = 0; i < Entries; i++) begin
+          head_select[b][i] <= head_next[i] & (bank_next[i] == 2'(b));
+        end
+      end
+      room <= (count_next + 4'(accept)) <= 4'd7;
     end
   end
 
@@ -159,8 +159,10 @@ module btb_update_queue (
         region[i]      <= push_region;
         correct[i]     <= push_correct;
         age[i]         <= '0;
+        urgent[i]      <= 1'b0;
       end else if (age[i] != UrgentAge) begin
-        age[i] <= age[i] + 6'd1;
+        age[i]    <= age[i] + 6'd1;
+        urgent[i] <= age[i] == UrgentAge - 6'd1;
       end
     end
   end

@@ -74,6 +74,11 @@ module iridium_btb (
   logic core_clear;
   logic core_ready;
   logic bank_rst_n;
+  logic core_rst_next;
+  logic ready_next;
+  logic north_rst;
+  logic north_ready;
+  logic north_clear;
 
   // Outputs and input registers that are seen in the cycle after the reset
   // edge are cleared from the raw inputs at that edge. Everything else follows
@@ -85,7 +90,20 @@ module iridium_btb (
     bank_rst_n <= ~core_rst;
   end
 
-  assign core_clear = ~rst_n | (mbist_en_q & ~mbist_en) | core_rst;
+  assign core_rst_next = ~rst_n | (mbist_en_q & ~mbist_en);
+  assign core_clear = core_rst_next | core_rst;
+
+  // North-band copies of the core reset and ready
+  // The arbiter, queue, region logic and prediction outputs take copies of
+  // core_rst and core_ready, loaded from the same next state as the
+  // sequencer's own registers, so that no slot decision or port ready waits
+  // for a signal from the south band.
+  always_ff @(posedge clk) begin
+    north_rst   <= core_rst_next;
+    north_ready <= ready_next & rst_n;
+  end
+
+  assign north_clear = core_rst_next | north_rst;
 
   // Configuration and status
   logic        cfg_isolate;
@@ -186,6 +204,10 @@ module iridium_btb (
   logic             counted_push;
   logic [1:0]       counted_push_thread;
   logic             counted_push_correct;
+  logic [3:0]       counted_evt_valid;
+  logic [3:0][1:0]  counted_evt_thread;
+  logic [3:0]       counted_evt_victim_valid;
+  logic [3:0][1:0]  counted_evt_victim_thread;
 
   // Region tables
   logic             region_slot;
@@ -222,9 +244,9 @@ module iridium_btb (
 
   btb_arbiter u_arbiter (
     .clk                  (clk),
-    .core_rst             (core_rst),
-    .core_clear           (core_clear),
-    .core_ready           (core_ready),
+    .core_rst             (north_rst),
+    .core_clear           (north_clear),
+    .core_ready           (north_ready),
     .lkp_valid            ({lkp1_valid, lkp0_valid}),
     .lkp_ready            ({lkp1_ready, lkp0_ready}),
     .lkp_addr             ({lkp1_addr, lkp0_addr}),
@@ -254,9 +276,9 @@ module iridium_btb (
 
   btb_region_filter u_region_filter (
     .clk          (clk),
-    .core_rst     (core_rst),
-    .core_clear   (core_clear),
-    .core_ready   (core_ready),
+    .core_rst     (north_rst),
+    .core_clear   (north_clear),
+    .core_ready   (north_ready),
     .upd_valid    (upd_valid),
     .upd_ready    (upd_ready),
     .upd_addr     (upd_addr[47:2]),
@@ -286,7 +308,7 @@ module iridium_btb (
 
   btb_update_queue u_update_queue (
     .clk          (clk),
-    .core_rst     (core_rst),
+    .core_rst     (north_rst),
     .push         (push),
     .push_bank    (push_bank),
     .push_set     (push_set),
@@ -313,8 +335,8 @@ module iridium_btb (
 
   btb_prediction u_prediction (
     .clk                  (clk),
-    .core_rst             (core_rst),
-    .core_clear           (core_clear),
+    .core_rst             (north_rst),
+    .core_clear           (north_clear),
     .lookup_issued        (lookup_issued),
     .lookup_issued_bank   (lookup_issued_bank),
     .lookup_issued_thread (lookup_issued_thread),
@@ -349,8 +371,8 @@ module iridium_btb (
   // Region tables, one per fetch port, with the macros at the top level
   btb_region_table u_table0 (
     .clk         (clk),
-    .core_rst    (core_rst),
-    .core_clear  (core_clear),
+    .core_rst    (north_rst),
+    .core_clear  (north_clear),
     .read_valid  (region_read[0]),
     .read_index  (region_read_index[0]),
     .read_keep   (region_keep[0]),
@@ -385,8 +407,8 @@ module iridium_btb (
 
   btb_region_table u_table1 (
     .clk         (clk),
-    .core_rst    (core_rst),
-    .core_clear  (core_clear),
+    .core_rst    (north_rst),
+    .core_clear  (north_clear),
     .read_valid  (region_read[1]),
     .read_index  (region_read_index[1]),
     .read_keep   (region_keep[1]),
@@ -623,7 +645,21 @@ module iridium_btb (
     counted_push_correct <= push_correct;
   end
 
-  // Quota controller, counting bank events only for accesses we issued
+  // Bank events of the updates we issued, registered at the quota's end of
+  // the spine like the counts above
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      counted_evt_valid <= '0;
+      counted_evt_victim_valid <= '0;
+    end else begin
+      counted_evt_valid <= evt_valid & update_issued;
+      counted_evt_victim_valid <= evt_victim_valid & update_issued;
+    end
+    counted_evt_thread <= evt_thread;
+    counted_evt_victim_thread <= evt_victim_thread;
+  end
+
+  // Quota controller
   btb_quota u_quota (
     .clk               (clk),
     .core_rst          (core_rst),
@@ -641,10 +677,10 @@ module iridium_btb (
     .upd_accept        (counted_push),
     .upd_thread        (counted_push_thread),
     .upd_correct       (counted_push_correct),
-    .evt_valid         (evt_valid & update_issued),
-    .evt_thread        (evt_thread),
-    .evt_victim_valid  (evt_victim_valid & update_issued),
-    .evt_victim_thread (evt_victim_thread),
+    .evt_valid         (counted_evt_valid),
+    .evt_thread        (counted_evt_thread),
+    .evt_victim_valid  (counted_evt_victim_valid),
+    .evt_victim_thread (counted_evt_victim_thread),
     .cur_mask          (cur_mask),
     .occupancy         (occupancy),
     .step_pending      (step_pending),
@@ -707,6 +743,7 @@ module iridium_btb (
     .table_fail        (table_fail),
     .core_rst          (core_rst),
     .core_ready        (core_ready),
+    .ready_next        (ready_next),
     .bank_bist_en      (bank_bist_en),
     .bank_bist_ce      (bank_bist_ce),
     .bank_bist_we      (bank_bist_we),
