@@ -130,22 +130,32 @@ module btb_arbiter (
   // Fetch handshake
   assign lkp_ready = {2{core_ready & ~core_rst}} & (~held | issue);
 
+  // The lookup fields load at every transfer, even at a reset edge, where
+  // held stays clear and nothing reads them. This keeps the raw rst_n input
+  // off their enables.
   always_ff @(posedge clk) begin
     for (int p = 0; p < 2; p++) begin
       if (core_clear) begin
         held[p]      <= 1'b0;
         held_wait[p] <= '0;
       end else if (lkp_valid[p] && lkp_ready[p]) begin
-        held[p]        <= 1'b1;
-        held_wait[p]   <= '0;
-        held_bank[p]   <= lkp_addr[p][3:2];
-        held_set[p]    <= lkp_addr[p][10:4];
-        held_tag[p]    <= lkp_addr[p][43:11] ^ {lkp_addr[p][47:44], 29'b0};
-        held_thread[p] <= lkp_thread[p];
+        held[p]      <= 1'b1;
+        held_wait[p] <= '0;
       end else if (issue[p]) begin
         held[p] <= 1'b0;
       end else if (held[p] && held_wait[p] != 3'd7) begin
         held_wait[p] <= held_wait[p] + 3'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 2; p++) begin
+      if (lkp_valid[p] && lkp_ready[p]) begin
+        held_bank[p]   <= lkp_addr[p][3:2];
+        held_set[p]    <= lkp_addr[p][10:4];
+        held_tag[p]    <= lkp_addr[p][43:11] ^ {lkp_addr[p][47:44], 29'b0};
+        held_thread[p] <= lkp_thread[p];
       end
     end
   end

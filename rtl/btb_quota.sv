@@ -1,8 +1,8 @@
 // Quota controller: current way masks, window statistics and occupancy.
 // Each thread counts its misses and useful updates over a window. We close the
-// counts at the window end WE, fold them into the averages at WE+1, pick the
-// recipient (WE+2) and the donor (WE+3), and move the way at WE+4. A step is remembered
-// until the next window end, which may roll it back.
+// counts at the window end WE, fold them into the averages over WE+1 and WE+2,
+// pick the recipient and the donor at WE+3, and move the way at WE+4. A step
+// is remembered until the next window end, which may roll it back.
 module btb_quota (
   input  logic        clk,
   input  logic        core_rst,
@@ -55,8 +55,8 @@ module btb_quota (
   logic [23:0] window_count_next;
   logic        window_end;
   logic        average_stage;
+  logic        fold_stage;
   logic        select_stage;
-  logic        resolve_stage;
   logic        commit_stage;
   logic        decide;
 
@@ -74,13 +74,10 @@ module btb_quota (
   logic [4:0]  floor [4];
   logic [4:0]  held [4];
 
-  logic [1:0]  lower_leader;
-  logic [1:0]  upper_leader;
   logic [1:0]  recipient_pick;
-  logic [3:0]      below_longrun;
-  logic [3:0]      spare;
   logic [3:0][3:0] fewer_misses;
   logic [3:0][3:0] less_useful;
+  logic [3:0]      most_misses;
   logic [3:0]  is_candidate;
   logic [1:0]  lower_donor;
   logic [1:0]  upper_donor;
@@ -88,7 +85,6 @@ module btb_quota (
   logic        upper_found;
   logic [1:0]  donor_pick;
 
-  logic [1:0]  recipient;
   logic        rollback_due;
   logic [1:0]  record_donor;
   logic [1:0]  record_recipient;
@@ -160,7 +156,8 @@ module btb_quota (
       .reset            (core_rst),
       .restart          (apply),
       .window_end       (window_end),
-      .average          (average_stage),
+      .difference       (average_stage),
+      .average          (fold_stage),
       .k                (k),
       .misses           (thread_misses[t]),
       .useful           (thread_useful[t]),
@@ -182,14 +179,14 @@ module btb_quota (
   always_ff @(posedge clk) begin
     if (core_rst) begin
       average_stage <= 1'b0;
+      fold_stage <= 1'b0;
       select_stage <= 1'b0;
-      resolve_stage <= 1'b0;
       commit_stage <= 1'b0;
     end else begin
       average_stage <= window_end;
-      select_stage <= average_stage;
-      resolve_stage <= select_stage;
-      commit_stage <= resolve_stage;
+      fold_stage <= average_stage;
+      select_stage <= fold_stage;
+      commit_stage <= select_stage;
     end
   end
 
@@ -201,39 +198,44 @@ module btb_quota (
     end
   end
 
-  // recipient, at WE+2
-  // Both choices are pairwise knockouts in which the lower thread wins a tie.
-  assign lower_leader = (predicted_misses[1] > predicted_misses[0]) ? 2'd1 : 2'd0;
-  assign upper_leader = (predicted_misses[3] > predicted_misses[2]) ? 2'd3 : 2'd2;
-  assign recipient_pick = (predicted_misses[upper_leader] > predicted_misses[lower_leader]) ? upper_leader : lower_leader;
-
   always_ff @(posedge clk) begin
     if (average_stage) begin
       rollback_due <= {1'b0, window_misses[record_donor]} > ({1'b0, record_misses} + {1'b0, threshold});
     end
-    if (select_stage) begin
-      recipient <= recipient_pick;
-    end
   end
 
-  // donor, at WE+3
-  // The comparisons are registered at every edge. At WE+3 they hold the
-  // averages folded at WE+1 and the masks of the window end, since masks
-  // change only at a commit or an apply, and an apply cancels the decision.
-  always_ff @(posedge clk) begin
+  // recipient and donor, at WE+3
+  // Every comparison is made side by side. The recipient has the most
+  // predicted misses, and the lower thread wins a tie. The donor choice is a
+  // pairwise knockout on predicted useful counts, again won by the lower
+  // thread on a tie.
+  always_comb begin
     for (int t = 0; t < 4; t++) begin
-      below_longrun[t] <= predicted_misses[t] < longrun_misses[t];
-      spare[t] <= held[t] > floor[t];
       for (int other = 0; other < 4; other++) begin
-        fewer_misses[t][other] <= predicted_misses[t] < predicted_misses[other];
-        less_useful[t][other] <= predicted_useful[t] < predicted_useful[other];
+        fewer_misses[t][other] = predicted_misses[t] < predicted_misses[other];
+        less_useful[t][other] = predicted_useful[t] < predicted_useful[other];
+      end
+    end
+    for (int t = 0; t < 4; t++) begin
+      most_misses[t] = 1'b1;
+      for (int other = 0; other < 4; other++) begin
+        if ((other < t) && !fewer_misses[other][t]) begin
+          most_misses[t] = 1'b0;
+        end
+        if ((other > t) && fewer_misses[t][other]) begin
+          most_misses[t] = 1'b0;
+        end
       end
     end
   end
 
+  assign recipient_pick = most_misses[3] ? 2'd3 : most_misses[2] ? 2'd2 : most_misses[1] ? 2'd1 : 2'd0;
+
   always_comb begin
     for (int t = 0; t < 4; t++) begin
-      is_candidate[t] = below_longrun[t] && fewer_misses[t][recipient] && spare[t];
+      is_candidate[t] = (predicted_misses[t] < longrun_misses[t])
+                        && |(most_misses & fewer_misses[t])
+                        && (held[t] > floor[t]);
     end
   end
 
@@ -244,11 +246,11 @@ module btb_quota (
   assign donor_pick = (!lower_found || (upper_found && less_useful[upper_donor][lower_donor])) ? upper_donor : lower_donor;
 
   always_ff @(posedge clk) begin
-    if (resolve_stage) begin
+    if (select_stage) begin
       move_step <= !step_pending && (lower_found || upper_found);
       move_rollback <= step_pending && rollback_due;
       move_from <= step_pending ? record_recipient : donor_pick;
-      move_to <= step_pending ? record_donor : recipient;
+      move_to <= step_pending ? record_donor : recipient_pick;
     end
   end
 

@@ -4,6 +4,7 @@ module btb_quota_thread (
   input  logic        reset,
   input  logic        restart,
   input  logic        window_end,
+  input  logic        difference,
   input  logic        average,
   input  logic [1:0]  k,
   input  logic [1:0]  misses,
@@ -22,6 +23,7 @@ module btb_quota_thread (
   logic [15:0] miss_count;
   logic [15:0] useful_count;
   logic [15:0] window_useful;
+  logic [1:0]  shift;
   logic [16:0] miss_sum;
   logic [16:0] useful_sum;
   logic [15:0] miss_total;
@@ -74,14 +76,20 @@ module btb_quota_thread (
   // averages
   // (W x V + past) / (W + 1) with W + 1 = 2^k equals V + floor((past - V) / 2^k),
   // and (7 x A + M) / 8 equals A + floor((M - A) / 8). An arithmetic shift of the
-  // signed difference gives the floor exactly. All averages are folded one edge
-  // after the window end, from the closing counts.
-  assign miss_difference = {1'b0, predicted_misses} - {1'b0, window_misses};
-  assign longrun_difference = {1'b0, window_misses} - {1'b0, longrun_misses};
-  assign useful_difference = {1'b0, predicted_useful} - {1'b0, window_useful};
-  assign miss_step = miss_difference >>> k;
+  // signed difference gives the floor exactly. The differences and k are
+  // registered one edge after the window end and the averages one edge later.
+  always_ff @(posedge clk) begin
+    if (difference) begin
+      shift <= k;
+      miss_difference <= {1'b0, predicted_misses} - {1'b0, window_misses};
+      longrun_difference <= {1'b0, window_misses} - {1'b0, longrun_misses};
+      useful_difference <= {1'b0, predicted_useful} - {1'b0, window_useful};
+    end
+  end
+
+  assign miss_step = miss_difference >>> shift;
   assign longrun_step = longrun_difference >>> 3;
-  assign useful_step = useful_difference >>> k;
+  assign useful_step = useful_difference >>> shift;
   assign miss_average = {1'b0, window_misses} + miss_step;
   assign longrun_average = {1'b0, longrun_misses} + longrun_step;
   assign useful_average = {1'b0, window_useful} + useful_step;

@@ -77,6 +77,82 @@ band. The core reset from the MBIST controller in the south band to the
 queue in the north band is a high fan-out net that global placement does not
 buffer; it is judged after repair.
 
+Partition placement 3 (run 7)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The same RTL and scripts as run 5, rebuilt from an empty build folder on a
+new machine, with the flow's corner report added. Synthesis gave 26,405 cells
+(24,025 without ABC's buffers). Global placement took 381 s and placement
+133 s at eight threads::
+
+   vt share: 1334 of 29465 cells SLVT (4.5%, at most 32%)
+   Design area 17001 um^2 50% utilization.
+   corner SS: setup WNS 17.8 ps, TNS 0.000 ns; hold WNS -6.6 ps, TNS -0.391 ns
+   corner FF: setup WNS 163.6 ps, TNS 0.000 ns; hold WNS -6.5 ps, TNS -0.385 ns
+
+Hold is read with ideal clocks and is not judged before the clock tree.
+
+Top placement 3 (run 8, stopped)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the abstract of run 7, global placement read -5,268 ps and electrical
+repair brought it to -2,052 ps (TNS -1,416 ns over 1,852 endpoints). Setup
+repair had not finished its first pass after 25 minutes, and the run was
+stopped. Every one of the worst 30 paths started at the core reset::
+
+   rst_q$_DFF_P_/QN              112.9
+   wire15309 .. wire15307        400.2   (to the sequencer in the south band)
+   _18170_/Y (NAND2x1)           608.9   core_rst = !rst_q || exit_q
+   wire15109 .. fanout_buffer_319  1028.0  (back up the spine)
+   ...
+   u_bank2/req_valid (btb_bank)  2571.1
+
+``core_rst`` was formed in the MBIST controller in the south band and used
+without a register in the arbiter's slot decision and in both port readies in
+the north band, so the reset crossed the die twice in one cycle. With the
+reset paths set aside, the next classes were the bank events into the
+occupancy counters (-644 ps, the arbiter's issue history across the die and a
+14-bit add in one cycle), the apply check into the quota's window counters
+(-634 ps, a 16-bit population count per thread), the donor choice (-678 ps,
+three chained 16-bit compares behind a four-way multiplexer), the useful
+average (three chained 17-bit adders) and the queue heads into the bank
+requests (-678 ps).
+
+The fixes are in the RTL: the north units take copies of ``core_rst`` and
+``core_ready`` loaded from the same next state as the sequencer's registers
+(``north_rst``, ``north_ready``), so nothing observable changes; the apply
+check is registered, which is exact because the staged settings never change
+at the edge that writes CTRL; the bank events are registered at the quota's
+end of the spine and counted once more before the occupancy sums, so the
+occupancy counters now change at edge s+6 (interface, counters and events);
+the donor comparisons are made side by side; and the update queue keeps its
+head flags per bank. The bench passed 15 of 15 with the model moved to s+6.
+
+Top placement 4 (run 9)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+With those changes and a buffer at every port, global placement read
+-2,624 ps before repair, electrical repair -816 ps, and setup repair ended
+at -525.5 ps (TNS -56.8 ns) in 7 minutes::
+
+   -525.5  u_table1.word[1]              pred1_hit
+   -249.9  u_arbiter.held_bank[1]        u_bank3/req_op[1]
+   -211.9  u_prediction.pred_valid[1]    pred1_valid
+   -189.9  u_quota...predicted_misses    u_quota.recipient[0]
+   -184.5  rst_n                         u_arbiter.held_set[2]
+   -182.4  u_regs.k[0]                   u_quota...predicted_useful[15]
+
+Three causes were left. The fetch and prediction pins were spread along the
+whole north edge, so a prediction register stood up to 600 ps of wire from
+its pin. The wires from the arbiter to the partitions' request pins were not
+buffered (1,237 ps of slew at ``u_bank3/req_op[1]``), because the abstract's
+pins carry no slew limit. The quota's averages, recipient choice and the raw
+``rst_n`` into the arbiter's lookup fields were logic depth. Run 10 gathers
+the fetch pins above the spine and the update pins at the north end of the
+east edge, limits repaired wires to 200 um, folds the averages over two
+edges with the recipient and donor chosen together at WE+3 (so masks still
+change at WE+4), and loads the arbiter's lookup fields without the reset.
+
 Testbench compile time (runs S1 and S2)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

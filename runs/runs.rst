@@ -15,6 +15,9 @@ no.    run                         stage       WNS (ps)   TNS (ns)  hold    over
 4      top, placement 1            placement   -890.9     -497.4    n/m     n/m       n/m    32,846 cells
 5      partition, placement 2      placement   +16.9      0.0       n/m     n/m       n/m    33,252 cells, 17,045 um2, 50%
 6      top, global placement 2     gplace      -519.0     -240.5    n/m     n/m       n/m    33,272 cells
+7      partition, placement 3      placement   +17.8      0.0       n/m     n/m       n/m    32,802 cells, 17,001 um2, 50%
+8      top, placement 3 (stopped)  repair      -2,051.5   -1,415.6  n/m     n/m       n/m    --
+9      top, placement 4            placement   -525.5     -56.8     n/m     n/m       n/m    31,711 cells
 =====  ==========================  ==========  =========  ========  ======  ========  =====  ==============================
 
 n/m: not measured at this stage. Further rows are added by each later run;

@@ -120,3 +120,25 @@ proc join_bands {} {
   }
   puts "bands: $joined cells joined by location"
 }
+
+# Port buffers stand at their pins, moved inside the core, so that they join
+# the band that holds the pin.
+proc place_port_buffers {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} {
+      continue
+    }
+    set inst [[lindex [$net getITerms] 0] getInst]
+    if {![string match {input*} [$inst getName]] && ![string match {output*} [$inst getName]]} {
+      continue
+    }
+    set pin [$bterm getBBox]
+    set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
+    set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+}

@@ -45,6 +45,10 @@ source $flow_dir/scan/stitch.tcl
 # pins by the placed cells
 source $flow_dir/iridium_btb/pins.tcl
 
+# A buffer at each port's pin, so that repair buffers the wire inside.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+place_port_buffers
+
 # buffer trees for the scan enable, resets and wide selects
 buffer_high_fanout $fanout_limit $fanout_leaf_buffer $fanout_trunk_buffer $fanout_leaf $fanout_branch
 global_connect

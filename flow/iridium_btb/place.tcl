@@ -10,13 +10,14 @@ load_design $::env(BUILD_DIR)/gplace.odb
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 
 # electrical repair
+# The partitions' abstract pins carry no slew limit, so repair would leave
+# a long wire to them unbuffered without a length limit.
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length $max_wire_length
 join_bands
 # Repair puts repeaters of long nets on the Steiner route, which may cross a
-# partition: they may move up to half a partition (in sites and rows) to
-# reach a row.
-set legalize_displacement {2000 400}
+# partition: they may move up to half a partition (microns) to reach a row.
+set legalize_displacement {100 90}
 detailed_placement -max_displacement $legalize_displacement
 optimize_mirroring
 

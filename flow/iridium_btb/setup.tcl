@@ -20,6 +20,8 @@ set bank_pattern {u_bank*}
 set table_pattern {*u_region*u_macro}
 set macro_orientations {u_bank0 R0 u_bank1 MY u_bank2 R0 u_bank3 MY *u_region0* MY *u_region1* R0}
 set hor_pin_layers {M4 M6}
+set fetch_pin_span 150.0
+set update_pin_span 90.0
 set ver_pin_layers {M5 M7}
 
 # scan
@@ -33,10 +35,15 @@ set mesh_pitch 21.6
 
 # placement
 # Quota, bus registers and MBIST in the south band, fetch, arbiter, update
-# queue, prediction and region logic in the north band
-set south_modules {u_quota.* u_regs.* u_mbist.*}
-set north_modules {u_arbiter.* u_update_queue.* u_prediction.* u_region_filter.* u_table0.* u_table1.* counted_*}
+# queue, prediction and region logic in the north band, with their copies of
+# the core reset (north_*). The quota's count registers (counted_*) stand at
+# the quota's end of the spine, so that the cycle that crosses the die has no
+# arithmetic in it.
+set south_modules {u_quota.* u_regs.* u_mbist.* counted_*}
+set north_modules {north_* u_arbiter.* u_update_queue.* u_prediction.* u_region_filter.* u_table0.* u_table1.*}
 set place_density 0.55
+set port_buffer BUFx4_ASAP7_75t_R
+set max_wire_length 200
 set fanout_limit 48
 set fanout_leaf_buffer BUFx4_ASAP7_75t_R
 set fanout_trunk_buffer BUFx12f_ASAP7_75t_R
