@@ -105,7 +105,7 @@ The chip's test controller runs the memory test as follows:
    finishes those already accepted.
 #. Raise ``mbist_start``. The march waits until the block has been idle for
    eight cycles, so it can be raised together with ``mbist_en``.
-#. Wait for ``mbist_done``, 2,564 cycles after the march starts.
+#. Wait for ``mbist_done``, 2,565 cycles after the march starts.
    ``mbist_fail`` shows whether any macro failed, and ``MBIST_FAIL`` and
    ``MBIST_STATUS`` over AXI4-Lite say which.
 #. Drop ``mbist_start`` and then ``mbist_en``. The block resets its core,

@@ -358,7 +358,7 @@ MBIST result registers are cleared. The march runs March C- (up w0; up r0 w1;
 up r1 w0; down r0 w1; down r1 w0; up r0) on all 34 macros at once, with all-0
 and all-1 words, one operation a cycle: 640 cycles for the bank macros and
 2,560 for the region tables. ``mbist_done`` rises in the cycle after edge
-S+2,564, together with ``mbist_fail`` when any macro failed and the result
+S+2,565, together with ``mbist_fail`` when any macro failed and the result
 registers ``MBIST_FAIL`` and ``MBIST_STATUS``. ``mbist_done`` and ``mbist_fail``
 stay high until the first edge that samples ``mbist_en`` low, or the core
 reset at e+1. The result

@@ -36,25 +36,46 @@ The quota controller at the top counts lookups, misses and useful updates per
 thread and window, and moves one way at a time from a thread that can spare it
 to the thread that misses most. Moving a way needs no flush.
 
-===================================================  ===============  =================
-unit                                                 level            estimate (cells)
-===================================================  ===============  =================
-request and read stage, 2,048 capture flops          ``btb_bank``     7,000
-compare, parity and hit select                       ``btb_bank``     4,000
-pseudo-LRU flops and victim choice                   ``btb_bank``     5,500
-write-data registers, BIST collar, events            ``btb_bank``     7,000
-fetch input, arbiter, spine, prediction output       ``iridium_btb``  4,000
-region tables, recent-region filter, region writes   ``iridium_btb``  2,000
-update queue and issue                               ``iridium_btb``  2,500
-quota controller                                     ``iridium_btb``  3,000
-AXI4-Lite interface and registers                    ``iridium_btb``  1,500
-MBIST controller                                     ``iridium_btb``  1,000
-===================================================  ===============  =================
+===================================================  ===============  ==========  ================
+unit                                                 level            plan        trial synthesis
+===================================================  ===============  ==========  ================
+request and read stage, 2,048 capture flops          ``btb_bank``     7,000       9,973
+compare, parity and hit select                       ``btb_bank``     4,000       6,092
+pseudo-LRU flops and victim choice                   ``btb_bank``     5,500       12,174
+write-data registers, BIST collar, events            ``btb_bank``     7,000       4,779
+fetch input, arbiter, spine, prediction output       ``iridium_btb``  4,000       1,978
+region tables, recent-region filter, region writes   ``iridium_btb``  2,000       3,446
+update queue and issue                               ``iridium_btb``  2,500       4,232
+quota controller                                     ``iridium_btb``  3,000       6,993
+AXI4-Lite interface and registers                    ``iridium_btb``  1,500       2,025
+MBIST controller                                     ``iridium_btb``  1,000       610
+===================================================  ===============  ==========  ================
 
-The block implementation specification estimates 22,000 cells per partition
-and 14,000 at the top, 102,000 in all. The breakdown above gives 23,500 per
-partition (108,000 in all) because of the write-data registers. Trial
-synthesis decides, and the estimate is corrected rather than the macro count.
+The block implementation specification estimated 22,000 cells per partition
+and 14,000 at the top, 102,000 in all. The trial-synthesis column counts each
+unit in a synthesis that keeps the hierarchy (``make units-btb_bank`` and
+``make units-iridium_btb``), so it includes ABC's buffers and misses the
+optimization across unit boundaries, and reads about a quarter high. The
+level figures come from the flattened synthesis that the flow uses, without
+ABC's buffers, which placement removes first:
+
+===============  ===========  ==================  ===================
+level            estimate     flat synthesis      corrected estimate
+===============  ===========  ==================  ===================
+``btb_bank``     22,000       24,025              24,000
+``iridium_btb``  14,000       16,491              16,500
+block            102,000      112,591             112,500
+===============  ===========  ==================  ===================
+
+The partition is 9% over its estimate and the top 18% over, so the estimates
+are corrected to 24,000 and 16,500 cells. ``WAYS`` stays 16, the only value
+that gives the 34 macros. The pseudo-LRU state is the largest difference: its
+1,920 flops each take a synchronous reset and a write enable, and the set
+read is a 128-to-1 multiplexer 15 bits wide. The quota
+controller holds four sets of 14-bit window counts, averages and occupancy
+counters, and the update queue holds eight full update payloads with their
+slot and bank state. Both hold only the state that the quota and update
+sections below ask for.
 
 Entries and regions
 -------------------
@@ -302,7 +323,7 @@ quantity                               value
 March C- operations per word           10
 bank macros (64 words)                 640 cycles
 region tables (256 words)              2,560 cycles
-march start to ``mbist_done``          2,564 cycles
+march start to ``mbist_done``          2,565 cycles
 limit                                  4,000 cycles
 zeroing sweep, reset to ready          260 cycles
 =====================================  ======================================

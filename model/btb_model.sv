@@ -83,7 +83,7 @@ module btb_model (
   localparam logic [15:0] DEFAULT_THRESHOLD = 16'd64;
 
   localparam int SWEEP_READY = 261;    // edges R to R+260
-  localparam int MARCH_LENGTH = 2564;  // done at S+2,564
+  localparam int MARCH_LENGTH = 2565;  // done at S+2,565
   // March operation i acts on the macros at edge S+2+i, the bank macros in the
   // first 640 operations. Only a flip planted during a march depends on this.
   localparam int MARCH_LEAD = 2;

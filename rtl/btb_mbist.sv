@@ -52,7 +52,7 @@ module btb_mbist (
   logic       start;
   logic       stop;
   logic       table_last;
-  logic [2:0] drain;
+  logic [3:0] drain;
   logic       capture;
   logic       bank_sweep;
   logic       table_sweep;
@@ -163,17 +163,17 @@ module btb_mbist (
   );
 
   // drain of the last table read
-  // The last read is registered at S+2,560 and its fail bit is set by S+2,563,
-  // so the results are taken at S+2,564.
+  // The last read is registered at S+2,560 and its fail bit is set by S+2,564,
+  // so the results are taken at S+2,565.
   always_ff @(posedge clk) begin
     if (stop) begin
-      drain <= 3'd0;
+      drain <= 4'd0;
     end else begin
-      drain <= {drain[1:0], table_last};
+      drain <= {drain[2:0], table_last};
     end
   end
 
-  assign capture = drain[2] && !stop;
+  assign capture = drain[3] && !stop;
 
   // handshake outputs
   always_ff @(posedge clk) begin

@@ -28,6 +28,8 @@ module btb_prediction (
   output logic [1:0][7:0]  read_index,
   output logic [1:0]       read_keep,
   input  logic [1:0][33:0] region_word,
+  input  logic [1:0]       region_word_good,
+  input  logic [1:0]       region_word_error,
 
   // predictions
   output logic [1:0]       pred_valid,
@@ -122,8 +124,8 @@ module btb_prediction (
   // Region check after the flops
   always_comb begin
     for (int p = 0; p < 2; p++) begin
-      region_parity_bad[p] = ^region_word[p];
-      region_good[p]       = region_word[p][33] & ~region_parity_bad[p];
+      region_parity_bad[p] = region_word_error[p];
+      region_good[p]       = region_word_good[p];
       pred_hit[p]          = entry_hit[p] & region_good[p];
       region_error[p]      = pred_valid[p] & entry_hit[p] & ~region_good[p];
       pred_target[p]       = {region_word[p][32:1], pred_low[p]};

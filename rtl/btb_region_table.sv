@@ -1,8 +1,9 @@
 // Region table logic around one 256x34 macro: BIST muxes, capture flops and compare.
 // The functional access is driven in the cycle before E5, and the word is
-// captured at E6, cleared unless the lookup hit so that a miss predicts zero.
-// BIST commands arrive registered and act at the macro on the next edge, the
-// read data is compared one edge later and a fail bit set the edge after.
+// captured at E6 and shown only when the lookup hit, so that a miss predicts
+// zero. BIST commands arrive registered and act at the macro on the next edge,
+// the read data is captured one edge later, compared the edge after, and a
+// fail bit set the edge after that.
 module btb_region_table (
   input  logic        clk,
   input  logic        core_rst,
@@ -16,6 +17,8 @@ module btb_region_table (
   input  logic [7:0]  write_index,
   input  logic [33:0] write_word,
   output logic [33:0] word,
+  output logic        word_good,
+  output logic        word_error,
 
   // BIST
   input  logic        bist_en,
@@ -36,9 +39,13 @@ module btb_region_table (
   input  logic [33:0] macro_rdata
 );
 
-  logic [33:0] read_word;
+  logic [33:0] captured;
+  logic        keep;
   logic        check_read;
   logic        expect_read;
+  logic        check_captured;
+  logic        expect_captured;
+  logic        captured_odd;
   logic        mismatch;
 
   // BIST muxes at the macro pins
@@ -47,29 +54,40 @@ module btb_region_table (
   assign macro_addr  = bist_en ? bist_addr : (write_valid ? write_index : read_index);
   assign macro_wdata = bist_en ? {34{bist_wdata}} : write_word;
 
-  // Every rd_out bit drives one gate, which feeds the capture flop and the
-  // BIST compare. The capture flops stay zero in a march because they drive
+  // Capture flops
+  // Each rd_out bit drives its capture flop alone. The word is shown only
+  // after a lookup hit and never during a march, because it drives
   // predN_target directly.
-  assign read_word = macro_rdata & {34{read_keep | check_read}};
+  always_ff @(posedge clk) begin
+    captured <= macro_rdata;
+  end
 
   always_ff @(posedge clk) begin
     if (core_clear) begin
-      word <= '0;
+      keep <= 1'b0;
     end else begin
-      word <= read_word & {34{~check_read}};
+      keep <= read_keep & ~check_read;
     end
   end
+
+  assign captured_odd = ^captured;
+  assign word         = captured & {34{keep}};
+  assign word_good    = keep & captured[33] & ~captured_odd;
+  assign word_error   = keep & captured_odd;
 
   // Compare
   always_ff @(posedge clk) begin
     if (core_rst) begin
-      check_read <= 1'b0;
-      mismatch   <= 1'b0;
+      check_read     <= 1'b0;
+      check_captured <= 1'b0;
+      mismatch       <= 1'b0;
     end else begin
-      check_read <= bist_check;
-      mismatch   <= check_read & (read_word != {34{expect_read}});
+      check_read     <= bist_check;
+      check_captured <= check_read;
+      mismatch       <= check_captured & (captured != {34{expect_captured}});
     end
-    expect_read <= bist_expect;
+    expect_read     <= bist_expect;
+    expect_captured <= expect_read;
   end
 
   always_ff @(posedge clk) begin

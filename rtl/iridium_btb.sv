@@ -221,6 +221,8 @@ module iridium_btb (
   logic [1:0][7:0]  region_read_index;
   logic [1:0]       region_keep;
   logic [1:0][33:0] region_word;
+  logic [1:0]       region_word_good;
+  logic [1:0]       region_word_error;
   logic [1:0]       table_ce;
   logic [1:0]       table_we;
   logic [1:0][7:0]  table_addr;
@@ -352,6 +354,8 @@ module iridium_btb (
     .read_index           (region_read_index),
     .read_keep            (region_keep),
     .region_word          (region_word),
+    .region_word_good     (region_word_good),
+    .region_word_error    (region_word_error),
     .pred_valid           (pred_valid),
     .pred_hit             (pred_hit),
     .pred_type            (pred_type),
@@ -380,6 +384,8 @@ module iridium_btb (
     .write_index (region_write_index),
     .write_word  (region_write_word),
     .word        (region_word[0]),
+    .word_good   (region_word_good[0]),
+    .word_error  (region_word_error[0]),
     .bist_en     (table_bist_en),
     .bist_ce     (table_bist_ce),
     .bist_we     (table_bist_we),
@@ -416,6 +422,8 @@ module iridium_btb (
     .write_index (region_write_index),
     .write_word  (region_write_word),
     .word        (region_word[1]),
+    .word_good   (region_word_good[1]),
+    .word_error  (region_word_error[1]),
     .bist_en     (table_bist_en),
     .bist_ce     (table_bist_ce),
     .bist_we     (table_bist_we),

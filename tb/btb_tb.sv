@@ -1243,7 +1243,7 @@ module btb_tb;
     end
     cycles_to_done = mbist_done_edge - start_edge;
     $display("FIGURE mbist_cycles %0d", cycles_to_done);
-    check(cycles_to_done == 2565, $sformatf("mbist_done first sampled high %0d edges after the start edge, expected 2565", cycles_to_done));
+    check(cycles_to_done == 2566, $sformatf("mbist_done first sampled high %0d edges after the start edge, expected 2566", cycles_to_done));
     check(dut_mbist_fail, "mbist_fail low with a stuck bit in bank 1");
     expect_register(REG_MBIST_FAIL, 32'h1 << (8 * 1 + 4 * 1 + 2), "stuck bit in bank 1 macro (1, 2)");
     expect_register(REG_MBIST_STATUS, 32'h3, "MBIST_STATUS after a failing bank macro");
@@ -1290,7 +1290,7 @@ module btb_tb;
       end
     end
     mbist_start = 1'b0;
-    check(mbist_done_edge - start_edge >= 2565 + 9 && mbist_done_edge - start_edge <= 2565 + 40,
+    check(mbist_done_edge - start_edge >= 2566 + 9 && mbist_done_edge - start_edge <= 2566 + 40,
           $sformatf("second march done %0d edges after mbist_en", mbist_done_edge - start_edge));
     check(dut_mbist_fail, "mbist_fail low with a stuck bit in region table 1");
     expect_register(REG_MBIST_FAIL, 32'h0, "MBIST_FAIL with only a region table failing");
