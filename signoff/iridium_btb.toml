@@ -41,9 +41,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and the top's chain segments are inserted after placement"
 
-# directed runs: replacement order, useful bit, parity repairs, simultaneous victims, MBIST
+# directed runs: replacement order, useful bit, parity repairs, simultaneous victims, MBIST,
+# a step kept while quota control is off, the donor by useful updates, predicted misses above 8,192,
+# region repair behind new regions
 [[extra_bench]]
 top = "btb_directed_tb"
 files = ["tb/btb_fault_pkg.sv", "tb/models/fakeram7_64x256.sv", "tb/models/fakeram7_256x34.sv", "model/btb_model.sv",
          "tb/btb_tb_pkg.sv", "tb/btb_directed_tb.sv"]
-plusargs = ["+test=replacement", "+test=useful", "+test=parity_ways", "+test=victims", "+test=mbist_twice"]
+plusargs = ["+test=replacement", "+test=useful", "+test=parity_ways", "+test=victims", "+test=mbist_twice",
+            "+test=quota_kept", "+test=quota_useful", "+test=quota_large", "+test=region_repair"]

@@ -269,6 +269,12 @@ module btb_directed_tb;
   int          latency_min = 1000;
   int          uncontended_latency_checks = 0;
 
+  // misses per thread as fetch samples them, and a log of one thread's total at every edge
+  int          misses_seen [4] = '{0, 0, 0, 0};
+  bit          log_misses = 1'b0;
+  int          logged_thread = 0;
+  int          misses_up_to [int];
+
   // last prediction per branch and thread, for upd_correct
   bit          last_hit [longint];
   logic [47:0] last_target [longint];
@@ -516,9 +522,11 @@ module btb_directed_tb;
           end
           last_hit[branch_key(lookup.address, lookup.thread)] = dut_pred_hit[p];
           last_target[branch_key(lookup.address, lookup.thread)] = dut_pred_target[p];
+          if (!dut_pred_hit[p]) misses_seen[lookup.thread]++;
         end
       end
     end
+    if (log_misses) misses_up_to[edge_count] = misses_seen[logged_thread];
 
     // core reset, sweep and MBIST entry and exit
     if (compare_enable && previous_rst_sampled == 1'b0 && !core_outputs_zero()) begin
@@ -1101,43 +1109,61 @@ module btb_directed_tb;
   endtask
 
   // ---------------------------------------------------------------------------------------------
-  // Useful bit. In every bank and thread: allocate, confirm, then two incorrect updates, of
-  // which the first only clears the useful bit and the second replaces the target.
+  // Useful bit. In every way of one set in every bank: allocate, confirm, then two incorrect
+  // updates, of which the first only clears the useful bit and the second replaces the target.
+  // Each thread allocates its four entries in turn, so entry w of a bank lands in way w.
   task automatic test_useful();
-    logic [47:0] address [16];
-    logic [1:0]  thread [16];
-    logic [47:0] address_list [$];
-    logic [1:0]  thread_list [$];
+    logic [47:0] address [64];
+    logic [1:0]  thread [64];
+    logic [1:0]  expected_type [64];
+    logic [47:0] expected_target [64];
+    int          id [64];
+    prediction_t prediction;
+    logic [1:0]  branch_type;
+    logic [47:0] target;
+    bit          correct;
+
     cycle_limit = 8000;
     start_block();
-    for (int i = 0; i < 16; i++) begin
-      address[i] = branch_address(i % 4, 3 + 2 * i, fresh_tag());
-      thread[i] = 2'(i / 4);
-      address_list.push_back(address[i]);
-      thread_list.push_back(thread[i]);
+    for (int i = 0; i < 64; i++) begin
+      address[i] = branch_address(i % 4, 3 + 2 * (i % 4), fresh_tag());
+      thread[i] = 2'((i / 4) / 4);
     end
 
     for (int step = 0; step < 7; step++) begin
-      for (int i = 0; i < 16; i++) begin
+      for (int i = 0; i < 64; i++) begin
         case (step)
           // allocation, useful 0
-          0: update(address[i], thread[i], 2'd1, {32'h0000_7000, 16'(i)}, 1'b0);
+          0: begin branch_type = 2'd1; target = {32'h0000_7000, 16'(i)}; correct = 1'b0; end
           // a non-useful entry takes the new target at once
-          1: update(address[i], thread[i], 2'd2, {32'h0000_7001, 16'(i)}, 1'b0);
+          1: begin branch_type = 2'd2; target = {32'h0000_7001, 16'(i)}; correct = 1'b0; end
           // confirmed, useful set
-          2: update(address[i], thread[i], 2'd2, {32'h0000_7001, 16'(i)}, 1'b1);
+          2: begin branch_type = 2'd2; target = {32'h0000_7001, 16'(i)}; correct = 1'b1; end
           // first miss clears the useful bit only
-          3: update(address[i], thread[i], 2'd3, {32'h0000_7002, 16'(i)}, 1'b0);
+          3: begin branch_type = 2'd3; target = {32'h0000_7002, 16'(i)}; correct = 1'b0; end
           // second miss replaces type and target
-          4: update(address[i], thread[i], 2'd3, {32'h0000_7002, 16'(i)}, 1'b0);
+          4: begin branch_type = 2'd3; target = {32'h0000_7002, 16'(i)}; correct = 1'b0; end
           // repeated correct updates, the second one skipped
-          5: update(address[i], thread[i], 2'd0, {32'h0000_7003, 16'(i)}, 1'b1);
-          default: update(address[i], thread[i], 2'd0, {32'h0000_7004, 16'(i)}, 1'b1);
+          5: begin branch_type = 2'd0; target = {32'h0000_7003, 16'(i)}; correct = 1'b1; end
+          default: begin branch_type = 2'd0; target = {32'h0000_7004, 16'(i)}; correct = 1'b1; end
         endcase
+        update(address[i], thread[i], branch_type, target, correct);
+        if (step inside {0, 1, 4}) begin
+          expected_type[i] = branch_type;
+          expected_target[i] = target;
+        end
       end
       settle(20);
-      lookup_list(address_list, thread_list);
+
+      for (int i = 0; i < 64; i++) offer_lookup(i % 2, address[i], thread[i], id[i]);
       settle(20);
+      for (int i = 0; i < 64; i++) begin
+        wait_prediction(id[i], prediction);
+        if (!prediction.hit || prediction.branch_type != expected_type[i] || prediction.target != expected_target[i]) begin
+          fail($sformatf("useful step %0d: bank %0d way %0d expected type %0d target 0x%0h, got hit %0d type %0d 0x%0h", step,
+                         i % 4, i / 4, expected_type[i], expected_target[i], prediction.hit, prediction.branch_type, prediction.target));
+        end
+      end
     end
     read_counters();
   endtask
@@ -1223,15 +1249,20 @@ module btb_directed_tb;
     end
 
     // a second parity error while a repair is pending: a stream of lookups holds the bank, so
-    // the first repair cannot issue when the second error is reported
+    // the first repair cannot issue when the second error is reported, and the second error
+    // is dropped
     for (int b = 0; b < 4; b++) begin
       logic [47:0] first;
       logic [47:0] second;
+      logic [31:0] errors_before;
+      logic [31:0] occupancy_before;
       first = branch_address(b, 110, fresh_tag());
       second = branch_address(b, 111, fresh_tag());
       update(first, 2'd1, 2'd1, {32'h0000_7300, 16'h1});
       update(second, 2'd1, 2'd1, {32'h0000_7300, 16'h2});
       settle(20);
+      read_register(REG_ENTRY_ERRORS, errors_before);
+      read_register(REG_OCCUPANCY0 + 8'd4, occupancy_before);
       flip_bit(bank_macro(b, 110, 4), 110 % 64, macro_bit(4, 3));
       flip_bit(bank_macro(b, 111, 4), 111 % 64, macro_bit(4, 7));
       for (int i = 0; i < 16; i++) begin
@@ -1240,14 +1271,20 @@ module btb_directed_tb;
         else offer_lookup(0, branch_address(b, 112 + i % 8, 33'h1_7100 + 33'(i)), 2'd1, id[0]);
       end
       settle(30);
-      read_counters();
-      for (int round = 0; round < 2; round++) begin
-        offer_lookup(0, first, 2'd1, id[0]);
-        cycles(12);
-        offer_lookup(1, second, 2'd1, id[1]);
-        settle(30);
-        read_counters();
-      end
+      expect_register(REG_ENTRY_ERRORS, errors_before + 2, $sformatf("bank %0d: both errors counted", b));
+      expect_occupancy(1, occupancy_before - 1, $sformatf("bank %0d: only the first way repaired", b));
+
+      // the first way was written as zero and misses without an error, the second still has one
+      expect_empty_miss(0, first, 2'd1, $sformatf("bank %0d: first way after its repair", b));
+      settle(30);
+      expect_register(REG_ENTRY_ERRORS, errors_before + 2, $sformatf("bank %0d: no error from the repaired way", b));
+      expect_empty_miss(1, second, 2'd1, $sformatf("bank %0d: second way, not repaired yet", b));
+      settle(30);
+      expect_register(REG_ENTRY_ERRORS, errors_before + 3, $sformatf("bank %0d: the second error found again", b));
+      expect_occupancy(1, occupancy_before - 2, $sformatf("bank %0d: second way repaired", b));
+      expect_empty_miss(0, second, 2'd1, $sformatf("bank %0d: second way after its repair", b));
+      settle(30);
+      expect_register(REG_ENTRY_ERRORS, errors_before + 3, $sformatf("bank %0d: no error from the second repaired way", b));
     end
   endtask
 
@@ -1292,6 +1329,236 @@ module btb_directed_tb;
         read_counters();
       end
     end
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Quota runs. A miss stream looks up addresses that are never written, port 0 in banks 0 and 1
+  // and port 1 in banks 2 and 3, so two streams never meet in a bank.
+  bit stream_stop [2] = '{1'b1, 1'b1};
+
+  task automatic miss_stream(int port, logic [1:0] thread, int every, logic [1:0] other_thread = thread);
+    int id;
+    int count;
+    logic [1:0] current;
+    count = 0;
+    while (!stream_stop[port]) begin
+      current = count % 2 ? other_thread : thread;
+      offer_lookup(port, branch_address(2 * port + count % 2, (count / 2) % 128, 33'h1_5000_0000 + 33'(current)), current, id);
+      count++;
+      if (every > 1) cycles(every - 1);
+    end
+  endtask
+
+  // A step stays pending over a window end at which quota control is off, and is rolled back to
+  // its donor at the next window end once control is back on.
+  task automatic test_quota_kept();
+    int apply_edge;
+
+    cycle_limit = 4000;
+    start_block();
+
+    // thread 1 misses all the time, thread 2 in the first window only
+    apply_configuration(DEFAULT_MASK01, DEFAULT_MASK23, DEFAULT_FLOORS, 32'd200, 32'h0014_0002, CTRL_QUOTA_ENABLE, apply_edge);
+    stream_stop = '{1'b0, 1'b0};
+    fork
+      miss_stream(0, 2'd1, 1);
+      miss_stream(1, 2'd2, 2);
+    join_none
+    wait_until_edge(apply_edge + 190);
+    stream_stop[1] = 1'b1;
+    wait_until_edge(apply_edge + 600 + 6);
+    expect_masks(16'h000F, 16'h08F0, 16'h0700, 16'hF000, "step from thread 2 to thread 1");
+    expect_register(REG_STATUS, 32'h4, "step pending", 32'h4);
+
+    // quota control off over the fourth window end, while the donor misses heavily
+    write_register(REG_CTRL, 32'h0);
+    wait_until_edge(apply_edge + 650);
+    stream_stop[1] = 1'b0;
+    fork
+      miss_stream(1, 2'd2, 1);
+    join_none
+    wait_until_edge(apply_edge + 800 + 6);
+    expect_masks(16'h000F, 16'h08F0, 16'h0700, 16'hF000, "no decision while quota control is off");
+    expect_register(REG_STATUS, 32'h4, "the step stays pending while quota control is off", 32'h4);
+    expect_register(REG_QUOTA_STEPS, 32'h0000_0001, "one step, no rollback yet");
+
+    // back on: the fifth window end rolls the kept step back to thread 2
+    write_register(REG_CTRL, CTRL_QUOTA_ENABLE);
+    wait_until_edge(apply_edge + 1000 + 6);
+    expect_masks(16'h000F, 16'h00F0, 16'h0F00, 16'hF000, "rollback of the kept step to thread 2");
+    expect_register(REG_QUOTA_STEPS, 32'h0001_0001, "one step and one rollback");
+    expect_register(REG_STATUS, 32'h0, "no step pending after the rollback", 32'h4);
+    write_register(REG_CTRL, 32'h0);
+    stream_stop = '{1'b1, 1'b1};
+    settle(10);
+    check_mask_invariant(DEFAULT_FLOORS, "after the rollback");
+  endtask
+
+  // Donor choice by predicted useful updates. Threads 2 and 3 miss in the first window only, so
+  // both are donors at the third window end. Thread 3 has 16 useful updates in the second window
+  // and thread 2 has two in the third, which with k = 2 gives Q3 = 3 and Q2 = 1, so thread 2
+  // gives its highest way.
+  task automatic test_quota_useful();
+    int apply_edge;
+
+    cycle_limit = 3000;
+    start_block();
+    apply_configuration(DEFAULT_MASK01, DEFAULT_MASK23, DEFAULT_FLOORS, 32'd200, 32'h0014_0002, CTRL_QUOTA_ENABLE, apply_edge);
+    stream_stop = '{1'b0, 1'b0};
+    fork
+      miss_stream(0, 2'd1, 1);
+      miss_stream(1, 2'd2, 1, 2'd3);
+    join_none
+    wait_until_edge(apply_edge + 190);
+    stream_stop[1] = 1'b1;
+
+    wait_until_edge(apply_edge + 220);
+    for (int i = 0; i < 16; i++) update(branch_address(i % 4, 80 + i, fresh_tag()), 2'd3, 2'd1, {32'h0000_7800, 16'(i)}, 1'b1);
+    wait_until_edge(apply_edge + 420);
+    for (int i = 0; i < 2; i++) update(branch_address(i % 4, 100 + i, fresh_tag()), 2'd2, 2'd1, {32'h0000_7800, 16'(i)}, 1'b1);
+
+    wait_until_edge(apply_edge + 600 + 6);
+    expect_masks(16'h000F, 16'h08F0, 16'h0700, 16'hF000, "step from thread 2, the donor with fewer useful updates");
+    expect_register(REG_QUOTA_STEPS, 32'h0000_0001, "one step");
+    write_register(REG_CTRL, 32'h0);
+    stream_stop = '{1'b1, 1'b1};
+    settle(10);
+  endtask
+
+  // Predicted misses above 8,192. A recipient is never its own donor, even when its prediction
+  // lies below its long-run average. Thread 3 looks up four of its entries, one a bank, whose
+  // region word a repair has zeroed, so every prediction on both ports is a miss and a region
+  // error. A first window with k = 3 takes P to 7/8 of the count. A long second window with
+  // k = 0 holds P while the long-run average rises past it, and the window count and
+  // REGION_ERRORS saturate.
+  task automatic lookup_stream(int port, logic [47:0] address [2], logic [1:0] thread);
+    int id;
+    int count;
+    count = 0;
+    while (!stream_stop[port]) begin
+      offer_lookup(port, address[count % 2], thread, id);
+      count++;
+    end
+  endtask
+
+  task automatic test_quota_large();
+    logic [47:0] address [4];
+    logic [47:0] pair [2][2];
+    int          apply_edge;
+    int          first_edge;
+    int          first_misses;
+    int          second_misses;
+    int          predicted;
+    int          longrun;
+    int          id;
+    prediction_t prediction;
+
+    cycle_limit = 42000;
+    start_block();
+    for (int b = 0; b < 4; b++) begin
+      address[b] = branch_address(b, 60, fresh_tag());
+      offer_update(address[b], 2'd3, 2'd1, {32'h0000_7700, 16'(b)}, 1'b0, id);
+    end
+    settle(20);
+    flip_bit("u_region0.u_macro", update_region[id], 5);
+    lookup(0, address[0], 2'd3, prediction);
+    settle(20);
+    expect_register(REG_REGION_ERRORS, 32'd1, "region word repaired");
+    pair = '{'{address[0], address[1]}, '{address[2], address[3]}};
+
+    logged_thread = 3;
+    log_misses = 1'b1;
+    apply_configuration(DEFAULT_MASK01, DEFAULT_MASK23, DEFAULT_FLOORS, 32'd4800, 32'h0040_0003, 32'h0, apply_edge);
+    stream_stop = '{1'b0, 1'b0};
+    fork
+      lookup_stream(0, pair[0], 2'd3);
+      lookup_stream(1, pair[1], 2'd3);
+    join_none
+    first_edge = apply_edge;
+    wait_until_edge(apply_edge + 4800 + 4);
+    apply_configuration(DEFAULT_MASK01, DEFAULT_MASK23, DEFAULT_FLOORS, 32'd33000, 32'h0040_0000, CTRL_QUOTA_ENABLE, apply_edge);
+    wait_until_edge(apply_edge + 33000 + 6);
+    stream_stop = '{1'b1, 1'b1};
+
+    // A window from apply edge a counts the predictions sampled at edges a to a + WINDOW - 1.
+    first_misses = misses_up_to[first_edge + 4799] - misses_up_to[first_edge - 1];
+    second_misses = misses_up_to[apply_edge + 32999] - misses_up_to[apply_edge - 1];
+    if (second_misses > 65535) second_misses = 65535;
+    predicted = (7 * first_misses) >> 3;
+    longrun = (7 * (first_misses >> 3) + second_misses) >> 3;
+    $display("quota_large: thread 3 missed %0d and %0d times; P %0d, A %0d", first_misses, second_misses, predicted, longrun);
+    check(predicted >= 8192 && predicted < longrun, "thread 3 does not reach P >= 8,192 with P below A");
+
+    expect_register(REG_QUOTA_STEPS, 32'h0, "no step when only the recipient lies below its average");
+    expect_register(REG_STATUS, 32'h0, "no step pending", 32'h4);
+    expect_masks(16'h000F, 16'h00F0, 16'h0F00, 16'hF000, "masks unchanged");
+    expect_register(REG_REGION_ERRORS, 32'hFFFF, "REGION_ERRORS saturated");
+    write_register(REG_CTRL, 32'h0);
+    log_misses = 1'b0;
+    settle(10);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Region repair behind new regions. A flipped region word is found by a prediction while
+  // updates allocate new regions back to back; the repair takes the first region slot free of
+  // them, zeroes the word in both tables and drops it from the filter.
+  task automatic test_region_repair();
+    logic [47:0] branch;
+    logic [47:0] target;
+    logic [47:0] fresh_address [6];
+    logic [47:0] fresh_target [6];
+    int          id;
+    int          lookup_id;
+    int          region_index;
+    prediction_t prediction;
+
+    cycle_limit = 3000;
+    start_block();
+    branch = branch_address(1, 20, fresh_tag());
+    target = {32'h0000_7500, 16'h0042};
+    offer_update(branch, 2'd0, 2'd1, target, 1'b0, id);
+    region_index = update_region[id];
+    settle(20);
+    expect_hit(0, branch, 2'd0, target, 2'd1, "region word before the flip");
+    expect_hit(1, branch, 2'd0, target, 2'd1, "region word before the flip");
+
+    for (int i = 0; i < 6; i++) begin
+      fresh_address[i] = branch_address(2 + i % 2, 40 + i, fresh_tag());
+      fresh_target[i] = {32'h0000_7600 + 32'(i), 16'(i)};
+    end
+    flip_bit("u_region0.u_macro", region_index, 12);
+    fork
+      offer_lookup(0, branch, 2'd0, lookup_id);
+      begin
+        cycles(4);
+        for (int i = 0; i < 6; i++) update(fresh_address[i], 2'd1, 2'd0, fresh_target[i]);
+      end
+    join
+    wait_prediction(lookup_id, prediction);
+    check(!prediction.hit && prediction.branch_type == 2'd1 && prediction.target == (target ^ (48'h1 << 27)),
+          $sformatf("flipped region word: got hit %0d type %0d target 0x%0h", prediction.hit, prediction.branch_type, prediction.target));
+    settle(30);
+    expect_register(REG_REGION_ERRORS, 32'd1, "one region error");
+
+    // the new regions are intact and the repaired word reads as invalid on both ports
+    for (int i = 0; i < 6; i++) expect_hit(i % 2, fresh_address[i], 2'd1, fresh_target[i], 2'd0, "new region written beside the repair");
+    for (int p = 0; p < 2; p++) begin
+      lookup(p, branch, 2'd0, prediction);
+      check(!prediction.hit && prediction.branch_type == 2'd1 && prediction.target == {32'h0, target[15:0]},
+            $sformatf("port %0d, region word after the repair: got hit %0d type %0d target 0x%0h", p, prediction.hit,
+                      prediction.branch_type, prediction.target));
+    end
+    settle(20);
+    expect_register(REG_REGION_ERRORS, 32'd3, "invalid region words counted");
+
+    // the filter dropped the index, so the next update writes the region again
+    shadow_filter_drop(region_index);
+    offer_update(branch, 2'd0, 2'd1, target, 1'b0, id);
+    check(update_region[id] != region_index, "the repaired region must be allocated again");
+    settle(20);
+    expect_hit(0, branch, 2'd0, target, 2'd1, "region written again, port 0");
+    expect_hit(1, branch, 2'd0, target, 2'd1, "region written again, port 1");
+    expect_register(REG_REGION_ERRORS, 32'd3, "no region error after the rewrite");
   endtask
 
   // ---------------------------------------------------------------------------------------------
@@ -1382,6 +1649,38 @@ module btb_directed_tb;
     end
   end
 
+  initial begin
+    wait (test_go);
+    if (test_name == "quota_kept") begin
+      test_quota_kept();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "quota_useful") begin
+      test_quota_useful();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "quota_large") begin
+      test_quota_large();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "region_repair") begin
+      test_region_repair();
+      test_done = 1'b1;
+    end
+  end
+
   // ---------------------------------------------------------------------------------------------
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -1390,7 +1689,8 @@ module btb_directed_tb;
     random_state ^= longint'(seed) * 64'h2545_F491_4F6C_DD1D;
     quiet_inputs();
     $display("bench: test %s, seed %0d, clock period %0.3f ns", test_name, seed, period_ns);
-    if (!(test_name inside {"replacement", "useful", "parity_ways", "victims", "mbist_twice", "quota_large"})) begin
+    if (!(test_name inside {"replacement", "useful", "parity_ways", "victims", "mbist_twice", "quota_kept", "quota_useful",
+                          "quota_large", "region_repair"})) begin
       fail($sformatf("unknown test %s", test_name));
       test_done = 1'b1;
     end

@@ -2235,6 +2235,17 @@ module btb_tb;
     expect_register(REG_REGION_ERRORS, 32'd2, "no region error after the rewrite");
     expect_register(REG_ENTRY_ERRORS, 32'd1, "ENTRY_ERRORS unchanged by region errors");
 
+    // Valid and thread bits set by a fault in an empty way give thread 3 an entry with bad parity.
+    // Its repair is a victim event for thread 3, which holds no entry, so OCCUPANCY3 stays at 0.
+    for (int entry_bit = 61; entry_bit <= 63; entry_bit++) flip_bit(bank_macro(1, 100, 9), 100 % 64, macro_bit(9, entry_bit));
+    expect_empty_miss(0, branch_address(1, 100, 33'h0), 2'd3, "entry made by a fault");
+    settle();
+    expect_register(REG_ENTRY_ERRORS, 32'd2, "entry made by a fault counted");
+    expect_occupancy(3, 0, "repair of an entry made by a fault");
+    expect_empty_miss(1, branch_address(1, 100, 33'h0), 2'd3, "entry made by a fault, after its repair");
+    settle();
+    expect_register(REG_ENTRY_ERRORS, 32'd2, "no error after the repair");
+
     // allocate then look up, each with a new region, at gaps of 0 to 10 cycles
     first_hit_gap = -1;
     for (int gap = 0; gap <= 10; gap++) begin
@@ -2456,7 +2467,9 @@ module btb_tb;
       check(prediction.hit && prediction.target == {32'h0000_5400, 16'(set * 16 + way)},
             $sformatf("fill: bank %0d set %0d way %0d got hit %0d 0x%0h", bank, set, way, prediction.hit, prediction.target));
     end
-    // replacing entries of a full block keeps the count
+    // Replacing entries of a full block keeps the count. A fault clears the valid bit of way 13 in
+    // the first set, so that update allocates without a victim and the count stays at 8,192.
+    flip_bit(bank_macro(0, 0, 13), 0, macro_bit(13, 63));
     for (int i = 0; i < 40; i++) update(branch_address(i % 4, i, 33'h1_6000 + 33'(i)), 2'd0, 2'd0, {32'h0000_5400, 16'h0});
     settle();
     expect_occupancy(0, 8192, "full block after replacements");
