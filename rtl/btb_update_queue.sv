@@ -143,7 +143,8 @@ module btb_update_queue (
           head_select[b][i] <= head_next[i] & (bank_next[i] == 2'(b));
         end
       end
-      room <= (count_next + 4'(accept)) <= 4'd7;
+      // accept comes late from the update port, so it only picks the limit
+      room <= accept ? (count_next <= 4'd6) : (count_next <= 4'd7);
     end
   end
 
