@@ -153,6 +153,50 @@ east edge, limits repaired wires to 200 um, folds the averages over two
 edges with the recipient and donor chosen together at WE+3 (so masks still
 change at WE+4), and loads the arbiter's lookup fields without the reset.
 
+Top placement 5 (run 10)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the fetch pins above the spine, the wire limit and the two-edge
+averages, placement read -536.5 ps, but TNS fell from -56.8 to -30.6 ns::
+
+   -536.5  u_table0.word[4]              pred0_hit
+   -223.6  u_prediction.pred_valid[1]    pred1_valid
+   -150.4  north_rst                     u_bank1/req_*
+   -148.1  u_update_queue.head_select    u_bank3/req_*
+   -140.8  rst_n                         u_prediction.entry_hit[0]
+
+The prediction pins now stood beside the region tables, yet the worst path
+still ran ``word`` through the parity tree to a NOR2 that drove 234 ps of
+wire, and back to the pin. The gates that form ``predN_hit`` and
+``predN_valid`` also feed the quota's count registers in the south band, so
+they belonged to neither band and settled down the spine. Run 11 puts the
+fan-in cones of the north output ports into the north band, and measures the
+west and east strips from the die's edge (they were 12.34 and 12.36 um there,
+11.8 um from the core's edge).
+
+Top placement 6 (run 11)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first attempt stopped in the floorplan stage, because its script was
+being edited while the run read it. Run again unchanged, placement read::
+
+   corner SS: setup WNS -87.8 ps, TNS -5.188 ns; hold WNS 30.1 ps, TNS 0.000 ns
+   corner FF: setup WNS 97.8 ps, TNS 0.000 ns; hold WNS 7.0 ps, TNS 0.000 ns
+
+   -87.8  upd_valid                      u_update_queue.room
+   -87.3  u_update_queue.head_select     u_bank2/req_op
+   -55.7  rst_n                          u_table1.keep
+   -51.2  rst_n                          u_prediction.entry_errors[6]
+
+The prediction paths were gone from the list. The update accept, which comes
+late from the east port, went through the queue's count adder into ``room``;
+it now only selects between two limits. The request paths end at the
+partition's request pins, whose setup in the abstract is 224 ps for
+``req_valid`` and 294 ps for ``req_op``; the partition's budgets decide the
+split. The raw ``rst_n`` from the south-west corner reaches the prediction
+registers in the north band about 50 ps late; those registers must clear at
+the reset edge itself, because the predictions are outputs.
+
 Testbench compile time (runs S1 and S2)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -18,6 +18,8 @@ no.    run                         stage       WNS (ps)   TNS (ns)  hold    over
 7      partition, placement 3      placement   +17.8      0.0       n/m     n/m       n/m    32,802 cells, 17,001 um2, 50%
 8      top, placement 3 (stopped)  repair      -2,051.5   -1,415.6  n/m     n/m       n/m    --
 9      top, placement 4            placement   -525.5     -56.8     n/m     n/m       n/m    31,711 cells
+10     top, placement 5            placement   -536.5     -30.6     n/m     n/m       n/m    32,089 cells
+11     top, placement 6            placement   -87.8      -5.2      n/m     n/m       n/m    32,111 cells
 =====  ==========================  ==========  =========  ========  ======  ========  =====  ==============================
 
 n/m: not measured at this stage. Further rows are added by each later run;
