@@ -194,8 +194,8 @@ it now only selects between two limits. The request paths end at the
 partition's request pins, whose setup in the abstract is 224 ps for
 ``req_valid`` and 294 ps for ``req_op``; the partition's budgets decide the
 split. The raw ``rst_n`` from the south-west corner reaches the prediction
-registers in the north band about 50 ps late; those registers must clear at
-the reset edge itself, because the predictions are outputs.
+registers in the north band about 50 ps late; the RTL clears them from the
+raw input at the reset edge itself, as the reference model expects.
 
 Testbench compile time (runs S1 and S2)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
