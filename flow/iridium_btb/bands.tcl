@@ -49,7 +49,7 @@ proc fan_in_cone {flops} {
   dict keys $found
 }
 
-proc band_regions {bands} {
+proc band_regions {bands {port_bands {}}} {
   set block [ord::get_db_block]
   set owner {}
   set members {}
@@ -78,6 +78,32 @@ proc band_regions {bands} {
       } elseif {[dict get $owner $gate] ne $band} {
         dict set owner $gate shared
       }
+    }
+  }
+
+  # The gates that drive a band's output ports join that band, even where a
+  # register in the other band also reads them. Left free, the shared gates
+  # settled halfway down the spine, far from the pins.
+  foreach {band patterns} $port_bands {
+    set drivers {}
+    foreach bterm [$block getBTerms] {
+      if {[$bterm getIoType] ne "OUTPUT"} {
+        continue
+      }
+      foreach pattern $patterns {
+        if {![string match $pattern [$bterm getName]]} {
+          continue
+        }
+        foreach iterm [[$bterm getNet] getITerms] {
+          if {[$iterm isOutputSignal] && [is_gate [$iterm getInst]]} {
+            lappend drivers [$iterm getInst]
+          }
+        }
+        break
+      }
+    }
+    foreach gate [concat $drivers [fan_in_cone $drivers]] {
+      dict set owner $gate $band
     }
   }
 

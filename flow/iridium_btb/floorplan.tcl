@@ -13,7 +13,10 @@ set bank_width [ord::dbu_to_microns [$bank_master getWidth]]
 set bank_height [ord::dbu_to_microns [$bank_master getHeight]]
 set site_width 0.054
 set row_height 0.27
-set core_width [expr {ceil((3 * $channel_width + 2 * $bank_width) / $site_width) * $site_width}]
+# The strips west and east of the partitions count from the die's edge, so
+# the core's margin comes out of them.
+set strip_width [expr {$channel_width - $core_margin}]
+set core_width [expr {ceil((2 * $strip_width + $channel_width + 2 * $bank_width) / $site_width) * $site_width}]
 set core_height [expr {ceil(($south_band + $channel_width + 2 * $bank_height + $north_band) / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
@@ -24,7 +27,7 @@ source $kit_dir/openRoad/make_tracks.tcl
 
 # partitions
 # West ones R0 and east ones MY, so that every partition's pins face the spine.
-set west_x [expr {$core_margin + $channel_width}]
+set west_x [expr {$core_margin + $strip_width}]
 set east_x [expr {$west_x + $bank_width + $channel_width}]
 set south_y [expr {$core_margin + $south_band}]
 set north_y [expr {$south_y + $bank_height + $channel_width}]

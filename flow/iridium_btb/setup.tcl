@@ -40,6 +40,7 @@ set mesh_pitch 21.6
 # the quota's end of the spine, so that the cycle that crosses the die has no
 # arithmetic in it.
 set south_modules {u_quota.* u_regs.* u_mbist.* counted_*}
+set north_ports {lkp* pred*}
 set north_modules {north_* u_arbiter.* u_update_queue.* u_prediction.* u_region_filter.* u_table0.* u_table1.*}
 set place_density 0.55
 set port_buffer BUFx4_ASAP7_75t_R
