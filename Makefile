@@ -3,7 +3,7 @@ SHELL := /bin/bash
 BUILD ?= build
 SIGNOFF ?= signoff
 
-.PHONY: all test lint sim signoff-early clean
+.PHONY: all test lint sim signoff-early scan-sim mbist-sim reset-sim netlist-sims-bad clean
 
 all: place-iridium_btb
 
@@ -24,9 +24,74 @@ signoff-early: $(BUILD)/btb_bank/place.odb $(BUILD)/iridium_btb/synth.v
 	$(SIGNOFF) run signoff/btb_bank.toml --early $(BUILD)/btb_bank/place.odb
 	$(SIGNOFF) run signoff/iridium_btb.toml --early $(BUILD)/iridium_btb/synth.v
 
+# Netlist simulations in Icarus: scan shift through every chain, the MBIST march, and the
+# four-state reset check. They read the placed databases until routed ones exist.
+SIM_STAGE ?= place
+SIM_PARTITION = $(BUILD)/btb_bank/$(SIM_STAGE).odb
+SIM_TOP = $(BUILD)/iridium_btb/$(SIM_STAGE).odb
+
+scan-sim: $(SIM_PARTITION) $(SIM_TOP)
+	SIM_DIR=$(BUILD)/sims scripts/scan_shift.sh $(SIM_PARTITION) $(SIM_TOP)
+
+mbist-sim: $(SIM_PARTITION) $(SIM_TOP)
+	SIM_DIR=$(BUILD)/sims scripts/mbist_netlist.sh $(SIM_PARTITION) $(SIM_TOP)
+
+reset-sim: $(SIM_PARTITION) $(SIM_TOP)
+	SIM_DIR=$(BUILD)/sims scripts/reset_xcheck.sh $(SIM_PARTITION) $(SIM_TOP)
+
+# each of the three must fail on its broken netlist
+netlist-sims-bad: $(BUILD)/btb_bank/place.odb $(BUILD)/iridium_btb/place.odb
+	BUILD=$(BUILD) tests/cases/scan_shift_bad.sh
+	BUILD=$(BUILD) tests/cases/reset_xcheck_bad.sh
+	BUILD=$(BUILD) tests/cases/mbist_netlist_bad.sh
+
 # The test command of the README, run by CI
 test:
 	scripts/ci_test.sh
 
 clean:
 	rm -rf $(BUILD)/*
+
+# The project's own structural and timing targets, beside sign-off
+STA ?= sta
+CHECK_THREADS ?= 2
+
+# structure of a level's database, at a stage that writes build/<level>/<stage>.odb
+STRUCTURE_STAGE ?= place
+check-structure-%: $(BUILD)/%/$(STRUCTURE_STAGE).odb
+	ODB=$< FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -no_init -no_splash -exit scripts/check_structure.tcl
+
+# insertion and skew across both levels; with CLOCK_TREE_TOP empty, the partition alone
+CLOCK_TREE_BANK ?= $(BUILD)/btb_bank/cts.odb
+CLOCK_TREE_TOP ?= $(BUILD)/iridium_btb/cts.odb
+clock-tree:
+	BANK_ODB=$(CLOCK_TREE_BANK) $(if $(CLOCK_TREE_TOP),TOP_ODB=$(CLOCK_TREE_TOP)) \
+	$(if $(CLOCK_TREE_BANK_SPEF),BANK_SPEF=$(CLOCK_TREE_BANK_SPEF)) $(if $(CLOCK_TREE_TOP_SPEF),TOP_SPEF=$(CLOCK_TREE_TOP_SPEF)) \
+	BLOCK_VIEWS=$(BLOCK_VIEWS) FLOW_THREADS=$(CHECK_THREADS) FLOW_HOME=$(FLOW_HOME) \
+	$(OPENROAD) -no_init -no_splash -exit scripts/clock_tree.tcl
+
+# flat timing of the hand-off views, every mode at both corners
+FLAT_TOP_NETLIST ?= $(BUILD)/iridium_btb/final/iridium_btb.v
+FLAT_BANK_NETLIST ?= $(BUILD)/btb_bank/final/btb_bank.v
+FLAT_TOP_SPEF ?= $(BUILD)/iridium_btb/final/iridium_btb_{corner}.spef
+FLAT_BANK_SPEF ?= $(BUILD)/btb_bank/final/btb_bank_{corner}.spef
+flat-sta:
+	TOP_NETLIST=$(FLAT_TOP_NETLIST) BANK_NETLIST=$(FLAT_BANK_NETLIST) \
+	TOP_SPEF='$(FLAT_TOP_SPEF)' BANK_SPEF='$(FLAT_BANK_SPEF)' LOG_DIR=$(BUILD)/checks/flat_sta \
+	FLOW_THREADS=$(CHECK_THREADS) FLOW_HOME=$(FLOW_HOME) $(STA) -no_init -no_splash -exit scripts/flat_sta.tcl
+
+# the same on the placed databases, with estimated parasitics and ideal clocks
+PLACED_VIEWS := $(BUILD)/checks/placed_views
+flat-sta-placed: $(BUILD)/btb_bank/place.odb $(BUILD)/iridium_btb/place.odb
+	@for level in btb_bank iridium_btb; do \
+	  DESIGN=$$level ODB=$(BUILD)/$$level/place.odb OUT_DIR=$(PLACED_VIEWS) BUILD_DIR=$(PLACED_VIEWS) \
+	  BLOCK_VIEWS=$(BLOCK_VIEWS) FLOW_THREADS=$(CHECK_THREADS) FLOW_HOME=$(FLOW_HOME) \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/write_views.tcl > $(PLACED_VIEWS)_$$level.log 2>&1 \
+	    || { tail -20 $(PLACED_VIEWS)_$$level.log; exit 1; }; \
+	done
+	TOP_NETLIST=$(PLACED_VIEWS)/iridium_btb.v BANK_NETLIST=$(PLACED_VIEWS)/btb_bank.v \
+	TOP_SPEF=$(PLACED_VIEWS)/iridium_btb.spef BANK_SPEF=$(PLACED_VIEWS)/btb_bank.spef CLOCKS=ideal \
+	LOG_DIR=$(BUILD)/checks/flat_sta_placed FLOW_THREADS=$(CHECK_THREADS) FLOW_HOME=$(FLOW_HOME) \
+	$(STA) -no_init -no_splash -exit scripts/flat_sta.tcl
+
+.PHONY: clock-tree flat-sta flat-sta-placed

@@ -6,131 +6,7 @@ source [file join [file dirname [info script]] .. flow $design setup.tcl]
 read_db $::env(ODB)
 
 set block [ord::get_db_block]
-set failures 0
-
-proc result {name ok detail} {
-  puts [format "%-4s %-22s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $detail]
-  if {!$ok} {
-    incr ::failures
-  }
-}
-
-# A check that cannot run fails.
-proc check {name body} {
-  if {[catch {uplevel 1 $body} message] == 1} {
-    result $name 0 "did not run: $message"
-  }
-}
-
-proc um {value} {
-  ord::dbu_to_microns $value
-}
-
-proc box_um {box} {
-  list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]
-}
-
-proc macros_of {master} {
-  set found {}
-  foreach inst [$::block getInsts] {
-    if {[[$inst getMaster] getName] eq $master} {
-      lappend found $inst
-    }
-  }
-  return $found
-}
-
-proc is_buffer {inst} {
-  regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
-}
-
-# Follow a scan path from a net through buffers and inverters to the next
-# scan element: an SI pin, a lockup latch's D or a partition's scan_in pin.
-proc next_scan_pin {net} {
-  set nets [list $net]
-  set seen {}
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    if {[dict exists $seen [$net getName]]} {
-      continue
-    }
-    dict set seen [$net getName] 1
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set pin [[$iterm getMTerm] getName]
-      set master [$inst getMaster]
-      if {[string match SDFH* [$master getName]] && $pin eq "SI"} {
-        return $iterm
-      }
-      if {[string match DLL* [$master getName]] && $pin eq "D"} {
-        return $iterm
-      }
-      if {[$master isBlock] && [string match scan_in* $pin]} {
-        return $iterm
-      }
-      if {[is_buffer $inst]} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend nets [$output getNet]
-          }
-        }
-      }
-    }
-  }
-  return ""
-}
-
-# Output ports that a net reaches through buffers and inverters
-proc reached_ports {net} {
-  set nets [list $net]
-  set ports {}
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    foreach bterm [$net getBTerms] {
-      lappend ports [$bterm getName]
-    }
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [is_buffer $inst]} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend nets [$output getNet]
-          }
-        }
-      }
-    }
-  }
-  return $ports
-}
-
-proc trace_chain {index} {
-  set net [[$::block findBTerm "scan_in\[$index\]"] getNet]
-  set length 0
-  set end "open"
-  while {1} {
-    set iterm [next_scan_pin $net]
-    if {$iterm eq ""} {
-      break
-    }
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] isBlock]} {
-      set end "[$inst getName]/[[$iterm getMTerm] getName]"
-      break
-    }
-    if {[string match DLL* [[$inst getMaster] getName]]} {
-      set end "lockup, [join [reached_ports [[$inst findITerm Q] getNet]] {, }]"
-      break
-    }
-    incr length
-    set net [[$inst findITerm QN] getNet]
-  }
-  list $length $end
-}
+source [file join [file dirname [info script]] check_lib.tcl]
 
 set die [box_um [$block getDieArea]]
 lassign $die die_x0 die_y0 die_x1 die_y1
@@ -172,19 +48,10 @@ check utilization {
   if {![info exists target_utilization]} {
     return
   }
-  set macro_area 0.0
-  set tap_area 0.0
-  set logic_area 0.0
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
-    switch -glob -- [$master getType] {
-      BLOCK* { set macro_area [expr {$macro_area + $area}] }
-      CORE_SPACER { }
-      CORE_WELLTAP - ENDCAP* { set tap_area [expr {$tap_area + $area}] }
-      default { set logic_area [expr {$logic_area + $area}] }
-    }
-  }
+  set parts [area_parts]
+  set macro_area [dict get $parts macro]
+  set tap_area [dict get $parts tap]
+  set logic_area [dict get $parts logic]
   set placed [expr {($macro_area + $tap_area + $logic_area) / $core_area}]
   set routed [expr {($macro_area + $tap_area + $route_growth * $logic_area) / $core_area}]
   set ok [expr {abs($routed - $target_utilization) <= $utilization_tolerance}]
@@ -415,12 +282,11 @@ check macro-orientation {
     }
     lassign [dict get $boxes u_bank0] ax0 ay0 ax1 ay1
     lassign [dict get $boxes u_bank1] bx0 by0 bx1 by1
-    lassign [dict get $boxes u_bank2] cx0 cy0 cx1 cy1
-    lassign [dict get $boxes u_bank3] dx0 dy0 dx1 dy1
-    set spine [expr {max($bx0 - $ax1, $dx0 - $cx1)}]
-    set middle [expr {max($ay0 - $cy1, $by0 - $dy1)}]
-    set west_strip [expr {max($ax0, $cx0) - $core_x0}]
-    set east_strip [expr {$core_x1 - min($bx1, $dx1)}]
+    set widths [top_channel_widths]
+    set spine [dict get $widths spine]
+    set middle [dict get $widths east-west]
+    set west_strip [dict get $widths west]
+    set east_strip [dict get $widths east]
     foreach {what width} [list spine $spine east-west $middle west $west_strip east $east_strip] {
       if {$width > $maximum_channel || $width < 0} {
         lappend wrong [format "%s %.1f um" $what $width]
@@ -453,42 +319,7 @@ check macro-orientation {
 
 # scan chains: count, balance, coverage, ends
 check scan-chains {
-  set lengths {}
-  set ends {}
-  set bad_ends 0
-  for {set i 0} {$i < $target_chains} {incr i} {
-    if {[$block findBTerm "scan_in\[$i\]"] eq "NULL"} {
-      lappend lengths 0
-      continue
-    }
-    lassign [trace_chain $i] length end
-    lappend lengths $length
-    lappend ends $end
-    if {$design eq "btb_bank"} {
-      set good [expr {$end eq "lockup, scan_out\[$i\]"}]
-    } else {
-      set good [expr {$end eq "u_bank0/scan_in\[$i\]"}]
-    }
-    if {!$good} {
-      incr bad_ends
-    }
-  }
-  set scan_flops 0
-  set plain_flops 0
-  foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {[string match SDFH* $master]} {
-      incr scan_flops
-    } elseif {[string match DFF* $master]} {
-      incr plain_flops
-    }
-  }
-  set shortest [tcl::mathfunc::min {*}$lengths]
-  set longest [tcl::mathfunc::max {*}$lengths]
-  set stitched [tcl::mathop::+ {*}$lengths]
-  set balanced [expr {$shortest > 0 && $longest <= (1 + $chain_balance) * $shortest}]
-  set ok [expr {$balanced && $bad_ends == 0 && $stitched == $scan_flops && $plain_flops == 0}]
-  result scan-chains $ok "[llength $lengths] chains of $shortest to $longest flops (within [expr {round(100 * $chain_balance)}]%), $stitched of $scan_flops scan flops stitched, $plain_flops plain flops, $bad_ends wrong ends"
+  result scan-chains {*}[scan_chain_result $design $target_chains $chain_balance]
 }
 
 # routing layers: the flow's settings and the wires present
