@@ -52,14 +52,18 @@ set all_data_inputs [lsearch -all -inline -not -exact [all_inputs] [get_ports cl
 set_input_delay {*}$outside -min 0 $all_data_inputs
 set_output_delay {*}$outside -min 0 [all_outputs]
 
-# Request from the top's arbiter, unregistered at the top
+# Port budgets, one per pin, from the top's placed timing (specification,
+# Partition port budgets). The request leaves the top's arbiter without a
+# register. The reset, configuration and BIST commands are registered at the
+# top. Responses feed the steering and the region table address, and events
+# the quota controller in the south band. make budgets-update rewrites the
+# section below.
+# begin generated budgets
 set_input_delay {*}$outside -max 600 [get_ports {req_*}]
-# Registered at the top: reset, configuration, BIST commands
 set_input_delay {*}$outside -max 450 [get_ports {rst_n cfg_* bist_en bist_ce bist_we bist_wdata bist_check bist_expect bist_clear bist_addr*}]
-# Response to the top's steering and region table address
 set_output_delay {*}$outside -max 600 [get_ports {rsp_* repair_req}]
-# Events to the quota controller in the south band
 set_output_delay {*}$outside -max 550 [get_ports {evt_* bist_fail*}]
+# end generated budgets
 
 # Scan
 # The chain ends in a lockup latch that opens on the falling edge, and the

@@ -1,7 +1,8 @@
 # Physical design flow, included by the root Makefile.
-# Stages per level: synth, floorplan, scan, power, gplace, place, then cts,
-# route and final (not written yet). Each stage writes build/<level>/<stage>.odb.
-# CI stops at gplace, which checks constraints, macros and supplies.
+# Stages per level: synth, floorplan, scan, power, gplace, place, cts, groute,
+# route and final. Each stage writes build/<level>/<stage>.odb; final writes
+# the hand-off views under build/<level>/final. CI stops at gplace, which
+# checks constraints, macros and supplies.
 
 FLOW_DIR ?= flow
 BUILD ?= build
@@ -14,7 +15,8 @@ DESIGN_JSON_iridium_btb ?= design.json
 SDC_btb_bank ?= constraints/btb_bank.sdc
 SDC_iridium_btb ?= constraints/iridium_btb.sdc
 
-# the partition's views that the top is placed on
+# the partition's views that the top is placed on: place, cts or route; at
+# route the abstract also holds the partition's netlist and GDS
 ABSTRACT_STAGE ?= place
 BLOCK_VIEWS := $(BUILD)/btb_bank/abstract
 
@@ -55,6 +57,13 @@ $(BUILD)/$(1)/synth.v: $$(call sums,$(1),$(FLOW_DIR)/synth.tcl $(FLOW_DIR)/lib/k
 	echo "synth $$$$(( $$$$(date +%s) - start )) s" >> $(BUILD)/$(1)/logs/runtime.txt; \
 	echo "$(1) synth: $$$$(( $$$$(date +%s) - start )) s"
 
+# cell count of each unit, from a synthesis that keeps the hierarchy
+$(BUILD)/$(1)/units/reports/synth_units.rpt: $$(call sums,$(1),$(FLOW_DIR)/synth.tcl $(FLOW_DIR)/lib/kit.tcl $(FLOW_DIR)/$(1)/setup.tcl $$(DESIGN_JSON_$(1)) $$($(1)_RTL))
+	@mkdir -p $(BUILD)/$(1)/units/reports
+	DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1)/units DESIGN_JSON=$$(DESIGN_JSON_$(1)) FLOW_HOME=$(FLOW_HOME) SYNTH_UNITS=1 \
+	$(YOSYS) -c $(FLOW_DIR)/synth.tcl > $(BUILD)/$(1)/units/synth_units.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/units/synth_units.log; exit 1; }
+
 $(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/synth.v $$(call sums,$(1),$(FLOW_DIR)/$(1)/floorplan.tcl $(FLOW_DIR)/$(1)/pins.tcl $$($(1)_SETUP))
 	$$(call run_stage,$(1),$(FLOW_DIR)/$(1)/floorplan.tcl,floorplan)
 
@@ -70,18 +79,36 @@ $(BUILD)/$(1)/gplace.odb: $(BUILD)/$(1)/power.odb $$(call sums,$(1),$(FLOW_DIR)/
 $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/gplace.odb $$(call sums,$(1),$(FLOW_DIR)/$(1)/place.tcl $$(SDC_$(1)) $$($(1)_SETUP))
 	$$(call run_stage,$(1),$(FLOW_DIR)/$(1)/place.tcl,place)
 
+$(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/place.odb $$(call sums,$(1),$(FLOW_DIR)/$(1)/cts.tcl $$(SDC_$(1)) $$($(1)_SETUP))
+	$$(call run_stage,$(1),$(FLOW_DIR)/$(1)/cts.tcl,cts)
+
+$(BUILD)/$(1)/groute.odb: $(BUILD)/$(1)/cts.odb $$(call sums,$(1),$(FLOW_DIR)/$(1)/groute.tcl $$(SDC_$(1)) $$($(1)_SETUP))
+	$$(call run_stage,$(1),$(FLOW_DIR)/$(1)/groute.tcl,groute)
+
+$(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/groute.odb $$(call sums,$(1),$(FLOW_DIR)/$(1)/route.tcl $$(SDC_$(1)) $$($(1)_SETUP))
+	$$(call run_stage,$(1),$(FLOW_DIR)/$(1)/route.tcl,route)
+
+$(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/route.odb $$(call sums,$(1),$(FLOW_DIR)/$(1)/final.tcl $(FLOW_DIR)/lib/stream.py $$(SDC_$(1)) $$($(1)_SETUP))
+	$$(call run_stage,$(1),$(FLOW_DIR)/$(1)/final.tcl,final)
+
 $(BUILD)/$(1)/place.png: $(BUILD)/$(1)/place.odb $(FLOW_DIR)/lib/image.tcl
 	@DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) STAGE=place QT_QPA_PLATFORM=offscreen \
 	$(OPENROAD) -no_init -no_splash -gui $(FLOW_DIR)/lib/image.tcl < /dev/null > $(BUILD)/$(1)/logs/image.log 2>&1 \
 	  || { tail -20 $(BUILD)/$(1)/logs/image.log; exit 1; }
 
-.PHONY: synth-$(1) floorplan-$(1) scan-$(1) power-$(1) gplace-$(1) place-$(1) image-$(1) check-floorplan-$(1) clean-$(1)
+.PHONY: synth-$(1) units-$(1) floorplan-$(1) scan-$(1) power-$(1) gplace-$(1) place-$(1) cts-$(1) groute-$(1) route-$(1) final-$(1)
+.PHONY: image-$(1) check-floorplan-$(1) clean-$(1)
 synth-$(1): $(BUILD)/$(1)/synth.v
+units-$(1): $(BUILD)/$(1)/units/reports/synth_units.rpt
 floorplan-$(1): $(BUILD)/$(1)/floorplan.odb
 scan-$(1): $(BUILD)/$(1)/scan.odb
 power-$(1): $(BUILD)/$(1)/power.odb
 gplace-$(1): $(BUILD)/$(1)/gplace.odb
 place-$(1): $(BUILD)/$(1)/place.odb
+cts-$(1): $(BUILD)/$(1)/cts.odb
+groute-$(1): $(BUILD)/$(1)/groute.odb
+route-$(1): $(BUILD)/$(1)/route.odb
+final-$(1): $(BUILD)/$(1)/final/$(1).gds
 image-$(1): $(BUILD)/$(1)/place.png
 
 check-floorplan-$(1): $(BUILD)/$(1)/place.odb
@@ -104,7 +131,7 @@ $(BUILD)/iridium_btb/gplace.odb $(BUILD)/iridium_btb/place.odb: $(call sums,irid
 # Each timing view is written in a session of its own: with several corners
 # loaded, the fast view gets the slow clock-to-output. The views' SDC has no
 # driving cell, which write_timing_model would add into every arc.
-$(BLOCK_VIEWS)/btb_bank.lef: $(BUILD)/btb_bank/$(ABSTRACT_STAGE).odb $(call sums,btb_bank,$(FLOW_DIR)/btb_bank/abstract.tcl $(btb_bank_SETUP))
+$(BLOCK_VIEWS)/btb_bank.lef: $(BUILD)/btb_bank/$(ABSTRACT_STAGE).odb $(call sums,btb_bank,$(FLOW_DIR)/btb_bank/abstract.tcl $(FLOW_DIR)/lib/stream.py $(btb_bank_SETUP))
 	@mkdir -p $(BLOCK_VIEWS)
 	grep -v 'set_driving_cell' $(SDC_btb_bank) > $(BLOCK_VIEWS)/btb_bank_views.sdc
 	@for corner in SS FF TT LEF; do \
@@ -117,3 +144,22 @@ $(BLOCK_VIEWS)/btb_bank.lef: $(BUILD)/btb_bank/$(ABSTRACT_STAGE).odb $(call sums
 
 .PHONY: abstract-btb_bank
 abstract-btb_bank: $(BLOCK_VIEWS)/btb_bank.lef
+
+# partition port budgets from the top's placed timing
+$(BUILD)/iridium_btb/reports/budgets.rpt: $(BUILD)/iridium_btb/place.odb $(FLOW_DIR)/iridium_btb/budgets.tcl
+	DESIGN=iridium_btb BUILD_DIR=$(BUILD)/iridium_btb SDC=$(SDC_iridium_btb) BLOCK_VIEWS=$(BLOCK_VIEWS) \
+	FLOW_THREADS=$(FLOW_THREADS) FLOW_HOME=$(FLOW_HOME) BUDGET_STAGE=place FLOW_CORNERS=SS \
+	$(OPENROAD) -no_init -no_splash -exit $(FLOW_DIR)/iridium_btb/budgets.tcl > $(BUILD)/iridium_btb/logs/budgets.log 2>&1 \
+	  || { tail -20 $(BUILD)/iridium_btb/logs/budgets.log; exit 1; }
+
+.PHONY: budgets
+budgets: $(BUILD)/iridium_btb/reports/budgets.rpt
+
+# Copy the budgets into the partition's SDC, between its generated-section markers.
+.PHONY: budgets-update
+budgets-update: $(BUILD)/iridium_btb/reports/budgets.rpt
+	awk -v generated=$(BUILD)/iridium_btb/reports/btb_bank_budgets.sdc \
+	  '/^# begin generated budgets/ {print; while ((getline line < generated) > 0) print line; skip = 1; next} \
+	   /^# end generated budgets/ {skip = 0} !skip' $(SDC_btb_bank) > $(SDC_btb_bank).new
+	grep -q '^# end generated budgets' $(SDC_btb_bank).new
+	mv $(SDC_btb_bank).new $(SDC_btb_bank)

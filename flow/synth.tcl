@@ -48,7 +48,13 @@ setattr -unset init
 hierarchy -check -top $design
 
 # generic synthesis, flattened
-synth -top $design -flatten -run :fine
+# SYNTH_UNITS keeps the hierarchy and only counts each unit's cells.
+set units [info exists ::env(SYNTH_UNITS)]
+if {$units} {
+  synth -top $design -run :fine
+} else {
+  synth -top $design -flatten -run :fine
+}
 synth -top $design -run fine: -noabc
 chformal -remove
 delete t:\$print
@@ -76,6 +82,11 @@ opt_clean -purge
 # tied scan output.
 hilomap -hicell $tie_high_cell H -locell $tie_low_cell L
 insbuf -buf $buffer_cell A Y
+
+if {$units} {
+  tee -o $out_dir/reports/synth_units.rpt stat {*}[option_list -liberty $cell_libs]
+  exit
+}
 
 tee -o $out_dir/reports/synth_check.rpt check
 tee -o $out_dir/reports/synth_stat.rpt stat {*}[option_list -liberty $cell_libs] \

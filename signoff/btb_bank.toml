@@ -2,10 +2,12 @@ include = "signoff/btb_bank.limits.toml"
 design = "designs/btb_bank.json"
 patience = 3
 
+# the flow's final stage (make final-btb_bank); signoff writes its own
+# netlist and SPEF from the database
 [files]
 synth = "build/btb_bank/synth.v"
-odb = "build/btb_bank/final.odb"
-gds = "build/btb_bank/final.gds"
+odb = "build/btb_bank/final/btb_bank.odb"
+gds = "build/btb_bank/final/btb_bank.gds"
 
 # modes: one constraint file, the mode taken from SIGNOFF_MODE
 [[mode]]

@@ -35,6 +35,26 @@ set fanout_branch 8
 set setup_margin_ps 20
 set slvt_limit 0.32
 
+# clock tree
+# SLVT buffers keep the partition's insertion within its 250 ps share at SS.
+# The platform's clock wire RC (51 ohm/um) is that of the lower layers, and
+# the tree is routed on M4 to M6, so estimates before routing take M5's. Each
+# SRAM clock buffer hangs two levels above the nearest register leaf buffer,
+# which clocks the SRAM level with or ahead of the flops around it.
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_root_buffer BUFx12f_ASAP7_75t_SL
+set clock_min_layer M4
+set clock_wire_layer M5
+set clock_cluster_size 20
+set clock_cluster_diameter 40
+set ram_clock_buffer BUFx12f_ASAP7_75t_SL
+set ram_clock_lead 2
+set hold_margin_ps 10
+set hold_buffer_pattern hold*
+set hold_buffer_limit 0.10
+
 # routing
 set min_routing_layer M2
 set max_routing_layer M6
+set route_adjustment 0.25
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

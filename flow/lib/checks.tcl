@@ -173,3 +173,60 @@ proc check_vt_share {vt limit} {
     utl::error FLW 15 [format "%s share %.1f%% above %.0f%%" $vt [expr {100 * $share}] [expr {100 * $limit}]]
   }
 }
+
+# hold buffers' share of the standard-cell area, taps and fill aside
+proc check_hold_buffers {limit} {
+  set total 0.0
+  set hold 0.0
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} {
+      continue
+    }
+    set area [expr {[$master getWidth] * [$master getHeight]}]
+    set total [expr {$total + $area}]
+    if {[string match $::hold_buffer_pattern [$inst getName]]} {
+      set hold [expr {$hold + $area}]
+      incr count
+    }
+  }
+  set share [expr {$total > 0 ? $hold / $total : 0.0}]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  puts [format "hold buffers: %d, %.1f um2 of %.1f um2 (%.1f%%, under %.0f%%)" $count \
+    [expr {$hold / $dbu / $dbu}] [expr {$total / $dbu / $dbu}] [expr {100 * $share}] [expr {100 * $limit}]]
+  if {$share >= $limit} {
+    utl::error FLW 16 [format "hold buffers take %.1f%% of the cell area, limit %.0f%%" [expr {100 * $share}] [expr {100 * $limit}]]
+  }
+}
+
+# the router's violation report: every line read, no marker left
+proc check_routing {report} {
+  if {![file exists $report]} {
+    utl::error FLW 21 "$report: no violation report from the router"
+  }
+  set handle [open $report]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set types {}
+  set number 0
+  foreach line $lines {
+    incr number
+    if {[regexp {^violation type: (.*)$} $line -> type]} {
+      dict incr types [string trim $type]
+    } elseif {![regexp {^\s*$|^\s+srcs:|^\s+bbox = } $line]} {
+      utl::error FLW 22 "$report line $number not understood: $line"
+    }
+  }
+  set count [tcl::mathop::+ 0 {*}[dict values $types]]
+  dict for {type markers} $types {
+    puts "routing: $markers $type"
+  }
+  puts "routing: $count violations"
+  if {$count} {
+    utl::error FLW 23 "$count routing violations in $report"
+  }
+  if {![design_is_routed]} {
+    utl::error FLW 24 "signal nets left unrouted"
+  }
+}

@@ -47,9 +47,7 @@ foreach corner $kit_corners {
   }
 }
 
-# A stage starts from the netlist or the previous stage's database. The OCV
-# derates are set again after the SDC, so that repair sees them whatever the
-# SDC holds. The sign-off SDC must carry them as well.
+# A stage starts from the netlist or the previous stage's database.
 proc load_design {source} {
   if {[file extension $source] eq ".v"} {
     read_verilog $source
@@ -61,7 +59,14 @@ proc load_design {source} {
   set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.5e-1
   set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.5e-1
   set_dont_use [get_lib_cells $::kit_dont_use]
+  apply_constraints
+}
 
+# The OCV derates are set again after the SDC, so that repair sees them
+# whatever the SDC holds. The sign-off SDC must carry them as well. Once the
+# clock tree is built, the SDC is read again with ::clock_tree_built set, so
+# that the port budgets count from the tree's mean arrival.
+proc apply_constraints {} {
   read_constraints $::env(SDC)
   set_timing_derate -early 0.95
   set_timing_derate -late 1.05

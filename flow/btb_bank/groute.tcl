@@ -1,0 +1,40 @@
+# btb_bank global route: routing without overflow, repair on its parasitics
+
+set flow_dir [file dirname [file dirname [info script]]]
+source $flow_dir/btb_bank/setup.tcl
+source $flow_dir/lib/load.tcl
+source $flow_dir/lib/report.tcl
+
+set ::clock_tree_built 1
+load_design $::env(BUILD_DIR)/cts.odb
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
+
+# global route
+# Without -allow_congestion, global_route stops with an error on overflow.
+set congestion $::env(BUILD_DIR)/reports/congestion.rpt
+global_route -congestion_report_file $congestion -verbose
+estimate_parasitics -global_routing
+report_corners
+
+# repair on the routed parasitics
+repair_design
+repair_timing -setup -setup_margin $setup_margin_ps
+repair_timing -hold -hold_margin $hold_margin_ps
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion
+check_placement -verbose
+global_connect
+
+# checks
+estimate_parasitics -global_routing
+report_corners
+report_clock_tree
+check_constraints
+check_supplies
+check_vt_share SLVT $slvt_limit
+check_hold_buffers $hold_buffer_limit
+
+write_db $::env(BUILD_DIR)/groute.odb
+report_stage groute 1
