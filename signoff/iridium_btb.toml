@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/iridium_btb/synth.v"
-odb = "build/iridium_btb/final.odb"
-gds = "build/iridium_btb/final.gds"
+odb = "build/iridium_btb/final/iridium_btb.odb"
+gds = "build/iridium_btb/final/iridium_btb.gds"
 
 # modes: one constraint file, the mode taken from SIGNOFF_MODE
 [[mode]]
@@ -31,7 +31,7 @@ model = ["tb/btb_fault_pkg.sv", "tb/models/fakeram7_64x256.sv"]
 [[macro]]
 name = "btb_bank"
 lef = "build/btb_bank/abstract/btb_bank.lef"
-gds = "build/btb_bank/final.gds"
+gds = "build/btb_bank/final/btb_bank.gds"
 lib = { slow = "build/btb_bank/abstract/btb_bank_SS.lib", typical = "build/btb_bank/abstract/btb_bank_TT.lib", fast = "build/btb_bank/abstract/btb_bank_FF.lib" }
 
 # scan chains are stitched by the flow after placement
