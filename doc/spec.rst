@@ -487,35 +487,48 @@ Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The partition's port budgets come from the top's placed timing. The input
-delay of a partition input is the top's latest arrival at that partition pin,
-so the partition keeps the period minus that arrival. The output delay of a
-partition output is the time the top needs from that pin to its capturing
-register (the period minus the top's required time at the pin). Both are
-taken from the top with the partition's abstract in place and kept in the
-partition's own configuration. The request inputs arrive late, because they
-come from the arbiter without a register, so the partition registers them at
-its pins.
+delay of a partition input is the top's latest arrival at that pin of any of
+the four partitions, so the partition keeps the period minus that arrival.
+The output delay of a partition output is what the top needs after that pin,
+the period minus the earliest required time there. Both are read with ideal
+clocks on the partition's placed abstract by ``make budgets``, and
+``make budgets-update`` writes one budget per pin into the partition's SDC;
+its configuration holds the lowest budget of each group. Outputs that no
+register of the top reads (``rsp_valid`` and ``rsp_port``, which only the
+top's assertions use) keep the first budgets, 600 ps.
 
-Until the top's placed timing with the partition's abstract is final, the
-partition uses first budgets set from the top's floorplan: the arbiter and the
-spine take about 600 ps of the request's cycle, the registered configuration
-and BIST commands cross the spine in about 450 ps, and the steering and the
-region table address after the response flops take about 600 ps. They are
-kept in the partition's configuration and constraints and will be replaced by
-the measured values.
+The table gives the range over each group from the top's placement of run 15
+(runs/runs.rst). Where the top's own slack is negative, the two sides together
+need more than the period, and the partition's slack against these budgets
+shows by how much.
 
-=================================================  =====================  =====================
-partition ports                                    input delay (ps)       output delay (ps)
-=================================================  =====================  =====================
-``req_*``                                          600
-``cfg_mask``, ``cfg_isolate``                      450
-``bist_*`` commands, ``rst_n``                     450
-``rsp_*``, ``repair_req``                                                 600
-``evt_*``                                                                 550
-``bist_fail``                                                             550
-``scan_in``, ``scan_out`` (shift, 10 ns)           4,000                  4,000
-``scan_in``, ``scan_out`` (other modes)            400                    100
-=================================================  =====================  =====================
+=====================================  ===============  ===================
+partition ports                        input (ps)       output (ps)
+=====================================  ===============  ===================
+``req_valid``                          816
+``req_op``                             773 to 861
+``req_port``                           643
+``req_set``                            780 to 872
+``req_tag``                            860 to 949
+``req_thread``                         835 to 838
+``req_wr_*`` (update payload)          652 to 736
+``rst_n``                              538
+``cfg_mask``, ``cfg_isolate``          398 to 647
+``bist_*`` commands                    438 to 669
+``rsp_*`` (steering, region address)                   433 to 869
+``repair_req``                                         896
+``evt_*`` (quota events)                               270 to 826
+``bist_fail``                                          529 to 657
+``scan_in``, ``scan_out`` (shift)      4,000            4,000
+``scan_in``, ``scan_out`` (others)     400              100
+=====================================  ===============  ===================
+
+The request arrives late because it leaves the arbiter without a register
+and crosses the spine, and the top reads the write-skip and event outputs in
+the same cycle. With these budgets the placed partition reads -243 ps at the
+slow corner, on ``req_op`` into the macro address registers, and the top
+-170.8 ps, on the same request path. The split of those cycles between the
+two levels is open.
 
 Scan and clock gating
 ---------------------

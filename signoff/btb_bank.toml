@@ -22,8 +22,9 @@ sdc = ["constraints/btb_bank.sdc"]
 name = "shift"
 sdc = ["constraints/btb_bank.sdc"]
 
-# Port budgets of the partition, derived from the top's timing (specification,
-# section Partition port budgets); they follow constraints/btb_bank.sdc
+# Port budgets of the partition, derived from the top's placed timing
+# (specification, section Partition port budgets). The SDC holds one budget
+# per pin; each entry here is the lowest of its group, rounded down.
 [[timing.port]]
 name = "*"
 modes = ["func", "mbist", "shift"]
@@ -36,41 +37,41 @@ load_ff = 5
 [[timing.port]]
 name = "req_*"
 modes = ["func", "mbist", "shift"]
-input_ns = [0.0, 0.60]
+input_ns = [0.0, 0.64]
 
 # registered at the top
 [[timing.port]]
 name = "rst_n"
 modes = ["func", "mbist", "shift"]
-input_ns = [0.0, 0.45]
+input_ns = [0.0, 0.54]
 
 [[timing.port]]
 name = "cfg_*"
 modes = ["func", "mbist", "shift"]
-input_ns = [0.0, 0.45]
+input_ns = [0.0, 0.40]
 
 [[timing.port]]
 name = "bist_*"
 modes = ["func", "mbist", "shift"]
-input_ns = [0.0, 0.45]
-output_ns = [0.0, 0.55]
+input_ns = [0.0, 0.44]
+output_ns = [0.0, 0.53]
 
 # response to the top's steering and region table address
 [[timing.port]]
 name = "rsp_*"
 modes = ["func", "mbist", "shift"]
-output_ns = [0.0, 0.60]
+output_ns = [0.0, 0.43]
 
 [[timing.port]]
 name = "repair_req"
 modes = ["func", "mbist", "shift"]
-output_ns = [0.0, 0.60]
+output_ns = [0.0, 0.90]
 
 # events to the quota controller
 [[timing.port]]
 name = "evt_*"
 modes = ["func", "mbist", "shift"]
-output_ns = [0.0, 0.55]
+output_ns = [0.0, 0.27]
 
 # scan at the shift clock
 [[timing.port]]
