@@ -197,6 +197,98 @@ split. The raw ``rst_n`` from the south-west corner reaches the prediction
 registers in the north band about 50 ps late; the RTL clears them from the
 raw input at the reset edge itself, as the reference model expects.
 
+Partition clock tree and global route (runs 12 and 13)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Picture: ``img/btb_bank_groute_run13.png``. The SRAM clock pins are taken off
+the clock net before the tree is built with LVT buffers and the M5 wire RC,
+and each SRAM then gets its own BUFx12f beside its pin, fed two levels above
+the nearest leaf of the ungated tree. Hung straight on a tree net, an SRAM
+clock had 233 ps of slew (its limit is 227 ps) and came 85 ps after the
+flops' mean; with its own buffer it lands at 209 to 244 ps, level with the
+flops. The SDC is read again with the tree built, so the port budgets count
+from its mean arrival, and setup and hold are repaired at both corners::
+
+   cts     before repair  SS setup -19.1 ps, hold -59.2 ps; FF hold -41.1 ps
+   cts     after repair   SS setup +17.0 ps, hold +20.4 ps; FF hold +10.1 ps
+   groute  before repair  SS setup -38.6 ps; FF hold -13.7 ps
+   groute  after repair   SS setup +1.8 ps,  hold +30.4 ps; FF hold +10.2 ps
+   hold buffers: 706, 51.5 um2 of 4591.4 um2 (1.1%, under 10%)
+
+Global routing ended with no overflow after six extra iterations (29.5% of
+the resources, 601 mm of wire). The insertion delay at SS reads 221 to 259 ps
+at the registers with placement parasitics (38.5 ps of skew), and the latest
+register 287 ps with global-route parasitics, above the partition's planned
+share of about 250 ps; the own clock script on extracted parasitics has not
+run yet. The worst setup path after global routing is ``req_op[0]`` into the
+repair set register through an input hold buffer (70 ps at SS).
+
+Top placement 7 (run 14)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the region tables' capture flops on ``rd_out`` alone and the room
+limit chosen by the late accept, placement read -132.9 ps (TNS -6.2 ns), on
+the request path from the queue's urgent flags to ``u_bank2/req_op``. Its
+figures are not comparable with runs 8 to 11, because of the fault below.
+
+Top placement 8, the placed abstract corrected (run 15)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Picture: ``img/iridium_btb_place_run15.png``. Reading the partition budgets
+from run 14 gave outputs that needed more than the whole cycle after their
+pin. The cause was in the placed abstract: ``write_timing_model`` gave the
+partition's ``clk`` pin the unbuffered clock net's delay as a clock tree path
+(745 ps at SS, 1,800 fF of pin capacitance), while its arcs count from an
+ideal clock. With ideal clocks at the top, OpenSTA took the 745 ps off every
+partition output::
+
+   u_bank2/clk (btb_bank)           0.0
+   u_bank2/rsp_hit (btb_bank)    -477.8   (arc 258 ps less the tree path)
+
+So runs 8 to 14 timed every path that starts at a partition output about
+745 ps early. The placed view now drops the two clock tree path groups, and
+the abstract script fails unless it finds exactly two. On run 14's layout the
+corrected view read -284.9 ps; placed again on it::
+
+   corner SS: setup WNS -170.8 ps, TNS -8.815 ns; hold WNS 29.8 ps
+   corner FF: setup WNS 63.8 ps, TNS 0.000 ns; hold WNS 6.8 ps
+
+   -170.8  u_arbiter.held_bank[2]        u_bank2/req_op
+   -128.3  u_bank2/rsp_write_skip        lkp1_ready
+    -79.4  rst_n                         u_table0.keep
+    -77.3  u_bank3/evt_parity_error      u_prediction.entry_errors[9]
+
+The worst paths now cross the partition boundary: the request, which leaves
+the arbiter without a register, against 224 to 294 ps of the partition's own
+logic behind ``req_valid`` and ``req_op``; and the write-skip response, read
+in the same cycle for ``lkpN_ready`` with its 450 ps output budget.
+
+Partition budgets from the top (run 16)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make budgets`` read one budget per partition pin from run 15 and
+``make budgets-update`` wrote them into the partition's SDC (specification,
+Partition port budgets). Timed against them, without placing again, the
+placed partition reads::
+
+   corner SS: setup WNS -243.3 ps, TNS -7.679 ns
+   -243.3  req_op            u_collar_h1_q0 (macro address register)
+   -163.2  u_request         repair_req
+   -133.4  u_match           rsp_write_skip
+   -114.8  req_tag           u_request
+
+The two levels together need up to about 240 ps more than the period on the
+request and response interfaces. Neither level has been placed again with
+these budgets; the split is open.
+
+Partition detailed route (run 17)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A first detailed route of run 13 ran 98 minutes on four threads and was
+stopped in its third pass with 3,327 violations (15,853 after the first
+pass), mostly M2 end-of-line, spacing and shorts. It was started again on
+six threads; its outcome is in the record below the table when it ends.
+
 Testbench compile time (runs S1 and S2)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
