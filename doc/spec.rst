@@ -63,12 +63,15 @@ ABC's buffers, which placement removes first:
 level            estimate     flat synthesis      corrected estimate
 ===============  ===========  ==================  ===================
 ``btb_bank``     22,000       24,025              24,000
-``iridium_btb``  14,000       16,491              16,500
-block            102,000      112,591             112,500
+``iridium_btb``  14,000       17,078              17,000
+block            102,000      113,178             113,000
 ===============  ===========  ==================  ===================
 
-The partition is 9% over its estimate and the top 18% over, so the estimates
-are corrected to 24,000 and 16,500 cells. ``WAYS`` stays 16, the only value
+The partition is 9% over its estimate and the top 22% over, so the estimates
+are corrected to 24,000 and 17,000 cells. The top's figure includes the
+registers that placed timing called for (copies of the core reset, the
+registered bank events and apply check, and the two-edge averages), about
+590 cells over its first synthesis. ``WAYS`` stays 16, the only value
 that gives the 34 macros. The pseudo-LRU state is the largest difference: its
 1,920 flops each take a synchronous reset and a write enable, and the set
 read is a 128-to-1 multiplexer 15 bits wide. The quota
