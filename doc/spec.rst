@@ -71,7 +71,7 @@ The partition is 9% over its estimate and the top 22% over, so the estimates
 are corrected to 24,000 and 17,000 cells. The top's figure includes the
 registers that placed timing called for (copies of the core reset, the
 registered bank events and apply check, and the two-edge averages), about
-590 cells over its first synthesis. ``WAYS`` stays 16, the only value
+590 cells more than before them. ``WAYS`` stays 16, the only value
 that gives the 34 macros. The pseudo-LRU state is the largest difference: its
 1,920 flops each take a synchronous reset and a write enable, and the set
 read is a 128-to-1 multiplexer 15 bits wide. The quota
