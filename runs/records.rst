@@ -300,6 +300,36 @@ take under 2 s together. The same run found three bench faults (region-write
 ratio of the workload, a lookup stream left running after ``disable fork``,
 an address reused during the sweep), fixed in the bench.
 
+Directed tests, coverage and netlist simulations (runs S11 and S13)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Five survivors got directed tests written from the interface document: the
+useful-bit sequence on all 16 ways of a set in every bank, a second parity
+error while a repair is pending, a recipient with more than 8,192 predicted
+misses (a 33,000-cycle window with k = 0, 2.2 s), a step kept over a window
+end while quota control is off, and a donor chosen by predicted useful
+counts. The model clamped the occupancy counters at 14 bits instead of 8,192,
+which two new checks showed; it was brought to the interface document. With
+them::
+
+   iridium_btb  mutants  30 of 30 caught (1 others proved equivalent); control 20 of 20
+   iridium_btb  coverage lines 100 %, 915 of 915; branches 99.734 %, 375 of 376
+   btb_bank     mutants  30 of 30; control 20 of 20; lines 232 of 232, branches 81 of 81
+
+The uncovered branch is the useful count saturating at 65,535, which needs
+more than 80,000 cycles of updates. The top's own bench alone catches 76.7%
+(control 70.0%). ``tests/cases/directed_mutants_bad.sh`` plants nine faults
+in a copy of the RTL and shows each targeted run failing.
+
+The project's netlist simulations ran in Icarus on the placed netlists of
+run 7 and run 10, with cell models built from the kit's Liberty at run time.
+Scan shift returns a random pattern through all eight chains at both levels
+(partition 696 to 697 flops, top segments 388 to 389, block chains 3,172 to
+3,177); the MBIST march finishes in 2,565 cycles and finds a planted stuck
+bit in its macro's fail bit; no control output is unknown after reset. The
+top's scan run takes about 35 minutes. Each script fails on its bad input
+(a cut chain, a fail bit tied low, a flop that holds X).
+
 Mutants (runs S3 and S4)
 ~~~~~~~~~~~~~~~~~~~~~~~~
 

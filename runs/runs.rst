@@ -44,6 +44,10 @@ S6     both levels ``--early``                           PARTIAL, every judged c
 S7     top ``--only lock,design,bench,mutants``          bench 15 of 15; mutants 28 of 30 (control 18 of 20) with the directed bench; 7 min
 S8     partition ``--only lock,design,bench,mutants``    bench 15 of 15; mutants 30 of 30 (control 20 of 20) with the directed bench; 3.5 min
 S9     ``.ci/run`` on a clean clone of 765b6e3           9 of 9 steps passed in 18 minutes (function sign-off beside the partition's flow)
+S10    top ``--only lock,design,bench`` at 75388b5       15 of 15; 1,630 lookups/kcycle, latency 7, march 2,566 cycles
+S11    both levels ``--only mutants,coverage``           top 30 of 30 (control 20 of 20), bench alone 76.7%; lines 100%, branches 99.7%; partition 30 of 30, 100%
+S12    both levels ``--early``                           PARTIAL, every judged check passed (top on run 11's synthesis, partition on run 7's layout with the derived budgets)
+S13    own netlist simulations, placed netlists          scan shift through all chains, MBIST march (2,565 cycles, RTL before a124ad4), four-state reset: pass
 =====  ================================================  =========================================================
 
 Run records
