@@ -594,6 +594,9 @@ four-state simulation checks that no control output is unknown after reset.
 Status
 ------
 
-RTL freeze is not declared. The outlines, budgets and estimates above are the
-planned values, to be checked against trial synthesis and the first placed
-databases.
+RTL freeze is not declared. The cell estimates above are corrected from
+synthesis and the partition's port budgets are read from the top's placed
+timing. The outlines are still the planned ones, and the top's placed timing
+(-170.8 ps at the slow corner) and the partition's slack against the derived
+budgets (-243.3 ps) call for further RTL or floorplan changes on the request
+and response paths between the levels, so the RTL is not frozen.
