@@ -500,7 +500,7 @@ its configuration holds the lowest budget of each group. Outputs that no
 register of the top reads (``rsp_valid`` and ``rsp_port``, which only the
 top's assertions use) keep the first budgets, 600 ps.
 
-The table gives the range over each group from the top's placement of run 15
+The table gives the range over each group from the top's placement of run 18
 (runs/runs.rst). Where the top's own slack is negative, the two sides together
 need more than the period, and the partition's slack against these budgets
 shows by how much.
@@ -508,30 +508,30 @@ shows by how much.
 =====================================  ===============  ===================
 partition ports                        input (ps)       output (ps)
 =====================================  ===============  ===================
-``req_valid``                          816
-``req_op``                             773 to 861
-``req_port``                           643
-``req_set``                            780 to 872
-``req_tag``                            860 to 949
-``req_thread``                         835 to 838
-``req_wr_*`` (update payload)          652 to 736
-``rst_n``                              538
-``cfg_mask``, ``cfg_isolate``          398 to 647
-``bist_*`` commands                    438 to 669
-``rsp_*`` (steering, region address)                   433 to 869
-``repair_req``                                         896
-``evt_*`` (quota events)                               270 to 826
-``bist_fail``                                          529 to 657
+``req_valid``                          790
+``req_op``                             719 to 767
+``req_port``                           687
+``req_set``                            806 to 884
+``req_tag``                            819 to 958
+``req_thread``                         799 to 814
+``req_wr_*`` (update payload)          613 to 683
+``rst_n``                              492
+``cfg_mask``, ``cfg_isolate``          376 to 579
+``bist_*`` commands                    411 to 611
+``rsp_*`` (steering, region address)                   443 to 826
+``repair_req``                                         746
+``evt_*`` (quota events)                               266 to 766
+``bist_fail``                                          549 to 685
 ``scan_in``, ``scan_out`` (shift)      4,000            4,000
 ``scan_in``, ``scan_out`` (others)     400              100
 =====================================  ===============  ===================
 
 The request arrives late because it leaves the arbiter without a register
 and crosses the spine, and the top reads the write-skip and event outputs in
-the same cycle. With these budgets the placed partition reads -243 ps at the
-slow corner, on ``req_op`` into the macro address registers, and the top
--170.8 ps, on the same request path. The split of those cycles between the
-two levels is open.
+the same cycle. With these budgets the placed partition reads -101.4 ps at
+the slow corner, on ``req_set`` into the macro address registers and on
+``rsp_write_skip``, and the top -78.6 ps, on ``rsp_write_skip`` into
+``lkpN_ready``. The split of those cycles between the two levels is open.
 
 Scan and clock gating
 ---------------------
@@ -597,6 +597,6 @@ Status
 RTL freeze is not declared. The cell estimates above are corrected from
 synthesis and the partition's port budgets are read from the top's placed
 timing. The outlines are still the planned ones, and the top's placed timing
-(-170.8 ps at the slow corner) and the partition's slack against the derived
-budgets (-243.3 ps) call for further RTL or floorplan changes on the request
+(-78.6 ps at the slow corner) and the partition's slack against the derived
+budgets (-101.4 ps) call for further RTL or floorplan changes on the request
 and response paths between the levels, so the RTL is not frozen.

@@ -289,6 +289,30 @@ stopped in its third pass with 3,327 violations (15,853 after the first
 pass), mostly M2 end-of-line, spacing and shorts. It was started again on
 six threads; its outcome is in the record below the table when it ends.
 
+Top placement 9, slew limit at the partition pins (runs 18 and 19)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 15's worst path ended in 323 ps of wire and 976 ps of slew at
+``u_bank2/req_op[1]``: the abstract's pins carry no slew limit, and setup
+repair had taken out the buffers that the wire-length limit had given. The
+top's placement now sets a slew limit of 250 ps of its own and keeps
+buffers during setup repair. Placed again from run 15's global placement::
+
+   corner SS: setup WNS -78.6 ps, TNS -5.200 ns; hold WNS 29.8 ps
+   corner FF: setup WNS 108.4 ps, TNS 0.000 ns; hold WNS 6.8 ps
+   vt share: 1959 of 22188 cells SLVT (8.8%, at most 32%)
+
+   -78.6  u_bank2/rsp_write_skip         lkp0_ready
+   -52.7  u_update_queue.head_select     u_bank3/req_*
+   -52.2  rst_n                          u_table1.keep
+
+The budgets were read again from this placement (run 19). Against them the
+placed partition reads -101.4 ps (TNS -3.6 ns), on ``req_set`` into the macro
+address registers, ``rsp_write_skip`` and ``req_op``. Both levels now miss
+by about 80 to 100 ps on the same interfaces: the write skip that the top
+reads for ``lkpN_ready`` in the cycle it leaves the partition, and the
+request that the partition decodes before its address registers.
+
 Testbench compile time (runs S1 and S2)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -26,6 +26,8 @@ no.    run                         stage       WNS (ps)   TNS (ns)  hold    over
 15     top, placement 8            placement   -170.8     -8.8      n/m     n/m       n/m    32,071 cells
 16     partition, budgets of 15    placement   -243.3     -7.7      n/m     n/m       n/m    STA only, on run 7's layout
 17     partition, detailed route   route       see record --        --      --      --     --
+18     top, placement 9            placement   -78.6      -5.2      n/m     n/m       n/m    33,317 cells
+19     partition, budgets of 18    placement   -101.4     -3.6      n/m     n/m       n/m    STA only, on run 7's layout
 =====  ==========================  ==========  =========  ========  ======  ========  =====  ==============================
 
 n/m: not measured at this stage. Hold is the worse of the two corners (FF

@@ -28,7 +28,7 @@ sdc = ["constraints/btb_bank.sdc"]
 [[timing.port]]
 name = "*"
 modes = ["func", "mbist", "shift"]
-input_ns = [0.0, 0.40]
+input_ns = [0.0, 0.37]
 output_ns = [0.0, 0.10]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
@@ -37,35 +37,35 @@ load_ff = 5
 [[timing.port]]
 name = "req_*"
 modes = ["func", "mbist", "shift"]
-input_ns = [0.0, 0.64]
+input_ns = [0.0, 0.61]
 
 # registered at the top
 [[timing.port]]
 name = "rst_n"
 modes = ["func", "mbist", "shift"]
-input_ns = [0.0, 0.54]
+input_ns = [0.0, 0.49]
 
 [[timing.port]]
 name = "cfg_*"
 modes = ["func", "mbist", "shift"]
-input_ns = [0.0, 0.40]
+input_ns = [0.0, 0.38]
 
 [[timing.port]]
 name = "bist_*"
 modes = ["func", "mbist", "shift"]
-input_ns = [0.0, 0.44]
-output_ns = [0.0, 0.53]
+input_ns = [0.0, 0.41]
+output_ns = [0.0, 0.54]
 
 # response to the top's steering and region table address
 [[timing.port]]
 name = "rsp_*"
 modes = ["func", "mbist", "shift"]
-output_ns = [0.0, 0.43]
+output_ns = [0.0, 0.44]
 
 [[timing.port]]
 name = "repair_req"
 modes = ["func", "mbist", "shift"]
-output_ns = [0.0, 0.90]
+output_ns = [0.0, 0.75]
 
 # events to the quota controller
 [[timing.port]]

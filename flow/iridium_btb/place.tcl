@@ -11,7 +11,10 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_
 
 # electrical repair
 # The partitions' abstract pins carry no slew limit, so repair would leave
-# a long wire to them unbuffered without a length limit.
+# a long wire to them unbuffered, and setup repair removed the buffers that
+# the length limit gave: run 15 reached u_bank2/req_op with 976 ps of slew.
+# The flow sets a slew limit of its own, and setup repair keeps buffers.
+set_max_transition $max_slew_ps [current_design]
 estimate_parasitics -placement
 repair_design -max_wire_length $max_wire_length
 join_bands
@@ -25,7 +28,7 @@ optimize_mirroring
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
-repair_timing -setup -setup_margin $setup_margin_ps
+repair_timing -setup -setup_margin $setup_margin_ps -skip_buffer_removal
 join_bands
 detailed_placement -max_displacement $legalize_displacement
 check_placement -verbose

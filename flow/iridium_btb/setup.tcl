@@ -45,6 +45,7 @@ set north_modules {north_* u_arbiter.* u_update_queue.* u_prediction.* u_region_
 set place_density 0.55
 set port_buffer BUFx4_ASAP7_75t_R
 set max_wire_length 200
+set max_slew_ps 250
 set fanout_limit 48
 set fanout_leaf_buffer BUFx4_ASAP7_75t_R
 set fanout_trunk_buffer BUFx12f_ASAP7_75t_R
