@@ -286,8 +286,14 @@ Partition detailed route (run 17)
 
 A first detailed route of run 13 ran 98 minutes on four threads and was
 stopped in its third pass with 3,327 violations (15,853 after the first
-pass), mostly M2 end-of-line, spacing and shorts. It was started again on
-six threads; its outcome is in the record below the table when it ends.
+pass, 3,327 after the second), mostly M2 end-of-line keep-out, spacing and
+shorts, and 122 M1 spacing markers. Started again on six threads beside the
+top's runs, it had reached 15,853 violations after its first pass and 11,929
+at 40% of the second when this record was written, and it ends with the
+session. The router converges, but a full pass takes 40 to 45 minutes at
+this load; the next route should start on a quiet machine with eight
+threads, and the global-route layer adjustments are the first thing to try
+against the M2 markers.
 
 Top placement 9, slew limit at the partition pins (runs 18 and 19)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

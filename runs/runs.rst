@@ -20,12 +20,12 @@ no.    run                         stage       WNS (ps)   TNS (ns)  hold    over
 9      top, placement 4            placement   -525.5     -56.8     n/m     n/m       n/m    31,711 cells
 10     top, placement 5            placement   -536.5     -30.6     n/m     n/m       n/m    32,089 cells
 11     top, placement 6            placement   -87.8      -5.2      n/m     n/m       n/m    32,111 cells
-12     partition, clock tree 1     cts         +17.0      0.0       +10.1   n/m     n/m    51%
-13     partition, global route 1   groute      +1.8       0.0       +10.2   0       n/m    34,013 cells, 17,137 um2, 51%
+12     partition, clock tree 1     cts         +17.0      0.0       +10.1   n/m       n/m    17,116 um2, 51%
+13     partition, global route 1   groute      +1.8       0.0       +10.2   0         n/m    34,013 cells, 17,137 um2, 51%
 14     top, placement 7            placement   -132.9     -6.2      n/m     n/m       n/m    32,191 cells
 15     top, placement 8            placement   -170.8     -8.8      n/m     n/m       n/m    32,071 cells
 16     partition, budgets of 15    placement   -243.3     -7.7      n/m     n/m       n/m    STA only, on run 7's layout
-17     partition, detailed route   route       see record --        --      --      --     --
+17     partition, detailed route   route       --         --        --      --        n/m    stopped in its second pass at 11,929 router markers
 18     top, placement 9            placement   -78.6      -5.2      n/m     n/m       n/m    33,317 cells
 19     partition, budgets of 18    placement   -101.4     -3.6      n/m     n/m       n/m    STA only, on run 7's layout
 =====  ==========================  ==========  =========  ========  ======  ========  =====  ==============================
