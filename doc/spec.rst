@@ -518,10 +518,10 @@ partition ports                        input (ps)       output (ps)
 ``rst_n``                              492
 ``cfg_mask``, ``cfg_isolate``          376 to 579
 ``bist_*`` commands                    411 to 611
-``rsp_*`` (steering, region address)                   443 to 826
-``repair_req``                                         746
-``evt_*`` (quota events)                               266 to 766
-``bist_fail``                                          549 to 685
+``rsp_*`` (steering, region address)                    443 to 826
+``repair_req``                                          746
+``evt_*`` (quota events)                                266 to 766
+``bist_fail``                                           549 to 685
 ``scan_in``, ``scan_out`` (shift)      4,000            4,000
 ``scan_in``, ``scan_out`` (others)     400              100
 =====================================  ===============  ===================
