@@ -12,7 +12,7 @@ tables at the top).
 ![placed top level, run 15](runs/img/iridium_btb_place_run15.png)
 
 The design is **not signed off**. The figures below come from commit
-`b67af8f` and the commits before it; each names the run that produced it
+`ba5c856` and the commits before it; each names the run that produced it
 (runs/runs.rst). The picture is the placed top level of run 15: the four
 partitions around the spine, the region tables and fetch logic above it, the
 quota, bus and MBIST logic in the south band.
