@@ -50,6 +50,8 @@ S10    top ``--only lock,design,bench`` at 75388b5       15 of 15; 1,630 lookups
 S11    both levels ``--only mutants,coverage``           top 30 of 30 (control 20 of 20), bench alone 76.7%; lines 100%, branches 99.7%; partition 30 of 30, 100%
 S12    both levels ``--early``                           PARTIAL, every judged check passed (top on run 11's synthesis, partition on run 7's layout with the derived budgets)
 S13    own netlist simulations, placed netlists          scan shift through all chains, MBIST march (2,565 cycles, RTL before a124ad4), four-state reset: pass
+S14    ``.ci/run`` on a clean clone of dc26dae           9 of 9 steps passed in 27 minutes, beside a detailed route on six threads
+S15    ``.ci/run`` on a clean clone of 16c2d53           9 of 9 steps passed in 20 minutes (partition flow 807 s, top function sign-off 303 s)
 =====  ================================================  =========================================================
 
 Run records

@@ -51,7 +51,8 @@ top's placed timing; synthesis with the cell estimates corrected; the
 partition through clock tree and global routing with timing met at both
 corners; the project's own scripts for scan shift, MBIST and four-state
 reset simulation of the netlists, structure, clock tree and flat timing,
-each shown failing on a bad input; early sign-off at both levels; CI.
+each shown failing on a bad input; early sign-off at both levels; CI on a
+clean clone, 9 of 9 steps in 20 minutes (run S15).
 
 Open, each with its figure in `signoff/pending`:
 
