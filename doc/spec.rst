@@ -528,10 +528,9 @@ partition ports                        input (ps)       output (ps)
 
 The request arrives late because it leaves the arbiter without a register
 and crosses the spine, and the top reads the write-skip and event outputs in
-the same cycle. With these budgets the placed partition reads -101.4 ps at
-the slow corner, on ``req_set`` into the macro address registers and on
-``rsp_write_skip``, and the top -78.6 ps, on ``rsp_write_skip`` into
-``lkpN_ready``. The split of those cycles between the two levels is open.
+the same cycle. Placed again with these budgets, the partition reads -50.8 ps
+at the slow corner (``req_valid`` into the repair set register), and the top
+on that partition -58.3 ps, where the request and write-skip paths pass.
 
 Scan and clock gating
 ---------------------
@@ -596,7 +595,7 @@ Status
 
 RTL freeze is not declared. The cell estimates above are corrected from
 synthesis and the partition's port budgets are read from the top's placed
-timing. The outlines are still the planned ones, and the top's placed timing
-(-78.6 ps at the slow corner) and the partition's slack against the derived
-budgets (-101.4 ps) call for further RTL or floorplan changes on the request
-and response paths between the levels, so the RTL is not frozen.
+timing. The outlines are still the planned ones. Neither level's placed
+timing is within -50 ps yet (the partition -50.8 ps with the derived budgets,
+the top -58.3 ps on it), and the first full pass through routing and
+sign-off has not been made, so the RTL is not frozen.

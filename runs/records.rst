@@ -319,6 +319,32 @@ by about 80 to 100 ps on the same interfaces: the write skip that the top
 reads for ``lkpN_ready`` in the cycle it leaves the partition, and the
 request that the partition decodes before its address registers.
 
+Both levels placed with the derived budgets (runs 20 and 21)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition was placed again with the budgets of run 19 in its SDC (in the
+build of the clean clone of run S15, commit 16c2d53), and the top placed on
+that partition's abstract::
+
+   partition  corner SS: setup WNS -50.8 ps, TNS -1.014 ns
+              corner FF: setup WNS -10.6 ps, TNS -0.012 ns
+              vt share: 1393 of 29337 cells SLVT (4.7%, at most 32%)
+              -50.8  req_valid    u_request.repair_set[1]
+
+   top        corner SS: setup WNS -58.3 ps, TNS -3.298 ns; hold WNS 29.8 ps
+              corner FF: setup WNS 93.2 ps, TNS 0.000 ns; hold WNS 6.9 ps
+              vt share: 1793 of 22066 cells SLVT (8.1%, at most 32%)
+              -58.3  u_bank1 (lockup latch, falling edge)   u_bank2/scan_in
+              -58.1  rst_n                                  u_table0.keep
+
+With its budgets in force, the partition shortened its own request and
+response paths by about 50 ps, and the top's write-skip and request paths
+passed. The top's worst path is now the scan path from one partition's
+lockup latch into the next partition's first scan flop, which the flow's
+repair view times at the core clock as a half-cycle path; in the shift mode
+it has 5 ns. Next is the raw ``rst_n`` into the north band (-58.1 ps).
+Neither level is within -50 ps yet, each by under 9 ps.
+
 Testbench compile time (runs S1 and S2)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -28,6 +28,8 @@ no.    run                         stage       WNS (ps)   TNS (ns)  hold    over
 17     partition, detailed route   route       --         --        --      --        n/m    stopped in its second pass at 11,929 router markers
 18     top, placement 9            placement   -78.6      -5.2      n/m     n/m       n/m    33,317 cells
 19     partition, budgets of 18    placement   -101.4     -3.6      n/m     n/m       n/m    STA only, on run 7's layout
+20     partition, placement 4      placement   -50.8      -1.0      n/m     n/m       n/m    32,674 cells, 16,988 um2, 50%
+21     top, placement 10           placement   -58.3      -3.3      n/m     n/m       n/m    33,195 cells
 =====  ==========================  ==========  =========  ========  ======  ========  =====  ==============================
 
 n/m: not measured at this stage. Hold is the worse of the two corners (FF

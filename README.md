@@ -22,15 +22,15 @@ quota, bus and MBIST logic in the south band.
 | target | specification | measured | run |
 |---|---|---|---|
 | clock | 1.0 GHz, setup at SS 0.63 V 100 C with 5% OCV, 30 ps uncertainty | partition: +17.0 ps after the clock tree, +1.8 ps after global routing (first budgets) | 12, 13 |
-| | | partition against the budgets derived from the top: -101.4 ps (timed, not placed again) | 19 |
-| | | top placed: -78.6 ps, TNS -5.2 ns (not within -50 ps) | 18 |
+| | | partition placed with the budgets derived from the top: -50.8 ps, TNS -1.0 ns | 20 |
+| | | top placed on that partition: -58.3 ps, TNS -3.3 ns (not within -50 ps) | 21 |
 | hold at SS and FF, 8 ps | no violation | partition after global routing: +30.4 ps (SS), +10.2 ps (FF); top: no clock tree yet | 13 |
-| port budgets | fetch 400/450 ps, update 550 ps, AXI4-Lite 900 ps two cycles, scan 4 ns | top SDC as specified; partition budgets one per pin from the top's timing | 18, 19 |
+| port budgets | fetch 400/450 ps, update 550 ps, AXI4-Lite 900 ps two cycles, scan 4 ns | top SDC as specified; partition budgets one per pin from the top's timing | 18, 19, 20 |
 | lookup to prediction | at most 7 cycles | 7 on every port and bank | S10 |
 | throughput, sustained workload | 1.5 lookups a cycle | 1.630 | S10 |
 | MBIST march over 34 macros | at most 4,000 cycles, pass/fail per macro | 2,566 cycles; planted fault found in its bit | S10 |
 | insertion delay, skew | 595 ps, 100 ps across both levels | partition alone: 221 to 259 ps, 38.5 ps of skew (placement parasitics); across levels not measured | 12 |
-| hold buffers, SLVT share | under 10% of cell area, at most 32% of cells | partition 1.1% and 6.5%; top SLVT 8.8% | 13, 18 |
+| hold buffers, SLVT share | under 10% of cell area, at most 32% of cells | partition 1.1% and 6.5%; top SLVT 8.1% | 13, 21 |
 | partition utilization | 52% | 51% after global routing | 13 |
 | top channels | at most 12 um | spine 11.80, east-west 11.75, strips 11.80 and 11.82 um from the die edge | 15 |
 | static IR drop | 2% per rail (1.0% partition, 1.0% top) | not measured | -- |
@@ -56,10 +56,10 @@ clean clone, 9 of 9 steps in 20 minutes (run S15).
 
 Open, each with its figure in `signoff/pending`:
 
-- the top's placed timing is -78.6 ps (run 18), on paths that cross the
-  partition boundary; with the budgets derived from it the partition reads
-  -101.4 ps (run 19), so the split of the request and response cycles
-  between the two levels is still to be settled;
+- neither level's placed timing is within -50 ps yet: with the budgets
+  derived from the top, the partition reads -50.8 ps (run 20) and the top
+  on it -58.3 ps (run 21), on the scan path between partitions, which the
+  flow times at the core clock, and the raw ``rst_n`` into the north band;
 - the region tables' address, ce and we pass the port steering before their
   BIST mux, against the one-mux rule;
 - the top's own bench alone catches 76.7% of the top's mutants, below what a
