@@ -12,7 +12,7 @@ tables at the top).
 ![placed top level, run 15](runs/img/iridium_btb_place_run15.png)
 
 The design is **not signed off**. The figures below come from commit
-`ba5c856` and the commits before it; each names the run that produced it
+`16c2d53` and the commits before it; each names the run that produced it
 (runs/runs.rst). The picture is the placed top level of run 15: the four
 partitions around the spine, the region tables and fetch logic above it, the
 quota, bus and MBIST logic in the south band.
@@ -59,7 +59,7 @@ Open, each with its figure in `signoff/pending`:
 - neither level's placed timing is within -50 ps yet: with the budgets
   derived from the top, the partition reads -50.8 ps (run 20) and the top
   on it -58.3 ps (run 21), on the scan path between partitions, which the
-  flow times at the core clock, and the raw ``rst_n`` into the north band;
+  flow times at the core clock, and the raw `rst_n` into the north band;
 - the region tables' address, ce and we pass the port steering before their
   BIST mux, against the one-mux rule;
 - the top's own bench alone catches 76.7% of the top's mutants, below what a
