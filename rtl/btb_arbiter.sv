@@ -8,7 +8,6 @@
 module btb_arbiter (
   input  logic             clk,
   input  logic             core_rst,
-  input  logic             core_clear,
   input  logic             core_ready,
 
   // fetch ports
@@ -46,6 +45,7 @@ module btb_arbiter (
 );
 
   // Input registers
+  logic [1:0]       held_q;
   logic [1:0]       held;
   logic [1:0][1:0]  held_bank;
   logic [1:0][6:0]  held_set;
@@ -131,18 +131,23 @@ module btb_arbiter (
   assign lkp_ready = {2{core_ready & ~core_rst}} & (~held | issue);
 
   // The lookup fields load at every transfer, even at a reset edge, where
-  // held stays clear and nothing reads them. This keeps the raw rst_n input
-  // off their enables.
+  // nothing reads them. held and held_wait clear one edge after the edge that
+  // samples rst_n low, and core_rst, high in the cycle between, masks held
+  // there (held_wait is read only beside want). A lookup taken at the reset
+  // edge is so dropped as before, and the raw rst_n input stays off these
+  // registers.
+  assign held = held_q & {2{~core_rst}};
+
   always_ff @(posedge clk) begin
     for (int p = 0; p < 2; p++) begin
-      if (core_clear) begin
-        held[p]      <= 1'b0;
+      if (core_rst) begin
+        held_q[p]    <= 1'b0;
         held_wait[p] <= '0;
       end else if (lkp_valid[p] && lkp_ready[p]) begin
-        held[p]      <= 1'b1;
+        held_q[p]    <= 1'b1;
         held_wait[p] <= '0;
       end else if (issue[p]) begin
-        held[p] <= 1'b0;
+        held_q[p] <= 1'b0;
       end else if (held[p] && held_wait[p] != 3'd7) begin
         held_wait[p] <= held_wait[p] + 3'd1;
       end

@@ -53,6 +53,7 @@ module btb_bank_request
   logic [WAY_BITS-1:0]   repair_way;
   logic                  repair_issue;
   logic                  repair_store;
+  logic                  repair_hold;
 
   logic                  read_valid;
   logic [6:0]            read_set;
@@ -87,10 +88,15 @@ module btb_bank_request
   end
 
   // The error's set and way are those of the lookup at E4 (write_set, write_way).
+  // They load unless a repair is pending and not issued at this edge, from the
+  // error's set if there is one: the same as loading at repair_store, written
+  // so that the late request inputs pass only the hold term.
+  assign repair_hold = repair_pending & ~repair_issue;
+
   always_ff @(posedge clk) begin
-    if (repair_store) begin
-      repair_set <= write_set;
-      repair_way <= write_way;
+    if (!repair_hold) begin
+      repair_set <= error_valid ? write_set : repair_set;
+      repair_way <= error_valid ? write_way : repair_way;
     end
   end
 

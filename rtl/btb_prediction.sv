@@ -58,7 +58,12 @@ module btb_prediction (
   logic [1:0][7:0]  e5_region;
   logic [1:0][1:0]  e5_thread;
 
-  // E6 registers
+  // E6 registers, and their reads masked by core_rst
+  logic [1:0]       valid_q;
+  logic [1:0]       hit_q;
+  logic [1:0][1:0]  type_q;
+  logic [1:0][15:0] low_q;
+  logic [1:0][1:0]  thread_q;
   logic [1:0]       entry_hit;
   logic [1:0][15:0] pred_low;
   logic [1:0][7:0]  pred_region;
@@ -104,21 +109,35 @@ module btb_prediction (
   end
 
   // Prediction registers
+  // They clear one edge after the edge that samples rst_n low, and core_rst,
+  // high in the cycle between, masks every read of them there, so that the
+  // outputs are 0 from the cycle after the reset edge as before, and the raw
+  // rst_n input stays off these registers.
   always_ff @(posedge clk) begin
-    if (core_clear) begin
-      pred_valid  <= '0;
-      entry_hit   <= '0;
-      pred_type   <= '0;
-      pred_low    <= '0;
-      pred_thread <= '0;
+    if (core_rst) begin
+      valid_q  <= '0;
+      hit_q    <= '0;
+      type_q   <= '0;
+      low_q    <= '0;
+      thread_q <= '0;
     end else begin
-      pred_valid  <= e5_valid;
-      entry_hit   <= e5_hit;
-      pred_type   <= e5_type;
-      pred_low    <= e5_target;
-      pred_thread <= e5_thread;
+      valid_q  <= e5_valid;
+      hit_q    <= e5_hit;
+      type_q   <= e5_type;
+      low_q    <= e5_target;
+      thread_q <= e5_thread;
     end
     pred_region <= e5_region;
+  end
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      pred_valid[p]  = valid_q[p] & ~core_rst;
+      entry_hit[p]   = hit_q[p] & ~core_rst;
+      pred_type[p]   = type_q[p] & {2{~core_rst}};
+      pred_low[p]    = low_q[p] & {16{~core_rst}};
+      pred_thread[p] = thread_q[p] & {2{~core_rst}};
+    end
   end
 
   // Region check after the flops

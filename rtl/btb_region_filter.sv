@@ -7,7 +7,6 @@
 module btb_region_filter (
   input  logic        clk,
   input  logic        core_rst,
-  input  logic        core_clear,
   input  logic        core_ready,
 
   // update port
@@ -47,6 +46,7 @@ module btb_region_filter (
   localparam int unsigned Slots = 8;
 
   // Input register
+  logic        held_q;
   logic        held;
   logic [45:0] held_addr;
   logic [1:0]  held_thread;
@@ -84,11 +84,16 @@ module btb_region_filter (
   assign upd_ready = core_ready & ~core_rst & room;
   assign accept    = upd_valid & upd_ready;
 
+  // held clears one edge after the edge that samples rst_n low, and core_rst,
+  // high in the cycle between, masks it there, so that an update taken at the
+  // reset edge is dropped as before and the raw rst_n input stays off it.
+  assign held = held_q & ~core_rst;
+
   always_ff @(posedge clk) begin
-    if (core_clear) begin
-      held <= 1'b0;
+    if (core_rst) begin
+      held_q <= 1'b0;
     end else begin
-      held <= accept;
+      held_q <= accept;
     end
     if (accept) begin
       held_addr    <= upd_addr;

@@ -7,7 +7,6 @@
 module btb_region_table (
   input  logic        clk,
   input  logic        core_rst,
-  input  logic        core_clear,
 
   // functional access
   input  logic        read_valid,
@@ -40,6 +39,7 @@ module btb_region_table (
 );
 
   logic [33:0] captured;
+  logic        keep_q;
   logic        keep;
   logic        check_read;
   logic        expect_read;
@@ -62,13 +62,18 @@ module btb_region_table (
     captured <= macro_rdata;
   end
 
+  // keep clears one edge after the edge that samples rst_n low, and core_rst,
+  // high in the cycle between, masks it there, which keeps the raw rst_n input
+  // off it.
   always_ff @(posedge clk) begin
-    if (core_clear) begin
-      keep <= 1'b0;
+    if (core_rst) begin
+      keep_q <= 1'b0;
     end else begin
-      keep <= read_keep & ~check_read;
+      keep_q <= read_keep & ~check_read;
     end
   end
+
+  assign keep = keep_q & ~core_rst;
 
   assign captured_odd = ^captured;
   assign word         = captured & {34{keep}};

@@ -71,7 +71,6 @@ module iridium_btb (
   logic rst_q;
   logic mbist_en_q;
   logic core_rst;
-  logic core_clear;
   logic core_ready;
   logic bank_rst_n;
   logic core_rst_next;
@@ -80,10 +79,11 @@ module iridium_btb (
   logic north_ready;
   logic north_clear;
 
-  // Outputs and input registers that are seen in the cycle after the reset
-  // edge are cleared from the raw inputs at that edge. Everything else follows
-  // core_rst an edge later, which nothing outside can see, because no access
-  // issues while core_rst is high.
+  // Registers follow core_rst an edge after the edge that samples rst_n low.
+  // The north band's input and output registers that would be seen in the
+  // cycle between are masked there by their copy of core_rst, so that no raw
+  // reset input reaches a north-band register; the error counters still clear
+  // from core_rst_next at the reset edge. Nothing issues while core_rst is high.
   always_ff @(posedge clk) begin
     rst_q      <= rst_n;
     mbist_en_q <= mbist_en;
@@ -91,7 +91,6 @@ module iridium_btb (
   end
 
   assign core_rst_next = ~rst_n | (mbist_en_q & ~mbist_en);
-  assign core_clear = core_rst_next | core_rst;
 
   // North-band copies of the core reset and ready
   // The arbiter, queue, region logic and prediction outputs take copies of
@@ -247,7 +246,6 @@ module iridium_btb (
   btb_arbiter u_arbiter (
     .clk                  (clk),
     .core_rst             (north_rst),
-    .core_clear           (north_clear),
     .core_ready           (north_ready),
     .lkp_valid            ({lkp1_valid, lkp0_valid}),
     .lkp_ready            ({lkp1_ready, lkp0_ready}),
@@ -279,7 +277,6 @@ module iridium_btb (
   btb_region_filter u_region_filter (
     .clk          (clk),
     .core_rst     (north_rst),
-    .core_clear   (north_clear),
     .core_ready   (north_ready),
     .upd_valid    (upd_valid),
     .upd_ready    (upd_ready),
@@ -376,7 +373,6 @@ module iridium_btb (
   btb_region_table u_table0 (
     .clk         (clk),
     .core_rst    (north_rst),
-    .core_clear  (north_clear),
     .read_valid  (region_read[0]),
     .read_index  (region_read_index[0]),
     .read_keep   (region_keep[0]),
@@ -414,7 +410,6 @@ module iridium_btb (
   btb_region_table u_table1 (
     .clk         (clk),
     .core_rst    (north_rst),
-    .core_clear  (north_clear),
     .read_valid  (region_read[1]),
     .read_index  (region_read_index[1]),
     .read_keep   (region_keep[1]),
