@@ -53,7 +53,11 @@ module btb_bank_request
   logic [WAY_BITS-1:0]   repair_way;
   logic                  repair_issue;
   logic                  repair_store;
-  logic                  repair_hold;
+  logic                  stored;
+  logic [6:0]            error_set;
+  logic [WAY_BITS-1:0]   error_way;
+  logic [6:0]            held_set;
+  logic [WAY_BITS-1:0]   held_way;
 
   logic                  read_valid;
   logic [6:0]            read_set;
@@ -88,23 +92,35 @@ module btb_bank_request
   end
 
   // The error's set and way are those of the lookup at E4 (write_set, write_way).
-  // They load unless a repair is pending and not issued at this edge, from the
-  // error's set if there is one: the same as loading at repair_store, written
-  // so that the late request inputs pass only the hold term.
-  assign repair_hold = repair_pending & ~repair_issue;
-
+  // We take them into a staging register at every error and move them to
+  // repair_set and repair_way one edge after a store. The read side takes
+  // the staged pair in that cycle, so the pair it sees is the one that a
+  // store at the error's edge would give, and the late request inputs reach
+  // only the one-bit store flag.
   always_ff @(posedge clk) begin
-    if (!repair_hold) begin
-      repair_set <= error_valid ? write_set : repair_set;
-      repair_way <= error_valid ? write_way : repair_way;
+    if (!rst_n) begin
+      stored <= 1'b0;
+    end else begin
+      stored <= repair_store;
+    end
+    if (error_valid) begin
+      error_set <= write_set;
+      error_way <= write_way;
+    end
+    if (stored) begin
+      repair_set <= error_set;
+      repair_way <= error_way;
     end
   end
+
+  assign held_set = stored ? error_set : repair_set;
+  assign held_way = stored ? error_way : repair_way;
 
   assign repair_req = repair_pending;
 
   // Macro launch
   assign read_valid = req_valid & (req_op != 2'd3);
-  assign read_set = req_op[1] ? repair_set : req_set;
+  assign read_set = req_op[1] ? held_set : req_set;
 
   for (genvar h = 0; h < 2; h++) begin : g_half
     for (genvar q = 0; q < QUARTERS; q++) begin : g_quarter
@@ -127,7 +143,7 @@ module btb_bank_request
     access_next.target = req_wr_target;
     access_next.region = req_wr_region;
     access_next.correct = req_wr_correct;
-    access_next.repair_way = repair_way;
+    access_next.repair_way = held_way;
   end
 
   always_ff @(posedge clk) begin
