@@ -73,6 +73,12 @@ module btb_arbiter (
   logic [3:0] lookup_bank;
   logic [3:0] repair_take;
   logic [3:0] update_take;
+  logic [1:0] field_want;
+  logic       field_contend;
+  logic [3:0] field_urgent;
+  logic [1:0] field_pick;
+  logic [1:0][3:0] field_bank;
+  logic [3:0] field_lookup;
 
   // Bank state
   assign in_flight = update_history[1] | update_history[2] | update_history[3] | update_history[4];
@@ -105,17 +111,39 @@ module btb_arbiter (
   assign repair_take = repair_req & ~head_valid & ~in_flight & ~lookup_bank & {4{~core_rst}};
   assign queue_take  = update_take;
 
+  // Field select
+  // The request's op and fields follow the same choice with core_rst left
+  // out. Nothing issues while it is high, and a partition reads them only
+  // with req_valid, so this keeps the reset copy's fan-out off the field
+  // muxes, the latest part of the request.
+  assign field_want    = held_q & {2{~region_slot}};
+  assign field_contend = field_want[0] & field_want[1] & (held_bank[0] == held_bank[1]);
+  assign field_urgent  = head_valid & head_urgent & ~in_flight;
+
+  assign field_pick[0] = field_want[0] & ~field_urgent[held_bank[0]] & (~field_contend | port0_wins);
+  assign field_pick[1] = field_want[1] & ~field_urgent[held_bank[1]] & (~field_contend | ~port0_wins);
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      field_bank[p] = '0;
+      field_bank[p][held_bank[p]] = field_pick[p];
+    end
+  end
+
+  assign field_lookup = field_bank[0] | field_bank[1];
+
   // Requests to the partitions
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       req_valid[b] = (lookup_bank[b] & ~reserved[b]) | update_take[b] | repair_take[b];
-      req_op[b]    = {repair_take[b], update_take[b]};
-      req_port[b]  = pick_bank[1][b];
-      if (pick_bank[0][b]) begin
+      req_op[b][0] = head_valid[b] & ~in_flight[b] & (head_urgent[b] | ~field_lookup[b]);
+      req_op[b][1] = repair_req[b] & ~head_valid[b] & ~in_flight[b] & ~field_lookup[b];
+      req_port[b]  = field_bank[1][b];
+      if (field_bank[0][b]) begin
         req_set[b]    = held_set[0];
         req_tag[b]    = held_tag[0];
         req_thread[b] = held_thread[0];
-      end else if (pick_bank[1][b]) begin
+      end else if (field_bank[1][b]) begin
         req_set[b]    = held_set[1];
         req_tag[b]    = held_tag[1];
         req_thread[b] = held_thread[1];

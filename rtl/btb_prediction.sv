@@ -6,7 +6,6 @@
 module btb_prediction (
   input  logic             clk,
   input  logic             core_rst,
-  input  logic             core_clear,
 
   // issue history at the response
   input  logic [1:0]       lookup_issued,
@@ -73,6 +72,8 @@ module btb_prediction (
   logic [1:0]       region_error;
   logic [3:0]       bank_lookup;
   logic [3:0]       entry_error;
+  logic [15:0]      entry_count;
+  logic [15:0]      region_count;
 
   // Bank-to-port steering
   always_comb begin
@@ -166,15 +167,19 @@ module btb_prediction (
   assign entry_error = evt_parity_error & bank_lookup;
 
   // Saturating error counters
+  // Cleared and masked like the prediction registers.
   always_ff @(posedge clk) begin
-    if (core_clear) begin
-      entry_errors  <= '0;
-      region_errors <= '0;
+    if (core_rst) begin
+      entry_count  <= '0;
+      region_count <= '0;
     end else begin
-      entry_errors  <= saturate(entry_errors, 3'(entry_error[0]) + 3'(entry_error[1]) + 3'(entry_error[2]) + 3'(entry_error[3]));
-      region_errors <= saturate(region_errors, 3'(region_error[0]) + 3'(region_error[1]));
+      entry_count  <= saturate(entry_errors, 3'(entry_error[0]) + 3'(entry_error[1]) + 3'(entry_error[2]) + 3'(entry_error[3]));
+      region_count <= saturate(region_errors, 3'(region_error[0]) + 3'(region_error[1]));
     end
   end
+
+  assign entry_errors  = entry_count & {16{~core_rst}};
+  assign region_errors = region_count & {16{~core_rst}};
 
   function automatic logic [15:0] saturate(input logic [15:0] count, input logic [2:0] step);
     logic [16:0] sum;

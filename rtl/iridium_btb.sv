@@ -77,13 +77,12 @@ module iridium_btb (
   logic ready_next;
   logic north_rst;
   logic north_ready;
-  logic north_clear;
 
   // Registers follow core_rst an edge after the edge that samples rst_n low.
   // The north band's input and output registers that would be seen in the
   // cycle between are masked there by their copy of core_rst, so that no raw
-  // reset input reaches a north-band register; the error counters still clear
-  // from core_rst_next at the reset edge. Nothing issues while core_rst is high.
+  // reset input reaches a north-band register. Nothing issues while core_rst
+  // is high.
   always_ff @(posedge clk) begin
     rst_q      <= rst_n;
     mbist_en_q <= mbist_en;
@@ -99,10 +98,8 @@ module iridium_btb (
   // for a signal from the south band.
   always_ff @(posedge clk) begin
     north_rst   <= core_rst_next;
-    north_ready <= ready_next & rst_n;
+    north_ready <= ready_next;
   end
-
-  assign north_clear = core_rst_next | north_rst;
 
   // Configuration and status
   logic        cfg_isolate;
@@ -335,7 +332,6 @@ module iridium_btb (
   btb_prediction u_prediction (
     .clk                  (clk),
     .core_rst             (north_rst),
-    .core_clear           (north_clear),
     .lookup_issued        (lookup_issued),
     .lookup_issued_bank   (lookup_issued_bank),
     .lookup_issued_thread (lookup_issued_thread),
