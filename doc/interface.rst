@@ -225,7 +225,10 @@ slot in which it does not issue, saturating at 7. An update's age starts at 0
 when it enters the queue at edge U+1 and steps at every edge, saturating at 32.
 
 ``lkpN_ready`` is high when the core is ready and port N's input register is
-empty or its lookup issues in the current slot. ``upd_ready`` is a register: it
+empty or its lookup issues in the current slot to a bank that no update
+reserved four slots earlier. A lookup that issues into a released write slot
+frees the register one cycle later, so the port takes no new lookup in that
+cycle. ``upd_ready`` is a register: it
 is high in the cycle after edge n when the core is ready and, after edge n,
 the queue and the update input register hold at most seven updates together.
 

@@ -1510,7 +1510,8 @@ module btb_model (
 
     plan_slot();
     for (int p = 0; p < 2; p++) begin
-      lookup_ready[p] = core_ready && (!lookup_held[p] || plan_lookup[p]);
+      // a lookup issued into a released write slot leaves its port not ready
+      lookup_ready[p] = core_ready && (!lookup_held[p] || (plan_lookup[p] && !holds_write(bank_flight[address_bank(lookup_held_addr[p])][3])));
       prediction[p] = port_flight[p][5];
     end
 

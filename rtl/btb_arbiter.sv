@@ -69,6 +69,7 @@ module btb_arbiter (
   logic       port0_wins;
   logic [1:0] pick;
   logic [1:0] issue;
+  logic [1:0] ready_issue;
   logic [1:0][3:0] pick_bank;
   logic [3:0] lookup_bank;
   logic [3:0] repair_take;
@@ -101,6 +102,7 @@ module btb_arbiter (
       pick_bank[p] = '0;
       pick_bank[p][held_bank[p]] = pick[p];
       issue[p] = pick[p] & ~reserved[held_bank[p]];
+      ready_issue[p] = pick[p] & ~update_history[4][held_bank[p]];
     end
   end
 
@@ -156,7 +158,10 @@ module btb_arbiter (
   end
 
   // Fetch handshake
-  assign lkp_ready = {2{core_ready & ~core_rst}} & (~held | issue);
+  // A lookup that issues into a released write slot leaves its port not ready
+  // in that cycle. This keeps the partitions' write-skip outputs, which come
+  // from the far side of the die, off lkpN_ready.
+  assign lkp_ready = {2{core_ready & ~core_rst}} & (~held | ready_issue);
 
   // The lookup fields load at every transfer, even at a reset edge, where
   // nothing reads them. held and held_wait clear one edge after the edge that
