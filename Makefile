@@ -49,6 +49,12 @@ netlist-sims-bad: $(BUILD)/btb_bank/place.odb $(BUILD)/iridium_btb/place.odb
 test:
 	scripts/ci_test.sh
 
+# Both levels from the checkout to GDS, the sign-off command at each level and the
+# project's own checks on the routed databases
+.PHONY: signoff
+signoff:
+	MAKE=$(MAKE) scripts/signoff_all.sh
+
 clean:
 	rm -rf $(BUILD)/*
 

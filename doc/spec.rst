@@ -492,45 +492,48 @@ Partition port budgets
 The partition's port budgets come from the top's placed timing. The input
 delay of a partition input is the top's latest arrival at that pin of any of
 the four partitions, so the partition keeps the period minus that arrival.
-The output delay of a partition output is what the top needs after that pin,
-the period minus the earliest required time there. Both are read with ideal
-clocks on the partition's placed abstract by ``make budgets``, and
-``make budgets-update`` writes one budget per pin into the partition's SDC;
-its configuration holds the lowest budget of each group. Outputs that no
-register of the top reads (``rsp_valid`` and ``rsp_port``, which only the
-top's assertions use) keep the first budgets, 600 ps.
+Its minimum input delay is the top's earliest arrival there at the fast
+corner, less 30 ps for the top's clock tree, which lets the partition repair
+hold without taking setup slack from the late inputs. The output delay of a
+partition output is what the top needs after that pin, the period minus the
+earliest required time there. All are read with ideal clocks on the
+partition's placed abstract by ``make budgets``, and ``make budgets-update``
+writes one setup and one hold budget per pin into the partition's SDC. Its
+configuration holds the lowest setup budget and the highest hold budget of
+each group. Outputs that no register of the top reads (``rsp_valid`` and
+``rsp_port``, which only the top's assertions use) keep the first budgets,
+600 ps.
 
-The table gives the range over each group from the top's placement of run 18
+The table gives the range over each group from the top's placement of run 24
 (runs/runs.rst). Where the top's own slack is negative, the two sides together
 need more than the period, and the partition's slack against these budgets
 shows by how much.
 
-=====================================  ===============  ===================
-partition ports                        input (ps)       output (ps)
-=====================================  ===============  ===================
-``req_valid``                          790
-``req_op``                             719 to 767
-``req_port``                           687
-``req_set``                            806 to 884
-``req_tag``                            819 to 958
-``req_thread``                         799 to 814
-``req_wr_*`` (update payload)          613 to 683
-``rst_n``                              492
-``cfg_mask``, ``cfg_isolate``          376 to 579
-``bist_*`` commands                    411 to 611
-``rsp_*`` (steering, region address)                    443 to 826
-``repair_req``                                          746
-``evt_*`` (quota events)                                266 to 766
-``bist_fail``                                           549 to 685
-``scan_in``, ``scan_out`` (shift)      4,000            4,000
-``scan_in``, ``scan_out`` (others)     400              100
-=====================================  ===============  ===================
+=====================================  ===============  ===============  ===================
+partition ports                        input (ps)       minimum (ps)     output (ps)
+=====================================  ===============  ===============  ===================
+``req_valid``                          795              120
+``req_op``                             760 to 780       160
+``req_port``                           700              150
+``req_set``                            835 to 900       100 to 115
+``req_tag``                            900 to 955       95 to 125
+``req_thread``                         835 to 905       90 to 115
+``req_wr_*`` (update payload)          620 to 710       100 to 160
+``rst_n``                              550              85
+``cfg_mask``, ``cfg_isolate``          360 to 520       65 to 120
+``bist_*`` commands                    380 to 600       60 to 190
+``rsp_*`` (steering, region address)                                     445 to 875
+``repair_req``                                                           790
+``evt_*`` (quota events)                                                 265 to 760
+``bist_fail``                                                            525 to 590
+``scan_in``, ``scan_out`` (shift)      4,000            0                4,000
+``scan_in``, ``scan_out`` (others)     750              0                380
+=====================================  ===============  ===============  ===================
 
 The request arrives late because it leaves the arbiter without a register
 and crosses the spine, and the top reads the write-skip and event outputs in
-the same cycle. Placed again with these budgets, the partition reads -50.8 ps
-at the slow corner (``req_valid`` into the repair set register), and the top
-on that partition -58.3 ps, where the request and write-skip paths pass.
+the same cycle. The request paths are the ones where the two levels together
+still need more than the period (runs 22 to 24).
 
 Scan and clock gating
 ---------------------
@@ -545,6 +548,26 @@ Each partition chain ends in a ``DLLx1`` lockup latch at the partition's
 ``scan_out`` pin. The partitions and the top segments sit at different points
 of the clock tree, and the latch holds the last bit for half a cycle so that
 shift hold between levels does not depend on that skew.
+
+The path from a latch to the next partition's first scan flop is timed at
+the core clock as well, because the scan flop's SI check applies whatever
+``scan_en`` holds. It has half a cycle, from the falling edge at which the
+latch opens. The flow places each latch beside its ``scan_out`` pin and
+starts each chain at the end flop nearer the pins, and the partition's scan
+budgets outside shift divide the half cycle as follows.
+
+==============================================  =======
+part of the half cycle                          ps
+==============================================  =======
+latch and wire to ``scan_out``                  90
+top wire to the next partition's ``scan_in``    150
+``scan_in`` to the first flop, with its setup   220
+clock uncertainty                               30
+margin                                          10
+==============================================  =======
+
+So ``scan_out`` has an output delay of 380 ps (1,000 ps less 500, 90 and
+30) and ``scan_in`` an input delay of 750 ps (500, 90, 150 and the margin).
 
 ``SDFHx*`` flops have an inverting output (``QN``), so every flop in a chain
 inverts the shifted data, and the latch does not. A bit leaves chain i

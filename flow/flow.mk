@@ -79,17 +79,17 @@ $(BUILD)/$(1)/gplace.odb: $(BUILD)/$(1)/power.odb $$(call sums,$(1),$(FLOW_DIR)/
 $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/gplace.odb $$(call sums,$(1),$(FLOW_DIR)/$(1)/place.tcl $$(SDC_$(1)) $$($(1)_SETUP))
 	$$(call run_stage,$(1),$(FLOW_DIR)/$(1)/place.tcl,place)
 
-$(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/place.odb $$(call sums,$(1),$(FLOW_DIR)/$(1)/cts.tcl $$(SDC_$(1)) $$($(1)_SETUP))
+$(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/place.odb $$(call sums,$(1),$(FLOW_DIR)/$(1)/cts.tcl $(FLOW_DIR)/clock/rams.tcl $$(SDC_$(1)) $$($(1)_SETUP))
 	$$(call run_stage,$(1),$(FLOW_DIR)/$(1)/cts.tcl,cts)
 
-$(BUILD)/$(1)/groute.odb: $(BUILD)/$(1)/cts.odb $$(call sums,$(1),$(FLOW_DIR)/$(1)/groute.tcl $$(SDC_$(1)) $$($(1)_SETUP))
-	$$(call run_stage,$(1),$(FLOW_DIR)/$(1)/groute.tcl,groute)
+$(BUILD)/$(1)/groute.odb: $(BUILD)/$(1)/cts.odb $$(call sums,$(1),$(FLOW_DIR)/stage/groute.tcl $$(SDC_$(1)) $$($(1)_SETUP))
+	$$(call run_stage,$(1),$(FLOW_DIR)/stage/groute.tcl,groute)
 
-$(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/groute.odb $$(call sums,$(1),$(FLOW_DIR)/$(1)/route.tcl $$(SDC_$(1)) $$($(1)_SETUP))
-	$$(call run_stage,$(1),$(FLOW_DIR)/$(1)/route.tcl,route)
+$(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/groute.odb $$(call sums,$(1),$(FLOW_DIR)/stage/route.tcl $$(SDC_$(1)) $$($(1)_SETUP))
+	$$(call run_stage,$(1),$(FLOW_DIR)/stage/route.tcl,route)
 
-$(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/route.odb $$(call sums,$(1),$(FLOW_DIR)/$(1)/final.tcl $(FLOW_DIR)/lib/stream.py $$(SDC_$(1)) $$($(1)_SETUP))
-	$$(call run_stage,$(1),$(FLOW_DIR)/$(1)/final.tcl,final)
+$(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/route.odb $$(call sums,$(1),$(FLOW_DIR)/stage/final.tcl $(FLOW_DIR)/lib/stream.py $$(SDC_$(1)) $$($(1)_SETUP))
+	$$(call run_stage,$(1),$(FLOW_DIR)/stage/final.tcl,final)
 
 $(BUILD)/$(1)/place.png: $(BUILD)/$(1)/place.odb $(FLOW_DIR)/lib/image.tcl
 	@DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) STAGE=place QT_QPA_PLATFORM=offscreen \
@@ -126,7 +126,7 @@ $(eval $(call level_rules,iridium_btb))
 $(BUILD)/iridium_btb/floorplan.odb: $(BLOCK_VIEWS)/btb_bank.lef
 
 # the top's band regions
-$(BUILD)/iridium_btb/gplace.odb $(BUILD)/iridium_btb/place.odb: $(call sums,iridium_btb,$(FLOW_DIR)/iridium_btb/bands.tcl)
+$(BUILD)/iridium_btb/gplace.odb $(BUILD)/iridium_btb/place.odb $(BUILD)/iridium_btb/cts.odb $(BUILD)/iridium_btb/groute.odb: $(call sums,iridium_btb,$(FLOW_DIR)/iridium_btb/bands.tcl)
 
 # Each timing view is written in a session of its own: with several corners
 # loaded, the fast view gets the slow clock-to-output. The views' SDC has no
@@ -148,7 +148,7 @@ abstract-btb_bank: $(BLOCK_VIEWS)/btb_bank.lef
 # partition port budgets from the top's placed timing
 $(BUILD)/iridium_btb/reports/budgets.rpt: $(BUILD)/iridium_btb/place.odb $(FLOW_DIR)/iridium_btb/budgets.tcl
 	DESIGN=iridium_btb BUILD_DIR=$(BUILD)/iridium_btb SDC=$(SDC_iridium_btb) BLOCK_VIEWS=$(BLOCK_VIEWS) \
-	FLOW_THREADS=$(FLOW_THREADS) FLOW_HOME=$(FLOW_HOME) BUDGET_STAGE=place FLOW_CORNERS=SS \
+	FLOW_THREADS=$(FLOW_THREADS) FLOW_HOME=$(FLOW_HOME) BUDGET_STAGE=place FLOW_CORNERS="SS FF" \
 	$(OPENROAD) -no_init -no_splash -exit $(FLOW_DIR)/iridium_btb/budgets.tcl > $(BUILD)/iridium_btb/logs/budgets.log 2>&1 \
 	  || { tail -20 $(BUILD)/iridium_btb/logs/budgets.log; exit 1; }
 

@@ -345,6 +345,50 @@ repair view times at the core clock as a half-cycle path; in the shift mode
 it has 5 ns. Next is the raw ``rst_n`` into the north band (-58.1 ps).
 Neither level is within -50 ps yet, each by under 9 ps.
 
+Scan path between partitions, reset and repair set (runs 22 to 24)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 21's two worst paths had clear causes. The scan path from one
+partition's lockup latch to the next partition's first flop has half a
+cycle, and the latch stood beside the chain's last flop, anywhere in the
+partition, so that the partition's clock-to-``scan_out`` arc read 231 ps.
+The latch now goes beside its ``scan_out`` pin after timing-driven
+placement, each chain starts at whichever end flop is nearer the pins, and
+the partition's scan budgets outside shift split the half cycle
+(specification, Scan and clock gating). The raw ``rst_n`` from the
+south-west pin reached north-band registers that clear at the reset edge.
+They now clear an edge later from the north copy of ``core_rst``, which
+masks their reads in the cycle between, so every output is as before. In
+the partition, the repair set and way registers lost their enable from the
+request inputs::
+
+   run 20  partition  -50.8  req_valid -> u_request.repair_set[1]
+   run 22  partition  -38.8  req_valid -> u_request.repair_way[3]
+
+The partition's clock tree (run 23) then read -71.5 ps and left hold at
+-38.9 ps, because its input budgets had a minimum delay of 0. The request
+inputs arrive 800 to 950 ps into the cycle, so the hold buffers that the
+early side wanted took slack the late side did not have (RSZ-0064). Two
+fixes followed: the repair set and way are staged one edge after the store
+(the late inputs now reach a single flag), and ``make budgets`` also reads
+the top's earliest arrival at each partition input at the fast corner, less
+30 ps for the top's tree, as the input's ``-min`` budget (60 to 195 ps).
+Global routing of run 23 with 0.50 on M2, 0.35 on M3 and 0.15 above passed
+with no overflow (M2 at 28.7%, M3 at 45.7%). The run was stopped there.
+
+Its SRAM clocks, hung two tree levels above the nearest leaf, arrived at
+116 ps against 219 to 252 ps at the flops, which is more than the 100 ps
+skew allowed across levels. Two slow buffers now stand ahead of each SRAM
+clock buffer.
+
+The top placed on run 22's partition (run 24) read -106.2 ps, on the error
+counters, which still cleared from the raw ``rst_n`` and had been placed in
+the north band. They follow the same scheme now. With ``rst_n`` paths set
+aside, the worst were ``lkp0_ready`` (-49.7 ps) and the request fields into
+``u_bank3`` and ``u_bank2`` (-12 to -17 ps), whose select started at the
+reset copy's flop and its fan-out. The fields and op are now chosen without
+``core_rst``, which is high only when nothing issues.
+
 Testbench compile time (runs S1 and S2)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -30,6 +30,9 @@ no.    run                         stage       WNS (ps)   TNS (ns)  hold    over
 19     partition, budgets of 18    placement   -101.4     -3.6      n/m     n/m       n/m    STA only, on run 7's layout
 20     partition, placement 4      placement   -50.8      -1.0      n/m     n/m       n/m    32,674 cells, 16,988 um2, 50%
 21     top, placement 10           placement   -58.3      -3.3      n/m     n/m       n/m    33,195 cells
+22     partition, placement 5      placement   -38.8      -1.0      n/m     n/m       n/m    32,402 cells, 16,972 um2, 50%
+23     partition, clock tree 2     cts         -71.5      -3.0      -38.9   n/m       n/m    33,199 cells, 17,074 um2, 51%; stopped after global route (0 overflow)
+24     top, placement 11           placement   -106.2     -3.9      n/m     n/m       n/m    33,327 cells
 =====  ==========================  ==========  =========  ========  ======  ========  =====  ==============================
 
 n/m: not measured at this stage. Hold is the worse of the two corners (FF

@@ -24,11 +24,13 @@ sdc = ["constraints/btb_bank.sdc"]
 
 # Port budgets of the partition, derived from the top's placed timing
 # (specification, section Partition port budgets). The SDC holds one budget
-# per pin; each entry here is the lowest of its group, rounded down.
+# per pin; each entry here holds the lowest setup budget of its group,
+# rounded down, and the highest hold budget (-min), which the SDC may not
+# exceed.
 [[timing.port]]
 name = "*"
 modes = ["func", "mbist", "shift"]
-input_ns = [0.0, 0.37]
+input_ns = [0.19, 0.36]
 output_ns = [0.0, 0.10]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
@@ -37,24 +39,24 @@ load_ff = 5
 [[timing.port]]
 name = "req_*"
 modes = ["func", "mbist", "shift"]
-input_ns = [0.0, 0.61]
+input_ns = [0.16, 0.62]
 
 # registered at the top
 [[timing.port]]
 name = "rst_n"
 modes = ["func", "mbist", "shift"]
-input_ns = [0.0, 0.49]
+input_ns = [0.085, 0.55]
 
 [[timing.port]]
 name = "cfg_*"
 modes = ["func", "mbist", "shift"]
-input_ns = [0.0, 0.38]
+input_ns = [0.12, 0.36]
 
 [[timing.port]]
 name = "bist_*"
 modes = ["func", "mbist", "shift"]
-input_ns = [0.0, 0.41]
-output_ns = [0.0, 0.54]
+input_ns = [0.19, 0.38]
+output_ns = [0.0, 0.52]
 
 # response to the top's steering and region table address
 [[timing.port]]
@@ -65,13 +67,13 @@ output_ns = [0.0, 0.44]
 [[timing.port]]
 name = "repair_req"
 modes = ["func", "mbist", "shift"]
-output_ns = [0.0, 0.75]
+output_ns = [0.0, 0.79]
 
 # events to the quota controller
 [[timing.port]]
 name = "evt_*"
 modes = ["func", "mbist", "shift"]
-output_ns = [0.0, 0.27]
+output_ns = [0.0, 0.26]
 
 # scan at the shift clock
 [[timing.port]]

@@ -38,6 +38,34 @@ global_connect
 # costs wire length and slack.
 global_placement -density $place_density -timing_driven
 
+# Lockup latches beside their scan_out pins. A latch opens at the falling
+# edge, so the path from it through the next partition's scan_in has half a
+# cycle; the wire from the chain's last flop to the latch has the whole cycle.
+# Detailed placement after repair legalises them.
+set core [$block getCoreArea]
+# Buffers that timing-driven placement put between a latch and its pin go
+# there too.
+for {set i 0} {$i < $scan_chains} {incr i} {
+  set inst [$block findInst scan_lockup_$i]
+  set box [[lindex [[$block findBTerm "scan_out\[$i\]"] getBPins] 0] getBBox]
+  set y [expr {max([$core yMin], min([$box yMin], [$core yMax]))}]
+  while {1} {
+    set width [[$inst getMaster] getWidth]
+    $inst setLocation [expr {min([$box xMin], [$core xMax] - $width)}] $y
+    set net [[lindex [lmap iterm [$inst getITerms] {
+      expr {[$iterm isOutputSignal] ? $iterm : [continue]}
+    }] 0] getNet]
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength [$net getBTerms]] == 1 && [llength $loads] == 0} {
+      break
+    }
+    if {[llength $loads] != 1 || [llength [$net getBTerms]] != 0} {
+      error "scan_out\[$i\]: [$net getName] is not a single-load path to the pin"
+    }
+    set inst [[lindex $loads 0] getInst]
+  }
+}
+
 # The buffers that the timing-driven passes add have no supply yet.
 global_connect
 

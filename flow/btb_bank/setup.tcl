@@ -21,6 +21,8 @@ set pin_layers {M4 M6}
 # scan
 set scan_chains 8
 set scan_lockup 1
+# the scan pins are on the east edge
+set scan_entry right
 
 # power grid
 set strap_pitch 5.4
@@ -39,8 +41,10 @@ set slvt_limit 0.32
 # SLVT buffers keep the partition's insertion within its 250 ps share at SS.
 # The platform's clock wire RC (51 ohm/um) is that of the lower layers, and
 # the tree is routed on M4 to M6, so estimates before routing take M5's. Each
-# SRAM clock buffer hangs two levels above the nearest register leaf buffer,
-# which clocks the SRAM level with or ahead of the flops around it.
+# SRAM clock hangs two levels above the nearest register leaf buffer, and
+# delay buffers go ahead of it until it leads the registers' mean by at most
+# 70 ps. Run 23 clocked the SRAMs up to 115 ps ahead, beyond the 100 ps skew
+# limit, while the lead covers most of the SRAM inputs' 50 ps of hold.
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_root_buffer BUFx12f_ASAP7_75t_SL
 set clock_min_layer M4
@@ -49,6 +53,9 @@ set clock_cluster_size 20
 set clock_cluster_diameter 40
 set ram_clock_buffer BUFx12f_ASAP7_75t_SL
 set ram_clock_lead 2
+set ram_clock_delay_buffer BUFx2_ASAP7_75t_R
+set ram_clock_max_lead 70
+set ram_clock_rounds 4
 set hold_margin_ps 10
 set hold_buffer_pattern hold*
 set hold_buffer_limit 0.10
@@ -56,5 +63,4 @@ set hold_buffer_limit 0.10
 # routing
 set min_routing_layer M2
 set max_routing_layer M6
-set route_adjustment 0.25
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

@@ -54,6 +54,26 @@ set fanout_branch 8
 set setup_margin_ps 0
 set slvt_limit 0.32
 
+# clock tree
+# The tree starts at the south-west clk pin and runs up the spine. Buffers
+# and wire estimates as in the partition, whose insertion the tree balances
+# through the clock tree path of its timing views.
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_root_buffer BUFx12f_ASAP7_75t_SL
+set clock_min_layer M4
+set clock_wire_layer M5
+set clock_cluster_size 20
+set clock_cluster_diameter 40
+set ram_clock_buffer BUFx12f_ASAP7_75t_SL
+set ram_clock_lead 2
+set ram_clock_delay_buffer BUFx2_ASAP7_75t_R
+set ram_clock_max_lead 70
+set ram_clock_rounds 4
+set hold_margin_ps 10
+set hold_buffer_pattern hold*
+set hold_buffer_limit 0.10
+
 # routing
 set min_routing_layer M2
 set max_routing_layer M7
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

@@ -74,12 +74,41 @@ foreach inst [$block getInsts] {
   }
 }
 
+# A level whose scan pins sit on one edge names it in scan_entry: each chain
+# then starts at whichever of its end flops is nearer that edge's middle.
+proc entry_point {edge} {
+  set die [$::block getDieArea]
+  set xmid [expr {([$die xMin] + [$die xMax]) / 2}]
+  set ymid [expr {([$die yMin] + [$die yMax]) / 2}]
+  switch $edge {
+    left   { return [list [$die xMin] $ymid] }
+    right  { return [list [$die xMax] $ymid] }
+    bottom { return [list $xmid [$die yMin]] }
+    top    { return [list $xmid [$die yMax]] }
+  }
+  error "scan stitch: unknown scan_entry edge $edge"
+}
+
+proc distance {inst point} {
+  lassign [$inst getLocation] x y
+  expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}
+}
+
 set columns 2
 set rows [expr {$scan_chains / $columns}]
 set chains {}
+set reversed 0
 foreach column [split_even [sort_by $flops x] $columns] {
   foreach group [split_even [sort_by $column y] $rows] {
-    lappend chains [serpentine $group]
+    set chain [serpentine $group]
+    if {[info exists scan_entry]} {
+      set point [entry_point $scan_entry]
+      if {[distance [lindex $chain end] $point] < [distance [lindex $chain 0] $point]} {
+        set chain [lreverse $chain]
+        incr reversed
+      }
+    }
+    lappend chains $chain
   }
 }
 
@@ -121,4 +150,4 @@ for {set i 0} {$i < $scan_chains} {incr i} {
   }
   lappend lengths [llength $chain]
 }
-puts "scan stitch: $scan_chains chains of [join $lengths {, }] flops"
+puts "scan stitch: $scan_chains chains of [join $lengths {, }] flops, $reversed started from their far end"

@@ -1,7 +1,7 @@
-# btb_bank detailed route: routing, antennas, fill
+# detailed route: routing, antennas, fill
 
 set flow_dir [file dirname [file dirname [info script]]]
-source $flow_dir/btb_bank/setup.tcl
+source $flow_dir/$::env(DESIGN)/setup.tcl
 source $flow_dir/lib/load.tcl
 source $flow_dir/lib/report.tcl
 

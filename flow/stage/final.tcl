@@ -1,7 +1,7 @@
-# btb_bank hand-off: database, DEF, netlist, SPEF per corner, GDS and final report
+# hand-off: database, DEF, netlist, SPEF per corner, GDS and final report
 
 set flow_dir [file dirname [file dirname [info script]]]
-source $flow_dir/btb_bank/setup.tcl
+source $flow_dir/$::env(DESIGN)/setup.tcl
 source $flow_dir/lib/load.tcl
 source $flow_dir/lib/report.tcl
 source $flow_dir/lib/views.tcl

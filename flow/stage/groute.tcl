@@ -1,14 +1,20 @@
-# btb_bank global route: routing without overflow, repair on its parasitics
+# global route: routing without overflow, repair on its parasitics
 
 set flow_dir [file dirname [file dirname [info script]]]
-source $flow_dir/btb_bank/setup.tcl
+source $flow_dir/$::env(DESIGN)/setup.tcl
 source $flow_dir/lib/load.tcl
 source $flow_dir/lib/report.tcl
 
 set ::clock_tree_built 1
 load_design $::env(BUILD_DIR)/cts.odb
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
+
+# layer capacity held back from global routing
+# Detailed routing of run 13's guides left most markers on M2 (end-of-line
+# keep-out, spacing, shorts between pins), so M2 and M3 keep more room.
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-$max_routing_layer 0.15
 
 # global route
 # Without -allow_congestion, global_route stops with an error on overflow.
@@ -22,6 +28,11 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin_ps
 repair_timing -hold -hold_margin $hold_margin_ps
 global_route -start_incremental
+if {[llength [[ord::get_db_block] getRegions]] > 0} {
+  # the top's band regions take the new buffers that stand in them
+  source $flow_dir/iridium_btb/bands.tcl
+  join_bands
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
 check_placement -verbose

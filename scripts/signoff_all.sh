@@ -1,0 +1,48 @@
+#!/usr/bin/env bash
+# make signoff: both levels from the checkout to GDS, the sign-off command at each level, then
+# the project's own checks on the routed databases. Every step runs; the last line counts them.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+make=${MAKE:-make}
+threads=${FLOW_THREADS:-8}
+logs=build/release
+mkdir -p "$logs"
+rm -f "$logs"/*.result
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  echo "$name: $*"
+  if "$@" > "$logs/$name.log" 2>&1; then
+    echo "passed $((SECONDS - start))" > "$logs/$name.result"
+  else
+    echo "FAILED $((SECONDS - start))" > "$logs/$name.result"
+  fi
+  echo "$name: $(cat "$logs/$name.result") s"
+}
+
+# layout
+step partition-gds $make final-btb_bank FLOW_THREADS="$threads"
+step partition-views $make abstract-btb_bank ABSTRACT_STAGE=route FLOW_THREADS="$threads"
+step top-gds $make final-iridium_btb ABSTRACT_STAGE=route FLOW_THREADS="$threads"
+
+# sign-off, partition first
+step partition-signoff signoff run signoff/btb_bank.toml -j "$threads"
+step top-signoff signoff run signoff/iridium_btb.toml -j "$threads"
+
+# the project's own checks
+step structure-partition $make check-structure-btb_bank STRUCTURE_STAGE=route
+step structure-top $make check-structure-iridium_btb STRUCTURE_STAGE=route
+step clock-tree $make clock-tree CLOCK_TREE_BANK=build/btb_bank/route.odb CLOCK_TREE_TOP=build/iridium_btb/route.odb \
+  CLOCK_TREE_BANK_SPEF=build/btb_bank/final/btb_bank_SS.spef CLOCK_TREE_TOP_SPEF=build/iridium_btb/final/iridium_btb_SS.spef
+step flat-timing $make flat-sta
+step scan-shift $make scan-sim SIM_STAGE=route
+step mbist $make mbist-sim SIM_STAGE=route
+step reset $make reset-sim SIM_STAGE=route
+
+passed=$(grep -l '^passed' "$logs"/*.result | wc -l)
+total=$(ls "$logs"/*.result | wc -l)
+echo "make signoff: $passed of $total steps passed"
+[ "$passed" -eq "$total" ]
