@@ -95,10 +95,12 @@ module iridium_btb (
   // The arbiter, queue, region logic and prediction outputs take copies of
   // core_rst and core_ready, loaded from the same next state as the
   // sequencer's own registers, so that no slot decision or port ready waits
-  // for a signal from the south band.
+  // for a signal from the south band. north_ready takes rst_n as well, which
+  // its readers mask anyway, so that synthesis does not merge it with the
+  // sequencer's own ready register (run 25 placed the merged flop in the south).
   always_ff @(posedge clk) begin
     north_rst   <= core_rst_next;
-    north_ready <= ready_next;
+    north_ready <= ready_next & rst_n;
   end
 
   // Configuration and status
