@@ -596,14 +596,14 @@ bench run        what it does
 ===============  ==========================================================================
 workload         sustained two-port load from four threads with 0.25 updates a cycle, one in ten writing a region. Prints ``lookups_per_kcycle`` (goal at least 1,500) and gives the activity for power
 latency          single lookups on an idle block on every port and bank. Prints ``lookup_latency_cycles`` (goal at most 7)
-mbist            full marches on good macros and with a stuck-at bit in a chosen macro. Prints ``mbist_cycles`` (goal at most 4,000)
+mbist            a march on good macros, then seven with a stuck-at bit in bank macros of all four banks and in a region table, each read back in ``MBIST_FAIL`` and ``MBIST_STATUS``. Prints ``mbist_cycles`` (goal at most 4,000)
 resets           each reset alone, in mid-traffic, and an access in the first cycle after each
-hazards          update then lookups and updates to the same bank and half in the following slots, starving updates behind lookups
-quota            short windows with forced steps and rollbacks, applies with good and bad staged values, ``axi_aresetn`` between a step and its rollback
+hazards          update then lookups and updates to the same bank and half in the following slots, starving updates behind lookups, the useful-bit rules on every way of every bank, and rewrites that change one field bit at a time
+quota            short windows with forced steps and rollbacks, a step kept over a window end with quota control off, a donor chosen by useful updates, applies with good and bad staged values (a window under 16 cycles among them), ``axi_aresetn`` between a step and its rollback
 isolation        lent ways with isolation on, updates of lent branches, rollback, then isolation cleared
-parity           flipped bits in entries and region words, repairs, allocation at a pending repair's index
+parity           flipped bits in entries of every way and bank and in region words, repairs, an update of the bad way before its repair, a second error while a repair is pending, allocation at a pending repair's index, a region repair behind new regions
 axi              every register, strobes, unmapped addresses, back-to-back transfers on bus edges
-fill             one thread owning all ways fills all 8,192 entries and reads its occupancy
+fill             victims in several banks at one edge, pseudo-LRU replacement rounds, then one thread owning all ways fills all 8,192 entries and reads its occupancy
 mbist_exit       ``mbist_en`` raised with traffic in flight and dropped with and without a completed march
 random           constrained random traffic on all ports compared with the model after every write
 ===============  ==========================================================================

@@ -1082,6 +1082,64 @@ module btb_tb;
     end
   endtask
 
+  // Two miss streams that never meet in a bank: port 0 uses banks 0 and 1, port 1 banks 2 and 3.
+  // A second thread, when given, takes every other lookup.
+  task automatic split_miss_stream(int port, logic [1:0] thread, int flag, logic [1:0] other_thread = thread);
+    int id;
+    int count;
+    logic [1:0] current;
+    count = 0;
+    while (!stream_stop[flag]) begin
+      current = count % 2 ? other_thread : thread;
+      offer_lookup(port, branch_address(2 * port + count % 2, (count / 2) % 128, 33'h1_5000_0000 + 33'(current)), current, id);
+      count++;
+    end
+  endtask
+
+  // tags that no other part of a run uses
+  logic [32:0] next_tag = 33'h0_4000;
+
+  function automatic logic [32:0] fresh_tag();
+    next_tag++;
+    return next_tag;
+  endfunction
+
+  // counters read back, so that the model compares them
+  task automatic read_counters();
+    logic [31:0] data;
+    for (int t = 0; t < 4; t++) read_register(REG_OCCUPANCY0 + 8'(4 * t), data);
+    read_register(REG_ENTRY_ERRORS, data);
+    read_register(REG_CUR_MASK01, data);
+    read_register(REG_CUR_MASK23, data);
+    read_register(REG_QUOTA_STEPS, data);
+  endtask
+
+  // lookups of a list, alternating the ports
+  task automatic lookup_list(logic [47:0] address [$], logic [1:0] thread [$]);
+    int id;
+    for (int i = 0; i < address.size(); i++) offer_lookup(i % 2, address[i], thread[i], id);
+  endtask
+
+  // A full set: with the default masks thread t takes ways 4t to 4t+3 in turn. Random low
+  // targets make every way differ from its neighbours in most bits.
+  logic [47:0] set_address [4][16];
+
+  task automatic fill_set(int bank, int set);
+    for (int w = 0; w < 16; w++) begin
+      set_address[bank][w] = branch_address(bank, set, fresh_tag());
+      update(set_address[bank][w], 2'(w / 4), 2'(w % 4), {32'h0000_7100, 16'(random32())});
+    end
+  endtask
+
+  // a clean block with the default configuration, inside a run
+  task automatic restart_core();
+    int apply_edge;
+    core_reset(2);
+    wait_core_ready();
+    apply_configuration(DEFAULT_MASK01, DEFAULT_MASK23, DEFAULT_FLOORS, DEFAULT_WINDOW, DEFAULT_QUOTA_PARAM, 32'h0, apply_edge);
+    settle(4);
+  endtask
+
   // ---------------------------------------------------------------------------------------------
   // workload: two ports every cycle, 0.25 updates a cycle
   task automatic test_workload();
@@ -1187,6 +1245,32 @@ module btb_tb;
   endtask
 
   // ---------------------------------------------------------------------------------------------
+  // one march from an idle block, its results, and the restart
+  task automatic run_march(string macro, int bit_index, bit value, logic [31:0] fail_bits, logic [31:0] status);
+    if (macro != "") plant_stuck_bit(macro, bit_index, value);
+    mbist_en = 1'b1;
+    cycles(30);
+    mbist_done_edge = 0;
+    mbist_start = 1'b1;
+    @(negedge clk);
+    mbist_start = 1'b0;
+    for (int waited = 0; mbist_done_edge == 0; waited++) begin
+      @(negedge clk);
+      if (waited > 4200) begin
+        fail("mbist_done did not rise");
+        break;
+      end
+    end
+    check(dut_mbist_fail == (macro != ""), $sformatf("mbist_fail %0d, stuck bit in '%s'", dut_mbist_fail, macro));
+    expect_register(REG_MBIST_FAIL, fail_bits, $sformatf("MBIST_FAIL, stuck bit in '%s'", macro));
+    expect_register(REG_MBIST_STATUS, status, $sformatf("MBIST_STATUS, stuck bit in '%s'", macro));
+    clear_stuck_bit();
+    mbist_en = 1'b0;
+    cycles(2);
+    wait_core_ready();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
   // mbist: a stuck bit, entry with traffic in flight, march, results and restart
   task automatic test_mbist();
     logic [47:0] address [16];
@@ -1195,7 +1279,7 @@ module btb_tb;
     int cycles_to_done;
     int id;
 
-    cycle_limit = 9000;
+    cycle_limit = 36000;
     start_block();
     for (int i = 0; i < 16; i++) begin
       address[i] = branch_address(i % 4, 20 + i, 33'h3_0000 + 33'(i));
@@ -1301,6 +1385,23 @@ module btb_tb;
     wait_core_ready();
     for (int t = 0; t < 4; t++) expect_occupancy(t, 0, "after the second march");
     expect_miss(0, address[3], 2'd3, "after the second march");
+
+    // a passing march over a full set, then a failing one on bank 2, macro (0, 1)
+    fill_set(2, 9);
+    settle(40);
+    run_march("", 0, 1'b0, 32'h0, 32'h1);
+    fill_set(3, 75);
+    settle(40);
+    run_march("u_bank2.u_ram_h0_q1.u_macro", 131, 1'b1, 32'h1 << (8 * 2 + 4 * 0 + 1), 32'h3);
+    for (int t = 0; t < 4; t++) expect_occupancy(t, 0, "after the third march");
+
+    // one stuck bit a march, in macros of every bank and in region table 0
+    run_march("u_bank0.u_ram_h1_q3.u_macro", 200, 1'b0, 32'h1 << (8 * 0 + 4 * 1 + 3), 32'h3);
+    run_march("u_bank0.u_ram_h1_q2.u_macro", 17, 1'b1, 32'h1 << (8 * 0 + 4 * 1 + 2), 32'h3);
+    run_march("u_bank1.u_ram_h0_q3.u_macro", 250, 1'b0, 32'h1 << (8 * 1 + 4 * 0 + 3), 32'h3);
+    run_march("u_bank3.u_ram_h0_q1.u_macro", 64, 1'b1, 32'h1 << (8 * 3 + 4 * 0 + 1), 32'h3);
+    run_march("u_bank3.u_ram_h1_q0.u_macro", 3, 1'b0, 32'h1 << (8 * 3 + 4 * 1 + 0), 32'h3);
+    run_march("u_region0.u_macro", 33, 1'b1, 32'h0, 32'h7);
   endtask
 
   // ---------------------------------------------------------------------------------------------
@@ -1894,9 +1995,127 @@ module btb_tb;
     check(worst <= 60, $sformatf("starvation: an update took %0d cycles to become visible", worst));
   endtask
 
+  // Useful bit, in every way of one set in every bank: allocate, confirm, then two incorrect
+  // updates, of which the first only clears the useful bit and the second replaces the target.
+  // Each thread allocates its four entries in turn, so entry w of a bank lands in way w.
+  task automatic hazard_useful_bit();
+    logic [47:0] address [64];
+    logic [1:0]  thread [64];
+    logic [1:0]  expected_type [64];
+    logic [47:0] expected_target [64];
+    int          id [64];
+    prediction_t prediction;
+    logic [1:0]  branch_type;
+    logic [47:0] target;
+    bit          correct;
+
+    for (int i = 0; i < 64; i++) begin
+      address[i] = branch_address(i % 4, 3 + 2 * (i % 4), fresh_tag());
+      thread[i] = 2'((i / 4) / 4);
+    end
+
+    for (int step = 0; step < 7; step++) begin
+      for (int i = 0; i < 64; i++) begin
+        case (step)
+          // allocation, useful 0
+          0: begin branch_type = 2'd1; target = {32'h0000_7000, 16'(random32())}; correct = 1'b0; end
+          // a non-useful entry takes the new type and target at once
+          1: begin branch_type = 2'd2; target = {32'h0000_7001, 16'(random32())}; correct = 1'b0; end
+          // confirmed, useful set
+          2: begin branch_type = 2'd2; target = expected_target[i]; correct = 1'b1; end
+          // first miss clears the useful bit only
+          3: begin branch_type = 2'd3; target = {32'h0000_7002, 16'(random32())}; correct = 1'b0; end
+          // second miss replaces type and target
+          4: begin branch_type = 2'd3; target = {32'h0000_7002, ~expected_target[i][15:0]}; correct = 1'b0; end
+          // repeated correct updates, the second one skipped
+          5: begin branch_type = 2'd0; target = {32'h0000_7003, 16'(i)}; correct = 1'b1; end
+          default: begin branch_type = 2'd0; target = {32'h0000_7004, 16'(i)}; correct = 1'b1; end
+        endcase
+        update(address[i], thread[i], branch_type, target, correct);
+        if (step inside {0, 1, 4}) begin
+          expected_type[i] = branch_type;
+          expected_target[i] = target;
+        end
+      end
+      settle(20);
+
+      for (int i = 0; i < 64; i++) offer_lookup(i % 2, address[i], thread[i], id[i]);
+      settle(20);
+      for (int i = 0; i < 64; i++) begin
+        wait_prediction(id[i], prediction);
+        if (!prediction.hit || prediction.branch_type != expected_type[i] || prediction.target != expected_target[i]) begin
+          fail($sformatf("useful step %0d: bank %0d way %0d expected type %0d target 0x%0h, got hit %0d type %0d 0x%0h", step,
+                         i % 4, i / 4, expected_type[i], expected_target[i], prediction.hit, prediction.branch_type, prediction.target));
+        end
+      end
+    end
+    read_counters();
+  endtask
+
+  // Rewrites that change one bit. Every entry of a full set in each bank is rewritten in rounds,
+  // and each round changes exactly one bit of the region pointer, the low target or the type, so
+  // none of these writes may be released as unchanged. The region pointer runs 0, 1, 3, 7 and on
+  // to 255, and filler regions bring the allocator to the next one.
+  task automatic hazard_one_bit_rewrites();
+    logic [47:0] address [4][16];
+    logic [1:0]  branch_type [4][16];
+    logic [15:0] low [4][16];
+    int          ids [4][16];
+    logic [31:0] upper;
+    int          pointer;
+    int          id;
+    prediction_t prediction;
+
+    upper = fresh_region();
+    for (int w = 0; w < 16; w++) begin
+      for (int b = 0; b < 4; b++) begin
+        address[b][w] = branch_address(b, 100 + b, fresh_tag());
+        branch_type[b][w] = 2'(random_below(4));
+        low[b][w] = 16'(random32());
+        offer_update(address[b][w], 2'(w / 4), branch_type[b][w], {upper, low[b][w]}, 1'b0, id);
+      end
+    end
+    pointer = update_region[id];
+    check(pointer == 0, $sformatf("one-bit rewrites start from region %0d, expected 0", pointer));
+    settle(20);
+
+    // rounds 0 to 7 set region bit n, 8 to 23 flip target bit n - 8, 24 and 25 flip type bit n - 24
+    for (int round = 0; round < 26; round++) begin
+      if (round < 8) begin
+        pointer |= 1 << round;
+        while (region_allocator != pointer) begin
+          update(branch_address(0, 120, 33'h1_9000), 2'd3, 2'd0, {fresh_region(), 16'h0});
+        end
+        upper = fresh_region();
+      end
+      for (int w = 0; w < 16; w++) begin
+        for (int b = 0; b < 4; b++) begin
+          if (round >= 8 && round < 24) low[b][w][round - 8] = ~low[b][w][round - 8];
+          if (round >= 24) branch_type[b][w][round - 24] = ~branch_type[b][w][round - 24];
+          offer_update(address[b][w], 2'(w / 4), branch_type[b][w], {upper, low[b][w]}, 1'b0, id);
+          if (round < 8) check(update_region[id] == pointer, $sformatf("round %0d: region %0d, expected %0d", round, update_region[id], pointer));
+        end
+      end
+      settle(20);
+      for (int w = 0; w < 16; w++) begin
+        for (int b = 0; b < 4; b++) offer_lookup((w + b) % 2, address[b][w], 2'(w / 4), ids[b][w]);
+      end
+      settle(20);
+      for (int w = 0; w < 16; w++) begin
+        for (int b = 0; b < 4; b++) begin
+          prediction = results[ids[b][w]];
+          if (!prediction.hit || prediction.target != {upper, low[b][w]} || prediction.branch_type != branch_type[b][w]) begin
+            fail($sformatf("one-bit rewrite round %0d: bank %0d way %0d expected type %0d target 0x%0h, got hit %0d type %0d 0x%0h",
+                           round, b, w, branch_type[b][w], {upper, low[b][w]}, prediction.hit, prediction.branch_type, prediction.target));
+          end
+        end
+      end
+    end
+  endtask
+
   task automatic test_hazards();
     logic [47:0] alias_address;
-    cycle_limit = 12000;
+    cycle_limit = 30000;
     start_block();
     hazard_update_then_lookup();
     same_bank_traffic(300);
@@ -1914,6 +2133,42 @@ module btb_tb;
     build_working_set(64, 32'h0000_4C00, 32'h0000_4C01);
     hazard_update_ceiling();
     hazard_starvation();
+
+    restart_core();
+    hazard_useful_bit();
+    restart_core();
+    hazard_one_bit_rewrites();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Donor choice by predicted useful updates. Threads 2 and 3 miss in the first window only, so
+  // both are donors at the third window end. Thread 3 has 16 useful updates in the second window
+  // and thread 2 has two in the third, which with k = 2 gives Q3 = 3 and Q2 = 1, so thread 2
+  // gives its highest way.
+  task automatic quota_useful_donor();
+    int apply_edge;
+
+    apply_configuration(DEFAULT_MASK01, DEFAULT_MASK23, DEFAULT_FLOORS, 32'd200, 32'h0014_0002, CTRL_QUOTA_ENABLE, apply_edge);
+    stream_stop[0] = 1'b0;
+    stream_stop[1] = 1'b0;
+    fork
+      split_miss_stream(0, 2'd1, 0);
+      split_miss_stream(1, 2'd2, 1, 2'd3);
+    join_none
+    wait_until_edge(apply_edge + 190);
+    stream_stop[1] = 1'b1;
+
+    wait_until_edge(apply_edge + 220);
+    for (int i = 0; i < 16; i++) update(branch_address(i % 4, 80 + i, fresh_tag()), 2'd3, 2'd1, {32'h0000_7800, 16'(i)}, 1'b1);
+    wait_until_edge(apply_edge + 420);
+    for (int i = 0; i < 2; i++) update(branch_address(i % 4, 100 + i, fresh_tag()), 2'd2, 2'd1, {32'h0000_7800, 16'(i)}, 1'b1);
+
+    wait_until_edge(apply_edge + 600 + 6);
+    expect_masks(16'h000F, 16'h08F0, 16'h0700, 16'hF000, "step from thread 2, the donor with fewer useful updates");
+    expect_register(REG_QUOTA_STEPS, 32'h0000_0001, "one step by useful updates");
+    write_register(REG_CTRL, 32'h0);
+    stream_stop[0] = 1'b1;
+    settle(10);
   endtask
 
   // ---------------------------------------------------------------------------------------------
@@ -1922,7 +2177,7 @@ module btb_tb;
     int apply_edge;
     logic [31:0] steps;
 
-    cycle_limit = 7000;
+    cycle_limit = 10000;
     start_block();
 
     // An apply in the middle of a window restarts it. Thread 1 misses only before that apply, so a
@@ -1970,12 +2225,20 @@ module btb_tb;
     expect_register(REG_QUOTA_STEPS, 32'h0000_0001, "one step");
     expect_register(REG_STATUS, 32'h4, "step pending", 32'h4);
 
-    // the donor now misses far more than the threshold of 20, so the next window end rolls back
+    // Quota control is off over the fourth window end, where the donor already misses far more
+    // than the threshold of 20, so the step stays pending until the fifth rolls it back.
+    write_register(REG_CTRL, 32'h0);
+    wait_until_edge(apply_edge + 650);
     stream_stop[1] = 1'b0;
     fork
       miss_stream(1, 2'd2, 1, 1);
     join_none
     wait_until_edge(apply_edge + 800 + 6);
+    expect_masks(16'h000F, 16'h08F0, 16'h0700, 16'hF000, "no decision while quota control is off");
+    expect_register(REG_STATUS, 32'h4, "the step stays pending while quota control is off", 32'h4);
+    expect_register(REG_QUOTA_STEPS, 32'h0000_0001, "one step, no rollback yet");
+    write_register(REG_CTRL, CTRL_QUOTA_ENABLE);
+    wait_until_edge(apply_edge + 1000 + 6);
     expect_masks(16'h000F, 16'h00F0, 16'h0F00, 16'hF000, "rollback to thread 2");
     expect_register(REG_QUOTA_STEPS, 32'h0001_0001, "one step and one rollback");
     expect_register(REG_STATUS, 32'h0, "no step pending after the rollback", 32'h4);
@@ -2018,6 +2281,10 @@ module btb_tb;
         expect_register(REG_STATUS, 32'h1, $sformatf("bad staged set %0d sets apply_error", i), 32'h1);
         expect_masks(16'h000F, 16'h08F0, 16'h0700, 16'hF000, $sformatf("bad staged set %0d changes nothing", i));
       end
+      // a window shorter than 16 cycles, with good masks and floors
+      apply_configuration(DEFAULT_MASK01, DEFAULT_MASK23, DEFAULT_FLOORS, 32'd15, 32'h0014_0002, 32'h0, apply_edge);
+      expect_register(REG_STATUS, 32'h1, "a window of 15 cycles sets apply_error", 32'h1);
+      expect_masks(16'h000F, 16'h08F0, 16'h0700, 16'hF000, "a window of 15 cycles changes nothing");
     end
 
     // base masks and floors through a good apply
@@ -2029,6 +2296,9 @@ module btb_tb;
     settle();
     for (int i = 0; i < 8; i++) expect_hit(i % 2, branch_address(3, 9, 33'hE_0000 + 33'(i)), 2'd0, {32'h0000_4D00, 16'(i)}, 2'd1, "eight ways of thread 0");
     expect_occupancy(0, 8, "eight ways of thread 0");
+
+    restart_core();
+    quota_useful_donor();
   endtask
 
   // ---------------------------------------------------------------------------------------------
@@ -2174,6 +2444,175 @@ module btb_tb;
   endtask
 
   // ---------------------------------------------------------------------------------------------
+  // Parity in every way. A full set in every bank; one way at a time gets a flipped target bit,
+  // is looked up and repaired, and the other ways keep hitting.
+  task automatic parity_every_way();
+    logic [47:0] address [4][16];
+    logic [47:0] address_list [$];
+    logic [1:0]  thread_list [$];
+    logic [47:0] single;
+    int id [2];
+    int set;
+    int way;
+
+    for (int b = 0; b < 4; b++) fill_set(b, 70 + b);
+    address = set_address;
+    settle(40);
+
+    // every way of every bank, one bank after another in each round
+    for (int round = 0; round < 16; round++) begin
+      for (int b = 0; b < 4; b++) begin
+        way = (round * 5 + b * 3) % 16;
+        flip_bit(bank_macro(b, 70 + b, way), (70 + b) % 64, macro_bit(way, 1 + (round % 16)));
+      end
+      for (int b = 0; b < 4; b++) begin
+        way = (round * 5 + b * 3) % 16;
+        offer_lookup(b % 2, address[b][way], 2'(way / 4), id[0]);
+      end
+      settle(30);
+      address_list.delete();
+      thread_list.delete();
+      for (int b = 0; b < 4; b++) begin
+        for (int w = 0; w < 16; w++) begin
+          address_list.push_back(address[b][w]);
+          thread_list.push_back(2'(w / 4));
+        end
+      end
+      lookup_list(address_list, thread_list);
+      settle(20);
+      read_counters();
+      // the repaired way is allocated again
+      for (int b = 0; b < 4; b++) begin
+        way = (round * 5 + b * 3) % 16;
+        update(address[b][way], 2'(way / 4), 2'd1, {32'h0000_7100, 16'(random32())});
+      end
+      settle(20);
+    end
+
+    // an update rewrites the bad way before its repair issues, at several distances
+    for (int gap = 0; gap < 10; gap++) begin
+      for (int b = 0; b < 4; b++) begin
+        set = 90 + gap;
+        single = branch_address(b, set, fresh_tag());
+        update(single, 2'(b), 2'd2, {32'h0000_7200, 16'(gap)});
+        settle(20);
+        way = 4 * b;
+        flip_bit(bank_macro(b, set, way), set % 64, macro_bit(way, 9));
+        fork
+          offer_lookup(0, single, 2'(b), id[0]);
+          begin
+            cycles(gap);
+            update(single, 2'(b), 2'd3, {32'h0000_7201, 16'(gap)}, 1'b0);
+          end
+        join
+        settle(30);
+        offer_lookup(1, single, 2'(b), id[1]);
+        settle(20);
+      end
+      read_counters();
+    end
+
+    // A second parity error while a repair is pending. A stream of lookups holds the bank, so
+    // the first repair cannot issue when the second error is reported, and the second error is
+    // dropped until a later lookup finds it again.
+    for (int b = 0; b < 4; b++) begin
+      logic [47:0] first;
+      logic [47:0] second;
+      logic [31:0] errors_before;
+      logic [31:0] occupancy_before;
+      first = branch_address(b, 110, fresh_tag());
+      second = branch_address(b, 111, fresh_tag());
+      update(first, 2'd1, 2'd1, {32'h0000_7300, 16'h1});
+      update(second, 2'd1, 2'd1, {32'h0000_7300, 16'h2});
+      settle(20);
+      read_register(REG_ENTRY_ERRORS, errors_before);
+      read_register(REG_OCCUPANCY0 + 8'd4, occupancy_before);
+      flip_bit(bank_macro(b, 110, 4), 110 % 64, macro_bit(4, 3));
+      flip_bit(bank_macro(b, 111, 4), 111 % 64, macro_bit(4, 7));
+      for (int i = 0; i < 16; i++) begin
+        if (i == 0) offer_lookup(0, first, 2'd1, id[0]);
+        else if (i == 3) offer_lookup(0, second, 2'd1, id[0]);
+        else offer_lookup(0, branch_address(b, 112 + i % 8, 33'h1_7100 + 33'(i)), 2'd1, id[0]);
+      end
+      settle(30);
+      expect_register(REG_ENTRY_ERRORS, errors_before + 2, $sformatf("bank %0d: both errors counted", b));
+      expect_occupancy(1, occupancy_before - 1, $sformatf("bank %0d: only the first way repaired", b));
+
+      // the first way was written as zero and misses without an error, the second still has one
+      expect_empty_miss(0, first, 2'd1, $sformatf("bank %0d: first way after its repair", b));
+      settle(30);
+      expect_register(REG_ENTRY_ERRORS, errors_before + 2, $sformatf("bank %0d: no error from the repaired way", b));
+      expect_empty_miss(1, second, 2'd1, $sformatf("bank %0d: second way, not repaired yet", b));
+      settle(30);
+      expect_register(REG_ENTRY_ERRORS, errors_before + 3, $sformatf("bank %0d: the second error found again", b));
+      expect_occupancy(1, occupancy_before - 2, $sformatf("bank %0d: second way repaired", b));
+      expect_empty_miss(0, second, 2'd1, $sformatf("bank %0d: second way after its repair", b));
+      settle(30);
+      expect_register(REG_ENTRY_ERRORS, errors_before + 3, $sformatf("bank %0d: no error from the second repaired way", b));
+    end
+  endtask
+
+  // Region repair behind new regions. A flipped region word is found by a prediction while
+  // updates allocate new regions back to back; the repair takes the first region slot free of
+  // them, zeroes the word in both tables and drops it from the filter.
+  task automatic parity_region_repair();
+    logic [47:0] branch;
+    logic [47:0] target;
+    logic [47:0] fresh_address [6];
+    logic [47:0] fresh_target [6];
+    int          id;
+    int          lookup_id;
+    int          region_index;
+    prediction_t prediction;
+
+    branch = branch_address(1, 20, fresh_tag());
+    target = {32'h0000_7500, 16'h0042};
+    offer_update(branch, 2'd0, 2'd1, target, 1'b0, id);
+    region_index = update_region[id];
+    settle(20);
+    expect_hit(0, branch, 2'd0, target, 2'd1, "region word before the flip");
+    expect_hit(1, branch, 2'd0, target, 2'd1, "region word before the flip");
+
+    for (int i = 0; i < 6; i++) begin
+      fresh_address[i] = branch_address(2 + i % 2, 40 + i, fresh_tag());
+      fresh_target[i] = {32'h0000_7600 + 32'(i), 16'(i)};
+    end
+    flip_bit("u_region0.u_macro", region_index, 12);
+    fork
+      offer_lookup(0, branch, 2'd0, lookup_id);
+      begin
+        cycles(4);
+        for (int i = 0; i < 6; i++) update(fresh_address[i], 2'd1, 2'd0, fresh_target[i]);
+      end
+    join
+    wait_prediction(lookup_id, prediction);
+    check(!prediction.hit && prediction.branch_type == 2'd1 && prediction.target == (target ^ (48'h1 << 27)),
+          $sformatf("flipped region word: got hit %0d type %0d target 0x%0h", prediction.hit, prediction.branch_type, prediction.target));
+    settle(30);
+    expect_register(REG_REGION_ERRORS, 32'd1, "one region error behind new regions");
+
+    // the new regions are intact and the repaired word reads as invalid on both ports
+    for (int i = 0; i < 6; i++) expect_hit(i % 2, fresh_address[i], 2'd1, fresh_target[i], 2'd0, "new region written beside the repair");
+    for (int p = 0; p < 2; p++) begin
+      lookup(p, branch, 2'd0, prediction);
+      check(!prediction.hit && prediction.branch_type == 2'd1 && prediction.target == {32'h0, target[15:0]},
+            $sformatf("port %0d, region word after the repair: got hit %0d type %0d target 0x%0h", p, prediction.hit,
+                      prediction.branch_type, prediction.target));
+    end
+    settle(20);
+    expect_register(REG_REGION_ERRORS, 32'd3, "invalid region words counted");
+
+    // the filter dropped the index, so the next update writes the region again
+    shadow_filter_drop(region_index);
+    offer_update(branch, 2'd0, 2'd1, target, 1'b0, id);
+    check(update_region[id] != region_index, "the repaired region must be allocated again");
+    settle(20);
+    expect_hit(0, branch, 2'd0, target, 2'd1, "region written again behind new regions, port 0");
+    expect_hit(1, branch, 2'd0, target, 2'd1, "region written again behind new regions, port 1");
+    expect_register(REG_REGION_ERRORS, 32'd3, "no region error after the rewrite behind new regions");
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
   // parity: a flipped entry bit, a flipped region bit, and allocate-then-lookup at the smallest gap
   task automatic test_parity();
     logic [47:0] entry;
@@ -2185,7 +2624,7 @@ module btb_tb;
     prediction_t prediction;
     int first_hit_gap;
 
-    cycle_limit = 5000;
+    cycle_limit = 24000;
     start_block();
 
     // entry bit: bank 2, set 70 (half 1, word 6), thread 0 allocates way 0
@@ -2273,6 +2712,11 @@ module btb_tb;
       settle();
     end
     $display("parity: smallest gap from update to lookup that hits: %0d cycles", first_hit_gap);
+
+    restart_core();
+    parity_every_way();
+    restart_core();
+    parity_region_repair();
   endtask
 
   // ---------------------------------------------------------------------------------------------
@@ -2427,6 +2871,125 @@ module btb_tb;
   endtask
 
   // ---------------------------------------------------------------------------------------------
+  // Replacement order. Every thread fills its ways of an even and an odd set in both halves of
+  // every bank, touches them in a shuffled order and then allocates more tags, so each victim
+  // comes from the pseudo-LRU tree.
+  task automatic replacement_round(int ways [4], int extra, int first_set);
+    logic [47:0] address [$];
+    logic [1:0]  thread [$];
+    logic [47:0] touch_address [$];
+    logic [1:0]  touch_thread [$];
+    int          sets [4];
+    int          pick;
+
+    sets = '{first_set, first_set + 1, first_set + 64, first_set + 65};
+
+    // fill
+    for (int i = 0; i < 16; i++) begin
+      for (int s = 0; s < 4; s++) begin
+        for (int t = 0; t < 4; t++) begin
+          if (i >= ways[t]) continue;
+          for (int b = 0; b < 4; b++) begin
+            address.push_back(branch_address(b, sets[s], fresh_tag(), 4'(random_below(16))));
+            thread.push_back(2'(t));
+            update(address[$], 2'(t), 2'(random_below(4)), {32'h0000_6100 + 32'(b), 16'(random32())});
+          end
+        end
+      end
+    end
+    settle(40);
+
+    // touch in a shuffled order, twice for some entries
+    for (int i = 0; i < address.size(); i++) begin
+      touch_address.push_back(address[i]);
+      touch_thread.push_back(thread[i]);
+    end
+    for (int i = touch_address.size() - 1; i > 0; i--) begin
+      logic [47:0] held_address;
+      logic [1:0]  held_thread;
+      pick = random_below(i + 1);
+      held_address = touch_address[i];
+      held_thread = touch_thread[i];
+      touch_address[i] = touch_address[pick];
+      touch_thread[i] = touch_thread[pick];
+      touch_address[pick] = held_address;
+      touch_thread[pick] = held_thread;
+    end
+    for (int i = 0; i < address.size() / 3; i++) begin
+      pick = random_below(address.size());
+      touch_address.push_back(address[pick]);
+      touch_thread.push_back(thread[pick]);
+    end
+    lookup_list(touch_address, touch_thread);
+    settle(20);
+
+    // allocations that evict
+    for (int i = 0; i < extra; i++) begin
+      for (int s = 0; s < 4; s++) begin
+        for (int t = 0; t < 4; t++) begin
+          if (ways[t] == 0) continue;
+          for (int b = 0; b < 4; b++) begin
+            address.push_back(branch_address(b, sets[s], fresh_tag()));
+            thread.push_back(2'(t));
+            update(address[$], 2'(t), 2'(random_below(4)), {32'h0000_6200 + 32'(t), 16'(random32())});
+          end
+        end
+      end
+      settle(20);
+    end
+
+    // every tag again, and each tag under another thread, which misses in a full set
+    lookup_list(address, thread);
+    for (int i = 0; i < address.size(); i += 3) begin
+      touch_address.push_back(address[i]);
+      touch_thread.push_back(thread[i] + 2'd1);
+    end
+    lookup_list(touch_address, touch_thread);
+    settle(20);
+    read_counters();
+  endtask
+
+  // Victims in several banks at one edge. Lookups hold two banks while their updates queue, so
+  // both updates issue in the slot after the lookups stop; a third bank's update is offered at
+  // a varying distance so that it sometimes meets them.
+  task automatic hold_bank(int port, int bank, int slots);
+    int id;
+    for (int i = 0; i < slots; i++) begin
+      offer_lookup(port, branch_address(bank, 100 + i % 20, 33'h1_7000 + 33'(i)), 2'(i % 4), id);
+    end
+  endtask
+
+  task automatic fill_victims();
+    int pairs [6][2];
+    int third;
+
+    for (int b = 0; b < 4; b++) fill_set(b, 44);
+    settle(40);
+    read_counters();
+
+    pairs = '{'{0, 1}, '{2, 3}, '{0, 2}, '{1, 3}, '{0, 3}, '{1, 2}};
+    for (int t = 0; t < 4; t++) begin
+      for (int p = 0; p < 6; p++) begin
+        third = 6 - pairs[p][0] - pairs[p][1];
+        if (third > 3) third = 3 - (third - 3);
+        fork
+          hold_bank(0, pairs[p][0], 12);
+          hold_bank(1, pairs[p][1], 12);
+          begin
+            cycles(2);
+            update(branch_address(pairs[p][0], 44, fresh_tag()), 2'(t), 2'd1, {32'h0000_7400, 16'(p)});
+            update(branch_address(pairs[p][1], 44, fresh_tag()), 2'(t), 2'd1, {32'h0000_7400, 16'(p)});
+            cycles(2 + (p + t) % 8);
+            update(branch_address(third, 44, fresh_tag()), 2'(t), 2'd1, {32'h0000_7400, 16'(p)});
+          end
+        join
+        settle(20);
+        read_counters();
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
   // fill: one thread holds every way of every set, 8,192 entries
   task automatic fill_ways(int first_way, int ways, int tag_base);
     for (int w = 0; w < ways; w++) begin
@@ -2441,8 +3004,22 @@ module btb_tb;
   task automatic test_fill();
     int apply_edge;
     prediction_t prediction;
-    cycle_limit = 14000;
+    cycle_limit = 60000;
     start_block();
+    fill_victims();
+
+    restart_core();
+    replacement_round('{4, 4, 4, 4}, 3, 10);
+    replacement_round('{4, 4, 4, 4}, 2, 37);
+
+    // one thread with thirteen ways reaches the upper nodes of the tree
+    apply_configuration(32'h2000_1FFF, 32'h8000_4000, DEFAULT_FLOORS, DEFAULT_WINDOW, DEFAULT_QUOTA_PARAM, 32'h0, apply_edge);
+    cycles(8);
+    replacement_round('{13, 1, 1, 1}, 4, 20);
+    apply_configuration(32'h0008_FFF0, 32'h0002_0001, DEFAULT_FLOORS, DEFAULT_WINDOW, DEFAULT_QUOTA_PARAM, 32'h0, apply_edge);
+    cycles(8);
+    replacement_round('{12, 1, 1, 1}, 4, 50);
+    restart_core();
 
     // thread 0 takes 13 ways, fills them, then moves to the other three
     apply_configuration(32'h2000_1FFF, 32'h8000_4000, DEFAULT_FLOORS, DEFAULT_WINDOW, DEFAULT_QUOTA_PARAM, 32'h0, apply_edge);
