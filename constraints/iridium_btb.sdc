@@ -84,6 +84,13 @@ if {$btb_mode eq "shift"} {
   set_input_delay {*}$outside -max 4000 [get_ports scan_in*]
   set_output_delay {*}$outside -max 4000 [get_ports scan_out*]
 }
+if {$btb_mode eq "func" || $btb_mode eq "mbist"} {
+  # No scan path carries data here. scan_en is 0 by case analysis, so every
+  # scan flop takes D, and nothing that reaches an SI pin is captured. The
+  # half-cycle paths from the partitions' lockup latches are timed in shift
+  # alone.
+  set_false_path -setup -through [get_pins u_bank*/scan_in*]
+}
 if {$btb_mode eq "flow"} {
   # scan_en and test_mode switch only between patterns, at the 10 ns shift clock
   set_input_delay {*}$outside -max 0 [get_ports {scan_en test_mode}]

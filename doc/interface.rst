@@ -266,8 +266,8 @@ always disjoint, together cover all 16 ways, and give each thread at least its
 floor. After ``rst_n`` they equal the active base masks. Software writes base
 masks and floors into staged registers and then sets ``CTRL.apply``. The
 apply checks the staged values together: masks disjoint and covering all
-ways, each floor at least 1, their sum at most 16, and each mask holding at
-least its floor. On success, at the same edge, the active base masks, floors,
+ways, each floor at least 1, their sum at most 16, each mask holding at
+least its floor, and a staged ``WINDOW`` of at least 16 cycles. On success, at the same edge, the active base masks, floors,
 window length, k and threshold take the staged values, the current masks take
 the new base masks, a pending rollback is cancelled and the window restarts.
 On failure nothing changes and ``STATUS.apply_error`` is set; a successful

@@ -470,6 +470,15 @@ Uncertainty is 30 ps for setup and 8 ps for hold in every mode, with 5% OCV
 and a further 10% on the macros, whose timing views are typical only. Setup
 is signed off at SS (0.63 V, 100 C) and hold at SS and FF.
 
+In func and mbist, setup is not checked on the scan paths: from
+``scan_in`` and to ``scan_out`` in the partition, and through the
+partitions' ``scan_in`` pins at the top. ``scan_en`` is 0 there by case
+analysis, and an ``SDFHx*`` flop with SE at 0 takes D alone, so nothing that
+reaches an SI pin is captured in those modes. The paths keep their hold
+checks, and shift times them at 10 ns. Without this exception the half-cycle
+path from a partition's lockup latch to the next partition's first flop
+would be timed at 1 GHz, where it carries no data.
+
 Port budgets
 ------------
 
@@ -504,7 +513,7 @@ each group. Outputs that no register of the top reads (``rsp_valid`` and
 ``rsp_port``, which only the top's assertions use) keep the first budgets,
 600 ps.
 
-The table gives the range over each group from the top's placement of run 24
+The table gives the range over each group from the top's placement of run 30
 (runs/runs.rst). Where the top's own slack is negative, the two sides together
 need more than the period, and the partition's slack against these budgets
 shows by how much.
@@ -512,28 +521,29 @@ shows by how much.
 =====================================  ===============  ===============  ===================
 partition ports                        input (ps)       minimum (ps)     output (ps)
 =====================================  ===============  ===============  ===================
-``req_valid``                          795              120
-``req_op``                             760 to 780       160
-``req_port``                           700              150
-``req_set``                            835 to 900       100 to 115
-``req_tag``                            900 to 955       95 to 125
-``req_thread``                         835 to 905       90 to 115
-``req_wr_*`` (update payload)          620 to 710       100 to 160
-``rst_n``                              550              85
-``cfg_mask``, ``cfg_isolate``          360 to 520       65 to 120
-``bist_*`` commands                    380 to 600       60 to 190
-``rsp_*`` (steering, region address)                                     445 to 875
-``repair_req``                                                           790
-``evt_*`` (quota events)                                                 265 to 760
-``bist_fail``                                                            525 to 590
+``req_valid``                          805              125
+``req_op``                             770 to 775       115 to 120
+``req_port``                           660              155
+``req_set``                            820 to 865       105 to 115
+``req_tag``                            855 to 925       90 to 115
+``req_thread``                         820 to 885       95 to 110
+``req_wr_*`` (update payload)          645 to 705       110 to 160
+``rst_n``                              420              105
+``cfg_mask``, ``cfg_isolate``          360 to 515       65 to 120
+``bist_*`` commands                    450 to 615       70 to 200
+``rsp_*`` (steering, region address)                                     450 to 750
+``repair_req``                                                           775
+``evt_*`` (quota events)                                                 265 to 790
+``bist_fail``                                                            470 to 620
 ``scan_in``, ``scan_out`` (shift)      4,000            0                4,000
 ``scan_in``, ``scan_out`` (others)     750              0                380
 =====================================  ===============  ===============  ===================
 
 The request arrives late because it leaves the arbiter without a register
-and crosses the spine, and the top reads the write-skip and event outputs in
-the same cycle. The request paths are the ones where the two levels together
-still need more than the period (runs 22 to 24).
+and crosses the spine, and the top reads the event outputs in the same cycle.
+Placed with these budgets, the partition reads -27.5 ps at the slow corner
+(run 31, on ``req_tag`` and ``req_set``), and the top, placed on the
+partition of run 25, -9.8 ps (run 30).
 
 Scan and clock gating
 ---------------------

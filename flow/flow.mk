@@ -17,7 +17,7 @@ SDC_iridium_btb ?= constraints/iridium_btb.sdc
 
 # the partition's views that the top is placed on: place, cts or route; at
 # route the abstract also holds the partition's netlist and GDS
-ABSTRACT_STAGE ?= place
+ABSTRACT_STAGE ?= route
 BLOCK_VIEWS := $(BUILD)/btb_bank/abstract
 
 FLOW_LIBRARY := $(wildcard $(FLOW_DIR)/lib/*.tcl)

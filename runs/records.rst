@@ -389,6 +389,35 @@ aside, the worst were ``lkp0_ready`` (-49.7 ps) and the request fields into
 reset copy's flop and its fan-out. The fields and op are now chosen without
 ``core_rst``, which is high only when nothing issues.
 
+Request and ready paths across the boundary (runs 25 to 30)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the budgets of run 24 the partition placed at -74.0 ps (run 25), on
+``rsp_write_skip``, whose 875 ps output budget came from the top reading it
+for ``lkpN_ready`` in the same cycle, and on ``req_set`` into the macro
+address registers (835 to 900 ps in). Its clock tree (run 26) needed 38 hold
+buffers with the new hold budgets, and global routing (run 27) passed with
+no overflow; both left setup at about -100 ps on the same paths. The SRAM
+clocks, each on one buffer two levels above the nearest leaf, came at 210
+to 245 ps against a register mean of 239 ps, so no delay buffer was added.
+
+At the top, three changes went at those paths. A lookup that issues into a
+released write slot no longer makes its port ready in that cycle, so
+``lkpN_ready`` no longer waits for the partitions' write skip (1,614 lookups
+per 1,000 cycles, from 1,630). The request's op and fields are chosen
+without ``core_rst``. The error counters clear as the prediction registers
+do. Run 29 then showed that synthesis had merged ``north_ready``, no longer
+distinct without ``rst_n`` in its input, with the sequencer's ready register,
+and placed it in the south band. With ``rst_n`` back in its input::
+
+   run 24  top  -106.2 ps  TNS -3.894 ns   rst_n -> error counters
+   run 29  top   -95.3 ps  TNS -0.309 ns   merged ready -> upd_ready
+   run 30  top    -9.8 ps  TNS -0.116 ns   queue head -> lkp0_ready
+
+Run 30's budgets for the partition are 818 to 862 ps on ``req_set`` (835 to
+900 before), 852 to 924 ps on ``req_tag`` and at most 749 ps on the
+response outputs (875 before).
+
 Testbench compile time (runs S1 and S2)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -33,6 +33,13 @@ no.    run                         stage       WNS (ps)   TNS (ns)  hold    over
 22     partition, placement 5      placement   -38.8      -1.0      n/m     n/m       n/m    32,402 cells, 16,972 um2, 50%
 23     partition, clock tree 2     cts         -71.5      -3.0      -38.9   n/m       n/m    33,199 cells, 17,074 um2, 51%; stopped after global route (0 overflow)
 24     top, placement 11           placement   -106.2     -3.9      n/m     n/m       n/m    33,327 cells
+25     partition, placement 6      placement   -74.0      -1.7      n/m     n/m       n/m    32,848 cells, 17,015 um2, 50% (budgets of 24)
+26     partition, clock tree 3     cts         -101.4     -3.7      +10.3   n/m       n/m    33,290 cells, 17,091 um2, 51%; 38 hold buffers
+27     partition, global route 2   groute      -99.0      -2.7      +10.0   0         n/m    33,519 cells, 17,119 um2, 51%
+28     partition, detailed route   route       -60.2      -1.1      -0.3    0         0      50.7% without fill, 6.8% SLVT; built with the budgets of 24, timed with those of 30
+29     top, placement 12           placement   -95.3      -0.3      n/m     n/m       n/m    33,241 cells
+30     top, placement 13           placement   -9.8       -0.1      n/m     n/m       n/m    33,274 cells
+31     partition, placement 7      placement   -27.5      -0.5      n/m     n/m       n/m    32,864 cells, 17,016 um2, 50% (budgets of 30)
 =====  ==========================  ==========  =========  ========  ======  ========  =====  ==============================
 
 n/m: not measured at this stage. Hold is the worse of the two corners (FF

@@ -30,7 +30,7 @@ sdc = ["constraints/btb_bank.sdc"]
 [[timing.port]]
 name = "*"
 modes = ["func", "mbist", "shift"]
-input_ns = [0.19, 0.36]
+input_ns = [0.2, 0.36]
 output_ns = [0.0, 0.10]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
@@ -39,13 +39,13 @@ load_ff = 5
 [[timing.port]]
 name = "req_*"
 modes = ["func", "mbist", "shift"]
-input_ns = [0.16, 0.62]
+input_ns = [0.16, 0.64]
 
 # registered at the top
 [[timing.port]]
 name = "rst_n"
 modes = ["func", "mbist", "shift"]
-input_ns = [0.085, 0.55]
+input_ns = [0.105, 0.42]
 
 [[timing.port]]
 name = "cfg_*"
@@ -55,19 +55,19 @@ input_ns = [0.12, 0.36]
 [[timing.port]]
 name = "bist_*"
 modes = ["func", "mbist", "shift"]
-input_ns = [0.19, 0.38]
-output_ns = [0.0, 0.52]
+input_ns = [0.2, 0.45]
+output_ns = [0.0, 0.47]
 
 # response to the top's steering and region table address
 [[timing.port]]
 name = "rsp_*"
 modes = ["func", "mbist", "shift"]
-output_ns = [0.0, 0.44]
+output_ns = [0.0, 0.45]
 
 [[timing.port]]
 name = "repair_req"
 modes = ["func", "mbist", "shift"]
-output_ns = [0.0, 0.79]
+output_ns = [0.0, 0.77]
 
 # events to the quota controller
 [[timing.port]]
