@@ -227,8 +227,21 @@ module btb_bank_match
 
   assign good_match = match & ~parity_error;
 
+  // Checks start once the reset has been seen, not from the power-up state.
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
   always @(posedge clk) begin
-    if (rst_n & (lookup | update)) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && reset_seen && (lookup || update)) begin
       one_entry_per_tag: assert ((good_match & (good_match - 1'b1)) == '0);
     end
   end

@@ -214,8 +214,21 @@ module btb_bank_request
     end
   end
 
+  // Checks start once the reset has been seen, not from the power-up state.
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       no_request_in_write_slot: assert (!(write_valid & req_valid));
       one_modify_in_flight: assert (!(modify_in & (modify_e1 | modify_e2 | modify_e3 | modify_e4)));
       repair_only_when_requested: assert (!repair_issue | repair_pending);

@@ -187,9 +187,22 @@ module btb_prediction (
     return sum[16] ? 16'hFFFF : sum[15:0];
   endfunction
 
+  // Checks start once the core reset has been seen, not from the power-up state.
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (core_rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // The bank must answer exactly the lookups we issued
   always_ff @(posedge clk) begin
-    if (!core_rst) begin
+    if (!core_rst && reset_seen) begin
       for (int p = 0; p < 2; p++) begin
         if (lookup_issued[p]) begin
           assert (rsp_valid[lookup_issued_bank[p]] && rsp_port[lookup_issued_bank[p]] == 1'(p));

@@ -322,6 +322,19 @@ module btb_quota (
                        && (ways_total == 7'd16)
                        && (&floors_held);
 
-  assert property (@(posedge clk) disable iff (core_rst) masks_legal);
+  // Checks start once the core reset has been seen, not from the power-up state.
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (core_rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (core_rst || !reset_seen) masks_legal);
 
 endmodule

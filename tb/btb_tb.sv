@@ -499,9 +499,9 @@ module btb_tb;
     end
     previous_aresetn_bus_low = aclken && !axi_aresetn;
 
-    // predictions sampled at this edge
+    // predictions sampled at this edge, once the resets have cleared the power-up state
     for (int p = 0; p < 2; p++) begin
-      if (dut_pred_valid[p]) begin
+      if (dut_pred_valid[p] && compare_enable) begin
         predictions_seen++;
         if (in_flight[p].size() == 0) begin
           fail($sformatf("pred%0d_valid with no lookup in flight", p));

@@ -28,6 +28,10 @@ source $flow_dir/scan/stitch.tcl
 # pins by the placed cells
 source $flow_dir/btb_bank/pins.tcl
 
+# A buffer at each port, so that the top's wires meet no logic of the
+# partition directly.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+
 # buffer trees for the scan enable, the reset and wide selects
 buffer_high_fanout $fanout_limit $fanout_leaf_buffer $fanout_trunk_buffer $fanout_leaf $fanout_branch
 global_connect

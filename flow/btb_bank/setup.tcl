@@ -29,6 +29,7 @@ set strap_pitch 5.4
 
 # placement
 set place_density 0.55
+set port_buffer BUFx4_ASAP7_75t_R
 set fanout_limit 48
 set fanout_leaf_buffer BUFx4_ASAP7_75t_R
 set fanout_trunk_buffer BUFx12f_ASAP7_75t_R
