@@ -15,6 +15,24 @@ package btb_fault_pkg;
   int    stuck_bit    = 0;
   bit    stuck_value  = 1'b0;
 
+  // A gate-level netlist names a flattened instance with an escaped identifier
+  // and a "u_" prefix (\u_u_ram_h0_q2.u_macro), which is taken back here.
+  function automatic string plain_path(string path);
+    string plain;
+    plain = "";
+    for (int i = 0; i < path.len(); i++) begin
+      if (path[i] != "\\" && path[i] != " ") begin
+        plain = {plain, string'(path[i])};
+      end
+    end
+    for (int i = 0; i + 4 < plain.len(); i++) begin
+      if (plain.substr(i, i + 4) == ".u_u_") begin
+        plain = {plain.substr(0, i), plain.substr(i + 3, plain.len() - 1)};
+      end
+    end
+    return plain;
+  endfunction
+
   function automatic bit path_matches(string path, string suffix);
     int path_length;
     int suffix_length;

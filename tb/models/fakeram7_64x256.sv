@@ -15,7 +15,7 @@ module fakeram7_64x256 (
   logic [255:0] read_word;
 
   initial begin
-    instance_path = $sformatf("%m");
+    instance_path = btb_fault_pkg::plain_path($sformatf("%m"));
   end
 
   always @(posedge clk) begin
