@@ -628,7 +628,11 @@ Status
 
 RTL freeze is not declared. The cell estimates above are corrected from
 synthesis and the partition's port budgets are read from the top's placed
-timing. The outlines are still the planned ones. Neither level's placed
-timing is within -50 ps yet (the partition -50.8 ps with the derived budgets,
-the top -58.3 ps on it), and the first full pass through routing and
-sign-off has not been made, so the RTL is not frozen.
+timing. The outlines are still the planned ones. Both levels' placed timing
+is within -50 ps at the slow corner: the partition -27.5 ps with the budgets
+of run 30 (-42.9 ps with its port buffers, run 33), and the top -9.8 ps
+(run 30) and -7.9 ps on the routed partition (run 32). The partition has
+been routed and run through the whole sign-off once (runs 28 and S17); the
+request inputs still miss setup there by 69 ps, and the top has not been
+routed. The RTL is not frozen until both levels have been through the full
+pass.

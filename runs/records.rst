@@ -418,6 +418,85 @@ Run 30's budgets for the partition are 818 to 862 ps on ``req_set`` (835 to
 900 before), 852 to 924 ps on ``req_tag`` and at most 749 ps on the
 response outputs (875 before).
 
+First routed partition and its sign-off (runs 28 and S17)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Picture: ``img/btb_bank_place_run31.png`` (the partition placed with the
+budgets of run 30). The partition of runs 25 to 27 (budgets of run 24)
+routed in 66 minutes on eight threads, with the global-route adjustments of
+run 23. The router converged where run 17 had not::
+
+   pass        0      1      2      3     4    5    6
+   markers  12,927  2,061  1,654   59     2    2    0
+
+Its final report, in the flow's view with the SDC of run 30::
+
+   corner SS: setup WNS -60.2 ps, TNS -1.109 ns; hold WNS 3.2 ps
+   corner FF: setup WNS 7.2 ps; hold WNS -0.3 ps
+   register clock at SS: insertion 208.2 to 246.1 ps, mean 227.8 (SRAMs 204 to 209 ps)
+   utilization without fill 50.7%; SLVT 6.8%; hold buffers 0.1% of cell area; 0 DRC markers
+
+The worst paths there were the lockup latches to ``scan_out``. The latch
+opens at the falling edge on a clock 30 ps later than the mean, and the
+DLLx1 takes 91 ps, so the 90 ps given to it was short. In func and mbist
+these paths carry no data and now have no setup check (specification,
+Clocks and modes).
+
+The full sign-off run on this layout (S17) passed 24 checks, among them
+drc, lvs, grid, ir, power, routing, clocks, crossings, equiv, coverage and
+mutants, and failed four::
+
+   slack       setup -69.0 ps at SS in func and mbist, 53 endpoints, 1.4 ns (req_set, req_tag)
+   electrical  port_buffers: 150 ports meet logic with no buffer between
+   gatesim     every run stopped at the first edge on an assertion reading the power-up state
+   record      runs/signoff.csv holds no row for the partition
+
+The request inputs are the paths that the two levels still share out
+(section Partition port budgets of the specification); the partition was
+built with the budgets of run 24 and judged with those of run 30. The port
+buffers are in the flow now, and run 33 placed the partition with them at
+-42.9 ps. The RTL assertions and the bench's prediction count now start once
+the reset has acted, and the macro models find their fault targets under the
+names that the sign-off's flattened netlist gives them
+(``\u_u_ram_h0_q2.u_macro``). With both, the gate-level runs pass 24 of 24
+on the synthesis and final netlists (S18). The project's own checks on this layout pass: the
+structure check (read capture, one BIST mux at 2,112 SRAM inputs, hold
+buffers, SLVT, utilization 50.7%, eight chains of 697 to 698 flops), the
+scan shift through all eight chains and the four-state reset check.
+
+Top on the routed partition (runs 32 and 34)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Picture: ``img/iridium_btb_place_run32.png``. The top was built again from
+its floorplan on the routed partition's views (run 28): LEF, GDS, netlist and
+one Liberty per corner, each written in its own session from an SDC without a
+driving cell. The views' clock pin carries the partition's own insertion as a
+clock tree path (158 to 219 ps at SS), which the tree builder balanced
+against the top's registers::
+
+   run 32  placement    setup -7.9 ps, TNS -0.078 ns
+   run 34  clock tree   setup -33.9 ps, TNS -0.279 ns; hold -12.0 ps (SS), -42.0 ps (FF)
+           top registers 513 to 588 ps at SS (mean 545); partition clk pins 326 ps;
+           region table clocks 503 and 506 ps; SLVT 11.3%; hold buffers 1.2% of cell area
+
+The hold miss is the ``mbist_en`` input into its register, which hold repair
+left (RSZ-0064). Global routing then ran its overflow iterations for more
+than an hour without finishing; the top's routing resources lose half of M2
+and 38% of M3 to the partitions' blockages and the adjustments, and the
+congestion map has not been read yet. The run was stopped with the session.
+
+The design's own bench alone (S16)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stimulus of the directed benches was folded into five of the twelve
+runs of the design's own bench. With it alone, at commit 6d724c3, the top
+catches 30 of 30 mutants (one more proved equivalent) and 19 of 20 in
+control logic; the runs take 3.9 s together. The one survivor holds
+``req_valid`` at 1 in a bank's repair issue. Since the request op is now
+chosen without ``core_rst``, that differs only in the cycle while the
+top's core reset is high, which the bank's own reset follows, but the
+proof did not finish within its minute.
+
 Testbench compile time (runs S1 and S2)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -40,6 +40,9 @@ no.    run                         stage       WNS (ps)   TNS (ns)  hold    over
 29     top, placement 12           placement   -95.3      -0.3      n/m     n/m       n/m    33,241 cells
 30     top, placement 13           placement   -9.8       -0.1      n/m     n/m       n/m    33,274 cells
 31     partition, placement 7      placement   -27.5      -0.5      n/m     n/m       n/m    32,864 cells, 17,016 um2, 50% (budgets of 30)
+32     top, placement 14           placement   -7.9       -0.1      n/m     n/m       n/m    33,290 cells, on the routed partition of run 28
+33     partition, placement 8      placement   -42.9      -0.6      n/m     n/m       n/m    33,263 cells, 17,057 um2, 51%; port buffers (budgets of 30)
+34     top, clock tree 1           cts         -33.9      -0.3      -42.0   n/m       n/m    34,201 cells; global route stopped in its overflow iterations
 =====  ==========================  ==========  =========  ========  ======  ========  =====  ==============================
 
 n/m: not measured at this stage. Hold is the worse of the two corners (FF
@@ -64,6 +67,9 @@ S12    both levels ``--early``                           PARTIAL, every judged c
 S13    own netlist simulations, placed netlists          scan shift through all chains, MBIST march (2,565 cycles, RTL before a124ad4), four-state reset: pass
 S14    ``.ci/run`` on a clean clone of dc26dae           9 of 9 steps passed in 27 minutes, beside a detailed route on six threads
 S15    ``.ci/run`` on a clean clone of 16c2d53           9 of 9 steps passed in 20 minutes (partition flow 807 s, top function sign-off 303 s)
+S16    top bench alone, ``--only bench,mutants``         bench 15 of 15; 30 of 30 caught (1 others proved equivalent), control 19 of 20; 898 s
+S17    partition, full sign-off on run 28                FAIL: 24 passed; slack -69.0 ps, electrical (port buffers), gatesim, record failed
+S18    partition ``--only gatesim`` on run 28            24 of 24: synthesis and final netlists, with the reset-gated checks and fault targets found in the netlist
 =====  ================================================  =========================================================
 
 Run records
