@@ -480,10 +480,26 @@ against the top's registers::
            region table clocks 503 and 506 ps; SLVT 11.3%; hold buffers 1.2% of cell area
 
 The hold miss is the ``mbist_en`` input into its register, which hold repair
-left (RSZ-0064). Global routing then ran its overflow iterations for more
-than an hour without finishing; the top's routing resources lose half of M2
-and 38% of M3 to the partitions' blockages and the adjustments, and the
-congestion map has not been read yet. The run was stopped with the session.
+left (RSZ-0064). Global routing then ran its overflow iterations for 75
+minutes and had reached 34 of 50 when it was stopped. A separate global route
+of the same database with five congestion iterations and congestion allowed
+shows why::
+
+   layer  usage   overflow
+   M2     13.6%   14,857
+   M3     16.6%   31,028
+   M4      8.3%    4,629
+   M5     11.3%    5,278
+   M6      5.7%    1,585
+   M7      8.0%    1,551
+
+The layers are lightly used overall, yet the overflow sits in gcells of no
+capacity around x 170 to 230 um and y 310 to 370 um, where the spine meets
+the north band, inside the blockages of the two north partitions. The
+partitions' abstract blocks M1 to M6 over their whole area, so everything
+between the north band and the spine must pass the 12 um spine on M3 and
+M5, or go up to M7. How the partitions' obstructions are cut and how the
+north band's connections reach the spine is the next thing to look at.
 
 The design's own bench alone (S16)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -70,6 +70,7 @@ S15    ``.ci/run`` on a clean clone of 16c2d53           9 of 9 steps passed in 
 S16    top bench alone, ``--only bench,mutants``         bench 15 of 15; 30 of 30 caught (1 others proved equivalent), control 19 of 20; 898 s
 S17    partition, full sign-off on run 28                FAIL: 24 passed; slack -69.0 ps, electrical (port buffers), gatesim, record failed
 S18    partition ``--only gatesim`` on run 28            24 of 24: synthesis and final netlists, with the reset-gated checks and fault targets found in the netlist
+S19    ``.ci/run`` on a clean clone of ba51610           9 of 9 steps passed in 19 minutes (partition flow 803 s, top function sign-off 442 s)
 =====  ================================================  =========================================================
 
 Run records

@@ -64,10 +64,11 @@ Open, each with its figure in `signoff/pending`:
   func and mbist; it was built with older budgets and without port
   buffers, both of which the flow now has (run 33, not yet routed);
 - the partition's sign-off run has no recorded row yet;
-- the top's global route had not finished removing overflow when this
-  commit was made, so the top has no detailed route, GDS, sign-off, flat
-  timing on extracted parasitics or insertion and skew across levels yet;
-  its clock tree stage left hold at -42.0 ps;
+- the top's global route did not remove its overflow, which sits where the
+  spine meets the north band, inside the north partitions' blockages
+  (run 34); so the top has no detailed route, GDS, sign-off, flat timing on
+  extracted parasitics or insertion and skew across levels yet, and its
+  clock tree stage left hold at -42.0 ps;
 - the region tables' address, ce and we pass the port steering before their
   BIST mux, against the one-mux rule;
 - RTL freeze is not declared.
