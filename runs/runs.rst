@@ -71,6 +71,7 @@ S16    top bench alone, ``--only bench,mutants``         bench 15 of 15; 30 of 3
 S17    partition, full sign-off on run 28                FAIL: 24 passed; slack -69.0 ps, electrical (port buffers), gatesim, record failed
 S18    partition ``--only gatesim`` on run 28            24 of 24: synthesis and final netlists, with the reset-gated checks and fault targets found in the netlist
 S19    ``.ci/run`` on a clean clone of ba51610           9 of 9 steps passed in 19 minutes (partition flow 803 s, top function sign-off 442 s)
+S20    partition, full sign-off on run 28, recorded     25 passed (gatesim 24 of 24); slack -69.0 ps and port buffers open; figures in runs/signoff.csv
 =====  ================================================  =========================================================
 
 Run records

@@ -12,7 +12,7 @@ tables at the top).
 <img src="runs/img/iridium_btb_place_run32.png" alt="placed top level, run 32" width="480">
 
 The design is **not signed off**. The figures below come from commit
-`e693ef9` and the commits before it; each names the run that produced it
+`05cbf0b` and the commits before it; each names the run that produced it
 (runs/runs.rst). The picture is the top level of run 32, placed on the
 routed partition: the four partitions around the spine, the region tables
 and fetch logic above them, the quota, bus and MBIST logic in the south band.
@@ -40,7 +40,7 @@ and fetch logic above them, the quota, bus and MBIST logic in the south band.
 | cells | 24,000 per partition, 17,000 top (corrected from 22,000 and 14,000) | 24,025 and 17,078 after synthesis, without ABC's buffers | 7, 15 |
 | mutants | 26 of 30, 14 of 20 control | the top's own bench alone: 30 of 30, 19 of 20; partition 30 of 30 at sign-off | S16, S17 |
 | coverage | 90% of lines and branches | partition passes at sign-off; top 100% and 99.7% | S17, S11 |
-| sign-off | SIGNOFF PASS at both levels | partition: 24 checks pass, slack, electrical (port buffers), gatesim and record fail; gatesim 24 of 24 since; top not run | S17, S18 |
+| sign-off | SIGNOFF PASS at both levels | partition: 25 checks pass (drc, lvs, ir, gatesim 24 of 24 among them), slack and electrical (port buffers) open; top not run | S20 |
 
 ## What is closed and what is open
 
@@ -63,7 +63,6 @@ Open, each with its figure in `signoff/pending`:
 - the routed partition misses setup by 69.0 ps on the request inputs in
   func and mbist; it was built with older budgets and without port
   buffers, both of which the flow now has (run 33, not yet routed);
-- the partition's sign-off run has no recorded row yet;
 - the top's global route did not remove its overflow, which sits where the
   spine meets the north band, inside the north partitions' blockages
   (run 34); so the top has no detailed route, GDS, sign-off, flat timing on
@@ -84,7 +83,7 @@ Open, each with its figure in `signoff/pending`:
 | `flow/` | Tcl flow on OpenROAD and Yosys, driven by make (`flow/flow.mk`) |
 | `signoff/` | sign-off configurations, the specification's locked limits and the pending list |
 | `doc/` | specification, interface, design review, integration notes |
-| `runs/` | table of runs, run records, layout pictures and report excerpts |
+| `runs/` | table of runs, run records, layout pictures and report excerpts; `signoff.csv` is written by `signoff run --record` |
 | `scripts/` | the project's own checks and the CI test script |
 | `tests/cases/` | inputs that the project's checks are shown failing on |
 
