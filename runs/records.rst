@@ -459,7 +459,10 @@ buffers are in the flow now, and run 33 placed the partition with them at
 the reset has acted, and the macro models find their fault targets under the
 names that the sign-off's flattened netlist gives them
 (``\u_u_ram_h0_q2.u_macro``). With both, the gate-level runs pass 24 of 24
-on the synthesis and final netlists (S18). The project's own checks on this layout pass: the
+on the synthesis and final netlists (S18). The recorded full run on the
+same layout (S20) then passed 25 checks, with slack and the port buffers
+open in ``signoff/pending``; its figures are in ``runs/signoff.csv`` (power
+48.3 mW, hold slack +3.3 ps, setup slack -69.0 ps). The project's own checks on this layout pass: the
 structure check (read capture, one BIST mux at 2,112 SRAM inputs, hold
 buffers, SLVT, utilization 50.7%, eight chains of 697 to 698 flops), the
 scan shift through all eight chains and the four-state reset check.
