@@ -49,9 +49,15 @@ module btb_region_table (
   logic        mismatch;
 
   // BIST muxes at the macro pins
+  // The functional index is kept as a net of its own, so that synthesis
+  // leaves the BIST mux as one stage at the macro pins and does not fold the
+  // enable into the read and write select behind it.
+  (* keep *) logic [7:0] index;
+
+  assign index       = write_valid ? write_index : read_index;
   assign macro_ce    = bist_en ? bist_ce : (read_valid | write_valid);
   assign macro_we    = bist_en ? bist_we : write_valid;
-  assign macro_addr  = bist_en ? bist_addr : (write_valid ? write_index : read_index);
+  assign macro_addr  = bist_en ? bist_addr : index;
   assign macro_wdata = bist_en ? {34{bist_wdata}} : write_word;
 
   // Capture flops

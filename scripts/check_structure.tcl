@@ -3,12 +3,16 @@
 #
 # read-capture   every rd_out bit of an SRAM reaches exactly one load, the D pin of a flop,
 #                through nothing but single-load buffers or inverters
-# bist-mux       every SRAM input (clk aside) is at most one BIST mux from its launch flops.
-#                ASAP7 has no mux cell, and synthesis builds a 2:1 mux from an AND-OR pair
-#                (NOR2 into AO21 here) with inverters on the select, so we allow at most two
-#                cells other than buffers and inverters on any path back to a flop, port or
-#                macro pin, and at most three start points (functional flop, BIST select,
-#                BIST data). A constant is not a start point.
+# bist-mux       at most one BIST mux between a launch flop and any SRAM input (clk aside).
+#                The BIST enable is a port or register named bist_en or bist_en_q, its select
+#                nets are those it reaches through buffers and inverters, and a BIST mux cell
+#                is any cell but a buffer or inverter with an input on one. ASAP7 has no mux
+#                cell, and synthesis builds a 2:1 mux from an AND-OR pair with inverters on
+#                the select, so every input needs a BIST mux cell and none may lie more than
+#                two cells (buffers and inverters aside) from the pin. The bank macros
+#                (fakeram7_64x256) must also be at most two cells deep from at most three start
+#                points (flops, ports, macro pins, constants aside), as their launch flops sit
+#                right before the mux.
 # hold-buffers   area of the cells that repair_timing -hold inserts (it names them hold<n>)
 #                over all standard cells but taps and fill, under 10% (the flow's check_hold_buffers)
 # slvt-share     SLVT cells among logic cells, at most 32% (the flow's check_vt_share)
@@ -17,8 +21,8 @@
 #                at most 12 um
 # scan-chains    eight chains, within 10% (the floorplan check's own tracing)
 #
-# Not checked here: where a BIST mux sits, whether its select is the BIST enable, the
-# logic function of the cone, and hold buffers that other tools name differently.
+# Not checked here: the logic function of the cone, and hold buffers that other tools
+# name differently.
 
 set script_dir [file dirname [info script]]
 source [file join $script_dir .. flow lib kit.tcl]
@@ -180,34 +184,103 @@ proc cone {net} {
   return $::cone_memo($name)
 }
 
-# the first cell back from a net that is not a buffer or inverter
-proc logic_driver {net} {
-  while {1} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "" || ![is_repeater $driver]} {
-      return $driver
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-}
-
 proc histogram {counts} {
   join [lmap key [lsort -dictionary [dict keys $counts]] {format "%s:%d" $key [dict get $counts $key]}] " "
 }
 
+# The deepest BIST cell in the fan-in cone of a net, counted in logic cells
+# from the net, and its name. 0 means none.
+proc bist_level {net} {
+  set name [$net getName]
+  if {[info exists ::bist_memo($name)]} {
+    return $::bist_memo($name)
+  }
+  set ::bist_memo($name) {0 {}}
+  set level 0
+  set deepest {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock] || [is_register $inst] || [is_constant $inst]} {
+      continue
+    }
+    set repeater [is_repeater $inst]
+    foreach input [$inst getITerms] {
+      if {![$input isInputSignal] || [$input getNet] eq "NULL"} {
+        continue
+      }
+      if {!$repeater && [dict exists $::is_select [[$input getNet] getName]]} {
+        dict set ::bist_cells [$inst getName] 1
+        if {$level < 1} {
+          set level 1
+          set deepest [$inst getName]
+        }
+      }
+      lassign [bist_level [$input getNet]] input_level input_cell
+      if {$input_level && $input_level + !$repeater > $level} {
+        set level [expr {$input_level + !$repeater}]
+        set deepest $input_cell
+      }
+    }
+  }
+  set ::bist_memo($name) [list $level $deepest]
+  return $::bist_memo($name)
+}
+
 check bist-mux {
+  # BIST enable and select nets
+  # The partition's muxes select on bist_en_q, the collar's registered copy of the
+  # bist_en port, so a register of either name counts as the enable.
+  set enables {}
+  set select_nets {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] eq "INPUT" && [regexp {^bist_en(_q)?$} [$bterm getName]]} {
+      lappend enables [$bterm getName]
+      lappend select_nets [$bterm getNet]
+    }
+  }
+  foreach inst [$block getInsts] {
+    regsub {\$.*$} [$inst getName] {} name
+    if {[is_register $inst] && [regexp {^bist_en(_q)?$} [lindex [split $name .] end]]} {
+      lappend enables [$inst getName]
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend select_nets [$iterm getNet]
+        }
+      }
+    }
+  }
+
+  set is_select {}
+  while {[llength $select_nets]} {
+    set net [lindex $select_nets 0]
+    set select_nets [lrange $select_nets 1 end]
+    if {$net eq "NULL" || [dict exists $is_select [$net getName]]} {
+      continue
+    }
+    dict set is_select [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [is_repeater $inst]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend select_nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+
+  set bist_cells {}
   set pins 0
+  set levels {}
   set depths {}
   set widths {}
-  set mux_rams {}
-  set farthest 0.0
   set wrong {}
   foreach ram $rams {
+    set bank [expr {[[$ram getMaster] getName] eq "fakeram7_64x256"}]
     foreach iterm [$ram getITerms] {
       set pin [[$iterm getMTerm] getName]
       if {![$iterm isInputSignal] || $pin eq "clk"} {
@@ -219,27 +292,34 @@ check bist-mux {
         lappend wrong "[pin_name $iterm] open"
         continue
       }
+      set reasons {}
+
+      # BIST mux at the pins, every SRAM
+      lassign [bist_level $net] level cell
+      dict incr levels $level
+      if {$level == 0} {
+        lappend reasons "no BIST cell"
+      } elseif {$level > $mux_depth} {
+        lappend reasons "BIST cell $cell ([[[$block findInst $cell] getMaster] getName]) $level cells from the pin"
+      }
+
+      # depth and start points, bank macros
       lassign [cone $net] depth starts
       set count [dict size $starts]
       set width [expr {$count >= $start_point_cap ? "${start_point_cap}+" : $count}]
       dict incr depths $depth
       dict incr widths $width
-      set mux [logic_driver $net]
-      if {$mux ne "" && ![is_register $mux] && ![[$mux getMaster] isBlock]} {
-        dict set mux_rams [$mux getName] [$ram getName] 1
-        lassign [$mux getLocation] mux_x mux_y
-        set box [$iterm getBBox]
-        set distance [um [expr {abs($mux_x - [$box xMin]) + abs($mux_y - [$box yMin])}]]
-        set farthest [expr {max($farthest, $distance)}]
+      if {$bank && ($depth > $mux_depth || $count > $mux_start_points || $count == 0)} {
+        lappend reasons "$depth deep from $width start points"
       }
-      if {$depth > $mux_depth || $count > $mux_start_points || $count == 0} {
-        lappend wrong "[pin_name $iterm] $depth deep from $width start points"
+
+      if {[llength $reasons]} {
+        lappend wrong "[pin_name $iterm] [join $reasons {, }]"
       }
     }
   }
-  set most_rams [tcl::mathfunc::max 0 {*}[lmap rams [dict values $mux_rams] {dict size $rams}]]
-  set ok [expr {$pins > 0 && [llength $wrong] == 0}]
-  result bist-mux $ok "$pins SRAM inputs from [dict size $mux_rams] mux cells (up to $most_rams SRAMs a cell, [format %.1f $farthest] um at most), depth [histogram $depths], start points [histogram $widths][expr {[llength $wrong] ? ", [llength $wrong] wrong: [join [lrange $wrong 0 2] {; }]" : ""}]"
+  set ok [expr {$pins > 0 && [llength $enables] > 0 && [llength $wrong] == 0}]
+  result bist-mux $ok "$pins inputs of [llength $rams] SRAMs, [dict size $bist_cells] BIST mux cells on the select of [expr {[llength $enables] ? [join $enables {, }] : "no bist_en port or register"}], deepest BIST cell [histogram $levels], depth [histogram $depths], start points [histogram $widths][expr {[llength $wrong] ? ", [llength $wrong] wrong: [join [lrange $wrong 0 2] {; }]" : ""}]"
 }
 
 check hold-buffers {

@@ -153,6 +153,11 @@ proc balance_ram_clocks {ram_pins} {
       $input connect $net
       $delay setLocation {*}[$head getLocation]
       $delay setPlacementStatus PLACED
+      # A cell outside a region's group may not stand in the region, so the
+      # delay buffer joins its head's band; else it is legalized out of reach.
+      if {[set group [$head getGroup]] ne "NULL"} {
+        $group addInst $delay
+      }
       incr added
     }
     global_connect

@@ -49,7 +49,7 @@ proc fan_in_cone {flops} {
   dict keys $found
 }
 
-proc band_regions {bands {port_bands {}}} {
+proc band_regions {bands {port_bands {}} {pin_bands {}}} {
   set block [ord::get_db_block]
   set owner {}
   set members {}
@@ -105,6 +105,46 @@ proc band_regions {bands {port_bands {}}} {
     foreach gate [concat $drivers [fan_in_cone $drivers]] {
       dict set owner $gate $band
     }
+  }
+
+  # The gates that drive a band's partition input pins, back to the flops,
+  # join that band too. Left free, the four partitions' request selects
+  # settled in the north end of the spine, and the nets to and from them asked
+  # 885 tracks of it 20 um below the band, where its three vertical layers
+  # offer about 540 after the routing adjustments (run 34).
+  foreach {band patterns} $pin_bands {
+    set drivers {}
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock]} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        set pin [[$iterm getMTerm] getName]
+        foreach pattern $patterns {
+          if {![string match $pattern $pin]} {
+            continue
+          }
+          foreach other [[$iterm getNet] getITerms] {
+            if {[$other isOutputSignal] && [is_gate [$other getInst]]} {
+              lappend drivers [$other getInst]
+            }
+          }
+          break
+        }
+      }
+    }
+    set drivers [lsort -unique $drivers]
+    set joined 0
+    foreach gate [concat $drivers [fan_in_cone $drivers]] {
+      if {![dict exists $owner $gate] || [dict get $owner $gate] ne $band} {
+        incr joined
+      }
+      dict set owner $gate $band
+    }
+    puts "band $band: $joined gates by partition pins $patterns"
   }
 
   foreach {band box patterns} $bands {

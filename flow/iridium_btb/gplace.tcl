@@ -35,7 +35,7 @@ set east [ord::dbu_to_microns [$core xMax]]
 set south_box [list $west [ord::dbu_to_microns [$core yMin]] $east [expr {[ord::dbu_to_microns $bank_bottom] - $macro_halo}]]
 set north_box [list $west [expr {[ord::dbu_to_microns $bank_top] + $macro_halo}] $east [ord::dbu_to_microns [$core yMax]]]
 band_regions [list south $south_box $south_modules north $north_box $north_modules] \
-  [list north $north_ports]
+  [list north $north_ports] [list north $north_pins south $south_pins]
 
 # first placement, pins free
 global_placement -skip_io -density $place_density

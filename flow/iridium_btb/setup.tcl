@@ -15,7 +15,12 @@ set north_band 46.0
 set south_band 20.0
 set core_margin 0.54
 set macro_halo 1.0
-set spine_gap 2.0
+# The region tables stand 100 um either side of the spine, with the band's
+# logic between them. Next to the spine (2 um) they left its head as the only
+# way from the logic to the spine (58,928 global-route overflow, run 34), and
+# 20 um away the east table still walled off the arbiter, whose 765 nets to
+# the spine and the fetch pins found only M6 over it (2,467 overflow, run 37).
+set spine_gap 100.0
 set bank_pattern {u_bank*}
 set table_pattern {*u_region*u_macro}
 set macro_orientations {u_bank0 R0 u_bank1 MY u_bank2 R0 u_bank3 MY *u_region0* MY *u_region1* R0}
@@ -41,6 +46,9 @@ set mesh_pitch 21.6
 # arithmetic in it.
 set south_modules {u_quota.* u_regs.* u_mbist.* counted_*}
 set north_ports {lkp* pred*}
+# partition input pins whose driving gates join a band
+set north_pins {req_*}
+set south_pins {cfg_* bist_*}
 set north_modules {north_* u_arbiter.* u_update_queue.* u_prediction.* u_region_filter.* u_table0.* u_table1.*}
 set place_density 0.55
 set port_buffer BUFx4_ASAP7_75t_R
@@ -76,4 +84,8 @@ set hold_buffer_limit 0.10
 # routing
 set min_routing_layer M2
 set max_routing_layer M7
+# The spine's 11.8 um carry every partition's request and response wires on
+# M3, M5 and M7, so the top holds back less of M2 and M3 than the partition,
+# whose dense rows need the room for pin access.
+set groute_adjustments {M2 0.40 M3 0.25 M4-M7 0.15}
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

@@ -11,10 +11,14 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_m
 
 # layer capacity held back from global routing
 # Detailed routing of run 13's guides left most markers on M2 (end-of-line
-# keep-out, spacing, shorts between pins), so M2 and M3 keep more room.
-set_global_routing_layer_adjustment M2 0.50
-set_global_routing_layer_adjustment M3 0.35
-set_global_routing_layer_adjustment M4-$max_routing_layer 0.15
+# keep-out, spacing, shorts between pins), so M2 and M3 keep more room. A
+# level's setup may set its own.
+if {![info exists groute_adjustments]} {
+  set groute_adjustments [list M2 0.50 M3 0.35 M4-$max_routing_layer 0.15]
+}
+foreach {layers adjustment} $groute_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
 
 # global route
 # Without -allow_congestion, global_route stops with an error on overflow.

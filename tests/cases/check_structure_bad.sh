@@ -8,7 +8,9 @@ mkdir -p "$build/checks"
 failed=0
 # case, level, checks that must fail, and a line that must be printed
 for entry in "partition:btb_bank:read-capture bist-mux hold-buffers slvt-share utilization scan-chains:read_probe/A" \
-             "top:iridium_btb:channels:over: spine"; do
+             "top:iridium_btb:channels:over: spine" \
+             "bypass:btb_bank:bist-mux:u_ram_h0_q2.u_macro/we_in no BIST cell" \
+             "stage:btb_bank:bist-mux:bist_stage (AND2x2_ASAP7_75t_R) 3 cells from the pin"; do
   IFS=: read -r case design expected line <<< "$entry"
   source_odb=$build/$design/place.odb
   bad=$build/checks/bad_structure_$case.odb

@@ -4,6 +4,8 @@
 # of scan inputs, logic cells swapped to SLVT, die and core 40 um wider, a flop dropped from its
 # chain.
 # CASE=top (from ODB, default build/iridium_btb/place.odb): the east partitions 2 um further east.
+# CASE=bypass (partition): we_in of u_ram_h0_q2 wired straight to its launch flop, past the BIST mux.
+# CASE=stage (partition): a second BIST-selected cell behind the mux on we_in of u_ram_h0_q2.
 # The database is written to OUT.
 
 set build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build"}]
@@ -34,6 +36,82 @@ proc place_near {inst iterm} {
   lassign [[$iterm getInst] getLocation] x y
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
+}
+
+# the first cell back from a net that is not a buffer or inverter, and the net it drives
+proc source_of {net} {
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+      return [list $driver $net]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+proc is_flop {inst} {
+  expr {$inst ne "" && [string match SDFH* [[$inst getMaster] getName]]}
+}
+
+if {$case in {bypass stage}} {
+  set pin [[$block findInst u_ram_h0_q2.u_macro] findITerm we_in]
+  set mux [lindex [source_of [$pin getNet]] 0]
+  set select ""
+  set launch ""
+  set second ""
+  foreach input [$mux getITerms] {
+    if {![$input isInputSignal] || [$input getNet] eq "NULL"} {
+      continue
+    }
+    lassign [source_of [$input getNet]] driver net
+    if {[is_flop $driver] && [string match *bist_en_q* [$driver getName]]} {
+      set select $net
+    } elseif {[is_flop $driver]} {
+      set launch $net
+    } elseif {$driver ne ""} {
+      set second $driver
+    }
+  }
+  if {$select eq "" || $launch eq "" || $second eq ""} {
+    puts "no NOR2 into AO21 mux with a bist_en_q select on [[$mux getMaster] getName] [$mux getName]"
+    exit 1
+  }
+
+  if {$case eq "bypass"} {
+    $pin disconnect
+    $pin connect $launch
+  } else {
+    # AND the data input of the mux's second cell with the select
+    set stage ""
+    foreach input [$second getITerms] {
+      if {![$input isInputSignal] || [$input getNet] eq "NULL"} {
+        continue
+      }
+      lassign [source_of [$input getNet]] driver
+      if {[is_flop $driver] && ![string match *bist_en_q* [$driver getName]]} {
+        set data [$input getNet]
+        set stage [odb::dbInst_create $block [$db findMaster AND2x2_ASAP7_75t_R] bist_stage]
+        $input disconnect
+        [$stage findITerm A] connect $data
+        [$stage findITerm B] connect $select
+        [$stage findITerm Y] connect [new_net bist_stage_out]
+        $input connect [[$stage findITerm Y] getNet]
+        place_near $stage $input
+        break
+      }
+    }
+    if {$stage eq ""} {
+      puts "no data flop on [[$second getMaster] getName] [$second getName]"
+      exit 1
+    }
+  }
+  write_db $::env(OUT)
+  exit 0
 }
 
 set flops {}
