@@ -16,8 +16,8 @@ lint:
 
 # Sign-off groups that need only the sources, at both levels
 signoff-function:
-	$(SIGNOFF) run signoff/btb_bank.toml --only lock,design,bench,mutants
-	$(SIGNOFF) run signoff/iridium_btb.toml --only lock,design,bench,mutants
+	$(SIGNOFF) run signoff/btb_bank.toml --only lock,design,bench,mutants,coverage
+	$(SIGNOFF) run signoff/iridium_btb.toml --only lock,design,bench,mutants,coverage
 
 # Constraints and taps before routing, at both levels
 signoff-early: $(BUILD)/btb_bank/place.odb $(BUILD)/iridium_btb/synth.v

@@ -381,8 +381,9 @@ Top
 The partitions form a 2x2 array, the west ones ``R0`` and the east ones
 ``MY``, so all four sets of pins face the vertical spine. The north band
 holds the fetch input and output registers, the arbiter, the two region
-tables (upright, one on each side of the spine) and the update queue at its
-east end. The south band holds the AXI4-Lite interface, the registers, the
+tables (upright, one on each side of the spine, 100 um from it) and the update
+queue at its east end. The band's logic lies between the tables, so that
+neither table stands between that logic and the spine. The south band holds the AXI4-Lite interface, the registers, the
 quota controller, the MBIST controller and the scan ports.
 
 =====================================  =================================================
@@ -397,9 +398,12 @@ channels and strips                    12 um, the limit of the block implementat
 
 Requests and responses take 111 wires a partition, so about 450 run down the
 spine above the northern partitions' pins. The 12 um spine gives about 770
-vertical tracks on M3, M5 and M7 before its power straps. The top routes to
-M7 and the partitions only to M6, so M7 over the partitions is also free for
-the top.
+vertical tracks on M3, M5 and M7 before its power straps, and about 540 after
+the global router's adjustments. The top routes to M7 and the partitions only
+to M6, so M7 over the partitions is also free for the top. Each partition's
+request select stands in the north band with its inputs, so that only the
+selected request goes down the spine. Placed in the spine, the selects and
+their inputs needed 885 tracks just below the band (run 34).
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~

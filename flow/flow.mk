@@ -1,6 +1,6 @@
 # Physical design flow, included by the root Makefile.
 # Stages per level: synth, floorplan, scan, power, gplace, place, cts, groute,
-# route and final. Each stage writes build/<level>/<stage>.odb; final writes
+# route, eco and final. Each stage writes build/<level>/<stage>.odb; final writes
 # the hand-off views under build/<level>/final. CI stops at gplace, which
 # checks constraints, macros and supplies.
 
@@ -14,6 +14,19 @@ DESIGN_JSON_btb_bank ?= designs/btb_bank.json
 DESIGN_JSON_iridium_btb ?= design.json
 SDC_btb_bank ?= constraints/btb_bank.sdc
 SDC_iridium_btb ?= constraints/iridium_btb.sdc
+
+# The database that final reads. The top's goes through the ECO stage. The
+# partition's misses at route are its request-input budgets on cells that are
+# SLVT already, which the ECO's swaps do not reach (run 36), so its final
+# reads the route stage and the top's views stay those of the routed layout.
+FINAL_FROM_btb_bank ?= route
+FINAL_FROM_iridium_btb ?= eco
+
+# Congested gcells that global routing may leave to the detailed router. The
+# top's spine kept 54 overflow after 50 iterations (run 39), all on the
+# spine's vertical layers.
+GROUTE_CONGESTED_LIMIT_btb_bank ?= 0
+GROUTE_CONGESTED_LIMIT_iridium_btb ?= 200
 
 # the partition's views that the top is placed on: place, cts or route; at
 # route the abstract also holds the partition's netlist and GDS
@@ -32,7 +45,8 @@ FORCE:
 define run_stage
 	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
 	@start=$$(date +%s); \
-	DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) SDC=$(SDC_$(1)) BLOCK_VIEWS=$(BLOCK_VIEWS) \
+	DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) SDC=$(SDC_$(1)) BLOCK_VIEWS=$(BLOCK_VIEWS) FINAL_FROM=$(FINAL_FROM_$(1)) \
+	GROUTE_CONGESTED_LIMIT=$(GROUTE_CONGESTED_LIMIT_$(1)) \
 	FLOW_THREADS=$(FLOW_THREADS) FLOW_HOME=$(FLOW_HOME) \
 	$(OPENROAD) -no_init -no_splash -exit $(2) > $(BUILD)/$(1)/logs/$(3).log 2>&1 \
 	  || { tail -20 $(BUILD)/$(1)/logs/$(3).log; exit 1; }; \
@@ -88,7 +102,10 @@ $(BUILD)/$(1)/groute.odb: $(BUILD)/$(1)/cts.odb $$(call sums,$(1),$(FLOW_DIR)/st
 $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/groute.odb $$(call sums,$(1),$(FLOW_DIR)/stage/route.tcl $$(SDC_$(1)) $$($(1)_SETUP))
 	$$(call run_stage,$(1),$(FLOW_DIR)/stage/route.tcl,route)
 
-$(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/route.odb $$(call sums,$(1),$(FLOW_DIR)/stage/final.tcl $(FLOW_DIR)/lib/stream.py $$(SDC_$(1)) $$($(1)_SETUP))
+$(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/route.odb $$(call sums,$(1),$(FLOW_DIR)/stage/eco.tcl $$(SDC_$(1)) $$($(1)_SETUP))
+	$$(call run_stage,$(1),$(FLOW_DIR)/stage/eco.tcl,eco)
+
+$(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/$(FINAL_FROM_$(1)).odb $$(call sums,$(1),$(FLOW_DIR)/stage/final.tcl $(FLOW_DIR)/lib/stream.py $$(SDC_$(1)) $$($(1)_SETUP))
 	$$(call run_stage,$(1),$(FLOW_DIR)/stage/final.tcl,final)
 
 $(BUILD)/$(1)/place.png: $(BUILD)/$(1)/place.odb $(FLOW_DIR)/lib/image.tcl
@@ -96,7 +113,7 @@ $(BUILD)/$(1)/place.png: $(BUILD)/$(1)/place.odb $(FLOW_DIR)/lib/image.tcl
 	$(OPENROAD) -no_init -no_splash -gui $(FLOW_DIR)/lib/image.tcl < /dev/null > $(BUILD)/$(1)/logs/image.log 2>&1 \
 	  || { tail -20 $(BUILD)/$(1)/logs/image.log; exit 1; }
 
-.PHONY: synth-$(1) units-$(1) floorplan-$(1) scan-$(1) power-$(1) gplace-$(1) place-$(1) cts-$(1) groute-$(1) route-$(1) final-$(1)
+.PHONY: synth-$(1) units-$(1) floorplan-$(1) scan-$(1) power-$(1) gplace-$(1) place-$(1) cts-$(1) groute-$(1) route-$(1) eco-$(1) final-$(1)
 .PHONY: image-$(1) check-floorplan-$(1) clean-$(1)
 synth-$(1): $(BUILD)/$(1)/synth.v
 units-$(1): $(BUILD)/$(1)/units/reports/synth_units.rpt
@@ -108,6 +125,7 @@ place-$(1): $(BUILD)/$(1)/place.odb
 cts-$(1): $(BUILD)/$(1)/cts.odb
 groute-$(1): $(BUILD)/$(1)/groute.odb
 route-$(1): $(BUILD)/$(1)/route.odb
+eco-$(1): $(BUILD)/$(1)/eco.odb
 final-$(1): $(BUILD)/$(1)/final/$(1).gds
 image-$(1): $(BUILD)/$(1)/place.png
 

@@ -504,6 +504,91 @@ between the north band and the spine must pass the 12 um spine on M3 and
 M5, or go up to M7. How the partitions' obstructions are cut and how the
 north band's connections reach the spine is the next thing to look at.
 
+Top global route: the spine's head (runs 35, 37 and 38)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A count of run 34's placed nets found what filled the spine's north end.
+The four partitions' request selects (``OA222x2``, ``OA22x2``, ``OA21x2``,
+``AND3x1`` and their buffers) were free cells, since they drive partition
+pins only, and timing-driven placement had put them in the spine just below
+the band, next to their inputs. Nets crossing a horizontal line near the
+spine::
+
+   y (um)   150   250   300   340   360   375
+   nets     425   425   527   790   885  1,018
+
+The spine offers about 540 vertical tracks on M3, M5 and M7 after the
+routing adjustments. The gates that drive a partition's input pins now join
+a band with their fan-in cones (``req_*`` the north band, ``cfg_*`` and
+``bist_*`` the south band), and the top holds back 0.40 of M2 and 0.25 of M3
+in global routing instead of the partition's 0.50 and 0.35. Each trial was
+judged by a global route with five congestion iterations and congestion
+allowed, on the same routed partition views of run 28::
+
+   run  region tables        overflow  where
+   34   2 um off the spine     58,928  spine head, in the north partitions' blockages
+   35   2 um off the spine      3,642  spine head and the column between the tables
+   37   20 um off the spine     2,467  across the east table (horizontal, capacity 7)
+   38   100 um off the spine      575  the spine at y 280 to 370, one net over u_bank0
+
+With the selects in the band, 765 nets ran from the band's logic east of the
+east table to the spine and the fetch pins. The table blocks M1 to M4, so
+they had only M6 over it. With the tables 100 um either side of the spine,
+the band's logic lies between them. Run 35's full global route was stopped
+at 28 of 50 extra iterations once run 37 had started.
+
+The band assignment also moved the clock tree. The top's registers now
+spread over more of the north band, and the tree's insertion spread grew::
+
+   run  top registers at SS    spread   setup after the tree   hold (FF)
+   34   513 to 588 ps            75 ps   -33.9 ps               -42.0 ps
+   35   493 to 695 ps           202 ps   -80.9 ps               -47.1 ps
+   37   497 to 621 ps           124 ps   -41.0 ps                +8.1 ps
+   38   528 to 691 ps           163 ps   -94.8 ps                +5.2 ps
+
+The late registers sit in the east half of both bands. Their paths pass a
+fourth-level tree buffer, then two buffers that ``-repair_clock_nets`` put on
+a long wire (63 and 167 ps), then a leaf buffer of 20 sinks (147 ps): the
+tree builder's branch points fall inside the partitions, and legalizing
+moved its buffers up to 180 um. In run 35 the SRAM clock delay buffers could
+not be legalized (DPL-0036), since a cell outside the band's group may not
+stand in the band; they now join their head buffer's group.
+
+Partition rebuilt with port buffers (run 36)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition was built again from synthesis, with a buffer at every port
+and the budgets of run 30. Its synthesis differs from run 33's in ABC's
+mapping only (26,482 against 26,433 cells), since the RTL changed in
+simulation-only code::
+
+   stage         setup (SS)   TNS        hold (FF)
+   placement     -54.5 ps     -0.72 ns
+   clock tree    -68.6 ps     -2.23 ns   +10.2 ps
+   global route  -54.6 ps     -1.83 ns    +8.8 ps
+   route         -51.0 ps     -1.67 ns    +8.1 ps
+
+Detailed routing left no markers after 75 minutes on 8 threads. Utilization
+is 50.9% without fill, SLVT 6.8%, hold buffers 0.2% of cell area, and the
+registers are clocked 213 to 253 ps at SS. The worst path is still the
+request input: ``req_set[6]`` arrives 820 ps after the mean clock, and six
+SLVT cells to a collar's ``ce_q`` take 144 ps where 93 ps remain.
+
+ECO on the routed database (run 36)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The resizer cannot work on this database. With the stored guides and
+``global_route -start_incremental`` it stops on a net whose guide reaches
+one of its two pins (RSZ-0074), also after a fresh global route; without a
+parasitic estimate, or on placement estimates, ``repair_timing`` crashes
+(signal 11). The ECO stage therefore swaps threshold voltages, which keeps
+every footprint and pin, so no cell moves and no wire changes: cells on
+setup-failing paths at SS go to SLVT, and cells on hold-failing paths at FF
+go one flavour slower where the setup slack through them stays positive.
+On the partition (placement estimates of run 36's layout) it swapped 14
+cells to SLVT and left the worst path at -70.2 ps, since the request paths
+are SLVT already; the partition's final stage reads its routed database.
+
 The design's own bench alone (S16)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

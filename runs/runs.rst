@@ -43,6 +43,13 @@ no.    run                         stage       WNS (ps)   TNS (ns)  hold    over
 32     top, placement 14           placement   -7.9       -0.1      n/m     n/m       n/m    33,290 cells, on the routed partition of run 28
 33     partition, placement 8      placement   -42.9      -0.6      n/m     n/m       n/m    33,263 cells, 17,057 um2, 51%; port buffers (budgets of 30)
 34     top, clock tree 1           cts         -33.9      -0.3      -42.0   n/m       n/m    34,201 cells; global route stopped in its overflow iterations
+35     top, placement 15           cts         -80.9      -5.2      -47.1   3,642     n/m    35,680 cells; request selects in the north band; global route stopped at 28 of 50 extra iterations
+36     partition, placement 9      placement   -54.5      -0.7      n/m     n/m       n/m    33,582 cells, 17,091 um2, 51%; from synthesis, port buffers (budgets of 30)
+36     partition, clock tree       cts         -68.6      -2.2      +10.2   n/m       n/m    34,049 cells; 58 hold buffers
+36     partition, global route     groute      -54.6      -1.8      +8.8    0         n/m    34,193 cells
+36     partition, detailed route   route       -51.0      -1.7      +8.1    0         0      17,190 um2, 50.9% without fill; 75 minutes on 8 threads
+37     top, placement 16           cts         -41.0      -0.5      +8.1    2,467     n/m    35,305 cells; region tables 20 um off the spine
+38     top, placement 17           cts         -94.8      -4.4      +5.2    575       n/m    35,552 cells; region tables 100 um off the spine
 =====  ==========================  ==========  =========  ========  ======  ========  =====  ==============================
 
 n/m: not measured at this stage. Hold is the worse of the two corners (FF
@@ -71,7 +78,9 @@ S16    top bench alone, ``--only bench,mutants``         bench 15 of 15; 30 of 3
 S17    partition, full sign-off on run 28                FAIL: 24 passed; slack -69.0 ps, electrical (port buffers), gatesim, record failed
 S18    partition ``--only gatesim`` on run 28            24 of 24: synthesis and final netlists, with the reset-gated checks and fault targets found in the netlist
 S19    ``.ci/run`` on a clean clone of ba51610           9 of 9 steps passed in 19 minutes (partition flow 803 s, top function sign-off 442 s)
-S20    partition, full sign-off on run 28, recorded     25 passed (gatesim 24 of 24); slack -69.0 ps and port buffers open; figures in runs/signoff.csv
+S20    partition, full sign-off on run 28, recorded      25 passed (gatesim 24 of 24); slack -69.0 ps and port buffers open; figures in runs/signoff.csv
+S21    top, function checks and coverage (``--only``)    region tables' kept index (fecb196): bench 15 of 15, mutants and coverage pass; 1,614 lookups/kcycle
+S22    partition, full sign-off on run 36, recorded      23 passed (gatesim 24 of 24, lvs, ir); routing and drc (one M4 spacing), electrical (4 slews 0.7 ps over) failed; slack -58.7 ps open
 =====  ================================================  =========================================================
 
 Run records

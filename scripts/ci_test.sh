@@ -33,9 +33,9 @@ signoff_run() {
 
 function_signoff() {
   current=partition-function
-  step $current signoff_run signoff/btb_bank.toml --only lock,design,bench,mutants
+  step $current signoff_run signoff/btb_bank.toml --only lock,design,bench,mutants,coverage
   current=top-function
-  step $current signoff_run signoff/iridium_btb.toml --only lock,design,bench,mutants
+  step $current signoff_run signoff/iridium_btb.toml --only lock,design,bench,mutants,coverage
 }
 
 flow_checks() {

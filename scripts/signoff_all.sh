@@ -34,13 +34,13 @@ step top-signoff signoff run signoff/iridium_btb.toml -j "$threads"
 
 # the project's own checks
 step structure-partition $make check-structure-btb_bank STRUCTURE_STAGE=route
-step structure-top $make check-structure-iridium_btb STRUCTURE_STAGE=route
-step clock-tree $make clock-tree CLOCK_TREE_BANK=build/btb_bank/route.odb CLOCK_TREE_TOP=build/iridium_btb/route.odb \
+step structure-top $make check-structure-iridium_btb STRUCTURE_STAGE=eco
+step clock-tree $make clock-tree CLOCK_TREE_BANK=build/btb_bank/route.odb CLOCK_TREE_TOP=build/iridium_btb/eco.odb \
   CLOCK_TREE_BANK_SPEF=build/btb_bank/final/btb_bank_SS.spef CLOCK_TREE_TOP_SPEF=build/iridium_btb/final/iridium_btb_SS.spef
 step flat-timing $make flat-sta
-step scan-shift $make scan-sim SIM_STAGE=route
-step mbist $make mbist-sim SIM_STAGE=route
-step reset $make reset-sim SIM_STAGE=route
+step scan-shift $make scan-sim SIM_STAGE=route SIM_TOP=build/iridium_btb/eco.odb
+step mbist $make mbist-sim SIM_STAGE=route SIM_TOP=build/iridium_btb/eco.odb
+step reset $make reset-sim SIM_STAGE=route SIM_TOP=build/iridium_btb/eco.odb
 
 passed=$(grep -l '^passed' "$logs"/*.result | wc -l)
 total=$(ls "$logs"/*.result | wc -l)

@@ -7,7 +7,7 @@ source $flow_dir/lib/report.tcl
 source $flow_dir/lib/views.tcl
 
 set ::clock_tree_built 1
-load_design $::env(BUILD_DIR)/route.odb
+load_design $::env(BUILD_DIR)/$::env(FINAL_FROM).odb
 set final $::env(BUILD_DIR)/final
 file mkdir $final
 

@@ -21,9 +21,23 @@ foreach {layers adjustment} $groute_adjustments {
 }
 
 # global route
-# Without -allow_congestion, global_route stops with an error on overflow.
+# Without -allow_congestion, global_route stops with an error on overflow. A
+# level may leave a stated number of congested gcells to the detailed router
+# (GROUTE_CONGESTED_LIMIT), and the stage fails above it.
 set congestion $::env(BUILD_DIR)/reports/congestion.rpt
-global_route -congestion_report_file $congestion -verbose
+set congested_limit [expr {[info exists ::env(GROUTE_CONGESTED_LIMIT)] && $::env(GROUTE_CONGESTED_LIMIT) ne "" ? $::env(GROUTE_CONGESTED_LIMIT) : 0}]
+if {$congested_limit > 0} {
+  global_route -congestion_report_file $congestion -verbose -allow_congestion
+  set handle [open $congestion]
+  set congested [regexp -all -line {^violation type:} [read $handle]]
+  close $handle
+  puts "global route: $congested congested gcells, at most $congested_limit"
+  if {$congested > $congested_limit} {
+    utl::error FLW 21 "global route left $congested congested gcells, over $congested_limit"
+  }
+} else {
+  global_route -congestion_report_file $congestion -verbose
+}
 estimate_parasitics -global_routing
 report_corners
 

@@ -1,0 +1,132 @@
+# ECO on the routed database: threshold-voltage swaps
+# A cell's three Vt flavours share one footprint and pin layout, so a swap
+# needs no placement or routing change. The resizer cannot work here: on the
+# stored guides it stops (RSZ-0074), and on extracted parasitics it crashes.
+
+set flow_dir [file dirname [file dirname [info script]]]
+source $flow_dir/$::env(DESIGN)/setup.tcl
+source $flow_dir/lib/load.tcl
+source $flow_dir/lib/report.tcl
+source $flow_dir/lib/views.tcl
+
+set ::clock_tree_built 1
+load_design $::env(BUILD_DIR)/route.odb
+set eco_dir $::env(BUILD_DIR)/eco
+file mkdir $eco_dir
+extract_corners $eco_dir/$design
+puts "before the ECO:"
+report_corners
+
+proc flavour {master tag} {
+  set name [$master getName]
+  if {![regsub {_ASAP7_75t_(R|L|SL)$} $name "_ASAP7_75t_$tag" other] || $other eq $name} {
+    return ""
+  }
+  set found [[ord::get_db] findMaster $other]
+  expr {$found eq "NULL" ? "" : $found}
+}
+
+# Cells that drive the data paths, taken before any swap, since a swap
+# leaves the paths found before it invalid. A path's pins run back from its
+# endpoint to the launch register and on through the clock tree, so the walk
+# stops at the register.
+proc path_cells_all {paths} {
+  set cells {}
+  foreach path_end $paths {
+    foreach pin [[$path_end path] pins] {
+      if {![$pin is_driver] || [$pin is_top_level_port]} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {[[$inst getMaster] isBlock]} {
+        break
+      }
+      dict set cells $inst 1
+      if {[[$inst getMaster] isSequential]} {
+        break
+      }
+    }
+  }
+  return [dict keys $cells]
+}
+
+# setup: cells on failing paths at the slow corner go to SLVT
+set fast_tag [vt_tag SLVT]
+set swapped 0
+for {set round 1} {$round <= 4} {incr round} {
+  set paths [find_timing_paths -path_delay max -scenes SS -group_path_count 1000 \
+    -endpoint_path_count 1 -slack_max $setup_margin_ps]
+  set cells [path_cells_all $paths]
+  set changed 0
+  foreach inst $cells {
+    set other [flavour [$inst getMaster] $fast_tag]
+    if {$other ne ""} {
+      $inst swapMaster $other
+      incr changed
+    }
+  }
+  puts "eco round $round: [llength $paths] failing endpoints, $changed cells to SLVT"
+  incr swapped $changed
+  if {!$changed} {
+    break
+  }
+}
+puts "eco: $swapped cells swapped to SLVT"
+
+# worst setup slack at the slow corner through a cell's outputs, in ps
+proc setup_slack {inst} {
+  set name [$inst getName]
+  set worst 1e6
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach path_end [find_timing_paths -path_delay max -scenes SS -through [get_pins $name/[[$iterm getMTerm] getName]] \
+                        -group_path_count 1 -endpoint_path_count 1] {
+      set worst [expr {min($worst, [sta::time_sta_ui [$path_end slack]])}]
+    }
+  }
+  return $worst
+}
+
+# hold: cells on failing paths at the fast corner go one flavour slower,
+# kept only where the slow corner's setup slack through them stays positive
+set slower [dict create [vt_tag SLVT] [vt_tag LVT] [vt_tag LVT] [vt_tag RVT]]
+set slowed 0
+for {set round 1} {$round <= 4} {incr round} {
+  set paths [find_timing_paths -path_delay min -scenes FF -group_path_count 1000 \
+    -endpoint_path_count 1 -slack_max 0]
+  set cells [path_cells_all $paths]
+  set changed 0
+  foreach inst $cells {
+    set master [$inst getMaster]
+    # A slower register would also need more hold time as a capture register.
+    if {[$master isSequential] || ![regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> tag]
+        || ![dict exists $slower $tag]} {
+      continue
+    }
+    set other [flavour $master [dict get $slower $tag]]
+    if {$other eq ""} {
+      continue
+    }
+    $inst swapMaster $other
+    if {[setup_slack $inst] < $setup_margin_ps} {
+      $inst swapMaster $master
+    } else {
+      incr changed
+    }
+  }
+  puts "eco round $round: [llength $paths] hold misses, $changed cells one flavour slower"
+  incr slowed $changed
+  if {!$changed} {
+    break
+  }
+}
+puts "eco: $slowed cells made slower for hold"
+
+puts "after the ECO:"
+report_corners
+check_vt_share SLVT $slvt_limit
+
+write_db $::env(BUILD_DIR)/eco.odb
+report_stage eco 1
