@@ -589,8 +589,46 @@ On the partition (placement estimates of run 36's layout) it swapped 14
 cells to SLVT and left the worst path at -70.2 ps, since the request paths
 are SLVT already; the partition's final stage reads its routed database.
 
-The design's own bench alone (S16)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Top on the routed partition of run 36 (run 39)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top was built from its synthesis on run 36's views, with the request
+selects in the north band and the region tables 100 um off the spine::
+
+   stage          setup (SS)   TNS          hold (FF)   tree at SS
+   placement      -9.3 ps      -0.15 ns
+   clock tree     -40.8 ps     -3.93 ns     -38.8 ps    527 to 697 ps, spread 170 ps
+   global route   -861.1 ps    -411.38 ns   -414.2 ps   before repair
+
+Global routing took 33 minutes for its 50 extra iterations and ended with
+54 overflow (M5 44, M7 5, M3 3, M4 2), all on the spine's vertical layers,
+so it stopped on GRT-0116. The top may now leave up to 200 congested gcells
+to the detailed router, and the stage was run again. On the global route's
+parasitics, though, the top's timing collapses. A separate global route of
+the same database (five congestion iterations) shows the clock tree at 603
+to 886 ps at SS, spread 282 ps, and the worst hold path at FF is
+``mbist_done`` against the mean clock::
+
+   clkbuf_4_13__f_clk_regs  BUFx12f    26.8 ps   2 loads, 69.4 fF
+   wire14839                BUFx16f   177.3 ps  13 leaf buffers, 49.1 fF
+   clkbuf_leaf_61_clk_regs  BUFx8      93.0 ps  20 registers
+
+The tree builder lays an H-tree over the die, whose sinks lie in two thin
+bands 380 um apart and in the spine. Its fourth-level branch points fall
+inside the partitions, and the wires from there to the leaf buffers are
+long. The top's registers need a tree shaped to the bands: a trunk up the
+spine and a buffered branch along each band, with the leaf clusters hung on
+those branches. Until then the top's detailed route would start from a
+tree that misses both the insertion and the skew limit. The repair of the
+second global route was still running when this record was written, and
+the top has no detailed route.
+
+The structure check on the clock tree database passes every target,
+bist-mux included: the region tables' 88 inputs each have their BIST mux at
+the pins (depth of the BIST cells 2), hold buffers are 4.8% of cell area,
+SLVT 14.4%, channels 11.75 to 11.82 um, and the eight segments hold 388 to
+389 flops.
+
 
 The stimulus of the directed benches was folded into five of the twelve
 runs of the design's own bench. With it alone, at commit 6d724c3, the top

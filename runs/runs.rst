@@ -50,6 +50,9 @@ no.    run                         stage       WNS (ps)   TNS (ns)  hold    over
 36     partition, detailed route   route       -51.0      -1.7      +8.1    0         0      17,190 um2, 50.9% without fill; 75 minutes on 8 threads
 37     top, placement 16           cts         -41.0      -0.5      +8.1    2,467     n/m    35,305 cells; region tables 20 um off the spine
 38     top, placement 17           cts         -94.8      -4.4      +5.2    575       n/m    35,552 cells; region tables 100 um off the spine
+39     top, placement 18           placement   -9.3       -0.2      n/m     n/m       n/m    33,309 cells; on the routed partition of run 36
+39     top, clock tree             cts         -40.8      -3.9      -38.8   n/m       n/m    36,179 cells; 2,405 hold buffers (4.8% of cell area)
+39     top, global route           groute      -861.1     -411.4    -414.2  54        n/m    before repair, on the global route's parasitics
 =====  ==========================  ==========  =========  ========  ======  ========  =====  ==============================
 
 n/m: not measured at this stage. Hold is the worse of the two corners (FF
