@@ -585,9 +585,16 @@ parasitic estimate, or on placement estimates, ``repair_timing`` crashes
 every footprint and pin, so no cell moves and no wire changes: cells on
 setup-failing paths at SS go to SLVT, and cells on hold-failing paths at FF
 go one flavour slower where the setup slack through them stays positive.
-On the partition (placement estimates of run 36's layout) it swapped 14
-cells to SLVT and left the worst path at -70.2 ps, since the request paths
-are SLVT already; the partition's final stage reads its routed database.
+On run 36's routed partition, with its extracted parasitics, the stage took
+three minutes::
+
+   before   setup -51.0 ps, TNS -1.673 ns (SS); hold +8.1 ps (FF)
+   swaps    138 cells to SLVT in the first round, none in the second
+   after    setup -51.0 ps, TNS -1.470 ns (SS); hold +8.1 ps (FF)
+
+The worst paths are the request inputs, whose cells are SLVT already, so the
+partition's final stage reads its routed database. The stage has not run on
+the top, which has no detailed route yet.
 
 Top on the routed partition of run 36 (run 39)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -616,9 +623,14 @@ to 886 ps at SS, spread 282 ps, and the worst hold path at FF is
 The tree builder lays an H-tree over the die, whose sinks lie in two thin
 bands 380 um apart and in the spine. Its fourth-level branch points fall
 inside the partitions, and the wires from there to the leaf buffers are
-long. The top's registers need a tree shaped to the bands: a trunk up the
-spine and a buffered branch along each band, with the leaf clusters hung on
-those branches. Until then the top's detailed route would start from a
+long. A second tree on run 39's placement with buffers every 60 um
+along the H-tree's branches and its levels balanced
+(``-distance_between_buffers 60 -balance_levels``, run 40) clocked the
+registers 514 to 678 ps at SS, a spread of 164 ps against 170, and read
+-177.3 ps before repair against run 39's -180.6 ps: the H-tree's shape, not
+its buffering, sets the spread. The top's registers need a tree
+shaped to the bands: a trunk up the spine and a buffered branch along each
+band, with the leaf clusters hung on those branches. Until then the top's detailed route would start from a
 tree that misses both the insertion and the skew limit. The repair of the
 second global route was still running when this record was written, and
 the top has no detailed route.

@@ -53,6 +53,7 @@ no.    run                         stage       WNS (ps)   TNS (ns)  hold    over
 39     top, placement 18           placement   -9.3       -0.2      n/m     n/m       n/m    33,309 cells; on the routed partition of run 36
 39     top, clock tree             cts         -40.8      -3.9      -38.8   n/m       n/m    36,179 cells; 2,405 hold buffers (4.8% of cell area)
 39     top, global route           groute      -861.1     -411.4    -414.2  54        n/m    before repair, on the global route's parasitics
+40     top, clock tree trial       cts         -177.3     -51.5     -116.5  n/m       n/m    tree buffered every 60 um, levels balanced; before repair, spread 164 ps
 =====  ==========================  ==========  =========  ========  ======  ========  =====  ==============================
 
 n/m: not measured at this stage. Hold is the worse of the two corners (FF
@@ -84,6 +85,7 @@ S19    ``.ci/run`` on a clean clone of ba51610           9 of 9 steps passed in 
 S20    partition, full sign-off on run 28, recorded      25 passed (gatesim 24 of 24); slack -69.0 ps and port buffers open; figures in runs/signoff.csv
 S21    top, function checks and coverage (``--only``)    region tables' kept index (fecb196): bench 15 of 15, mutants and coverage pass; 1,614 lookups/kcycle
 S22    partition, full sign-off on run 36, recorded      23 passed (gatesim 24 of 24, lvs, ir); routing and drc (one M4 spacing), electrical (4 slews 0.7 ps over) failed; slack -58.7 ps open
+S23    ``.ci/run`` on a clean clone of 5f14533           9 of 9 steps passed in 20 minutes (partition flow 889 s, top function sign-off 516 s, coverage included)
 =====  ================================================  =========================================================
 
 Run records

@@ -60,7 +60,7 @@ had 58,928; the project's own scripts for scan shift, MBIST and four-state
 reset simulation, structure (with the BIST-mux rule counting BIST muxes),
 clock tree and flat timing, each shown failing on a bad input; an ECO stage
 of threshold-voltage swaps; `make signoff`; CI on a clean clone, with
-coverage since RTL freeze.
+coverage since RTL freeze (9 of 9 steps in 20 minutes, S23).
 
 Open, each with its figure in `signoff/pending`:
 
@@ -101,7 +101,7 @@ simulations, KLayout and the ASAP7 platform of OpenROAD-flow-scripts under
 
 | command | what it does |
 |---|---|
-| `make test` | the test command: function sign-off at both levels, the partition's flow through global placement, early sign-off at both levels, and the floorplan and scan target check (CI runs it through `.ci/run`) |
+| `make test` | the test command: function sign-off with coverage at both levels, the partition's flow through global placement, early sign-off at both levels, and the floorplan and scan target check (CI runs it through `.ci/run`) |
 | `make place-btb_bank` | synthesis, floorplan, scan, power grid and placement of the partition |
 | `make cts-btb_bank`, `groute-btb_bank`, `route-btb_bank`, `final-btb_bank` | clock tree, global route, detailed route and hand-off views (netlist, DEF, SPEF, GDS) of the partition |
 | `make eco-<level>` | threshold-voltage swaps on the routed database for the last setup and hold misses; the top's final stage reads it, the partition's reads its routed database (`FINAL_FROM_<level>`) |
