@@ -15,11 +15,8 @@ DESIGN_JSON_iridium_btb ?= design.json
 SDC_btb_bank ?= constraints/btb_bank.sdc
 SDC_iridium_btb ?= constraints/iridium_btb.sdc
 
-# The database that final reads. The top's goes through the ECO stage. The
-# partition's misses at route are its request-input budgets on cells that are
-# SLVT already, which the ECO's swaps do not reach (run 36), so its final
-# reads the route stage and the top's views stay those of the routed layout.
-FINAL_FROM_btb_bank ?= route
+# The database that final reads, the ECO stage's at both levels
+FINAL_FROM_btb_bank ?= eco
 FINAL_FROM_iridium_btb ?= eco
 
 # Congested gcells that global routing may leave to the detailed router. The
@@ -28,9 +25,9 @@ FINAL_FROM_iridium_btb ?= eco
 GROUTE_CONGESTED_LIMIT_btb_bank ?= 0
 GROUTE_CONGESTED_LIMIT_iridium_btb ?= 200
 
-# the partition's views that the top is placed on: place, cts or route; at
-# route the abstract also holds the partition's netlist and GDS
-ABSTRACT_STAGE ?= route
+# the partition's views that the top is placed on: place, cts, route or eco;
+# at route and eco the abstract also holds the partition's netlist and GDS
+ABSTRACT_STAGE ?= eco
 BLOCK_VIEWS := $(BUILD)/btb_bank/abstract
 
 FLOW_LIBRARY := $(wildcard $(FLOW_DIR)/lib/*.tcl)

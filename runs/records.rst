@@ -592,9 +592,32 @@ three minutes::
    swaps    138 cells to SLVT in the first round, none in the second
    after    setup -51.0 ps, TNS -1.470 ns (SS); hold +8.1 ps (FF)
 
-The worst paths are the request inputs, whose cells are SLVT already, so the
-partition's final stage reads its routed database. The stage has not run on
+The worst paths are the request inputs, whose cells are SLVT already. The
+stage also swaps the drivers of pins over their slew limit to SLVT, which
+cleared the four slews of S22 with one swap (``place10903``). Its first
+database, written in the session that had extracted the layout, failed
+sign-off's gds/wires on four M2 shapes of the database that the GDS lacked,
+since extraction drops the router's patches. The stage now writes the swaps
+as a script and applies them to the routed database in a session of its own.
+With that, the partition's final stage reads the ECO database, and a
+recorded partial sign-off (S24) passes lvs, equiv, structure, placement and
+electrical; slack stays at -58.7 ps (57 endpoints). The stage has not run on
 the top, which has no detailed route yet.
+
+Netlist simulations (run 39)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The project's Icarus runs of the MBIST march and the four-state reset check
+stopped at their start with a segmentation fault of ``vvp`` (exit 139, in
+``of_LOAD_DAR_STR``). The fault package's ``plain_path``, added for the
+gate-level sign-off, built a string from single characters by concatenation,
+which Icarus does not survive. Built with ``$sformatf`` instead, both pass on
+the partition's ECO netlist with the top's clock tree netlist: the march
+ends 2,566 edges after its start and finds a planted stuck bit in
+``u_bank1.u_ram_h1_q2`` (``MBIST_FAIL`` 0x00004000), and no control output is
+unknown in 287 edges after reset. The scan shift passes all eight partition
+chains (697 to 698 flops). The design's bench passes 15 of 15 with the
+change.
 
 Top on the routed partition of run 36 (run 39)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

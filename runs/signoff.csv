@@ -10,7 +10,7 @@ btb_bank,exceptions,6
 btb_bank,hold_slack_ns,0.008099
 btb_bank,period_ns,1
 btb_bank,power_mw,48.3845
-btb_bank,setup_slack_ns,-0.058688
+btb_bank,setup_slack_ns,-0.058658
 btb_bank,synth_cells,26482
 btb_bank,timed_endpoints,40000
 btb_bank,wire_length_um,535228

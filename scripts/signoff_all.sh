@@ -25,22 +25,22 @@ step() {
 
 # layout
 step partition-gds $make final-btb_bank FLOW_THREADS="$threads"
-step partition-views $make abstract-btb_bank ABSTRACT_STAGE=route FLOW_THREADS="$threads"
-step top-gds $make final-iridium_btb ABSTRACT_STAGE=route FLOW_THREADS="$threads"
+step partition-views $make abstract-btb_bank ABSTRACT_STAGE=eco FLOW_THREADS="$threads"
+step top-gds $make final-iridium_btb ABSTRACT_STAGE=eco FLOW_THREADS="$threads"
 
 # sign-off, partition first
 step partition-signoff signoff run signoff/btb_bank.toml -j "$threads"
 step top-signoff signoff run signoff/iridium_btb.toml -j "$threads"
 
 # the project's own checks
-step structure-partition $make check-structure-btb_bank STRUCTURE_STAGE=route
+step structure-partition $make check-structure-btb_bank STRUCTURE_STAGE=eco
 step structure-top $make check-structure-iridium_btb STRUCTURE_STAGE=eco
-step clock-tree $make clock-tree CLOCK_TREE_BANK=build/btb_bank/route.odb CLOCK_TREE_TOP=build/iridium_btb/eco.odb \
+step clock-tree $make clock-tree CLOCK_TREE_BANK=build/btb_bank/eco.odb CLOCK_TREE_TOP=build/iridium_btb/eco.odb \
   CLOCK_TREE_BANK_SPEF=build/btb_bank/final/btb_bank_SS.spef CLOCK_TREE_TOP_SPEF=build/iridium_btb/final/iridium_btb_SS.spef
 step flat-timing $make flat-sta
-step scan-shift $make scan-sim SIM_STAGE=route SIM_TOP=build/iridium_btb/eco.odb
-step mbist $make mbist-sim SIM_STAGE=route SIM_TOP=build/iridium_btb/eco.odb
-step reset $make reset-sim SIM_STAGE=route SIM_TOP=build/iridium_btb/eco.odb
+step scan-shift $make scan-sim SIM_STAGE=eco
+step mbist $make mbist-sim SIM_STAGE=eco
+step reset $make reset-sim SIM_STAGE=eco
 
 passed=$(grep -l '^passed' "$logs"/*.result | wc -l)
 total=$(ls "$logs"/*.result | wc -l)

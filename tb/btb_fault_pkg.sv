@@ -22,7 +22,7 @@ package btb_fault_pkg;
     plain = "";
     for (int i = 0; i < path.len(); i++) begin
       if (path[i] != "\\" && path[i] != " ") begin
-        plain = {plain, string'(path[i])};
+        plain = $sformatf("%s%s", plain, path.substr(i, i));
       end
     end
     for (int i = 0; i + 4 < plain.len(); i++) begin

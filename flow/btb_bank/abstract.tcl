@@ -10,7 +10,7 @@ source $flow_dir/lib/load.tcl
 source $flow_dir/lib/views.tcl
 
 set stage $::env(ABSTRACT_STAGE)
-if {$stage in {cts groute route}} {
+if {$stage in {cts groute route eco}} {
   set ::clock_tree_built 1
 }
 load_design $::env(BUILD_DIR)/$stage.odb
@@ -19,14 +19,14 @@ set views $::env(BLOCK_VIEWS)
 if {$view eq "LEF"} {
   write_abstract_lef -bloat_occupied_layers $views/btb_bank.lef
   # the routed partition's netlist and layout, for the top
-  if {$stage eq "route"} {
+  if {$stage in {route eco}} {
     global_connect
     write_def $views/btb_bank.def
     write_netlist $views/btb_bank.v
     write_gds $views/btb_bank.def $views/btb_bank.gds
   }
 } else {
-  if {$stage eq "route"} {
+  if {$stage in {route eco}} {
     extract_corners $views/btb_bank
   } else {
     estimate_parasitics -placement

@@ -11,6 +11,10 @@ source $flow_dir/lib/views.tcl
 
 set ::clock_tree_built 1
 load_design $::env(BUILD_DIR)/route.odb
+set routed {}
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set routed [$inst getName] [[$inst getMaster] getName]
+}
 set eco_dir $::env(BUILD_DIR)/eco
 file mkdir $eco_dir
 extract_corners $eco_dir/$design
@@ -124,9 +128,53 @@ for {set round 1} {$round <= 4} {incr round} {
 }
 puts "eco: $slowed cells made slower for hold"
 
+# slew: the drivers of pins over their limit go to SLVT
+tee -variable slews -quiet {report_check_types -max_slew -violators}
+set drivers {}
+foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $slews] {
+  set found [get_pins -quiet $pin]
+  if {![llength $found]} {
+    puts "eco: slew at $pin, which is no instance pin, is left"
+    continue
+  }
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $found] -filter "direction==output"] {
+    dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+  }
+}
+set faster 0
+foreach name [dict keys $drivers] {
+  set inst [[ord::get_db_block] findInst $name]
+  set other [flavour [$inst getMaster] $fast_tag]
+  if {$other ne ""} {
+    $inst swapMaster $other
+    incr faster
+  }
+}
+puts "eco: [dict size $drivers] drivers of slew misses, $faster to SLVT"
+
 puts "after the ECO:"
 report_corners
+report_check_types -max_slew -violators
 check_vt_share SLVT $slvt_limit
 
-write_db $::env(BUILD_DIR)/eco.odb
 report_stage eco 1
+
+# The database is written from the routed one with the swaps alone, in a
+# session of its own: extraction drops the router's patches from the
+# database, and the GDS then misses them (sign-off's gds/wires).
+set block [ord::get_db_block]
+set handle [open $eco_dir/swaps.tcl w]
+puts $handle "read_db $::env(BUILD_DIR)/route.odb"
+puts $handle "set block \[ord::get_db_block\]"
+set count 0
+dict for {name master} $routed {
+  set now [[[$block findInst $name] getMaster] getName]
+  if {$now ne $master} {
+    puts $handle "\[\$block findInst {$name}\] swapMaster \[\[ord::get_db\] findMaster $now\]"
+    incr count
+  }
+}
+puts $handle "write_db $::env(BUILD_DIR)/eco.odb"
+close $handle
+puts "eco: $count swaps written to $eco_dir/swaps.tcl"
+exec openroad -no_init -no_splash -exit $eco_dir/swaps.tcl >@ stdout 2>@ stderr

@@ -12,7 +12,7 @@ tables at the top).
 <img src="runs/img/iridium_btb_cts_run39.png" alt="top level after its clock tree, run 39" width="480">
 
 The design is **not signed off**. The figures below come from commit
-`5f14533` and the commits before it; each names the run that produced it
+`HASH` and the commits before it; each names the run that produced it
 (runs/runs.rst). The picture is the top level of run 39 after its clock
 tree, on the routed partition of run 36: the four partitions around the
 spine, the region tables 100 um either side of it with the fetch, arbiter
@@ -40,7 +40,7 @@ south band. RTL freeze is declared at commit `fecb196`.
 | cells | 24,000 per partition, 17,000 top (corrected from 22,000 and 14,000) | 24,025 and 17,078 after synthesis, without ABC's buffers | 7, 15 |
 | mutants | 26 of 30, 14 of 20 control | top's own bench alone 30 of 30, 19 of 20; partition passes at sign-off | S21, S22 |
 | coverage | 90% of lines and branches | top 100% and 99.7%; partition passes at sign-off | S21, S22 |
-| sign-off | SIGNOFF PASS at both levels | partition: 23 checks pass (lvs, ir, gatesim 24 of 24 among them); routing and drc (one M4 spacing), electrical (four slews 0.7 ps over) fail, slack open; top not run | S22 |
+| sign-off | SIGNOFF PASS at both levels | partition: 23 checks pass (lvs, ir, gatesim 24 of 24 among them), and after its ECO the four slews of electrical are cleared; routing and drc (one M4 spacing) and slack open; top not run | S22, S24 |
 
 Outlines: the partition is 197.10 x 173.34 um (34,166 um2, core 33,766
 um2), the top 429.62 x 425.79 um (182,928 um2).
@@ -59,15 +59,14 @@ through its clock tree and a global route that ends with 54 overflow where it
 had 58,928; the project's own scripts for scan shift, MBIST and four-state
 reset simulation, structure (with the BIST-mux rule counting BIST muxes),
 clock tree and flat timing, each shown failing on a bad input; an ECO stage
-of threshold-voltage swaps; `make signoff`; CI on a clean clone, with
+of threshold-voltage swaps, which cleared the partition's slews; `make signoff`; CI on a clean clone, with
 coverage since RTL freeze (9 of 9 steps in 20 minutes, S23).
 
 Open, each with its figure in `signoff/pending`:
 
 - the partition misses setup by 58.7 ps on the request inputs, whose
   budgets leave it 80 to 180 ps of the cycle on cells that are SLVT already;
-- one M4 spacing at a macro pin of the routed partition (routing and drc),
-  and four slews 0.7 ps over the limit;
+- one M4 spacing at a macro pin of the routed partition (routing and drc);
 - the top's clock tree, an H-tree over sinks in two thin bands, misses the
   insertion and skew limits, and on its global route's parasitics the top
   reads -861 ps setup and -414 ps hold; so the top has no detailed route,
@@ -104,8 +103,8 @@ simulations, KLayout and the ASAP7 platform of OpenROAD-flow-scripts under
 | `make test` | the test command: function sign-off with coverage at both levels, the partition's flow through global placement, early sign-off at both levels, and the floorplan and scan target check (CI runs it through `.ci/run`) |
 | `make place-btb_bank` | synthesis, floorplan, scan, power grid and placement of the partition |
 | `make cts-btb_bank`, `groute-btb_bank`, `route-btb_bank`, `final-btb_bank` | clock tree, global route, detailed route and hand-off views (netlist, DEF, SPEF, GDS) of the partition |
-| `make eco-<level>` | threshold-voltage swaps on the routed database for the last setup and hold misses; the top's final stage reads it, the partition's reads its routed database (`FINAL_FROM_<level>`) |
-| `make abstract-btb_bank` | the partition's LEF and one Liberty per corner, each corner in its own session (`ABSTRACT_STAGE` = place, cts or route) |
+| `make eco-<level>` | threshold-voltage swaps on the routed database for the last setup, hold and slew misses; the final stage reads its database at both levels |
+| `make abstract-btb_bank` | the partition's LEF and one Liberty per corner, each corner in its own session (`ABSTRACT_STAGE` = place, cts, route or eco) |
 | `make place-iridium_btb`, `cts-iridium_btb`, ..., `final-iridium_btb` | the top level on the partition's abstract, from the routed partition by default (`ABSTRACT_STAGE`) |
 | `make budgets`, `make budgets-update` | the partition's port budgets from the top's placement, and their copy into the partition's SDC |
 | `make units-btb_bank`, `make units-iridium_btb` | cell count of each unit, from a synthesis that keeps the hierarchy |
