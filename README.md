@@ -12,7 +12,7 @@ tables at the top).
 <img src="runs/img/iridium_btb_cts_run39.png" alt="top level after its clock tree, run 39" width="480">
 
 The design is **not signed off**. The figures below come from commit
-`HASH` and the commits before it; each names the run that produced it
+`0f87303` and the commits before it; each names the run that produced it
 (runs/runs.rst). The picture is the top level of run 39 after its clock
 tree, on the routed partition of run 36: the four partitions around the
 spine, the region tables 100 um either side of it with the fetch, arbiter
