@@ -615,8 +615,10 @@ which Icarus does not survive. Built with ``$sformatf`` instead, both pass on
 the partition's ECO netlist with the top's clock tree netlist: the march
 ends 2,566 edges after its start and finds a planted stuck bit in
 ``u_bank1.u_ram_h1_q2`` (``MBIST_FAIL`` 0x00004000), and no control output is
-unknown in 287 edges after reset. The scan shift passes all eight partition
-chains (697 to 698 flops). The design's bench passes 15 of 15 with the
+unknown in 287 edges after reset. The scan shift passes through every chain:
+the partition's eight chains of 697 to 698 flops, and the eight block chains
+of 3,176 to 3,181 flops (a top segment of 388 or 389, then chain i of each
+partition) in 35 minutes. The design's bench passes 15 of 15 with the
 change.
 
 Top on the routed partition of run 36 (run 39)

@@ -87,6 +87,7 @@ S21    top, function checks and coverage (``--only``)    region tables' kept ind
 S22    partition, full sign-off on run 36, recorded      23 passed (gatesim 24 of 24, lvs, ir); routing and drc (one M4 spacing), electrical (4 slews 0.7 ps over) failed; slack -58.7 ps open
 S23    ``.ci/run`` on a clean clone of 5f14533           9 of 9 steps passed in 20 minutes (partition flow 889 s, top function sign-off 516 s, coverage included)
 S24    partition, layout checks on run 36 after its ECO  recorded; lvs, equiv, structure, placement, clocks and electrical's 19 items pass (slews cleared); routing, drc (one M4 spacing) and slack (-58.7 ps) open
+S25    ``.ci/run`` on a clean clone of 132c485           9 of 9 steps passed in 20 minutes (partition flow 772 s, top function sign-off 441 s, coverage included)
 =====  ================================================  =========================================================
 
 Run records

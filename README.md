@@ -35,7 +35,7 @@ south band. RTL freeze is declared at commit `fecb196`.
 | partition utilization | 52% | 50.9% routed, without fill | 36 |
 | top channels | at most 12 um | spine 11.80, east-west 11.75, strips 11.80 and 11.82 um from the die edge | 39 |
 | static IR drop | 2% per rail (1.0% partition, 1.0% top) | partition passes sign-off's ir check; top not measured | S22 |
-| scan | 8 chains per partition and 8 top segments, within 10% | partition 8 x 697-698, top segments 8 x 388-389 | 36, 39 |
+| scan | 8 chains per partition and 8 top segments, within 10% | partition 8 x 697-698, top segments 8 x 388-389; shift simulation passes through all eight block chains (3,176 to 3,181 flops) | 36, 39 |
 | read data and BIST muxes | read data drives only its capture flop; at most one BIST mux per macro input | both pass at both levels (partition routed, top after its clock tree) | 36, 39 |
 | cells | 24,000 per partition, 17,000 top (corrected from 22,000 and 14,000) | 24,025 and 17,078 after synthesis, without ABC's buffers | 7, 15 |
 | mutants | 26 of 30, 14 of 20 control | top's own bench alone 30 of 30, 19 of 20; partition passes at sign-off | S21, S22 |
@@ -60,7 +60,7 @@ had 58,928; the project's own scripts for scan shift, MBIST and four-state
 reset simulation, structure (with the BIST-mux rule counting BIST muxes),
 clock tree and flat timing, each shown failing on a bad input; an ECO stage
 of threshold-voltage swaps, which cleared the partition's slews; `make signoff`; CI on a clean clone, with
-coverage since RTL freeze (9 of 9 steps in 20 minutes, S23).
+coverage since RTL freeze (9 of 9 steps in 20 minutes, S25).
 
 Open, each with its figure in `signoff/pending`:
 
@@ -71,7 +71,8 @@ Open, each with its figure in `signoff/pending`:
   insertion and skew limits, and on its global route's parasitics the top
   reads -861 ps setup and -414 ps hold; so the top has no detailed route,
   GDS, sign-off, flat timing on extracted parasitics, insertion and skew
-  across levels, netlist simulations or IR drop figure yet.
+  across levels, netlist simulations of a routed top or IR drop figure yet;
+  the scan shift, MBIST and reset simulations pass on its clock tree netlist.
 
 ## Layout of the repository
 
