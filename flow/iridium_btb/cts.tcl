@@ -17,11 +17,24 @@ foreach pin $ram_pins {
   $pin disconnect
 }
 
-# clock tree
-# The partitions' clk pins stay on the net. Their timing views carry the
-# partition's own insertion as a clock tree path, which the tree builder
-# balances against the top's flops.
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+# clock trunk (trunk.tcl), in microns: from the south-west clk pin along the
+# south band to the spine, up the spine to the middle of the east-west channel,
+# then mirrored branches of 46 to 48 um segments to the partitions' clk pins
+# (292.3 and 107.2 um) and on into the north and south bands
+set clock_trunk {6 5 58 5 110 5 162 5 214.8 8 214.8 58 214.8 108 214.8 158 214.8 199.8}
+set clock_branches {
+  north {214.8 246 214.8 292.3 214.8 340 214.8 386}
+  south {214.8 154 214.8 107.2 214.8 60 214.8 14}
+}
+set clock_pin_tap 1
+set clock_trunk_buffer BUFx12f_ASAP7_75t_SL
+set clock_trunk_tolerance 8.0
+set clock_trunk_rounds 12
+source $flow_dir/clock/trunk.tcl
+set band_roots [build_trunk]
+
+# the bands' register trees under the trunk
+clock_tree_synthesis -clk_nets $band_roots -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets
 
@@ -36,6 +49,7 @@ detailed_placement -max_displacement $legalize_displacement
 # port budgets from the built tree
 set ::clock_tree_built 1
 apply_constraints
+balance_trunk
 balance_ram_clocks $ram_pins
 set_max_transition $max_slew_ps [current_design]
 estimate_parasitics -placement
