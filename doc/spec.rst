@@ -429,6 +429,20 @@ spine and up it. Each partition's ``clk`` pin is on its spine edge at the
 band's height. The top tree balances the partitions' internal insertion
 against the top's own flops.
 
+The top's trunk is its own: nine buffers, 42 to 52 um apart, from the clock
+pin along the south band and up the spine to the middle of the east-west
+channel, and from there two mirrored branches of four buffers, one up and
+one down the spine. Each branch drives its two partitions' ``clk`` pins from
+a tap buffer beside them, and ends in its band, where the tree builder makes
+the band's register tree under the branch's last buffer. Both branches have
+the same length and the same cells, so the north and south partitions are
+clocked alike at every corner. Delay buffers ahead of each band's tree put
+the band's registers at the partitions' clock pins plus the middle of the
+partition's own insertion, as its timing view gives it (157 to 224 ps at
+SS). The tree builder's own H-tree over the two thin bands had put its
+branch points inside the partitions, and clocked the top's registers 603 to
+886 ps at SS on global-route parasitics (run 39).
+
 =========================================  ==============
 item                                       budget
 =========================================  ==============

@@ -755,3 +755,47 @@ without a test: the useful-bit keep in ``btb_bank_match`` on bank 3, the
 donor comparison at more than 8,192 misses a window in ``btb_quota``, the
 second parity error while a repair is pending in ``btb_bank_request`` on
 bank 3, and the step record's recipient in ``btb_quota``.
+
+Top clock trunk (run 41)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top now builds its own trunk before the tree builder runs
+(``flow/clock/trunk.tcl``): nine BUFx12f buffers 42 to 52 um apart from the
+clock pin along the south band and up the spine to the middle of the
+east-west channel, then two mirrored branches of four buffers up and down
+the spine. A tap buffer beside each pair of partition clock pins feeds them;
+the branch's last buffer is the root of its band's register tree, which the
+tree builder makes with ``-clk_nets``. Delay buffers ahead of each band root
+then move the band's registers to the partitions' clock pins plus the middle
+of the partition's own insertion in its SS view (157 to 224 ps)::
+
+   trunk round 0, branch north: partition pins 314.4 ps, registers' mean 482.4 ps, target 504.9 ps
+   trunk round 0, branch south: partition pins 314.5 ps, registers' mean 458.3 ps, target 504.9 ps
+   trunk round 3, branch south: partition pins 314.5 ps, registers' mean 501.1 ps, target 504.9 ps
+   clock trunk: 5 delay buffers in 3 rounds
+   register clock clk at SS: 3111 pins, insertion 463.5 to 520.9 ps, mean 474.4, spread 57.4
+   corner SS: setup WNS -5.3 ps, TNS -0.015 ns; hold WNS 40.4 ps, TNS 0.000 ns
+   corner FF: setup WNS 128.5 ps, TNS 0.000 ns; hold WNS 9.9 ps, TNS 0.000 ns
+
+Each trunk stage takes about 20 ps of cell and 7 ps of wire at SS on the
+M5 estimate. Inverters in place of the buffers gained 18 ps over the eleven
+stages to the partition pins on that estimate and lost 65 ps on the
+platform's clock wire estimate, so the buffers stay. Against run 39 the
+registers' spread fell from 170 to 57 ps, and 487 hold buffers (1.0% of
+cell area) replace 2,405.
+
+On the global route's parasitics (50 iterations, 7 congested gcells at the
+spine's north end) the top reads -72.5 ps at SS after repair and +10.1 ps
+hold at FF. The north band's registers come 541 to 612 ps (late arrival,
+with derates) and the south band's 522 to 543 ps, the partition pins 330 to
+338 ps: the north band's tree grows more on routed wires than the south
+band's, and its west end by the first region table is latest. The worst
+paths run from north-band request registers to the south-east partition's
+``req_set`` and ``req_tag`` pins (-71.0 ps).
+
+The first detailed route ended after 64 passes (88 minutes on 8 threads)
+with one M6 short, where ``req_tag[65]`` ran 15 nm into ``u_bank1``'s edge at
+(220.70, 367.74) um, and the route stage's check stopped it without a
+database. The stage now reroutes the nets of any markers left, under an
+obstruction over each marker, and keeps a failed database as
+``route_failed.odb``.

@@ -54,6 +54,10 @@ no.    run                         stage       WNS (ps)   TNS (ns)  hold    over
 39     top, clock tree             cts         -40.8      -3.9      -38.8   n/m       n/m    36,179 cells; 2,405 hold buffers (4.8% of cell area)
 39     top, global route           groute      -861.1     -411.4    -414.2  54        n/m    before repair, on the global route's parasitics
 40     top, clock tree trial       cts         -177.3     -51.5     -116.5  n/m       n/m    tree buffered every 60 um, levels balanced; before repair, spread 164 ps
+41     top, placement 19           placement   -8.9       -0.1      n/m     n/m       n/m    33,270 cells; on the partition's ECO views (run 36)
+41     top, clock tree             cts         -5.3       -0.0      +9.9    n/m       n/m    34,075 cells; own trunk (flow/clock/trunk.tcl); 487 hold buffers (1.0%), SLVT 11.8%
+41     top, global route           groute      -72.5      -0.4      +10.1   7         n/m    34,054 cells; 7 congested gcells left to the router; SLVT 13.1%, hold buffers 1.2%
+41     top, detailed route         route       n/m        n/m       n/m     0         1      stopped by its check after 64 passes in 88 minutes on 8 threads: one M6 short, req_tag[65] 15 nm into u_bank1's edge
 =====  ==========================  ==========  =========  ========  ======  ========  =====  ==============================
 
 n/m: not measured at this stage. Hold is the worse of the two corners (FF
@@ -88,6 +92,8 @@ S22    partition, full sign-off on run 36, recorded      23 passed (gatesim 24 o
 S23    ``.ci/run`` on a clean clone of 5f14533           9 of 9 steps passed in 20 minutes (partition flow 889 s, top function sign-off 516 s, coverage included)
 S24    partition, layout checks on run 36 after its ECO  recorded; lvs, equiv, structure, placement, clocks and electrical's 19 items pass (slews cleared); routing, drc (one M4 spacing) and slack (-58.7 ps) open
 S25    ``.ci/run`` on a clean clone of 132c485           9 of 9 steps passed in 20 minutes (partition flow 772 s, top function sign-off 441 s, coverage included)
+S26    partition, full sign-off after its ECO            OPEN (run 36): 25 passed (electrical, lvs, ir, gatesim 24 of 24, record); open: routing, drc (one M4 spacing), slack (-58.7 ps); 45 minutes on 6 threads
+S27    top, function checks and size (``--only``)        6 of 6 pass: bench 15 of 15, 1,614 lookups/kcycle, latency 7, march 2,566; lines 100%, branches 99.7%; mutants 30 of 30, control 19 of 20 by the bench alone
 =====  ================================================  =========================================================
 
 Run records

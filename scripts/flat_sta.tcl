@@ -1,12 +1,12 @@
 # Flat timing of the top with its four partitions, every mode at every corner.
 # sta -no_init -exit scripts/flat_sta.tcl, with TOP_NETLIST, BANK_NETLIST, TOP_SPEF and BANK_SPEF set.
-# "{corner}" in a SPEF path stands for the corner (SS or FF). CLOCKS=ideal times a design
+# "{corner}" in a SPEF path stands for the corner whose SPEF is read (SS or FF). CLOCKS=ideal times a design
 # without a clock tree; the default is propagated.
 
 set script [file normalize [info script]]
 source [file join [file dirname $script] .. flow lib kit.tcl]
 
-set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : {SS FF}}]
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : {SS TT FF}}]
 set modes [expr {[info exists ::env(MODES)] ? $::env(MODES) : {func mbist shift}}]
 set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/iridium_btb.sdc"}]
 set clocks [expr {[info exists ::env(CLOCKS)] ? $::env(CLOCKS) : "propagated"}]
@@ -14,8 +14,11 @@ set banks {u_bank0 u_bank1 u_bank2 u_bank3}
 set log_dir [expr {[info exists ::env(LOG_DIR)] ? $::env(LOG_DIR) : "build/checks/flat_sta"}]
 set threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 2}]
 
+# ASAP7 has one set of extraction rules, so every corner's SPEF holds the
+# same RC. The final stage writes SS and FF; TT is timed on the SS file.
+set spef_corner {SS SS TT SS FF FF}
 proc spef_path {name corner} {
-  string map [list "{corner}" $corner] $::env($name)
+  string map [list "{corner}" [dict get $::spef_corner $corner]] $::env($name)
 }
 
 # One session: a corner and a mode. The last line gives the figures.

@@ -28,19 +28,27 @@ step partition-gds $make final-btb_bank FLOW_THREADS="$threads"
 step partition-views $make abstract-btb_bank ABSTRACT_STAGE=eco FLOW_THREADS="$threads"
 step top-gds $make final-iridium_btb ABSTRACT_STAGE=eco FLOW_THREADS="$threads"
 
-# sign-off, partition first
-step partition-signoff signoff run signoff/btb_bank.toml -j "$threads"
-step top-signoff signoff run signoff/iridium_btb.toml -j "$threads"
-
-# the project's own checks
-step structure-partition $make check-structure-btb_bank STRUCTURE_STAGE=eco
-step structure-top $make check-structure-iridium_btb STRUCTURE_STAGE=eco
-step clock-tree $make clock-tree CLOCK_TREE_BANK=build/btb_bank/eco.odb CLOCK_TREE_TOP=build/iridium_btb/eco.odb \
-  CLOCK_TREE_BANK_SPEF=build/btb_bank/final/btb_bank_SS.spef CLOCK_TREE_TOP_SPEF=build/iridium_btb/final/iridium_btb_SS.spef
-step flat-timing $make flat-sta
-step scan-shift $make scan-sim SIM_STAGE=eco
-step mbist $make mbist-sim SIM_STAGE=eco
-step reset $make reset-sim SIM_STAGE=eco
+# Sign-off, partition first, since the top's levels check reads the
+# partition's run; beside it the project's own checks, which read only the
+# built layouts. The simulations are single threaded.
+signoff_jobs=${SIGNOFF_THREADS:-6}
+{
+  step partition-signoff signoff run signoff/btb_bank.toml -j "$signoff_jobs"
+  step top-signoff signoff run signoff/iridium_btb.toml -j "$signoff_jobs"
+} &
+{
+  step structure-partition $make check-structure-btb_bank STRUCTURE_STAGE=eco
+  step structure-top $make check-structure-iridium_btb STRUCTURE_STAGE=eco
+  step clock-tree $make clock-tree CLOCK_TREE_BANK=build/btb_bank/eco.odb CLOCK_TREE_TOP=build/iridium_btb/eco.odb \
+    CLOCK_TREE_BANK_SPEF=build/btb_bank/final/btb_bank_SS.spef CLOCK_TREE_TOP_SPEF=build/iridium_btb/final/iridium_btb_SS.spef
+  step flat-timing $make flat-sta
+} &
+step scan-shift $make scan-sim SIM_STAGE=eco &
+{
+  step mbist $make mbist-sim SIM_STAGE=eco
+  step reset $make reset-sim SIM_STAGE=eco
+} &
+wait
 
 passed=$(grep -l '^passed' "$logs"/*.result | wc -l)
 total=$(ls "$logs"/*.result | wc -l)
