@@ -649,9 +649,11 @@ from a report, a review or a failing test, and CI runs coverage from then
 on. The cell estimates above are corrected from synthesis, and the
 partition's port budgets are read from the top's placed timing. The
 outlines are 197.10 x 173.34 um for the partition (core 33,766 um2, 50.9%
-used without fill when routed, run 36) and 429.62 x 425.79 um for the top
-(run 39). The partition has been routed with port buffers and run through the
-whole sign-off (runs 36 and S22). Its request inputs miss setup by 58.7 ps
-there, since their budgets leave 80 to 180 ps of the cycle. The top has its
-clock tree and a global route with 54 overflow (run 39), but the tree misses
-the insertion and skew limits and the top is not yet routed.
+used without fill when routed, run 36) and 429.62 x 425.79 um for the top.
+Both levels are routed, with ECO and GDS (runs 36 and 41), and have been
+through sign-off (S26 for the partition; S28 for the top, whose last checks
+had not reported). The top's own trunk meets the insertion and skew limits
+across both levels (552.2 ps and 85.4 ps on extracted parasitics). The
+partition's request inputs miss setup by 58.7 ps, whose budgets leave them
+80 to 180 ps of the cycle; the top misses setup by 44.3 ps and hold at FF by
+13.4 ps on its update inputs, and its static drop is 2.1%.

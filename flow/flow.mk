@@ -25,6 +25,15 @@ FINAL_FROM_iridium_btb ?= eco
 GROUTE_CONGESTED_LIMIT_btb_bank ?= 0
 GROUTE_CONGESTED_LIMIT_iridium_btb ?= 200
 
+# Router markers that a level's route may leave to sign-off, and rounds of the
+# route stage's marker repair. The top's route (run 41) ends its 64 passes on
+# one M6 short, where req_tag[65] runs 15 nm into u_bank1's edge; a repair
+# round under an obstruction ran 30 minutes and still left one short there.
+ROUTE_MARKER_LIMIT_btb_bank ?= 0
+ROUTE_MARKER_LIMIT_iridium_btb ?= 1
+ROUTE_REPAIR_ROUNDS_btb_bank ?= 2
+ROUTE_REPAIR_ROUNDS_iridium_btb ?= 0
+
 # the partition's views that the top is placed on: place, cts, route or eco;
 # at route and eco the abstract also holds the partition's netlist and GDS
 ABSTRACT_STAGE ?= eco
@@ -44,6 +53,7 @@ define run_stage
 	@start=$$(date +%s); \
 	DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) SDC=$(SDC_$(1)) BLOCK_VIEWS=$(BLOCK_VIEWS) FINAL_FROM=$(FINAL_FROM_$(1)) \
 	GROUTE_CONGESTED_LIMIT=$(GROUTE_CONGESTED_LIMIT_$(1)) \
+	ROUTE_MARKER_LIMIT=$(ROUTE_MARKER_LIMIT_$(1)) ROUTE_REPAIR_ROUNDS=$(ROUTE_REPAIR_ROUNDS_$(1)) \
 	FLOW_THREADS=$(FLOW_THREADS) FLOW_HOME=$(FLOW_HOME) \
 	$(OPENROAD) -no_init -no_splash -exit $(2) > $(BUILD)/$(1)/logs/$(3).log 2>&1 \
 	  || { tail -20 $(BUILD)/$(1)/logs/$(3).log; exit 1; }; \

@@ -799,3 +799,90 @@ with one M6 short, where ``req_tag[65]`` ran 15 nm into ``u_bank1``'s edge at
 database. The stage now reroutes the nets of any markers left, under an
 obstruction over each marker, and keeps a failed database as
 ``route_failed.odb``.
+
+With no repair round the route stage takes the first route as it is, one
+marker left to sign-off (``ROUTE_MARKER_LIMIT`` 1 at the top): a repair
+round under an obstruction had rerouted ``req_tag[65]`` for 30 minutes and
+still ended on one M6 short. The ECO stage then swapped 806 cells to SLVT
+and 12 to slower flavours on the extracted parasitics::
+
+   corner SS: setup WNS -80.8 ps, TNS -3.256 ns; hold WNS 15.1 ps, TNS 0.000 ns   (routed)
+   corner FF: setup WNS 145.5 ps, TNS 0.000 ns; hold WNS -7.0 ps, TNS -0.028 ns
+   corner SS: setup WNS -44.3 ps, TNS -0.136 ns; hold WNS 23.5 ps, TNS 0.000 ns   (after the ECO)
+   corner FF: setup WNS 145.5 ps, TNS 0.000 ns; hold WNS -1.3 ps, TNS -0.002 ns
+   vt share: 3807 of 22925 cells SLVT (16.6%, at most 32%)
+
+The final stage, which reads its SPEF back per corner, reads -12.0 ps of
+hold at FF where the ECO's own session read -1.3 ps.
+
+The first GDS of the top mirrored ``u_bank1`` and ``u_bank3`` about their
+left edges, onto the west partitions: KLayout reads a relative LEF path from
+the DEF's folder, found no partition LEF, and placed a dummy macro of no
+width. ``flow/lib/stream.py`` now makes every LEF path absolute; the
+partition's own GDS, whose LEF paths were all absolute, is unchanged.
+
+Insertion and skew across both levels, ``make clock-tree`` on the ECO
+databases with the final SPEF at SS::
+
+   top registers       3111         --         --      469.4      552.2
+   top SRAMs              2         --         --      472.1      514.0
+   u_bank0             5597      321.6       46.2      474.3      551.3
+   u_bank1             5597      321.8       46.3      474.5      551.5
+   u_bank2             5597      314.1       45.4      466.9      543.7
+   u_bank3             5597      314.0       45.4      466.8      543.6
+   PASS insertion  552.2 ps, at most 595
+   PASS skew       85.4 ps, at most 100
+
+Flat timing, ``make flat-sta`` on both levels' final netlists and SPEF (TT
+on the SS SPEF, the same RC)::
+
+   mode   corner   setup ps     TNS ps    hold ps     TNS ps  unannotated unchecked
+   func   SS        -89.7    -1323.9       15.4        0.0          0+0         0  FAIL
+   mbist  SS        -89.7    -1323.9       15.4        0.0          0+0         0  FAIL
+   shift  SS        649.9        0.0       15.1        0.0          0+0         0  PASS
+   func   TT        103.6        0.0        7.3        0.0          0+0         0  PASS
+   mbist  TT        103.6        0.0        7.3        0.0          0+0         0  PASS
+   shift  TT        739.9        0.0       -2.8      -10.5          0+0         0  FAIL
+   func   FF        156.2        0.0      -10.2     -221.3          0+0         0  FAIL
+   mbist  FF        156.2        0.0      -10.2     -221.3          0+0         0  FAIL
+   shift  FF        791.4        0.0      -15.0     -516.1          0+0         0  FAIL
+
+The flat setup miss runs from the update queue's head select in the north
+band down the spine into ``u_bank3``'s collar address and request registers,
+the path that each level misses alone on its own side of the budget. The flat
+hold misses at FF are the update inputs into the region filter, timed from
+the registers' mean arrival over both levels' registers; the north band's
+registers are clocked about 66 ps after that mean at FF.
+
+Own checks on the routed databases: structure passes at both levels (read
+capture, BIST muxes, hold buffers, SLVT share, utilization, channels and
+chains); the MBIST march passes on the ECO netlists (5,978 edges, a planted
+stuck bit found in its fail bit) and so does the four-state reset check
+(287 edges, no control output unknown); and scan shift returns its pattern through the partition's eight chains (697
+to 698 flops) and through the eight block chains (3,176 to 3,181 flops).
+A first flat run read a SPEF that the final stage was writing again (the
+GDS fix) and stopped on a syntax error in one session; the figures above are
+from the run after it.
+
+Sign-off of the top (S28, on the first GDS) and again for what that GDS
+failed (S29). S28 had reported these when the session ended::
+
+   PASS lock, size, design, bench (15 of 15), gatesim (24 of 24), crossings,
+        coverage, mutants, grid, placement, power, electrical (19 of 19),
+        parasitics, corners, macros, sdc
+   N/A  antenna
+   FAIL structure   2 constant outputs and 10 unread inputs not listed
+   FAIL equiv       u_bank0's 8 scan_in pins differ from the synthesised netlist
+   FAIL rtl         67 of 3109 registers not matched; the same 8 scan_in pins
+   FAIL lvs         u_bank1 and u_bank3 not at their places in the GDS
+   FAIL slack       setup -44.3 ps at SS (6 endpoints), lkp1_ready -5.7 ps;
+                    hold -13.4 ps at FF (62 endpoints), -2.2 ps at TT
+   FAIL ir          2.107% on VDD, 2.035% on VSS (at most 1%)
+   FAIL clocks      clock slew 60.7 ps at TT at 7 of 3,111 clock pins (at most 60)
+
+The byte offsets of the addresses and bit 0 of the AXI4-Lite responses are
+now listed under ``[[allow]]`` with the interface document's reason, and
+``u_bank0``'s ``scan_in`` pins under ``[[inserted]]``. S29 then passes
+structure (7 of 7) and lvs (7 of 7) on the corrected GDS. The top's drc,
+routing, constrained, exceptions, levels and record checks, and S29's equiv
+and drc, had not reported when the session ended.

@@ -57,7 +57,9 @@ no.    run                         stage       WNS (ps)   TNS (ns)  hold    over
 41     top, placement 19           placement   -8.9       -0.1      n/m     n/m       n/m    33,270 cells; on the partition's ECO views (run 36)
 41     top, clock tree             cts         -5.3       -0.0      +9.9    n/m       n/m    34,075 cells; own trunk (flow/clock/trunk.tcl); 487 hold buffers (1.0%), SLVT 11.8%
 41     top, global route           groute      -72.5      -0.4      +10.1   7         n/m    34,054 cells; 7 congested gcells left to the router; SLVT 13.1%, hold buffers 1.2%
-41     top, detailed route         route       n/m        n/m       n/m     0         1      stopped by its check after 64 passes in 88 minutes on 8 threads: one M6 short, req_tag[65] 15 nm into u_bank1's edge
+41     top, detailed route         route       n/m        n/m       n/m     0         1      64 passes, 88 minutes on 8 threads (75 on 14): one M6 short, req_tag[65] 15 nm into u_bank1's edge, left to sign-off
+41     top, ECO                    eco         -44.3      -0.1      -1.3    0         1      on extracted parasitics, from -80.8 ps and -7.0 ps: 806 cells to SLVT, 12 slower for hold; SLVT 16.6%
+41     top, hand-off views         final       -44.3      -0.1      -12.0   0         1      its SPEF read back per corner; 34,054 cells, hold buffers 1.2%; utilization 77.6% of the core, partitions included
 =====  ==========================  ==========  =========  ========  ======  ========  =====  ==============================
 
 n/m: not measured at this stage. Hold is the worse of the two corners (FF
@@ -94,6 +96,9 @@ S24    partition, layout checks on run 36 after its ECO  recorded; lvs, equiv, s
 S25    ``.ci/run`` on a clean clone of 132c485           9 of 9 steps passed in 20 minutes (partition flow 772 s, top function sign-off 441 s, coverage included)
 S26    partition, full sign-off after its ECO            OPEN (run 36): 25 passed (electrical, lvs, ir, gatesim 24 of 24, record); open: routing, drc (one M4 spacing), slack (-58.7 ps); 45 minutes on 6 threads
 S27    top, function checks and size (``--only``)        6 of 6 pass: bench 15 of 15, 1,614 lookups/kcycle, latency 7, march 2,566; lines 100%, branches 99.7%; mutants 30 of 30, control 19 of 20 by the bench alone
+S28    top, full sign-off on run 41 (first GDS)          not finished at the end of the session: 16 pass; slack, ir, clocks, rtl fail; structure, equiv, lvs failed on causes since fixed
+S29    top ``--only structure,equiv,lvs,drc``            corrected GDS and listed allowances: structure 7 of 7, lvs 7 of 7; equiv and drc not finished
+S30    own checks on the ECO databases of 36 and 41      structure passes at both levels; clock tree 552.2 ps, skew 85.4 ps; scan, MBIST, reset pass; flat timing 3 of 9 sessions pass
 =====  ================================================  =========================================================
 
 Run records

@@ -34,12 +34,26 @@ lef = "build/btb_bank/abstract/btb_bank.lef"
 gds = "build/btb_bank/final/btb_bank.gds"
 lib = { slow = "build/btb_bank/abstract/btb_bank_SS.lib", typical = "build/btb_bank/abstract/btb_bank_TT.lib", fast = "build/btb_bank/abstract/btb_bank_FF.lib" }
 
+# Addresses are byte addresses whose bits 1 and 0 are ignored, and the
+# AXI4-Lite responses are OKAY (0) or SLVERR (2) only (interface document,
+# signal tables and address map)
+[[allow]]
+what = "unread_input"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]", "lkp0_addr[0]", "lkp0_addr[1]",
+         "lkp1_addr[0]", "lkp1_addr[1]", "upd_addr[0]", "upd_addr[1]"]
+reason = "fetch, update and AXI4-Lite addresses are byte addresses of 4-byte words; bits 1 and 0 are ignored"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the responses are OKAY (0) or SLVERR (2), so bit 0 is always 0"
+
 # scan chains are stitched by the flow after placement
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_bank0/scan_in*"]
 stage = "layout"
-reason = "scan flops and the top's chain segments are inserted after placement"
+reason = "scan flops and the top's chain segments are inserted after placement; each segment ends at u_bank0's scan_in, which synthesis ties to the scan_in port"
 
 # directed runs: replacement order, useful bit, parity repairs, simultaneous victims, MBIST,
 # a step kept while quota control is off, the donor by useful updates, predicted misses above 8,192,

@@ -1,19 +1,23 @@
 # GDS of a routed DEF: the DEF's wires and vias, each cell from its library GDS.
 # Run by klayout -b -r with -rd def_file, lef_files, gds_files (comma lists),
 # top, out_file and allow_empty (a regular expression of cells without GDS).
+import os
 import re
 import sys
 
 import pya
 
-# LEF paths are absolute here. The platform's technology file names them
-# relative to the DEF's folder, and a DEF read from elsewhere then loses its
-# vias with only a warning.
+# LEF paths are made absolute here, since KLayout reads a relative one from
+# the DEF's folder. The platform's technology file names them so, and a DEF
+# read from elsewhere then loses its vias with only a warning; and the top's
+# first GDS (run 41) missed the partition's LEF, whose path was relative, and
+# mirrored u_bank1 and u_bank3 about their left edges onto the west
+# partitions.
 technology = pya.Technology()
 technology.load(tech_file)
 options = technology.load_layout_options
 config = options.lefdef_config
-config.lef_files = lef_files.split(",")
+config.lef_files = [os.path.abspath(name) for name in lef_files.split(",")]
 config.read_lef_with_def = False
 options.lefdef_config = config
 

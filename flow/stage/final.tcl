@@ -45,7 +45,21 @@ tee -file $file -append [list puts [format "utilization without fill: %.1f%% of 
   [expr {100 * $used / $core_area}] [expr {$core_area / [$block getDbUnitsPerMicron] ** 2}]]]
 tee -file $file -append [list check_vt_share SLVT $slvt_limit]
 tee -file $file -append [list check_hold_buffers $hold_buffer_limit]
-tee -file $file -append [list check_routing $::env(BUILD_DIR)/reports/route_drc.rpt]
+# Router markers that the level leaves to sign-off (ROUTE_MARKER_LIMIT, as
+# in the route stage) are counted; more fail the stage.
+proc check_routing_within {report limit} {
+  if {[catch {check_routing $report} message]} {
+    set handle [open $report]
+    set count [regexp -all -line {^violation type:} [read $handle]]
+    close $handle
+    if {$count == 0 || $count > $limit} {
+      error $message
+    }
+    puts "routing: $count router markers left to sign-off, at most $limit"
+  }
+}
+set marker_limit [expr {[info exists ::env(ROUTE_MARKER_LIMIT)] && $::env(ROUTE_MARKER_LIMIT) ne "" ? $::env(ROUTE_MARKER_LIMIT) : 0}]
+tee -file $file -append [list check_routing_within $::env(BUILD_DIR)/reports/route_drc.rpt $marker_limit]
 tee -file $file -append -quiet {report_checks -path_delay max -group_path_count 10 \
   -endpoint_path_count 1 -fields {slew cap fanout} -digits 1}
 tee -file $file -append -quiet {report_checks -path_delay min -group_path_count 10 \

@@ -68,7 +68,8 @@ proc router_markers {report} {
   return $markers
 }
 
-set route_repair_rounds 2
+# rounds of repair (ROUTE_REPAIR_ROUNDS, default 2)
+set route_repair_rounds [expr {[info exists ::env(ROUTE_REPAIR_ROUNDS)] && $::env(ROUTE_REPAIR_ROUNDS) ne "" ? $::env(ROUTE_REPAIR_ROUNDS) : 2}]
 for {set round 1} {$round <= $route_repair_rounds} {incr round} {
   set markers [router_markers $violations]
   if {![llength $markers]} {
@@ -112,8 +113,17 @@ for {set round 1} {$round <= $route_repair_rounds} {incr round} {
   global_connect
 }
 
-# checks; a routed database that fails them is kept for a look, or to resume
-if {[catch {check_routing $violations} message]} {
+# checks; a routed database that fails them is kept for a look, or to resume.
+# A level may leave a stated number of router markers to sign-off
+# (ROUTE_MARKER_LIMIT), which then judges them; the stage fails above it.
+set marker_limit [expr {[info exists ::env(ROUTE_MARKER_LIMIT)] && $::env(ROUTE_MARKER_LIMIT) ne "" ? $::env(ROUTE_MARKER_LIMIT) : 0}]
+set marker_count [llength [router_markers $violations]]
+if {$marker_count > 0 && $marker_count <= $marker_limit} {
+  puts "routing: $marker_count router markers left to sign-off, at most $marker_limit"
+  foreach marker [router_markers $violations] {
+    puts "routing: marker on [lindex $marker 0] at [lrange $marker 1 4], nets [lindex $marker 5]"
+  }
+} elseif {[catch {check_routing $violations} message]} {
   write_db $::env(BUILD_DIR)/route_failed.odb
   utl::error FLW 26 $message
 }

@@ -9,40 +9,39 @@ controller moves at run time. It is built on ASAP7 at 1.0 GHz as the top level
 SRAM macros (32 `fakeram7_64x256` in the banks, two `fakeram7_256x34` region
 tables at the top).
 
-<img src="runs/img/iridium_btb_cts_run39.png" alt="top level after its clock tree, run 39" width="480">
+<img src="runs/img/iridium_btb_route_run41.png" alt="top level routed, run 41" width="480">
 
 The design is **not signed off**. The figures below come from commit
-`0f87303` and the commits before it; each names the run that produced it
-(runs/runs.rst). The picture is the top level of run 39 after its clock
-tree, on the routed partition of run 36: the four partitions around the
-spine, the region tables 100 um either side of it with the fetch, arbiter
-and request logic between them, and the quota, bus and MBIST logic in the
-south band. RTL freeze is declared at commit `fecb196`.
+`@@COMMIT@@` and the commits before it; each names the run that produced it
+(runs/runs.rst). The picture is the routed top of run 41 with its fill, on
+the routed partition of run 36: the four partitions around the spine, the
+two region tables in the north band, and the fetch, arbiter and request logic
+between them; the quota, bus and MBIST logic in the south band. RTL freeze is
+declared at commit `fecb196`.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 1.0 GHz, setup at SS 0.63 V 100 C with 5% OCV, 30 ps uncertainty | partition routed: -51.0 ps after routing, -58.7 ps at sign-off (request inputs, 58 endpoints) | 36, S22 |
-| | | top: -9.3 ps placed, -40.8 ps after its clock tree, -861 ps on its global route's parasitics before repair | 39 |
-| hold at SS and FF, 8 ps | no violation | partition passes at sign-off; top after its clock tree -38.8 ps at FF | S22, 39 |
+| clock | 1.0 GHz, setup at SS 0.63 V 100 C with 5% OCV, 30 ps uncertainty | partition: -58.7 ps at sign-off on the request inputs (57 endpoints); top on its views: -44.3 ps at sign-off after routing and ECO (6 endpoints); flat, both levels extracted: -89.7 ps in func and mbist | S26, S28, flat timing |
+| hold at SS, TT and FF, 8 ps | no violation | partition passes at sign-off (+8.1 ps at FF); top on its views -13.4 ps at FF and -2.2 ps at TT at sign-off (update inputs into the region filter, 62 endpoints); flat: -10.2 ps in func at FF, -15.0 ps in shift at FF | S26, S28, flat timing |
 | port budgets | fetch 400/450 ps, update 550 ps, AXI4-Lite 900 ps two cycles, scan 4 ns | top SDC as specified; partition budgets one per pin, setup and hold, from the top's timing | 30 |
-| lookup to prediction | at most 7 cycles | 7 on every port and bank | S21 |
-| throughput, sustained workload | 1.5 lookups a cycle | 1.614 | S21 |
-| MBIST march over 34 macros | at most 4,000 cycles, pass/fail per macro | 2,566 cycles; planted faults found in their bits | S21 |
-| insertion delay, skew | 595 ps, 100 ps across both levels | partition routed: registers 213 to 253 ps at SS; top tree: registers 527 to 697 ps on placement estimates, 603 to 886 ps on global-route parasitics; not measured across levels on extracted parasitics | 36, 39 |
-| hold buffers, SLVT share | under 10% of cell area, at most 32% of cells | partition 0.2% and 6.8%; top 4.8% and 14.4% | 36, 39 |
-| partition utilization | 52% | 50.9% routed, without fill | 36 |
-| top channels | at most 12 um | spine 11.80, east-west 11.75, strips 11.80 and 11.82 um from the die edge | 39 |
-| static IR drop | 2% per rail (1.0% partition, 1.0% top) | partition passes sign-off's ir check; top not measured | S22 |
-| scan | 8 chains per partition and 8 top segments, within 10% | partition 8 x 697-698, top segments 8 x 388-389; shift simulation passes through all eight block chains (3,176 to 3,181 flops) | 36, 39 |
-| read data and BIST muxes | read data drives only its capture flop; at most one BIST mux per macro input | both pass at both levels (partition routed, top after its clock tree) | 36, 39 |
-| cells | 24,000 per partition, 17,000 top (corrected from 22,000 and 14,000) | 24,025 and 17,078 after synthesis, without ABC's buffers | 7, 15 |
-| mutants | 26 of 30, 14 of 20 control | top's own bench alone 30 of 30, 19 of 20; partition passes at sign-off | S21, S22 |
-| coverage | 90% of lines and branches | top 100% and 99.7%; partition passes at sign-off | S21, S22 |
-| sign-off | SIGNOFF PASS at both levels | partition: 23 checks pass (lvs, ir, gatesim 24 of 24 among them), and after its ECO the four slews of electrical are cleared; routing and drc (one M4 spacing) and slack open; top not run | S22, S24 |
+| lookup to prediction | at most 7 cycles | 7 on every port and bank | S27 |
+| throughput, sustained workload | 1.5 lookups a cycle | 1.614 | S27 |
+| MBIST march over 34 macros | at most 4,000 cycles, pass/fail per macro | 2,566 cycles; planted faults found in their bits, also on the routed netlists | S27, own MBIST simulation |
+| insertion delay, skew | 595 ps, 100 ps across both levels | 552.2 ps and 85.4 ps on both levels' extracted parasitics at SS (registers and SRAM clock pins) | 41, clock-tree |
+| hold buffers, SLVT share | under 10% of cell area, at most 32% of cells | partition 0.2% and 7.3%; top 1.2% and 16.6% | 36, 41 |
+| partition utilization | 52% | 50.9% routed, without fill | 36, S26 |
+| top channels | at most 12 um | spine 11.80, east-west 11.75, strips 11.80 and 11.82 um from the die edge | 41 |
+| static IR drop | 2% per rail (1.0% partition, 1.0% top) | partition 0.43%; top 2.11% on VDD and 2.04% on VSS, at the east partitions | S26, S28 |
+| scan | 8 chains per partition and 8 top segments, within 10% | partition 8 x 697-698, top segments 8 x 388-389; shift simulation on the ECO netlists passes through all eight block chains (3,176 to 3,181 flops) | 36, 41 |
+| read data and BIST muxes | read data drives only its capture flop; at most one BIST mux per macro input | both pass at both levels on the routed databases | 36, 41 |
+| cells | 24,000 per partition, 17,000 top (corrected from 22,000 and 14,000) | 24,076 and 17,067 logic cells after synthesis | S26, S27 |
+| mutants | 26 of 30, 14 of 20 control | top's own bench alone 30 of 30, 19 of 20; partition passes at sign-off | S27, S26 |
+| coverage | 90% of lines and branches | top 100% and 99.7%; partition 100% and 100% | S27, S26 |
+| sign-off | SIGNOFF PASS at both levels | partition OPEN: 25 checks pass, routing and drc (one M4 spacing) and slack open; top (S28, not finished at the end of the session): 19 checks pass, among them bench, gatesim 24 of 24, coverage, mutants, power, electrical, grid and parasitics; slack, ir and rtl fail; structure, equiv and lvs failed on causes now fixed (S29); drc, routing, clocks, sdc and levels had not reported | S26, S28, S29 |
 
-Outlines: the partition is 197.10 x 173.34 um (34,166 um2, core 33,766
+Outlines: the partition is 197.10 x 173.34 um (34,165 um2, core 33,766
 um2), the top 429.62 x 425.79 um (182,928 um2).
 
 ## What is closed and what is open
@@ -53,26 +52,32 @@ frozen at `fecb196`; the self-checking testbench, whose runs pass against the
 model on every output every cycle and alone catch 30 of 30 mutants;
 constraints for the three modes at both levels, with the partition's setup
 and hold budgets read from the top's placed timing; synthesis with the cell
-estimates corrected; the partition through detailed routing (no router
-markers) and GDS with port buffers, and its recorded sign-off run; the top
-through its clock tree and a global route that ends with 54 overflow where it
-had 58,928; the project's own scripts for scan shift, MBIST and four-state
-reset simulation, structure (with the BIST-mux rule counting BIST muxes),
-clock tree and flat timing, each shown failing on a bad input; an ECO stage
-of threshold-voltage swaps, which cleared the partition's slews; `make signoff`; CI on a clean clone, with
-coverage since RTL freeze (9 of 9 steps in 20 minutes, S25).
+estimates corrected; both levels through detailed routing, ECO and GDS, the
+top on its own clock trunk (insertion and skew across both levels within the
+limits); a full sign-off run of the partition (S26) and of the top but for
+its last checks (S28); the project's own scripts for
+scan shift, MBIST and four-state reset simulation, structure, clock tree and
+flat timing, each shown failing on a bad input; CI on a clean clone, with
+coverage since RTL freeze.
 
 Open, each with its figure in `signoff/pending`:
 
 - the partition misses setup by 58.7 ps on the request inputs, whose
   budgets leave it 80 to 180 ps of the cycle on cells that are SLVT already;
-- one M4 spacing at a macro pin of the routed partition (routing and drc);
-- the top's clock tree, an H-tree over sinks in two thin bands, misses the
-  insertion and skew limits, and on its global route's parasitics the top
-  reads -861 ps setup and -414 ps hold; so the top has no detailed route,
-  GDS, sign-off, flat timing on extracted parasitics, insertion and skew
-  across levels, netlist simulations of a routed top or IR drop figure yet;
-  the scan shift, MBIST and reset simulations pass on its clock tree netlist.
+  and one M4 spacing at a macro pin of the routed partition (routing and drc);
+- the top misses setup by 44.3 ps at SS (six request paths into `u_bank3`)
+  and hold by 13.4 ps at FF on the update inputs into the region filter;
+  flat timing on both levels' parasitics reads -89.7 ps setup (from the
+  update queue's heads in the north band into `u_bank3`'s collar and request
+  registers) and -10.2 ps hold at FF in func, -15.0 ps in shift;
+- the top's static drop is 2.1% against its 1.0%;
+- the top's netlist is not matched to the RTL for 67 registers that synthesis
+  merged or renamed (rtl);
+- one M6 short at `u_bank1`'s edge, which the router left (routing);
+- the top's drc has not run on the corrected GDS; the top's routing, clocks,
+  sdc, constrained, exceptions, levels and record checks had not reported when
+  the session ended;
+- `make signoff` has not been run end to end from a clean checkout.
 
 ## Layout of the repository
 
