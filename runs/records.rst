@@ -869,7 +869,7 @@ failed (S29). S28 had reported these when the session ended::
 
    PASS lock, size, design, bench (15 of 15), gatesim (24 of 24), crossings,
         coverage, mutants, grid, placement, power, electrical (19 of 19),
-        parasitics, corners, macros, sdc
+        parasitics, corners, macros, sdc, constrained
    N/A  antenna
    FAIL structure   2 constant outputs and 10 unread inputs not listed
    FAIL equiv       u_bank0's 8 scan_in pins differ from the synthesised netlist
@@ -884,5 +884,5 @@ The byte offsets of the addresses and bit 0 of the AXI4-Lite responses are
 now listed under ``[[allow]]`` with the interface document's reason, and
 ``u_bank0``'s ``scan_in`` pins under ``[[inserted]]``. S29 then passes
 structure (7 of 7) and lvs (7 of 7) on the corrected GDS. The top's drc,
-routing, constrained, exceptions, levels and record checks, and S29's equiv
+routing, exceptions, levels and record checks, and S29's equiv
 and drc, had not reported when the session ended.

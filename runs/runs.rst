@@ -96,7 +96,7 @@ S24    partition, layout checks on run 36 after its ECO  recorded; lvs, equiv, s
 S25    ``.ci/run`` on a clean clone of 132c485           9 of 9 steps passed in 20 minutes (partition flow 772 s, top function sign-off 441 s, coverage included)
 S26    partition, full sign-off after its ECO            OPEN (run 36): 25 passed (electrical, lvs, ir, gatesim 24 of 24, record); open: routing, drc (one M4 spacing), slack (-58.7 ps); 45 minutes on 6 threads
 S27    top, function checks and size (``--only``)        6 of 6 pass: bench 15 of 15, 1,614 lookups/kcycle, latency 7, march 2,566; lines 100%, branches 99.7%; mutants 30 of 30, control 19 of 20 by the bench alone
-S28    top, full sign-off on run 41 (first GDS)          not finished at the end of the session: 16 pass; slack, ir, clocks, rtl fail; structure, equiv, lvs failed on causes since fixed
+S28    top, full sign-off on run 41 (first GDS)          not finished at the end of the session: 17 pass; slack, ir, clocks, rtl fail; structure, equiv, lvs failed on causes since fixed
 S29    top ``--only structure,equiv,lvs,drc``            corrected GDS and listed allowances: structure 7 of 7, lvs 7 of 7; equiv and drc not finished
 S30    own checks on the ECO databases of 36 and 41      structure passes at both levels; clock tree 552.2 ps, skew 85.4 ps; scan, MBIST, reset pass; flat timing 3 of 9 sessions pass
 =====  ================================================  =========================================================

@@ -12,7 +12,7 @@ tables at the top).
 <img src="runs/img/iridium_btb_route_run41.png" alt="top level routed, run 41" width="480">
 
 The design is **not signed off**. The figures below come from commit
-`@@COMMIT@@` and the commits before it; each names the run that produced it
+`f84e55d` and the commits before it; each names the run that produced it
 (runs/runs.rst). The picture is the routed top of run 41 with its fill, on
 the routed partition of run 36: the four partitions around the spine, the
 two region tables in the north band, and the fetch, arbiter and request logic
@@ -39,7 +39,7 @@ declared at commit `fecb196`.
 | cells | 24,000 per partition, 17,000 top (corrected from 22,000 and 14,000) | 24,076 and 17,067 logic cells after synthesis | S26, S27 |
 | mutants | 26 of 30, 14 of 20 control | top's own bench alone 30 of 30, 19 of 20; partition passes at sign-off | S27, S26 |
 | coverage | 90% of lines and branches | top 100% and 99.7%; partition 100% and 100% | S27, S26 |
-| sign-off | SIGNOFF PASS at both levels | partition OPEN: 25 checks pass, routing and drc (one M4 spacing) and slack open; top (S28, not finished at the end of the session): 19 checks pass, among them bench, gatesim 24 of 24, coverage, mutants, power, electrical, grid and parasitics; slack, ir and rtl fail; structure, equiv and lvs failed on causes now fixed (S29); drc, routing, clocks, sdc and levels had not reported | S26, S28, S29 |
+| sign-off | SIGNOFF PASS at both levels | partition OPEN: 25 checks pass, routing and drc (one M4 spacing) and slack open; top (S28, not finished at the end of the session): 17 checks pass, among them bench, gatesim 24 of 24, coverage, mutants, power, electrical, grid, sdc and parasitics; slack, ir, clocks (slew 0.7 ps over at TT) and rtl fail; structure, equiv and lvs failed on causes since fixed, and structure and lvs pass again (S29); drc, routing, exceptions and levels had not reported | S26, S28, S29 |
 
 Outlines: the partition is 197.10 x 173.34 um (34,165 um2, core 33,766
 um2), the top 429.62 x 425.79 um (182,928 um2).
@@ -74,9 +74,10 @@ Open, each with its figure in `signoff/pending`:
 - the top's netlist is not matched to the RTL for 67 registers that synthesis
   merged or renamed (rtl);
 - one M6 short at `u_bank1`'s edge, which the router left (routing);
-- the top's drc has not run on the corrected GDS; the top's routing, clocks,
-  sdc, constrained, exceptions, levels and record checks had not reported when
-  the session ended;
+- the top's clock slew is 60.7 ps at TT at 7 clock pins, against 60 ps;
+- the top's drc has not run to its end on the corrected GDS; the top's
+  routing, exceptions, levels and record checks had not reported when the
+  session ended;
 - `make signoff` has not been run end to end from a clean checkout.
 
 ## Layout of the repository
