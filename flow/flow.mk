@@ -34,6 +34,13 @@ ROUTE_MARKER_LIMIT_iridium_btb ?= 1
 ROUTE_REPAIR_ROUNDS_btb_bank ?= 2
 ROUTE_REPAIR_ROUNDS_iridium_btb ?= 0
 
+# A second ECO step on the routed database, after the Vt swaps: hold buffers,
+# setup sizing and clock leaf sizing, placed and routed incrementally. The
+# top's hold at FF read -1.3 ps in the swaps' session and -13.4 ps at sign-off
+# (run 41), on the update inputs.
+ECO_REPAIR_btb_bank ?=
+ECO_REPAIR_iridium_btb ?= $(FLOW_DIR)/stage/eco_repair.tcl
+
 # the partition's views that the top is placed on: place, cts, route or eco;
 # at route and eco the abstract also holds the partition's netlist and GDS
 ABSTRACT_STAGE ?= eco
@@ -109,8 +116,9 @@ $(BUILD)/$(1)/groute.odb: $(BUILD)/$(1)/cts.odb $$(call sums,$(1),$(FLOW_DIR)/st
 $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/groute.odb $$(call sums,$(1),$(FLOW_DIR)/stage/route.tcl $$(SDC_$(1)) $$($(1)_SETUP))
 	$$(call run_stage,$(1),$(FLOW_DIR)/stage/route.tcl,route)
 
-$(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/route.odb $$(call sums,$(1),$(FLOW_DIR)/stage/eco.tcl $$(SDC_$(1)) $$($(1)_SETUP))
+$(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/route.odb $$(call sums,$(1),$(FLOW_DIR)/stage/eco.tcl $$(ECO_REPAIR_$(1)) $$(SDC_$(1)) $$($(1)_SETUP))
 	$$(call run_stage,$(1),$(FLOW_DIR)/stage/eco.tcl,eco)
+	$$(if $$(ECO_REPAIR_$(1)),$$(call run_stage,$(1),$$(ECO_REPAIR_$(1)),eco_repair))
 
 $(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/$(FINAL_FROM_$(1)).odb $$(call sums,$(1),$(FLOW_DIR)/stage/final.tcl $(FLOW_DIR)/lib/stream.py $$(SDC_$(1)) $$($(1)_SETUP))
 	$$(call run_stage,$(1),$(FLOW_DIR)/stage/final.tcl,final)

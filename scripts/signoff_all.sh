@@ -31,10 +31,18 @@ step top-gds $make final-iridium_btb ABSTRACT_STAGE=eco FLOW_THREADS="$threads"
 # Sign-off, partition first, since the top's levels check reads the
 # partition's run; beside it the project's own checks, which read only the
 # built layouts. The simulations are single threaded.
+# SIGNOFF_LEVELS names the levels whose sign-off runs (default both); a
+# level left out keeps its last run, which the top's levels check reads.
 signoff_jobs=${SIGNOFF_THREADS:-6}
+levels=${SIGNOFF_LEVELS:-btb_bank iridium_btb}
 {
-  step partition-signoff signoff run signoff/btb_bank.toml -j "$signoff_jobs"
-  step top-signoff signoff run signoff/iridium_btb.toml -j "$signoff_jobs"
+  for level in $levels; do
+    case $level in
+      btb_bank) step partition-signoff signoff run signoff/btb_bank.toml -j "$signoff_jobs" ;;
+      iridium_btb) step top-signoff signoff run signoff/iridium_btb.toml -j "$signoff_jobs" ;;
+      *) echo "unknown level $level" > "$logs/levels.log"; echo "FAILED 0" > "$logs/levels.result" ;;
+    esac
+  done
 } &
 {
   step structure-partition $make check-structure-btb_bank STRUCTURE_STAGE=eco

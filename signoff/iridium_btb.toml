@@ -50,10 +50,10 @@ reason = "the responses are OKAY (0) or SLVERR (2), so bit 0 is always 0"
 
 # scan chains are stitched by the flow after placement
 [[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_bank0/scan_in*"]
+hold = { scan_en = 0, "u_bank0/scan_in" = 0 }
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops and the top's chain segments are inserted after placement; each segment ends at u_bank0's scan_in, which synthesis ties to the scan_in port"
+reason = "scan flops and the top's chain segments are inserted after placement; each segment ends at u_bank0's scan_in, which the RTL ties to the scan_in port, and which the partition reads only while scan_en is 1"
 
 # directed runs: replacement order, useful bit, parity repairs, simultaneous victims, MBIST,
 # a step kept while quota control is off, the donor by useful updates, predicted misses above 8,192,
