@@ -60,6 +60,9 @@ no.    run                         stage       WNS (ps)   TNS (ns)  hold    over
 41     top, detailed route         route       n/m        n/m       n/m     0         1      64 passes, 88 minutes on 8 threads (75 on 14): one M6 short, req_tag[65] 15 nm into u_bank1's edge, left to sign-off
 41     top, ECO                    eco         -44.3      -0.1      -1.3    0         1      on extracted parasitics, from -80.8 ps and -7.0 ps: 806 cells to SLVT, 12 slower for hold; SLVT 16.6%
 41     top, hand-off views         final       -44.3      -0.1      -12.0   0         1      its SPEF read back per corner; 34,054 cells, hold buffers 1.2%; utilization 77.6% of the core, partitions included
+42     top, ECO repair             eco         -8.7       -0.0      +5.0    0         n/m    on the ECO's SPEF, SDC read after it: 3 clock leaves up a size, 89 hold buffers, 38 cells resized, 12 buffers
+42     top, ECO repair route       eco         n/m        n/m       n/m     0         1      incremental; 870 markers after the first pass, 1 after 60 (req_tag[65] at u_bank1's edge); 48 minutes on 10 threads
+42     top, hand-off views         final       -12.2      -0.0      +1.3    0         1      SPEF read back, SDC after it (the stage's own report, SDC before it: -23.9, -16.2); hold buffers 1.4%, SLVT 16.6%
 =====  ==========================  ==========  =========  ========  ======  ========  =====  ==============================
 
 n/m: not measured at this stage. Hold is the worse of the two corners (FF

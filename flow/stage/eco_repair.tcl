@@ -27,6 +27,7 @@ set eco_hold_margin_ps 5
 # (69.9 ps at SS against 60.7 ps at TT on the top's worst leaf, run 41).
 set eco_clock_slew_ss_ps 64
 set eco_clock_buffer BUFx12f_ASAP7_75t_SL
+set eco_route_threads 10
 
 set ::clock_tree_built 1
 load_design $::env(BUILD_DIR)/eco.odb
@@ -128,6 +129,10 @@ puts "eco repair: wires removed from $destroyed of [dict size $nets] nets"
 global_route -end_incremental
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
 set violations $::env(BUILD_DIR)/reports/eco_route_drc.rpt
+# The detailed router's result depends on its thread count. Run 42 routed on
+# ten threads and left one marker after 60 passes; on four threads three
+# markers stood after 16 passes, when that run was stopped.
+set_thread_count $eco_route_threads
 detailed_route -output_drc $violations -verbose 1
 
 # fill, as the route stage places it
