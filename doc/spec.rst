@@ -650,10 +650,11 @@ on. The cell estimates above are corrected from synthesis, and the
 partition's port budgets are read from the top's placed timing. The
 outlines are 197.10 x 173.34 um for the partition (core 33,766 um2, 50.9%
 used without fill when routed, run 36) and 429.62 x 425.79 um for the top.
-Both levels are routed, with ECO and GDS (runs 36 and 41), and have been
-through sign-off (S26 for the partition; S28 for the top, whose last checks
-had not reported). The top's own trunk meets the insertion and skew limits
-across both levels (552.2 ps and 85.4 ps on extracted parasitics). The
-partition's request inputs miss setup by 58.7 ps, whose budgets leave them
-80 to 180 ps of the cycle; the top misses setup by 44.3 ps and hold at FF by
-13.4 ps on its update inputs, and its static drop is 2.1%.
+Both levels are routed, with ECO and GDS (runs 36 and 42), and have been
+through a sign-off run with every check (S32 for the partition, S33 for the
+top). The top's own trunk meets the insertion and skew limits across both
+levels (551.6 ps and 84.8 ps on extracted parasitics). The partition's
+request inputs miss setup by 58.7 ps, whose budgets leave them 80 to 180 ps
+of the cycle; the top, after the second step of its ECO, misses setup by
+12.2 ps and meets hold in every mode and corner, and its static drop is
+2.1%.
