@@ -102,6 +102,12 @@ S27    top, function checks and size (``--only``)        6 of 6 pass: bench 15 o
 S28    top, full sign-off on run 41 (first GDS)          not finished at the end of the session: 17 pass; slack, ir, clocks, rtl fail; structure, equiv, lvs failed on causes since fixed
 S29    top ``--only structure,equiv,lvs,drc``            corrected GDS and listed allowances: structure 7 of 7, lvs 7 of 7; equiv and drc not finished
 S30    own checks on the ECO databases of 36 and 41      structure passes at both levels; clock tree 552.2 ps, skew 85.4 ps; scan, MBIST, reset pass; flat timing 3 of 9 sessions pass
+S31    top ``--only rtl``, two configurations            both stopped on the configuration: a macro pin in [[inserted]] ports is no port; [[retimed]] on record_way needs random runs that move cur_mask; both withdrawn
+S32    ``make signoff`` on 36 and 41                     partition OPEN as S26 (25 passed; routing, drc, slack open); own checks as S30; the top's run stopped after 4 minutes for the ECO repair
+S33    top alone by ``make signoff``, run 42             21 passed; open: slack (-12.2 ps), ir, routing, levels; equiv, rtl, drc, clocks failed on stale pending rows; record had no row; own checks pass, flat timing 6 of 9 sessions pass
+S34    ``.ci/run`` on a clean clone of 5d07d0e           9 of 9 steps passed in 24 minutes, beside the top's sign-off on 10 threads
+S35    top ``--only equiv,rtl,clocks``, rows removed     3 of 3 pass: equiv 6 of 6, rtl 6 of 6 (every register matched), clocks 15 of 15 (slew cleared)
+S36    top, full sign-off on run 42, recorded            OPEN: 25 passed (drc on 370 sampled windows, equiv, rtl, clocks); open: slack (-12.2 ps), ir (2.11%), routing (M6 short), levels; 16 figures to signoff.csv; 76 minutes on 12 threads
 =====  ================================================  =========================================================
 
 Run records
