@@ -32,13 +32,13 @@ RTL freeze is declared at commit `fecb196`.
 | insertion delay, skew | 595 ps, 100 ps across both levels | 551.6 ps and 84.8 ps on both levels' extracted parasitics at SS (registers and SRAM clock pins) | 42, clock tree of S33 |
 | hold buffers, SLVT share | under 10% of cell area, at most 32% of cells | partition 0.2% and 7.3%; top 1.4% and 16.6% | 36, 42 |
 | partition utilization | 52% | 50.9% routed, without fill | 36, S26 |
-| top channels | at most 12 um | spine 11.80, east-west 11.75, strips 11.80 and 11.82 um from the die edge | 41 |
-| static IR drop | 2% per rail (1.0% partition, 1.0% top) | partition 0.43%; top 2.11% on VDD and 2.04% on VSS, at the east partitions | S26, S28 |
+| top channels | at most 12 um | spine 11.80, east-west 11.75, strips 11.80 and 11.82 um from the die edge | 42 |
+| static IR drop | 2% per rail (1.0% partition, 1.0% top) | partition 0.43%; top 2.11% on VDD and 2.04% on VSS, at the east partitions | S32, S36 |
 | scan | 8 chains per partition and 8 top segments, within 10% | partition 8 x 697-698, top segments 8 x 388-389; shift simulation on the ECO netlists passes through all eight block chains (3,176 to 3,181 flops) | 36, 42 |
 | read data and BIST muxes | read data drives only its capture flop; at most one BIST mux per macro input | both pass at both levels on the routed databases | 36, 42 |
 | cells | 24,000 per partition, 17,000 top (corrected from 22,000 and 14,000) | 24,076 and 17,067 logic cells after synthesis | S26, S27 |
-| mutants | 26 of 30, 14 of 20 control | top's own bench alone 30 of 30, 19 of 20; partition passes at sign-off | S27, S26 |
-| coverage | 90% of lines and branches | top 100% and 99.7%; partition 100% and 100% | S27, S26 |
+| mutants | 26 of 30, 14 of 20 control | top's own bench alone 30 of 30, 19 of 20; partition passes at sign-off | S33, S32 |
+| coverage | 90% of lines and branches | top 100% and 99.2% by its own bench (99.7% in S27); partition 100% and 100% | S33, S32 |
 | sign-off | SIGNOFF PASS at both levels | partition OPEN: 25 checks pass, routing and drc (one M4 spacing) and slack open; top (S33, every check run): 21 checks pass, among them bench, gatesim 24 of 24, coverage, mutants, lvs, structure, crossings, power, electrical, sdc and exceptions; slack (setup), ir, routing (one M6 short) and levels (the partition is OPEN) open; equiv, rtl, drc and clocks failed only on pending rows that nothing failed under any more, and equiv, rtl and clocks pass alone with those rows gone (S35); record had no row yet. The full run again with `--record` and those rows removed (S36): SIGNOFF OPEN, 25 checks pass; open: slack, ir, routing, levels | S32, S33, S35, S36 |
 
 Outlines: the partition is 197.10 x 173.34 um (34,165 um2, core 33,766
@@ -68,7 +68,8 @@ Open, each with its figure in `signoff/pending`:
   budgets leave it 80 to 180 ps of the cycle on cells that are SLVT already;
   and one M4 spacing at a macro pin of the routed partition (routing and drc);
 - the top misses setup by 12.2 ps at SS on three request paths into
-  `u_bank3` and by 1.3 ps on `lkp1_ready`; flat timing on both levels'
+  `u_bank3` and by 1.3 ps on `lkp1_ready`, where one buffer drives
+  `u_bank3`'s `req_set` over 273 um of the spine (300 ps); flat timing on both levels'
   parasitics reads -69.4 ps setup in func and mbist (the same path across
   both levels' budgets) and -0.3 ps hold on one update input in shift at FF;
 - the top's static drop is 2.1% against its 1.0%, highest at the east
@@ -80,6 +81,8 @@ Open, each with its figure in `signoff/pending`:
   five hours of layout before the sign-off, has not been made;
 - the top's drc ran the deck on 370 of the die's 1,849 windows, the sample
   that the command draws; the other windows were not checked.
+- the top's branch coverage read 99.2% in S33 and S36 and 99.7% in S27, on
+  the same RTL and bench; the cause has not been looked into.
 
 ## Layout of the repository
 
