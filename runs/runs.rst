@@ -108,6 +108,7 @@ S33    top alone by ``make signoff``, run 42             21 passed; open: slack 
 S34    ``.ci/run`` on a clean clone of 5d07d0e           9 of 9 steps passed in 24 minutes, beside the top's sign-off on 10 threads
 S35    top ``--only equiv,rtl,clocks``, rows removed     3 of 3 pass: equiv 6 of 6, rtl 6 of 6 (every register matched), clocks 15 of 15 (slew cleared)
 S36    top, full sign-off on run 42, recorded            OPEN: 25 passed (drc on 370 sampled windows, equiv, rtl, clocks); open: slack (-12.2 ps), ir (2.11%), routing (M6 short), levels; 16 figures to signoff.csv; 76 minutes on 12 threads
+S37    ``.ci/run`` on a clean clone of bcdd5c7           9 of 9 steps passed in 19 minutes
 =====  ================================================  =========================================================
 
 Run records
