@@ -3,8 +3,9 @@ kind = "block"
 kit = "asap7"
 cells = 44000
 
+# static drop: 2% per rail shared as 0.6% here and 1.4% at the top
 [limits]
-ir_drop_pct = 1.0
+ir_drop_pct = 0.6
 
 [[timing.clock]]
 name = "clk"
@@ -24,3 +25,8 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw.fakeram7_64x256 = 2.0
+
+# outline at 52% utilization, fixed at RTL freeze (197.10 x 173.34 um)
+[[goal]]
+figure = "die_area_um2"
+max = 34200

@@ -3,8 +3,9 @@ kind = "block"
 kit = "asap7"
 cells = 28000
 
+# static drop: 2% per rail shared as 1.4% here and 0.6% in the partition
 [limits]
-ir_drop_pct = 1.0
+ir_drop_pct = 1.4
 
 [[timing.clock]]
 name = "clk"
@@ -82,3 +83,8 @@ max = 7
 [[goal]]
 figure = "bench_mbist_cycles"
 max = 4000
+
+# outline of the 2x2 array on the 52% partition, fixed at RTL freeze (429.62 x 425.79 um)
+[[goal]]
+figure = "die_area_um2"
+max = 183000
