@@ -409,12 +409,20 @@ Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
 The static drop limit of 2% per rail is shared between the levels because
-their drops add: 1.0% inside a partition (from its M6 power pins) and 1.0% at
+their drops add: 0.6% inside a partition (from its M6 power pins) and 1.4% at
 the top (from the bumps to the partitions' pins, the top's cells and the
-region tables). At the nominal 0.7 V each share is 7 mV. Macro power is
-taken as 2.0 mW per ``fakeram7_64x256`` and 1.0 mW per ``fakeram7_256x34``,
-which gives 16 mW of macro power a partition and 66 mW through the top's
-grid. Standard-cell power comes from the bench run workload's activity.
+region tables). At the nominal 0.7 V the shares are 4.2 mV and 9.8 mV. Macro
+power is taken as 2.0 mW per ``fakeram7_64x256`` and 1.0 mW per
+``fakeram7_256x34``, which gives 16 mW of macro power a partition and 66 mW
+through the top's grid. Standard-cell power comes from the bench run
+workload's activity.
+
+The split was 1.0% and 1.0% until RTL freeze. A partition's drop is set by its
+own current over about 200 um of M5 and M6 straps, and the routed partition
+read 0.43% from its pins (S32). The top's mesh carries all four partitions'
+current and the region tables' to the same bumps, so it takes the larger
+share. The routed top read 2.11% on VDD and 2.04% on VSS before the grid was
+changed (S36), at the two mirrored partitions.
 
 Partitions have rails on M1 and M2, straps on M5 and M6 and power pins on M6.
 The top has its own rails and M5 and M6 straps in the bands, spine and strips,
@@ -648,8 +656,10 @@ RTL freeze is declared at commit ``fecb196``. Later RTL changes need a reason
 from a report, a review or a failing test, and CI runs coverage from then
 on. The cell estimates above are corrected from synthesis, and the
 partition's port budgets are read from the top's placed timing. The
-outlines are 197.10 x 173.34 um for the partition (core 33,766 um2, 50.9%
-used without fill when routed, run 36) and 429.62 x 425.79 um for the top.
+outlines are 197.10 x 173.34 um for the partition (die 34,165 um2, core
+33,766 um2, 50.9% used without fill when routed, run 36) and 429.62 x
+425.79 um for the top (die 182,928 um2). They are fixed at RTL freeze, and the
+die areas are held to ceilings of 34,200 and 183,000 um2.
 Both levels are routed, with ECO and GDS (runs 36 and 42), and have been
 through a sign-off run with every check (S32 for the partition, S33 for the
 top). The top's own trunk meets the insertion and skew limits across both
