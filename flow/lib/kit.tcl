@@ -46,3 +46,15 @@ set buffer_cell BUFx2_ASAP7_75t_$primary_tag
 set tap_cell TAPCELL_ASAP7_75t_$primary_tag
 set lockup_cell DLLx1_ASAP7_75t_$primary_tag
 set site_name asap7sc7p5t
+
+# Fill in every Vt of the kit, since a gap takes the filler of its
+# neighbours' threshold voltage.
+proc place_fill {cells} {
+  set fillers {}
+  foreach vt $::kit_vts {
+    foreach cell $cells {
+      lappend fillers [string map [list _ASAP7_75t_$::primary_tag _ASAP7_75t_[vt_tag $vt]] $cell]
+    }
+  }
+  filler_placement $fillers
+}

@@ -136,13 +136,7 @@ set_thread_count $eco_route_threads
 detailed_route -output_drc $violations -verbose 1
 
 # fill, as the route stage places it
-set fillers {}
-foreach vt $kit_vts {
-  foreach cell $fill_cells {
-    lappend fillers [string map [list _ASAP7_75t_$primary_tag _ASAP7_75t_[vt_tag $vt]] $cell]
-  }
-}
-filler_placement $fillers
+place_fill $fill_cells
 check_placement -verbose
 global_connect
 

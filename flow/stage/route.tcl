@@ -32,15 +32,7 @@ if {!$resume} {
   check_antennas -report_file $::env(BUILD_DIR)/reports/antennas.rpt
 
   # fill
-  # A gap takes the filler of its neighbours' threshold voltage, so the
-  # settings' fill cells are taken in every Vt of the kit.
-  set fillers {}
-  foreach vt $kit_vts {
-    foreach cell $fill_cells {
-      lappend fillers [string map [list _ASAP7_75t_$primary_tag _ASAP7_75t_[vt_tag $vt]] $cell]
-    }
-  }
-  filler_placement $fillers
+  place_fill $fill_cells
   check_placement -verbose
   global_connect
 }
