@@ -99,4 +99,14 @@ if {$btb_mode eq "flow"} {
   set_false_path -setup -from [get_ports {scan_en test_mode}]
   # scan outputs come from falling-edge lockup latches and matter only in shift
   set_output_delay {*}$outside -max 0 [get_ports scan_out*]
+
+  # Repair view only: paths into the partitions are repaired with more setup uncertainty at
+  # their clock pins. With ideal clocks the top times a partition's inputs from its earliest
+  # clock sink (the SRAMs, which lead), while its budgets count from its mean register clock,
+  # and its timing model reads a little faster than its own sign-off. At SS the model's
+  # setup arcs allowed 64 to 99 ps more than the routed partition (run 36, 73 request pins).
+  # The margin is 120 ps before the tree and 40 ps after it, when the mean is no longer
+  # ideal, so that the budgets leave the partition at least 10 ps.
+  set partition_margin [expr {[info exists ::clock_tree_built] ? 40 : 120}]
+  set_clock_uncertainty -setup [expr {30 + $partition_margin}] [get_pins u_bank*/clk]
 }

@@ -161,6 +161,9 @@ $(BUILD)/iridium_btb/floorplan.odb: $(BLOCK_VIEWS)/btb_bank.lef
 # the top's band regions
 $(BUILD)/iridium_btb/gplace.odb $(BUILD)/iridium_btb/place.odb $(BUILD)/iridium_btb/cts.odb $(BUILD)/iridium_btb/groute.odb: $(call sums,iridium_btb,$(FLOW_DIR)/iridium_btb/bands.tcl)
 
+# the top's spine repeaters
+$(BUILD)/iridium_btb/place.odb: $(call sums,iridium_btb,$(FLOW_DIR)/iridium_btb/repeaters.tcl)
+
 # the top's clock trunk
 $(BUILD)/iridium_btb/cts.odb: $(call sums,iridium_btb,$(FLOW_DIR)/clock/trunk.tcl)
 

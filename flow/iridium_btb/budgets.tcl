@@ -18,6 +18,9 @@ estimate_parasitics -placement
 set period_ps 1000.0
 set step_ps 5.0
 set hold_margin_ps 30.0
+# Routing and the tree add to the placed arrivals. The top repairs its paths
+# into the partitions with a margin that covers this allowance.
+set route_allowance_ps 10.0
 
 proc worst_arrival {pin} {
   set arrivals {}
@@ -66,7 +69,7 @@ foreach pin [get_pins $bank_pattern/*] {
     continue
   }
   if {$direction eq "input"} {
-    set value $arrival
+    set value [expr {$arrival + $route_allowance_ps}]
   } else {
     set slack [get_property $pin slack_max]
     if {![string is double -strict $slack]} {

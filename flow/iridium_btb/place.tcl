@@ -5,8 +5,10 @@ source $flow_dir/iridium_btb/setup.tcl
 source $flow_dir/lib/load.tcl
 source $flow_dir/lib/report.tcl
 source $flow_dir/iridium_btb/bands.tcl
+source $flow_dir/iridium_btb/repeaters.tcl
 
 load_design $::env(BUILD_DIR)/gplace.odb
+set block [ord::get_db_block]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 
 # electrical repair
@@ -23,6 +25,22 @@ join_bands
 set legalize_displacement {100 90}
 detailed_placement -max_displacement $legalize_displacement
 optimize_mirroring
+
+# spine repeaters
+# Repair's chains on the partition pins' nets give way to repeaters on the
+# spine. Later repair may size them but not remove them.
+set west [[$block findInst u_bank0] getBBox]
+set east [[$block findInst u_bank1] getBBox]
+set south [[$block findInst u_bank2] getBBox]
+set spine_x [expr {([$west xMax] + [$east xMin]) / 2.0 / [$block getDbUnitsPerMicron]}]
+set spine_low [expr {[$south yMin] / double([$block getDbUnitsPerMicron]) + 1.0}]
+set spine_high [expr {[$west yMax] / double([$block getDbUnitsPerMicron]) - 1.0}]
+set repeaters [plan_spine_repeaters $bank_pattern $repeater_skip_pins $spine_x $spine_low $spine_high \
+  $repeater_spacing $repeater_cell]
+foreach inst $repeaters {
+  $inst setDoNotTouch 1
+}
+detailed_placement -max_displacement $legalize_displacement
 
 # setup repair, ideal clocks
 estimate_parasitics -placement

@@ -60,6 +60,11 @@ set fanout_trunk_buffer BUFx12f_ASAP7_75t_R
 set fanout_leaf 16
 set fanout_branch 8
 set setup_margin_ps 0
+# Spine repeaters: about 0.4 ps/um on M3 and 0.3 ps/um on M5 with a BUFx12f
+# every 60 to 100 um, against 1.1 ps/um for the BUFx4 chains of run 41.
+set repeater_spacing 80.0
+set repeater_cell BUFx12f_ASAP7_75t_SL
+set repeater_skip_pins {clk rst_n test_mode scan_*}
 set slvt_limit 0.32
 
 # clock tree
