@@ -16,7 +16,7 @@
 # hold-buffers   area of the cells that repair_timing -hold inserts (it names them hold<n>)
 #                over all standard cells but taps and fill, under 10% (the flow's check_hold_buffers)
 # slvt-share     SLVT cells among logic cells, at most 32% (the flow's check_vt_share)
-# utilization    partition: macros, standard cells and taps (fill aside) over the core, 52 +/- 2%
+# utilization    partition: macros, standard cells and taps (fill aside) over the core, 52 +/- 1%
 # channels       top: spine and east-west channel, and the west and east strips to the die edge,
 #                at most 12 um
 # scan-chains    eight chains, within 10% (the floorplan check's own tracing)
@@ -40,7 +40,7 @@ set hold_buffer_pattern hold*
 set hold_limit 0.10
 set slvt_limit 0.32
 set target_utilization 0.52
-set utilization_tolerance 0.02
+set utilization_tolerance 0.01
 set maximum_channel 12.0
 set target_chains 8
 set chain_balance 0.10

@@ -10,8 +10,10 @@ set block_macro_masters {}
 set synth_period_ps 1000
 
 # floorplan
+# The routed partition used 50.9% of a 196.02 x 172.26 um core (run 36), so
+# the core is 14 rows lower for 52%.
 set core_width 196.02
-set core_height 172.26
+set core_height 168.48
 set core_margin 0.54
 set macro_halo 2.0
 set ram_pattern {*u_ram_h*_q*u_macro}
