@@ -156,7 +156,7 @@ $(eval $(call level_rules,btb_bank))
 $(eval $(call level_rules,iridium_btb))
 
 # the top reads the partition's abstract
-$(BUILD)/iridium_btb/floorplan.odb: $(BLOCK_VIEWS)/btb_bank.lef
+$(BUILD)/iridium_btb/floorplan.odb: $(BLOCK_VIEWS)/btb_bank.lef $(call sums,iridium_btb,$(FLOW_DIR)/iridium_btb/blockages.tcl)
 
 # the top's band regions
 $(BUILD)/iridium_btb/gplace.odb $(BUILD)/iridium_btb/place.odb $(BUILD)/iridium_btb/cts.odb $(BUILD)/iridium_btb/groute.odb: $(call sums,iridium_btb,$(FLOW_DIR)/iridium_btb/bands.tcl)

@@ -62,6 +62,9 @@ foreach table [get_cells -filter "ref_name == fakeram7_256x34" $table_pattern] {
 }
 puts [format "outline %.2f x %.2f um, channels %.2f um" $die_width $die_height $channel_width]
 
+# tracks beside the partitions' obstructions
+source $flow_dir/iridium_btb/blockages.tcl
+
 # pins
 source $flow_dir/iridium_btb/pins.tcl
 
