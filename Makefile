@@ -3,7 +3,7 @@ SHELL := /bin/bash
 BUILD ?= build
 SIGNOFF ?= signoff
 
-.PHONY: all test lint sim signoff-early scan-sim mbist-sim reset-sim netlist-sims-bad clean
+.PHONY: all test lint sim signoff-early scan-sim mbist-sim reset-sim netlist-sims-bad check-pin-tracks clean
 
 all: place-iridium_btb
 
@@ -44,6 +44,11 @@ netlist-sims-bad: $(BUILD)/btb_bank/place.odb $(BUILD)/iridium_btb/place.odb
 	BUILD=$(BUILD) tests/cases/scan_shift_bad.sh
 	BUILD=$(BUILD) tests/cases/reset_xcheck_bad.sh
 	BUILD=$(BUILD) tests/cases/mbist_netlist_bad.sh
+
+# supply shapes beside the tracks of the partition's SRAM pins, and the case it must fail on
+check-pin-tracks: $(BUILD)/btb_bank/power.odb
+	ODB=$< $(OPENROAD) -no_init -no_splash -exit scripts/check_pin_tracks.tcl
+	BUILD=$(BUILD) tests/cases/check_pin_tracks_bad.sh
 
 # The test command of the README, run by CI
 test:

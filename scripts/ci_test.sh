@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # The project's test command: function sign-off at both levels, the partition's flow through
 # placement (stopping on an unconstrained endpoint, an unmatched constraint, an illegal macro or
-# an unconnected supply), early sign-off at every level, and the floorplan and scan target check.
+# an unconnected supply), early sign-off at every level, the floorplan and scan target check, and the check of the supply shapes beside the SRAM pins.
 # The function sign-off runs beside the flow; each step is counted, and the last line gives the totals.
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -49,6 +49,8 @@ flow_checks() {
   step $current make check-floorplan-btb_bank
   current=floorplan-check-fails-on-bad-input
   step $current tests/cases/check_floorplan_bad.sh
+  current=pin-tracks-and-bad-input
+  step $current make check-pin-tracks
   current=top-synthesis
   step $current make synth-iridium_btb FLOW_THREADS=4
   current=top-early
