@@ -109,6 +109,7 @@ S34    ``.ci/run`` on a clean clone of 5d07d0e           9 of 9 steps passed in 
 S35    top ``--only equiv,rtl,clocks``, rows removed     3 of 3 pass: equiv 6 of 6, rtl 6 of 6 (every register matched), clocks 15 of 15 (slew cleared)
 S36    top, full sign-off on run 42, recorded            OPEN: 25 passed (drc on 370 sampled windows, equiv, rtl, clocks); open: slack (-12.2 ps), ir (2.11%), routing (M6 short), levels; 16 figures to signoff.csv; 76 minutes on 12 threads
 S37    ``.ci/run`` on a clean clone of bcdd5c7           9 of 9 steps passed in 19 minutes
+S38    top ``--only coverage``, twice on 1d54647         both pass with the same figures as S27 and S36: lines 958 of 958, branches 393 of 394 (99.746%), own bench alone 99.2%; every point's count equal
 =====  ================================================  =========================================================
 
 Run records

@@ -38,7 +38,7 @@ RTL freeze is declared at commit `fecb196`.
 | read data and BIST muxes | read data drives only its capture flop; at most one BIST mux per macro input | both pass at both levels on the routed databases | 36, 42 |
 | cells | 24,000 per partition, 17,000 top (corrected from 22,000 and 14,000) | 24,076 and 17,067 logic cells after synthesis | S26, S27 |
 | mutants | 26 of 30, 14 of 20 control | top's own bench alone 30 of 30, 19 of 20; partition passes at sign-off | S33, S32 |
-| coverage | 90% of lines and branches | top 100% and 99.2% by its own bench (99.7% in S27); partition 100% and 100% | S33, S32 |
+| coverage | 90% of lines and branches | top 100% of lines and 99.7% of branches (393 of 394) with the directed bench, 99.2% of branches (391 of 394) by its own bench alone, which binds at a release; partition 100% and 100% | S27, S36, S38, S32 |
 | sign-off | SIGNOFF PASS at both levels | partition OPEN: 25 checks pass, routing and drc (one M4 spacing) and slack open; top (S33, every check run): 21 checks pass, among them bench, gatesim 24 of 24, coverage, mutants, lvs, structure, crossings, power, electrical, sdc and exceptions; slack (setup), ir, routing (one M6 short) and levels (the partition is OPEN) open; equiv, rtl, drc and clocks failed only on pending rows that nothing failed under any more, and equiv, rtl and clocks pass alone with those rows gone (S35); record had no row yet. The full run again with `--record` and those rows removed (S36): SIGNOFF OPEN, 25 checks pass; open: slack, ir, routing, levels | S32, S33, S35, S36 |
 
 Outlines: the partition is 197.10 x 173.34 um (34,165 um2, core 33,766
@@ -81,8 +81,6 @@ Open, each with its figure in `signoff/pending`:
   five hours of layout before the sign-off, has not been made;
 - the top's drc ran the deck on 370 of the die's 1,849 windows, the sample
   that the command draws; the other windows were not checked.
-- the top's branch coverage read 99.2% in S33 and S36 and 99.7% in S27, on
-  the same RTL and bench; the cause has not been looked into.
 
 ## Layout of the repository
 
