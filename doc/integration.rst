@@ -1,151 +1,367 @@
 Iridium-BTB integration notes
 =============================
 
-Iridium-BTB is delivered as one hardened block, ``iridium_btb``, that contains
-four placed copies of the hardened partition ``btb_bank``. The chip sees only
-the top level. The partition views are delivered as well, because the top's
-flat timing and the partition port budgets are derived from them. The port
-behaviour is specified in the Iridium-BTB interface, and the design in the
-Iridium-BTB specification.
+Iridium-BTB is delivered to the core as one hardened block, ``iridium_btb``,
+which holds four placed copies of the hardened partition ``btb_bank``, two
+``fakeram7_256x34`` region tables and the top's own logic. The core sees only
+the top level. Port behaviour is given in the Iridium-BTB interface and the
+design in the Iridium-BTB specification.
 
-Delivered views
----------------
+Figures below come from the routed top of run 42 (after its ECO repair, on
+the routed partition of run 36) and from its last full sign-off run, S36.
+Partition figures come from the partition's sign-off S32. Run and sign-off
+numbers are those of the table of runs. The block is not signed off, and
+several flow changes made since run 42 have not been built yet (section What
+is not signed off), so each figure holds for the run it names.
 
-Every view below is built by the project's Makefile from a clean checkout.
-None has been built and signed off yet, so the table gives what will be
-delivered, not its figures.
-
-=================  ====================================  ====================================
-view               ``iridium_btb``                       ``btb_bank``
-=================  ====================================  ====================================
-GDS                routed block, partitions included     routed partition
-LEF                abstract with pins and obstructions   abstract used by the top
-Liberty            SS and FF                             SS and FF
-netlist            Verilog, partitions as instances      Verilog
-SPEF               per corner, top level                 per corner
-SDC                modes func, mbist and shift           modes func, mbist and shift
-=================  ====================================  ====================================
-
-The SRAM macros have typical-only timing views, so both Liberty corners
-derate them by 10%, and figures that rest on them are estimates. Insertion
-delay, port timing, power and the IR figures of the routed block are to be
-completed from the sign-off runs.
-
-Clock and resets
+Outline and pins
 ----------------
 
-``clk`` is the only clock, 1.0 GHz in functional and MBIST use and 100 MHz
-in scan shift. It must enter at the south-west corner of the block, from the
-core's clock spine. The block's own tree takes up to 595 ps of insertion
-with at most 100 ps of skew across both levels. The measured insertion at
-the port registers, which the chip needs to balance its fetch and
-branch-resolution registers against the block, is to be completed.
+The die of run 42 is 429.624 x 425.790 um, and the standard-cell rows start
+0.54 um inside each edge. Signal pins sit on the die edge, on M4 and M6 on the
+east edge and on M5 and M7 on the north and south edges. The west edge has no
+pins. The regions are fixed by the floorplan, and the pin placer chooses the
+positions inside them, so the positions below are run 42's and move between
+builds. ``clk`` and ``rst_n`` are placed at fixed points and do not move.
+
+======  ==============================================  =====  ==============  ======================
+edge    ports                                           pins   layers          position (um)
+======  ==============================================  =====  ==============  ======================
+north   ``lkp0_*``, ``lkp1_*`` (fetch lookups)          104    M5 82, M7 22    x 196.37 to 286.67
+north   ``pred0_*``, ``pred1_*`` (predictions)          104    M5 103, M7 1    x 139.88 to 289.74
+east    ``upd_*`` (branch resolution)                   103    M4 86, M6 17    y 335.82 to 418.00
+south   ``clk``                                         1      M5              x 4.00
+south   ``rst_n``                                       1      M5              x 7.98
+south   ``axi_*``, ``axi_aresetn``, ``aclken``          100    M5 49, M7 51    x 20.08 to 274.38
+south   ``scan_*``, ``test_mode``                       18     M5 16, M7 2     x 115.22 to 225.13
+south   ``mbist_*``                                     4      M5              x 212.56 to 227.53
+======  ==============================================  =====  ==============  ======================
+
+The 435 signal pins use the following shapes and pitches. The pitch is the
+closest spacing between two pins on one layer, which is every second routing
+track.
+
+=====  ====================  ==============  ===========
+layer  shape (um)            pitch (um)      edges
+=====  ====================  ==============  ===========
+M4     0.084 x 0.024         0.096           east
+M5     0.024 x 0.084         0.096           north, south
+M6     0.069 x 0.032         0.128           east
+M7     0.032 x 0.069         0.128           north, south
+=====  ====================  ==============  ===========
+
+``clk`` and ``rst_n`` are 0.024 x 0.200 um on M5. All pin figures are read
+from the DEF of run 42.
+
+Clock
+-----
+
+``clk`` is the only clock. It runs at 1.0 GHz in functional and MBIST use
+and at 100 MHz in scan shift. Its pin is on the south edge, 4.0 um from the
+south-west corner, and it drives one ``BUFx12f_ASAP7_75t_SL``, the first of
+the block's own clock trunk. The pin's load is 2.90 fF at SS, wire included
+(S36).
+
+The port budgets count from the mean clock arrival at the block's
+registers, so that mean is the insertion the core's tree balances the block
+to. In other words, the core treats the ``clk`` pin as a clock sink with the
+insertion of the table below. The figure differs by corner, so the balance
+is checked at each corner the core signs off.
+
+======  ====================  ====================  ===========  ======================
+corner  mean arrival (ps)     top registers (ps)    spread (ps)  latest port register
+======  ====================  ====================  ===========  ======================
+SS      501.1                 478.7 to 541.8        63.1         541.8 ps
+TT      406.5                 not yet measured                   445.3 ps
+FF      358.1                 336.9 to 395.8        58.9         395.8 ps
+======  ====================  ====================  ===========  ======================
+
+The mean arrivals and the port registers are from S36, and the ranges of the
+top's 3,111 registers from the final stage of run 42, on the same parasitics.
+The registers on port paths lie within 40.7 ps of the mean at SS (S36), where
+sign-off allows 50 ps. The clock slew at the registers is at most 53.9 ps at
+TT (S36), against a limit of 60 ps.
+
+Across both levels, with each level's extracted parasitics at SS, the latest
+sink is clocked 551.6 ps after the pin and the skew over every register and
+SRAM clock of the block is 84.8 ps (run 42, clock-tree check of S33). The
+limits are 595 ps and 100 ps.
 
 The AXI4-Lite bus runs at 500 MHz, divided from ``clk`` outside the block.
-The divider must also drive ``aclken`` high in exactly the ``clk`` cycle that
-ends on each bus clock edge, because the block's AXI4-Lite registers load
-only then and the ``axi_*`` paths are timed as two-cycle paths on that
-assumption. A wrong phase breaks every bus transfer without showing up in
+The divider must drive ``aclken`` high in exactly the ``clk`` cycle that ends
+on each bus clock edge, because the block's AXI4-Lite registers load only
+then and the ``axi_*`` paths are timed as two-cycle paths on that
+assumption. A wrong phase breaks every bus transfer and does not show in
 timing.
 
-``rst_n`` and ``axi_aresetn`` are active low and timed as ordinary
-synchronous inputs of ``clk``, so the chip must assert and deassert both on
-``clk`` edges within their input budgets (Iridium-BTB specification, section
-Port budgets). Either can be used alone. After ``rst_n`` the
-block zeroes its SRAMs, and the ready outputs rise 260 cycles after the
-first edge that samples ``rst_n`` high.
+Port budgets
+------------
 
-Pins
-----
+Each budget is the external part of the cycle, on the core's side of the
+pin. The committed constraints set it against the block's register clock
+with ``at_mean_arrival`` from the sign-off's SDC library, which references
+every budget to the register whose clock arrival is nearest the mean at each
+corner (in S36 at SS, ``u_update_queue.tag[6]`` at 501.1 ps). A core register
+clocked at that mean therefore sees the budgets as written. Every minimum
+delay is 0 ps, every input is driven by a ``BUFx4_ASAP7_75t_R`` and every
+output drives 5 fF.
 
-=========================================================  ====================
-ports                                                      edge
-=========================================================  ====================
-``clk``, ``rst_n``                                         south-west corner
-``lkpN_*``, ``predN_*`` (fetch)                            north
-``upd_*`` (branch resolution)                              east
-``axi_*``, ``axi_aresetn``, ``aclken``                     south
-``scan_*``, ``test_mode``, ``mbist_*``                     south
-=========================================================  ====================
+=========================================================  ==========  ==========  =======================
+ports                                                      input       output      modes
+=========================================================  ==========  ==========  =======================
+``lkpN_valid``, ``lkpN_addr``, ``lkpN_thread``             400 ps                  func, mbist
+``lkpN_ready``                                                         450 ps      func, mbist
+``predN_*``                                                            450 ps      func, mbist
+``upd_*`` inputs                                           550 ps                  func, mbist
+``upd_ready``                                                          450 ps      func, mbist
+``axi_*`` and ``axi_aresetn``                              900 ps      900 ps      func, mbist, two cycles
+``aclken``, ``rst_n``, ``mbist_en``, ``mbist_start``       400 ps                  func, mbist
+``mbist_done``, ``mbist_fail``                                         450 ps      func, mbist
+``scan_in``, ``scan_out``                                  4 ns        4 ns        shift
+=========================================================  ==========  ==========  =======================
 
-Pin coordinates and layers come from the top's LEF and are to be completed
-when the top is placed.
+At the ports S36 reads a setup miss of 1.3 ps on ``lkp1_ready`` at SS, an
+input hold slack of 1.5 ps at FF (``upd_target[4]`` into the region filter)
+and an output hold slack of 59.1 ps at FF (``axi_bresp[1]``).
+
+Fetch and branch resolution
+---------------------------
+
+Fetch offers lookups on ``lkpN_valid`` and holds each request until
+``lkpN_ready`` is high. Ready can be low for a cycle when both ports want one
+bank or a lookup issues into a released write slot, and for longer during
+reset, the zeroing sweep and MBIST. The prediction comes back on ``predN_*``
+with ``predN_valid`` high for exactly one cycle, in request order for each
+port. There is no backpressure, so fetch must take it in that cycle. Without
+contention fetch samples it at E7, seven cycles after acceptance. Only
+``predN_hit`` says whether the target can be used, because a hit whose
+region word is faulty keeps its target with ``predN_hit`` low.
+
+Branch resolution sends each resolved branch on ``upd_*`` with a valid and
+ready handshake. ``upd_ready`` comes from a register and falls when the
+eight-entry queue is full. ``upd_correct`` may be high only when the branch
+was predicted by a hit with the target now resolved, because it sets the
+entry's useful bit and counts toward the thread's quota. An update reaches
+the tables some cycles after acceptance, and neither side may depend on when
+a lookup first sees it. Updates to one bank are applied in acceptance order.
+
+Base masks, floors, window length, k and threshold are staged and take
+effect only when ``CTRL.apply`` is written. A set that fails the check
+leaves everything unchanged and sets ``STATUS.apply_error``, so software
+reads ``STATUS`` after an apply. The defaults give each thread four ways with
+a floor of one, with quota control and isolation off.
 
 Power
 -----
 
-The block's supply pins are on M9, where the chip's bump array feeds the
-top's M8 and M9 mesh. The static drop limit is 2% per rail from the bump
-sites to every cell and macro, split as 1.0% at the top and 1.0% inside each
-partition, so the drop in the chip's package and bumps is outside it. The
-analysis takes 2.0 mW per ``fakeram7_64x256`` and 1.0 mW per
-``fakeram7_256x34`` macro, and standard-cell power from the sustained
-workload. The measured drop and power are to be completed.
+The block has one supply pair. Its pins are vertical M9 stripes over the
+whole height of the die, and the core's bump array connects to them from
+above. The block's grid is complete below M9, so the core connects to
+nothing else. Pins and grid are as built in run 42.
 
-Scan
-----
+=====  =====  ======  ======  =====================================  ================
+net    layer  shapes  width   x of the centres                       y
+=====  =====  ======  ======  =====================================  ================
+VDD    M9     20      1.6 um  4.54 to 414.94 um, every 21.6 um       0.53 to 425.26 um
+VSS    M9     20      1.6 um  2.54 to 412.94 um, every 21.6 um       0.53 to 425.26 um
+=====  =====  ======  ======  =====================================  ================
 
-There are eight scan chains, shifted with ``scan_en`` and ``test_mode`` high
-at 100 MHz, with 4 ns input and output budgets. Chain i runs from
-``scan_in[i]`` through the top's segment i and then chain i of ``u_bank0``,
-``u_bank1``, ``u_bank2`` and ``u_bank3`` to ``scan_out[i]``. Each partition
-chain ends in a lockup latch. The scan flops have inverting outputs, so a
-chain with an odd number of flops returns its data inverted. Chain lengths
-and the scan description for the chip's pattern generation are to be
-completed after scan insertion.
+Below the pins the top has rails on M1 and M2, straps on M5 and M6 every
+5.4 um in the bands, spine and strips, M5 straps over the region tables' M4
+supply pins, M7 straps every 10.8 um down to the partitions' M6 pins, and a
+mesh on M8 and M9 every 21.6 um. Each partition has its own rails on M1 and
+M2, straps on M5 and M6, and 32 supply pin shapes per net on M6 (S32).
 
-``test_mode`` opens every clock gate. It must be low in functional use.
+The static drop limit is 2% per rail, measured from the M9 pins with each
+pin held at the supply along its whole length. The drop in the core's grid,
+bumps and package is outside it. Inside the block the limit is shared
+between the levels, because their drops add.
+
+=====================================  ==========  ==============  ===============  =======  ===============
+level                                  power       current, 0.7 V  drop, VDD / VSS  share    run
+=====================================  ==========  ==============  ===============  =======  ===============
+``btb_bank``, each copy                48.4 mW     about 69 mA     0.39% / 0.43%    0.6%     S32, run 36
+``iridium_btb``, partitions included   209.9 mW    about 300 mA    2.11% / 2.04%    1.4%     S36, run 42
+=====================================  ==========  ==============  ===============  =======  ===============
+
+Power is the workload bench run's activity at TT. The top's drop is highest
+at the two east partitions, at (319.25, 290.77) um on VDD and (319.25,
+105.30) um on VSS, and S36 judged it against the 1.0% share that held before
+the split was moved to 1.4%. The analysis takes 2.0 mW per
+``fakeram7_64x256`` and 1.0 mW per ``fakeram7_256x34``, so the power and
+drop figures are estimates.
+
+Keep-outs and routing layers
+----------------------------
+
+The top routes signals on M2 to M7, and the partitions route up to M6. M1
+and M2 carry the cell rails, M5 to M7 carry supply straps, and M8 and M9
+carry the supply mesh. The block therefore uses every layer from M1 to M9
+over its whole outline, and the core routes no wire across it. Each signal
+pin is reached from outside the outline on the pin's own layer.
+
+Resets
+------
+
+Both resets are synchronous and active low, because ASAP7's scan flops have
+no asynchronous reset. ``rst_n`` is sampled at every ``clk`` edge and
+``axi_aresetn`` only at bus edges (``aclken`` high), and both are timed as
+ordinary inputs within their budgets. Each works alone, and the other side
+keeps running through it. At power-up both must be applied, since neither
+covers the other's state and the SRAM contents are unknown until the
+zeroing sweep after ``rst_n``.
+
+``rst_n`` resets the core: the banks, the update queue, the arbiter, the
+recent-region filter, the region allocator, the quota controller, the MBIST
+controller and the counters under them. One edge e that samples it low is
+enough. ``lkpN_ready`` and ``upd_ready`` are low from the cycle after e, and
+the core takes its reset state at edge e+1, when lookups and updates in
+flight are lost without a prediction. From R, the first edge that samples
+``rst_n`` high again, the block writes zero into every word of all 34
+macros, and ``lkpN_ready`` and ``upd_ready`` rise in the cycle after edge
+R+260. A lookup or update offered in the first cycle after the reset is held
+by ready low until then. ``STATUS.core_ready`` is set when the sweep ends.
+The AXI4-Lite port works throughout, although a read in the cycle after e+1
+may still return a core value from before the reset.
+The reset check on the ECO netlists of run 42 shows the ports opening in the
+cycle after R+260, with no control output unknown in 287 edges (S33).
+
+``axi_aresetn`` resets the AXI4-Lite interface, the configuration registers
+and the MBIST result registers. At every bus edge n that samples it low the
+configuration registers take their defaults, and at edge n+1 the quota
+controller applies them as an apply would. A transfer offered at an edge
+that samples it low is discarded, and a transfer offered at a bus edge that
+samples it high is taken as usual. Lookups and updates go on through it.
+
+The bench's resets run covers each reset alone, in mid-traffic, and an
+access in the first cycle after each (bench 15 of 15 in S36).
 
 MBIST
 -----
 
-The chip's test controller runs the memory test as follows:
+The chip's test controller runs the memory test over the ``mbist_*`` pins and
+reads the result over AXI4-Lite.
 
-#. Raise ``mbist_en``. The block stops accepting lookups and updates, and
-   finishes those already accepted.
-#. Raise ``mbist_start``. The march waits until the block has been idle for
-   eight cycles, so it can be raised together with ``mbist_en``.
-#. Wait for ``mbist_done``, 2,565 cycles after the march starts.
-   ``mbist_fail`` shows whether any macro failed, and ``MBIST_FAIL`` and
-   ``MBIST_STATUS`` over AXI4-Lite say which.
-#. Drop ``mbist_start`` and then ``mbist_en``. The block resets its core,
-   zeroes its SRAMs and raises its ready outputs 260 cycles later.
+#. Raise ``mbist_en``. ``lkpN_ready`` and ``upd_ready`` fall from the cycle
+   after the first edge that samples it high. Lookups already accepted
+   finish, and queued updates and pending repairs drain.
+#. Raise ``mbist_start``. The march starts at the first edge S that samples
+   it high once the block has been idle for eight edges, so it can be
+   raised together with ``mbist_en``. The result registers are cleared at S.
+#. Wait for ``mbist_done``, which rises in the cycle after edge S+2,565
+   together with ``mbist_fail`` when any macro failed.
+#. Read ``MBIST_STATUS`` and ``MBIST_FAIL``. They keep their values until the
+   next march start or ``axi_aresetn``, so they may be read before or after
+   the next step.
+#. Drop ``mbist_start`` and ``mbist_en``. At F, the first edge that samples
+   ``mbist_en`` low, ``mbist_done`` and ``mbist_fail`` fall. At F+1 the core
+   is reset as by ``rst_n``, the result registers excepted, and the zeroing
+   sweep runs. The ports open in the cycle after edge F+260.
 
-The result registers keep their values until the next march or
-``axi_aresetn``. Dropping ``mbist_en`` early abandons the march without
-results, and the block still restarts empty.
+Only one march runs in each period of ``mbist_en`` high. Dropping
+``mbist_en`` before ``mbist_done`` abandons the march without results, and
+the block still restarts empty.
 
-What the block expects of fetch
--------------------------------
+=======  ================  ========================================================
+offset   register          fields
+=======  ================  ========================================================
+0x08     ``STATUS``        1 core_ready, set when the zeroing sweep ends
+0x40     ``MBIST_FAIL``    bank b macro (h, q) failed at bit 8b + 4h + q
+0x44     ``MBIST_STATUS``  0 done, 1 fail, 2 region table 0 failed, 3 region table 1 failed
+=======  ================  ========================================================
 
-Fetch offers lookups on ``lkpN_valid`` and must hold the request until
-``lkpN_ready`` is high. Ready can be low for a cycle when both ports want one
-bank, and for longer during reset, the zeroing sweep and MBIST. The
-prediction comes back on ``predN_*`` with ``predN_valid`` high for exactly
-one cycle, in request order for each port, and fetch must take it in that
-cycle because there is no backpressure. Fetch samples it at E7, seven
-cycles after acceptance when there was no contention, and its input path
-from the pin has 450 ps. Only ``predN_hit`` says whether the target can be
-used, because a hit whose region word is faulty keeps its target with
-``predN_hit`` low.
+On the ECO netlists of run 42 the march on good macros reads ``mbist_done``
+2,566 edges after its start edge, with ``MBIST_FAIL`` 0x00000000 and
+``MBIST_STATUS`` 0x00000001. A stuck bit planted in
+``u_bank1.u_ram_h1_q2`` reads ``MBIST_FAIL`` 0x00004000 and ``MBIST_STATUS``
+0x00000003 (S33). The bench measures 2,566 cycles against a limit of 4,000
+(S36).
 
-What the block expects of branch resolution
--------------------------------------------
+Scan
+----
 
-Branch resolution sends each resolved branch on ``upd_*`` with a valid and
-ready handshake. ``upd_ready`` comes from a register and falls when the
-eight-entry queue is full. ``upd_correct`` must be high only when the branch
-was predicted by a hit with the target now resolved, because it sets the
-entry's useful bit and counts toward the thread's quota. An update reaches
-the tables some cycles after acceptance, and neither fetch nor branch
-resolution may depend on when a lookup first sees it. Updates to one bank are
-applied in the order they were accepted.
+Scan is full, with eight chains. Chain i runs from ``scan_in[i]`` through
+the top's segment i and then chain i of ``u_bank0``, ``u_bank1``, ``u_bank2``
+and ``u_bank3`` to ``scan_out[i]``. Every flop is an ``SDFHx*`` scan flop,
+whose output inverts, so a chain with an odd number of flops returns its
+data inverted. Lengths below are from the scan shift simulation on the ECO
+netlists of run 42 and the partition of run 36 (S33).
 
-Register programming
---------------------
+=====  ===========  ==============  =====  ===============
+chain  top segment  each partition  total  ``scan_out``
+=====  ===========  ==============  =====  ===============
+0      388          697             3,176  as shifted in
+1      389          698             3,181  inverted
+2      389          697             3,177  inverted
+3      389          698             3,181  inverted
+4      389          697             3,177  inverted
+5      389          698             3,181  inverted
+6      389          698             3,181  inverted
+7      389          698             3,181  inverted
+=====  ===========  ==============  =====  ===============
 
-Base masks, floors, window length, k and threshold are staged and take
-effect only when ``CTRL.apply`` is written. A set that fails the check leaves
-everything unchanged and sets ``STATUS.apply_error``, so software should read
-``STATUS`` after an apply. The defaults give each thread four ways with a
-floor of one, quota control off and isolation off.
+Each partition chain ends in a ``DLLx1`` lockup latch beside its
+``scan_out`` pin, so every block chain holds four latches and the top
+segments none. The latches do not invert. The last one, in ``u_bank3``,
+drives ``scan_out[i]`` through a gate with ``scan_en``, so ``scan_out`` is
+low whenever ``scan_en`` is low. In shift it changes after the falling edge
+of ``clk``, and shift timing passes at every corner (S36).
+
+Shift runs with ``scan_en`` and ``test_mode`` high and ``clk`` at 10 ns.
+``test_mode`` opens every clock gate and must be low in functional use.
+Both pins are constants in every sign-off mode, so their own switching is
+not timed. They must change only between patterns and settle before the
+next ``clk`` edge, and the time they take to reach all their loads is not
+yet measured. Capture with ``scan_en`` low and ``test_mode`` high is not one
+of the sign-off modes, so its timing is not checked. No scan description for
+the chip's pattern generation is delivered yet.
+
+Hand-off views
+--------------
+
+``make views`` is the target that builds the hand-off views. It writes each
+level's set under ``build/<level>/views``. The partition's set is delivered
+as well, because the top's flat timing and the partition port budgets are
+derived from it. The layouts that the views come from are rebuilt by the
+flow targets of each level (``make final-btb_bank`` and ``make
+final-iridium_btb``, the top on the partition's abstract).
+
+==========  ===========================================================  ====================  ====================================
+view        contents                                                     corners or modes      in run 42
+==========  ===========================================================  ====================  ====================================
+GDS         routed block with the partitions' layouts                                          written by the final stage
+LEF         abstract with pins and obstructions                                                not yet built for the top
+Liberty     timing model of the block                                    SS, TT, FF            not yet built for the top
+netlist     Verilog, partitions as instances, without taps and fill                            written by the final stage
+SPEF        extracted parasitics                                         SS, TT, FF            SS and FF written by the final stage
+SDC         constraints of one mode                                      func, mbist, shift    one file, its mode set when read
+manifest    the files of the set                                                               not yet built
+==========  ===========================================================  ====================  ====================================
+
+The corners are SS at 0.63 V and 100 C, TT at 0.70 V and 25 C and FF at 0.77 V
+and 0 C. ASAP7 has one set of extraction rules, so every corner's SPEF holds
+the same RC. The kit has no GDS for the SRAM macros, which stay empty cells
+in the GDS. The partition's LEF, Liberty per corner, GDS, netlist and SPEF
+of run 36 are in its abstract, on which the top of run 42 was built. The
+SRAMs' timing views are typical only, so every corner derates
+them by 10%, and timing that rests on them is an estimate.
+
+What is not signed off
+----------------------
+
+The block is not signed off. The Iridium-BTB readme, section What is closed
+and what is open, gives the current status, and the sign-off's pending list
+gives each open item with its figure. The last full runs (S36 for the top on
+run 42, S32 for the partition on run 36) are both OPEN, on setup at the
+partition's request interface, the top's static drop, one routing marker at
+a partition's edge and the partition's own open items.
+
+The flow has changed since run 42 in ways that move figures given here. The
+partition's core is 14 rows lower, which lowers the die. The top has routing
+blockages on the tracks beside the partitions' edges and repeaters planned
+along the spine. The drop shares are 0.6% and 1.4%. None of these has been
+built or signed off, so the outline, pin positions, clock arrivals, chain
+lengths, power and drop above hold for run 42 only, and the next build's
+figures are not yet measured. The top's LEF, Liberty and TT SPEF and the
+manifest have not been built, and a rebuild of both levels from a clean
+checkout has not been made.
