@@ -184,10 +184,19 @@ $(BLOCK_VIEWS)/btb_bank.lef: $(BUILD)/btb_bank/$(ABSTRACT_STAGE).odb $(call sums
 .PHONY: abstract-btb_bank
 abstract-btb_bank: $(BLOCK_VIEWS)/btb_bank.lef
 
-# partition port budgets from the top's placed timing
-$(BUILD)/iridium_btb/reports/budgets.rpt: $(BUILD)/iridium_btb/place.odb $(FLOW_DIR)/iridium_btb/budgets.tcl
+# the partition's port allowances, one corner a session
+ALLOWANCES := $(BUILD)/btb_bank/reports/allowance_SS.tsv $(BUILD)/btb_bank/reports/allowance_FF.tsv
+$(BUILD)/btb_bank/reports/allowance_%.tsv: $(BUILD)/btb_bank/final/btb_bank.gds $(FLOW_DIR)/btb_bank/allowance.tcl
+	DESIGN=btb_bank BUILD_DIR=$(BUILD)/btb_bank SDC=$(SDC_btb_bank) FLOW_CORNERS=$* \
+	FLOW_THREADS=$(FLOW_THREADS) FLOW_HOME=$(FLOW_HOME) \
+	$(OPENROAD) -no_init -no_splash -exit $(FLOW_DIR)/btb_bank/allowance.tcl > $(BUILD)/btb_bank/logs/allowance_$*.log 2>&1 \
+	  || { tail -20 $(BUILD)/btb_bank/logs/allowance_$*.log; exit 1; }
+
+# partition port budgets from both levels' timing
+$(BUILD)/iridium_btb/reports/budgets.rpt: $(BUILD)/iridium_btb/place.odb $(FLOW_DIR)/iridium_btb/budgets.tcl $(ALLOWANCES)
 	DESIGN=iridium_btb BUILD_DIR=$(BUILD)/iridium_btb SDC=$(SDC_iridium_btb) BLOCK_VIEWS=$(BLOCK_VIEWS) \
 	FLOW_THREADS=$(FLOW_THREADS) FLOW_HOME=$(FLOW_HOME) BUDGET_STAGE=place FLOW_CORNERS="SS FF" \
+	ALLOWANCE_SS=$(word 1,$(ALLOWANCES)) ALLOWANCE_FF=$(word 2,$(ALLOWANCES)) \
 	$(OPENROAD) -no_init -no_splash -exit $(FLOW_DIR)/iridium_btb/budgets.tcl > $(BUILD)/iridium_btb/logs/budgets.log 2>&1 \
 	  || { tail -20 $(BUILD)/iridium_btb/logs/budgets.log; exit 1; }
 

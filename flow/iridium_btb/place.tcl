@@ -37,6 +37,7 @@ set spine_low [expr {[$south yMin] / double([$block getDbUnitsPerMicron]) + 1.0}
 set spine_high [expr {[$west yMax] / double([$block getDbUnitsPerMicron]) - 1.0}]
 set repeaters [plan_spine_repeaters $bank_pattern $repeater_skip_pins $spine_x $spine_low $spine_high \
   $repeater_spacing $repeater_cell]
+global_connect
 foreach inst $repeaters {
   $inst setDoNotTouch 1
 }
