@@ -23,29 +23,38 @@ step() {
   echo "$name: $(cat "$logs/$name.result") s"
 }
 
-# layout
-step partition-gds $make final-btb_bank FLOW_THREADS="$threads"
-step partition-views $make abstract-btb_bank ABSTRACT_STAGE=eco FLOW_THREADS="$threads"
-step top-gds $make final-iridium_btb ABSTRACT_STAGE=eco FLOW_THREADS="$threads"
-
-# Sign-off, partition first, since the top's levels check reads the
-# partition's run; beside it the project's own checks, which read only the
-# built layouts. The simulations are single threaded.
+# layout and sign-off
+# The partition is built alone on most of the machine. Its sign-off then runs
+# beside the top's layout, and the top's sign-off, which reads the
+# partition's run for its levels check, follows the top's layout. Each
+# level's thread count is pinned, since the router's result depends on it.
 # SIGNOFF_LEVELS names the levels whose sign-off runs (default both); a
-# level left out keeps its last run, which the top's levels check reads.
+# level left out keeps its last run.
+partition_threads=${PARTITION_THREADS:-14}
 signoff_jobs=${SIGNOFF_THREADS:-6}
+top_signoff_jobs=${TOP_SIGNOFF_THREADS:-10}
 levels=${SIGNOFF_LEVELS:-btb_bank iridium_btb}
+step partition-gds $make final-btb_bank FLOW_THREADS="$partition_threads"
+step partition-views $make abstract-btb_bank ABSTRACT_STAGE=eco FLOW_THREADS="$partition_threads"
+if [[ " $levels " == *" btb_bank "* ]]; then
+  step partition-signoff signoff run signoff/btb_bank.toml -j "$signoff_jobs" &
+  partition_signoff=$!
+fi
+step structure-partition $make check-structure-btb_bank STRUCTURE_STAGE=eco
+step top-gds $make final-iridium_btb ABSTRACT_STAGE=eco FLOW_THREADS="$threads"
+[ -n "${partition_signoff:-}" ] && wait "$partition_signoff"
+for level in $levels; do
+  case $level in
+    btb_bank|iridium_btb) ;;
+    *) echo "unknown level $level" > "$logs/levels.log"; echo "FAILED 0" > "$logs/levels.result" ;;
+  esac
+done
+if [[ " $levels " == *" iridium_btb "* ]]; then
+  step top-signoff signoff run signoff/iridium_btb.toml -j "$top_signoff_jobs" &
+fi
+
+# the project's own checks on the built layouts; the simulations are single threaded
 {
-  for level in $levels; do
-    case $level in
-      btb_bank) step partition-signoff signoff run signoff/btb_bank.toml -j "$signoff_jobs" ;;
-      iridium_btb) step top-signoff signoff run signoff/iridium_btb.toml -j "$signoff_jobs" ;;
-      *) echo "unknown level $level" > "$logs/levels.log"; echo "FAILED 0" > "$logs/levels.result" ;;
-    esac
-  done
-} &
-{
-  step structure-partition $make check-structure-btb_bank STRUCTURE_STAGE=eco
   step structure-top $make check-structure-iridium_btb STRUCTURE_STAGE=eco
   step clock-tree $make clock-tree CLOCK_TREE_BANK=build/btb_bank/eco.odb CLOCK_TREE_TOP=build/iridium_btb/eco.odb \
     CLOCK_TREE_BANK_SPEF=build/btb_bank/final/btb_bank_SS.spef CLOCK_TREE_TOP_SPEF=build/iridium_btb/final/iridium_btb_SS.spef
