@@ -21,8 +21,10 @@ source $flow_dir/lib/load.tcl
 source $flow_dir/lib/report.tcl
 
 # settings of this step
-# hold margin at FF, which covers the port-budget pin's choice at sign-off
-set eco_hold_margin_ps 5
+# Hold margin at FF. It covers the port-budget register's choice at sign-off,
+# and flat timing, whose mean arrival counts the partitions' registers too:
+# with 5 ps an update input read -0.3 ps in shift there (S33).
+set eco_hold_margin_ps 10
 # Clock pins' slew limit is 60 ps at TT; at SS the slews read 15% higher
 # (69.9 ps at SS against 60.7 ps at TT on the top's worst leaf, run 41).
 set eco_clock_slew_ss_ps 64
