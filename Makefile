@@ -8,6 +8,7 @@ SIGNOFF ?= signoff
 all: place-iridium_btb
 
 include flow/flow.mk
+include flow/views.mk
 
 # Verilator lint of the RTL, with the kit cells' behavioural models
 lint:

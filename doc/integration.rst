@@ -11,23 +11,34 @@ Iridium-BTB specification.
 Delivered views
 ---------------
 
-Every view below is built by the project's Makefile from a clean checkout.
-None has been built and signed off yet, so the table gives what will be
-delivered, not its figures.
+Every view below is built by ``make views`` from a level's final database
+into ``build/<level>/views``, and each is opened once in the tool that reads
+it before the set is released. A manifest in the same folder gives each
+file's size and SHA-256, the commit and the database it was built from.
 
-=================  ====================================  ====================================
-view               ``iridium_btb``                       ``btb_bank``
-=================  ====================================  ====================================
-GDS                routed block, partitions included     routed partition
-LEF                abstract with pins and obstructions   abstract used by the top
-Liberty            SS and FF                             SS and FF
-netlist            Verilog, partitions as instances      Verilog
-SPEF               per corner, top level                 per corner
-SDC                modes func, mbist and shift           modes func, mbist and shift
-=================  ====================================  ====================================
+=================  ======================================  ======================================
+view               ``iridium_btb``                         ``btb_bank``
+=================  ======================================  ======================================
+GDS                routed block, partitions included       routed partition
+LEF                abstract, supply pins on M9             abstract used by the top, supplies on M6
+Liberty            SS, TT and FF                           SS, TT and FF
+netlist            Verilog, partitions as instances        Verilog
+LVS netlist        with supplies, taps and fill            with supplies, taps and fill
+SPEF               SS, TT and FF, top level                SS, TT and FF
+SDC                modes func, mbist and shift, by corner  modes func, mbist and shift, by corner
+=================  ======================================  ======================================
 
-The SRAM macros have typical-only timing views, so both Liberty corners
-derate them by 10%, and figures that rest on them are estimates. Insertion
+The SRAMs have no layout in the kit and are empty cells in both GDS files,
+to be replaced by the memory supplier's layout. ASAP7 has one set of
+extraction rules, so the three SPEF files hold the same parasitics. Each SDC
+is the one that sign-off reads in its mode and corner. The port budgets count
+from the register nearest the mean clock arrival, and that register differs
+between corners. Each file states its units (ps and fF) with ``set_units``.
+The Liberty models come from the constraints of the flow's repair mode
+without driving cells, so that the arcs hold the block alone.
+
+The SRAM macros have typical-only timing views, so every Liberty corner
+derates them by 10%, and figures that rest on them are estimates. Insertion
 delay, port timing, power and the IR figures of the routed block are to be
 completed from the sign-off runs.
 
