@@ -319,32 +319,44 @@ the chip's pattern generation is delivered yet.
 Hand-off views
 --------------
 
-``make views`` is the target that builds the hand-off views. It writes each
-level's set under ``build/<level>/views``. The partition's set is delivered
-as well, because the top's flat timing and the partition port budgets are
-derived from it. The layouts that the views come from are rebuilt by the
-flow targets of each level (``make final-btb_bank`` and ``make
-final-iridium_btb``, the top on the partition's abstract).
+``make views`` builds each level's hand-off views from its final database
+into ``build/<level>/views``, after ``make final-btb_bank`` and ``make
+final-iridium_btb`` (the top on the partition's abstract). The partition's
+set is delivered as well, because the top's flat timing and the partition
+port budgets are derived from it. Each view is opened once in the tool that
+reads it, and a view that does not open stops the target (``make views-bad``
+shows it on a truncated LEF and a netlist with an unknown cell). A manifest
+in the same folder gives each file's size and SHA-256, the commit and the
+database it was built from.
 
-==========  ===========================================================  ====================  ====================================
-view        contents                                                     corners or modes      in run 42
-==========  ===========================================================  ====================  ====================================
-GDS         routed block with the partitions' layouts                                          written by the final stage
-LEF         abstract with pins and obstructions                                                not yet built for the top
-Liberty     timing model of the block                                    SS, TT, FF            not yet built for the top
-netlist     Verilog, partitions as instances, without taps and fill                            written by the final stage
-SPEF        extracted parasitics                                         SS, TT, FF            SS and FF written by the final stage
-SDC         constraints of one mode                                      func, mbist, shift    one file, its mode set when read
-manifest    the files of the set                                                               not yet built
-==========  ===========================================================  ====================  ====================================
+==========  ==============================================================  ==========================
+view        contents                                                        corners or modes
+==========  ==============================================================  ==========================
+GDS         routed block with the partitions' and cells' layouts
+LEF         abstract with pins and obstructions, supplies on M9 (top) or M6
+Liberty     timing model of the block, each corner in a session of its own  SS, TT, FF
+netlist     Verilog, partitions as instances, without taps and fill
+LVS netlist Verilog with supplies, taps and fill
+SPEF        extracted parasitics, the sign-off's extraction                  SS, TT, FF
+SDC         constraints as signed off, units set with ``set_units``         func, mbist, shift by corner
+manifest    the files of the set with sizes and checksums
+==========  ==============================================================  ==========================
 
 The corners are SS at 0.63 V and 100 C, TT at 0.70 V and 25 C and FF at 0.77 V
 and 0 C. ASAP7 has one set of extraction rules, so every corner's SPEF holds
 the same RC. The kit has no GDS for the SRAM macros, which stay empty cells
-in the GDS. The partition's LEF, Liberty per corner, GDS, netlist and SPEF
-of run 36 are in its abstract, on which the top of run 42 was built. The
-SRAMs' timing views are typical only, so every corner derates
-them by 10%, and timing that rests on them is an estimate.
+in the GDS, to be replaced by the memory supplier's layout. The SDC comes one
+per mode and corner because the register that the port budgets count from,
+the one nearest the mean clock arrival, differs between corners. The Liberty
+models come from the repair mode's constraints without driving cells, so
+that the arcs hold the block alone. The SRAMs' timing views are typical only,
+so every corner derates them by 10%, and timing that rests on them is an
+estimate.
+
+On the final databases of runs 36 and 42 the set took 29 minutes and came to
+353 MB for the partition and 545 MB for the top. Every view opened: 217
+partition pins on its east edge, 435 top pins (103 east, 208 north, 124
+south), and both GDS bounding boxes equal to the die.
 
 What is not signed off
 ----------------------
