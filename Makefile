@@ -100,4 +100,24 @@ flat-sta-placed: $(BUILD)/btb_bank/place.odb $(BUILD)/iridium_btb/place.odb
 	LOG_DIR=$(BUILD)/checks/flat_sta_placed FLOW_THREADS=$(CHECK_THREADS) FLOW_HOME=$(FLOW_HOME) \
 	$(STA) -no_init -no_splash -exit scripts/flat_sta.tcl
 
-.PHONY: clock-tree flat-sta flat-sta-placed
+# the partition's port budgets against the final top, at every pin of the four copies
+BUDGET_CHECK_SDC ?= $(SDC_btb_bank)
+BUDGET_CHECK_MODE ?= flow
+BUDGET_CHECK_DIR ?= $(BUILD)/checks/budgets
+check-budgets:
+	TOP_ODB=$(BUILD)/iridium_btb/final/iridium_btb.odb TOP_SPEF='$(BUILD)/iridium_btb/final/iridium_btb_{corner}.spef' \
+	BANK_ODB=$(BUILD)/btb_bank/final/btb_bank.odb BANK_SPEF='$(BUILD)/btb_bank/final/btb_bank_{corner}.spef' \
+	TOP_SDC=$(SDC_iridium_btb) BANK_SDC=$(BUDGET_CHECK_SDC) BUDGET_MODE=$(BUDGET_CHECK_MODE) BLOCK_VIEWS=$(BLOCK_VIEWS) \
+	OUT_DIR=$(BUDGET_CHECK_DIR) FLOW_THREADS=$(CHECK_THREADS) FLOW_HOME=$(FLOW_HOME) \
+	$(OPENROAD) -no_init -no_splash -exit scripts/check_budgets.tcl
+
+# must fail on a partition SDC with one budget too tight
+check-budgets-bad:
+	BUILD=$(BUILD) MAKE=$(MAKE) tests/cases/check_budgets_bad.sh
+
+# the specification's partition budget table, from the report of make budgets
+BUDGET_REPORT ?= $(BUILD)/iridium_btb/reports/budgets.rpt
+budget-table:
+	python3 scripts/budget_table.py $(BUDGET_REPORT) doc/spec.rst
+
+.PHONY: clock-tree flat-sta flat-sta-placed check-budgets check-budgets-bad budget-table
