@@ -49,10 +49,11 @@ def read_report(path):
         fields = line.split()
         if not fields or fields[0] == "group":
             continue
-        if fields[1] == "input" and len(fields) == 7:
+        # the last columns give the top's margins, which the table leaves out
+        if fields[1] == "input" and len(fields) == 9:
             low, high, hold_low, hold_high = map(float, fields[3:7])
             groups[fields[0]] = ("input", low, high, hold_low, hold_high)
-        elif fields[1] == "output" and len(fields) == 5:
+        elif fields[1] == "output" and len(fields) == 6:
             low, high = map(float, fields[3:5])
             groups[fields[0]] = ("output", low, high)
         else:
