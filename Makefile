@@ -45,6 +45,10 @@ netlist-sims-bad: $(BUILD)/btb_bank/place.odb $(BUILD)/iridium_btb/place.odb
 	BUILD=$(BUILD) tests/cases/reset_xcheck_bad.sh
 	BUILD=$(BUILD) tests/cases/mbist_netlist_bad.sh
 
+# the top's power stage must stop on partitions off its strap pitches
+power-axes-bad: $(BUILD)/iridium_btb/scan.odb
+	BUILD=$(BUILD) tests/cases/power_axes_bad.sh
+
 # The test command of the README, run by CI
 test:
 	scripts/ci_test.sh

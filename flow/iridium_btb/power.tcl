@@ -13,6 +13,32 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -power VDD -ground VSS
 
+# The static drop analysis draws a partition's current from the middle of
+# its M6 pins, so each M7 and M9 pair straddles the partitions' vertical axes.
+set block [ord::get_db_block]
+set core_x [ord::dbu_to_microns [[$block getCoreArea] xMin]]
+set axes {}
+foreach inst [$block getInsts] {
+  if {![string match $bank_pattern [$inst getName]]} continue
+  set box [$inst getBBox]
+  lappend axes [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+}
+set axes [lsort -real -unique $axes]
+if {[llength $axes] == 0} {
+  utl::error FLW 30 "no partition matches $bank_pattern"
+}
+foreach axis $axes {
+  foreach pitch [list $upper_strap_pitch $mesh_column_pitch] {
+    set steps [expr {([lindex $axes end] - $axis) / $pitch}]
+    if {abs($steps - round($steps)) > 1e-4} {
+      utl::error FLW 31 "partition axes at $axis and [lindex $axes end] um are [format %.3f $steps] pitches of $pitch um apart"
+    }
+  }
+}
+set axis [lindex $axes 0]
+set upper_strap_offset [expr {fmod($axis - (0.544 + 0.096) / 2 - $core_x, $upper_strap_pitch)}]
+set mesh_column_offset [expr {fmod($axis - (1.6 + 0.4) / 2 - $core_x, $mesh_column_pitch)}]
+
 # Cut pitches on V6 and V8: pdngen's default via arrays break the cut
 # spacing rules there (V6 cuts 34 nm apart against 45).
 define_pdn_grid -name core -pins M9
@@ -20,9 +46,9 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch $upper_strap_pitch -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch $mesh_pitch -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch $mesh_pitch -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch $upper_strap_pitch -offset $upper_strap_offset
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch $mesh_row_pitch -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch $mesh_column_pitch -offset $mesh_column_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -35,8 +35,15 @@ set scan_lockup 0
 
 # power grid
 set strap_pitch 5.4
-set upper_strap_pitch 10.8
-set mesh_pitch 21.6
+# The M7 straps and M9 columns repeat 20 and 10 times over the 208.9 um
+# between the west and east partitions' axes, so that the mirrored east
+# copies meet them as the west copies do. At 10.8 and 21.6 um the nearest M7
+# strap stood 3.9 um from an east copy's axis against 0.2 um from a west
+# copy's, and the east copies read 2.11% static drop against 1.33% (S36 on
+# run 42). M8 rows at 10.8 um halve the M7 run from the partitions' pins.
+set upper_strap_pitch 10.445
+set mesh_row_pitch 10.8
+set mesh_column_pitch 20.89
 
 # placement
 # Quota, bus registers and MBIST in the south band, fetch, arbiter, update
