@@ -50,7 +50,8 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch $upper_st
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch $mesh_row_pitch -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch $mesh_column_pitch -offset $mesh_column_offset
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
+# landings on the M3 and M4 tracks, as in the partition
+add_pdn_connect -grid core -layers {M2 M5} -ongrid {M3 M4}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
