@@ -72,6 +72,9 @@ set setup_margin_ps 0
 set repeater_spacing 80.0
 set repeater_cell BUFx12f_ASAP7_75t_SL
 set repeater_skip_pins {clk rst_n test_mode scan_*}
+# Setup repair on the global route removed 242 buffers in run 41 and left a
+# 273 um spine wire, so it keeps them at the top.
+set repair_setup_options {-skip_buffer_removal}
 set slvt_limit 0.32
 
 # clock tree

@@ -43,7 +43,10 @@ report_corners
 
 # repair on the routed parasitics
 repair_design
-repair_timing -setup -setup_margin $setup_margin_ps
+if {![info exists repair_setup_options]} {
+  set repair_setup_options {}
+}
+repair_timing -setup -setup_margin $setup_margin_ps {*}$repair_setup_options
 repair_timing -hold -hold_margin $hold_margin_ps
 global_route -start_incremental
 if {[llength [[ord::get_db_block] getRegions]] > 0} {
