@@ -63,6 +63,12 @@ no.    run                         stage       WNS (ps)   TNS (ns)  hold    over
 42     top, ECO repair             eco         -8.7       -0.0      +5.0    0         n/m    on the ECO's SPEF, SDC read after it: 3 clock leaves up a size, 89 hold buffers, 38 cells resized, 12 buffers
 42     top, ECO repair route       eco         n/m        n/m       n/m     0         1      incremental; 870 markers after the first pass, 1 after 60 (req_tag[65] at u_bank1's edge); 48 minutes on 10 threads
 42     top, hand-off views         final       -12.2      -0.0      +1.3    0         1      SPEF read back, SDC after it (the stage's own report, SDC before it: -23.9, -16.2); hold buffers 1.4%, SLVT 16.6%
+43     top, placement 20           placement   -0.5       -0.0      n/m     n/m       n/m    32,624 cells; 690 spine repeaters for 1,351 chain buffers; 120 ps more uncertainty at the partitions' clock pins; SLVT 13.4%; on run 36's views
+43     top, clock tree             cts         -15.8      -0.0      +10.0   n/m       n/m    33,365 cells; 472 hold buffers (1.0%), SLVT 14.3%
+43     top, global route           groute      -718.0     -15.1     +2.1    3         n/m    before repair, 32 minutes of global routing; repair stopped on a fixed repeater's input (RSZ-3006)
+44     partition, placement 10     placement   -5.4       -0.0      n/m     n/m       n/m    33,500 cells; core 196.02 x 168.48 um; split budgets of runs 36 and 43; worst on a scan output (shift-only); SLVT 4.5%
+44     partition, clock tree       cts         -28.5      -0.2      +10.2   n/m       n/m    33,944 cells; worst on the scan outputs (shift-only); 43 hold buffers (0.1%), SLVT 6.1%
+44     partition, global route     groute      -43.3      -0.3      +10.6   0         n/m    34,113 cells; worst on the scan outputs (shift-only); 107 hold buffers (0.2%), SLVT 7.1%
 =====  ==========================  ==========  =========  ========  ======  ========  =====  ==============================
 
 n/m: not measured at this stage. Hold is the worse of the two corners (FF
