@@ -66,7 +66,9 @@ set fanout_leaf_buffer BUFx4_ASAP7_75t_R
 set fanout_trunk_buffer BUFx12f_ASAP7_75t_R
 set fanout_leaf 16
 set fanout_branch 8
-set setup_margin_ps 0
+# Sign-off picks the port budgets' register in its own session, and lkp1_ready
+# read -1.3 ps there after a repair to zero (S33).
+set setup_margin_ps 10
 # Spine repeaters: about 0.4 ps/um on M3 and 0.3 ps/um on M5 with a BUFx12f
 # every 60 to 100 um, against 1.1 ps/um for the BUFx4 chains of run 41.
 set repeater_spacing 80.0
