@@ -42,7 +42,6 @@ clock_tree_synthesis -clk_nets $band_roots -buf_list $clock_buffers -root_buf $c
 hang_ram_clocks $ram_pins
 
 # legal tree
-set legalize_displacement {100 90}
 join_bands
 detailed_placement -max_displacement $legalize_displacement
 

@@ -20,9 +20,6 @@ set_max_transition $max_slew_ps [current_design]
 estimate_parasitics -placement
 repair_design -max_wire_length $max_wire_length
 join_bands
-# Repair puts repeaters of long nets on the Steiner route, which may cross a
-# partition: they may move up to half a partition (microns) to reach a row.
-set legalize_displacement {100 90}
 detailed_placement -max_displacement $legalize_displacement
 optimize_mirroring
 

@@ -58,6 +58,9 @@ set north_pins {req_*}
 set south_pins {cfg_* bist_*}
 set north_modules {north_* u_arbiter.* u_update_queue.* u_prediction.* u_region_filter.* u_table0.* u_table1.*}
 set place_density 0.55
+# Repair puts repeaters of long nets on the Steiner route, which may cross a
+# partition, so legalisation may move a cell up to half a partition (um).
+set legalize_displacement {100 90}
 set port_buffer BUFx4_ASAP7_75t_R
 set max_wire_length 200
 set max_slew_ps 250

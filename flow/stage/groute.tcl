@@ -54,7 +54,11 @@ if {[llength [[ord::get_db_block] getRegions]] > 0} {
   source $flow_dir/iridium_btb/bands.tcl
   join_bands
 }
-detailed_placement
+if {[info exists legalize_displacement]} {
+  detailed_placement -max_displacement $legalize_displacement
+} else {
+  detailed_placement
+}
 global_route -end_incremental -congestion_report_file $congestion
 check_placement -verbose
 global_connect
