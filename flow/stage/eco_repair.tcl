@@ -104,7 +104,12 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+# A site of padding keeps the new cells off their neighbours' pins: run 44's
+# partition lost the only access point of a capture flop's D pin beside one
+# (DRT-1231).
+set_placement_padding -global -left 1 -right 1
 detailed_placement
+set_placement_padding -global -left 0 -right 0
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
