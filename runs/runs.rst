@@ -69,6 +69,11 @@ no.    run                         stage       WNS (ps)   TNS (ns)  hold    over
 44     partition, placement 10     placement   -5.4       -0.0      n/m     n/m       n/m    33,500 cells; core 196.02 x 168.48 um; split budgets of runs 36 and 43; worst on a scan output (shift-only); SLVT 4.5%
 44     partition, clock tree       cts         -28.5      -0.2      +10.2   n/m       n/m    33,944 cells; worst on the scan outputs (shift-only); 43 hold buffers (0.1%), SLVT 6.1%
 44     partition, global route     groute      -43.3      -0.3      +10.6   0         n/m    34,113 cells; worst on the scan outputs (shift-only); 107 hold buffers (0.2%), SLVT 7.1%
+44     partition, detailed route   route       n/m        n/m       n/m     0         0      12,358 markers after the first pass, 0 after the seventh; 76 minutes on 8 threads
+44     partition, ECO              eco         -6.1       -0.0      -1.8    0         0      Vt swaps; worst on the scan outputs (shift-only); 52.0% without fill, SLVT 7.6%, hold buffers 0.2%
+44     partition, ECO repair 1     eco         -0.5       -0.0      +10.4   0         n/m    from -5.6 ps and -1.8 ps at SS and FF, SDC after the SPEF; 17 cells; its route stopped in its third pass: a capture flop's D pin had no access point (DRT-1231)
+45     top, placement 21           placement   -27.3      -0.1      n/m     n/m       n/m    32,468 cells; on run 44's placed views; grid on the partitions' axes, edge-track blockages; 679 spine repeaters; worst on a scan path at the core clock (shift-only); SLVT 14.2%
+45     top, clock tree             cts         +1.8       0.0       -0.0    n/m       n/m    33,233 cells, on run 36's timing views with run 44's outline; 504 hold buffers (1.1%), SLVT 15.0%
 =====  ==========================  ==========  =========  ========  ======  ========  =====  ==============================
 
 n/m: not measured at this stage. Hold is the worse of the two corners (FF

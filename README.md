@@ -9,40 +9,39 @@ controller moves at run time. It is built on ASAP7 at 1.0 GHz as the top level
 SRAM macros (32 `fakeram7_64x256` in the banks, two `fakeram7_256x34` region
 tables at the top).
 
-<img src="runs/img/iridium_btb_eco_run42.png" alt="top level after its ECO, run 42" width="480">
+<img src="runs/img/iridium_btb_eco_run42_small.png" alt="top level of run 42: four partitions around the spine, two region tables in the north band" width="360">
 
-The design is **not signed off**. The figures below come from commit
-`6a6c486` and the commits before it; each names the run that produced it
-(runs/runs.rst). The picture is the routed top of run 42 after its ECO, with
-its fill, on the routed partition of run 36: the four partitions around the
-spine, the two region tables in the north band, and the fetch, arbiter and
-request logic between them; the quota, bus and MBIST logic in the south band.
-RTL freeze is declared at commit `fecb196`.
+The design is **not signed off**. The picture is the routed top of run 42
+(a larger one is `runs/img/iridium_btb_eco_run42.png`): the four partitions
+around the spine and the two region tables in the north band. Each figure
+below names the run that produced it (runs/runs.rst); the table holds the
+last measured figure of each target. The flow changed after those runs at
+both levels, and the partition has been built again with the changes (run
+44); the top has not yet been built and signed off with them. RTL freeze is
+declared at commit `fecb196`, and no RTL has changed since.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 1.0 GHz, setup at SS 0.63 V 100 C with 5% OCV, 30 ps uncertainty | partition: -58.7 ps at sign-off on the request inputs (57 endpoints); top on its views: -12.2 ps at sign-off after routing and its ECO repair (3 endpoints), lkp1_ready -1.3 ps; flat, both levels extracted: -69.4 ps in func and mbist | S32, S33, flat timing of S33 |
-| hold at SS, TT and FF, 8 ps | no violation | partition passes at sign-off (+8.1 ps at FF); top passes in every mode and corner (+1.5 ps at FF); flat passes but for one endpoint in shift at FF (-0.3 ps, an update input into the region filter) | S32, S33, flat timing of S33 |
-| port budgets | fetch 400/450 ps, update 550 ps, AXI4-Lite 900 ps two cycles, scan 4 ns | top SDC as specified; partition budgets one per pin, setup and hold, from the top's timing | 30 |
+| clock | 1.0 GHz, setup at SS 0.63 V 100 C with 5% OCV, 30 ps uncertainty | partition (run 44, before its ECO repair): -5.6 ps on one request input (`req_set[6]`); top on run 36's partition: -12.2 ps at sign-off (3 endpoints), lkp1_ready -1.3 ps; flat, both levels extracted (runs 36 and 42): -69.4 ps in func and mbist | S39 (slack only), S36, flat timing of S33 |
+| hold at SS, TT and FF, 8 ps | no violation | partition (run 44, before its ECO repair): -1.8 ps at FF on one scan path; top passes in every mode and corner (+1.5 ps at FF); flat passes but for one endpoint in shift at FF (-0.3 ps, an update input into the region filter) | S39 (slack only), S36, flat timing of S33 |
+| port budgets | fetch 400/450 ps, update 550 ps, AXI4-Lite 900 ps two cycles, scan 4 ns | top SDC as specified; partition budgets one per pin, each path's slack split between the partition of run 36 and the top's placement of run 43 | 43 |
 | lookup to prediction | at most 7 cycles | 7 on every port and bank | S27 |
 | throughput, sustained workload | 1.5 lookups a cycle | 1.614 | S27 |
-| MBIST march over 34 macros | at most 4,000 cycles, pass/fail per macro | 2,566 cycles; planted faults found in their bits, also on the routed netlists | S27, own MBIST simulation |
+| MBIST march over 34 macros | at most 4,000 cycles, pass/fail per macro | 2,566 cycles; planted faults found in their bits, also on the routed netlists | S27, own MBIST simulation of S33 |
 | insertion delay, skew | 595 ps, 100 ps across both levels | 551.6 ps and 84.8 ps on both levels' extracted parasitics at SS (registers and SRAM clock pins) | 42, clock tree of S33 |
-| hold buffers, SLVT share | under 10% of cell area, at most 32% of cells | partition 0.2% and 7.3%; top 1.4% and 16.6% | 36, 42 |
-| partition utilization | 52% | 50.9% routed, without fill | 36, S26 |
+| hold buffers, SLVT share | under 10% of cell area, at most 32% of cells | partition 0.2% and 7.6%; top 1.4% and 16.6% | 44, 42 |
+| partition utilization | 52% | 52.0% routed, without fill, on a core 14 rows lower (196.02 x 168.48 um) | 44 |
+| die area | partition at most 34,200 um2, top at most 183,000 um2 | partition 197.10 x 169.56 um, 33,420 um2; top 429.62 x 425.79 um, 182,928 um2 on run 36's outline (429.62 x 418.23 um, 179,680 um2, on run 44's, run 45) | 44, 42 |
 | top channels | at most 12 um | spine 11.80, east-west 11.75, strips 11.80 and 11.82 um from the die edge | 42 |
-| static IR drop | 2% per rail (1.0% partition, 1.0% top) | partition 0.43%; top 2.11% on VDD and 2.04% on VSS, at the east partitions | S32, S36 |
+| static IR drop | 2% per rail: 0.6% partition, 1.4% top | partition 0.43% (run 36); top 2.11% on VDD and 2.04% on VSS at the east partitions (run 42); OpenROAD's estimate for the top's grid as now built, 0.72% and 0.71% | S32, S36, estimate on run 42 |
 | scan | 8 chains per partition and 8 top segments, within 10% | partition 8 x 697-698, top segments 8 x 388-389; shift simulation on the ECO netlists passes through all eight block chains (3,176 to 3,181 flops) | 36, 42 |
 | read data and BIST muxes | read data drives only its capture flop; at most one BIST mux per macro input | both pass at both levels on the routed databases | 36, 42 |
 | cells | 24,000 per partition, 17,000 top (corrected from 22,000 and 14,000) | 24,076 and 17,067 logic cells after synthesis | S26, S27 |
 | mutants | 26 of 30, 14 of 20 control | top's own bench alone 30 of 30, 19 of 20; partition passes at sign-off | S33, S32 |
 | coverage | 90% of lines and branches | top 100% of lines and 99.7% of branches (393 of 394) with the directed bench, 99.2% of branches (391 of 394) by its own bench alone, which binds at a release; partition 100% and 100% | S27, S36, S38, S32 |
-| sign-off | SIGNOFF PASS at both levels | partition OPEN: 25 checks pass, routing and drc (one M4 spacing) and slack open; top (S33, every check run): 21 checks pass, among them bench, gatesim 24 of 24, coverage, mutants, lvs, structure, crossings, power, electrical, sdc and exceptions; slack (setup), ir, routing (one M6 short) and levels (the partition is OPEN) open; equiv, rtl, drc and clocks failed only on pending rows that nothing failed under any more, and equiv, rtl and clocks pass alone with those rows gone (S35); record had no row yet. The full run again with `--record` and those rows removed (S36): SIGNOFF OPEN, 25 checks pass; open: slack, ir, routing, levels | S32, S33, S35, S36 |
-
-Outlines: the partition is 197.10 x 173.34 um (34,165 um2, core 33,766
-um2), the top 429.62 x 425.79 um (182,928 um2).
+| sign-off | SIGNOFF PASS at both levels | partition: see the status below; top OPEN on run 42 (S36): 25 checks pass; slack, ir, routing (one M6 short) and levels open | S36 |
 
 ## What is closed and what is open
 
@@ -50,35 +49,45 @@ Closed: the specification, interface, design review and integration notes in
 `doc/`; the reference model; the full RTL at both levels with `WAYS` = 16,
 frozen at `fecb196`; the self-checking testbench, whose runs pass against the
 model on every output every cycle and alone catch 30 of 30 mutants;
-constraints for the three modes at both levels, with the partition's setup
-and hold budgets read from the top's placed timing; synthesis with the cell
-estimates corrected; both levels through detailed routing, ECO and GDS, the
-top on its own clock trunk (insertion and skew across both levels within the
-limits) and with a second ECO step that repairs hold, setup and clock slew on
-the routed database; a full sign-off run of each level with every check
-(S32 for the partition by `make signoff`; S33 and S36 for the top); the project's
-own scripts for scan shift, MBIST and four-state reset simulation,
-structure, clock tree and flat timing, each shown failing on a bad input and
-run by `make signoff` on the routed databases; CI on a clean clone, with
-coverage since RTL freeze.
+constraints for the three modes at both levels; synthesis with the cell
+estimates corrected; both levels through detailed routing, ECO and GDS; the
+project's own scripts for scan shift, MBIST and four-state reset simulation,
+structure, clock tree, flat timing, hand-off views (`make views`), the
+partition budgets against the final top (`make check-budgets`) and supply
+shapes beside the SRAM pin tracks (`make check-pin-tracks`), each shown
+failing on a bad input; CI on a clean clone, with coverage since RTL freeze.
+
+Fixed in the flow since the last sign-off of each level, with the runs that
+show each fix so far (runs/records.rst):
+
+- the M4 spacing at an SRAM pin: the rail-to-strap stacks land on the M3
+  and M4 tracks at both levels; the routed partition of run 44 has no
+  marker and passes sign-off's routing check (S39);
+- the partition's utilization, 52.0% on a core 14 rows lower (run 44);
+- setup on the request cycle: repeaters planned on the spine at placement,
+  the top's repair into the partitions with a margin for the two levels'
+  views, and budgets that split each path's slack between the levels (runs
+  43 and 44; the partition's request inputs went from -58.7 ps to -5.6 ps,
+  and an ECO repair step now runs at both levels);
+- the top's static drop: M7 straps and M9 columns on the partitions' axes
+  and M8 rows twice as dense, 2.11% to 0.72% in OpenROAD's estimate, not yet
+  measured by sign-off on a routed top;
+- the M6 short at `u_bank1`'s edge: routing blockages on the 18 track lines
+  whose vias landed inside a partition's obstruction, not yet routed;
+- the flat hold miss in shift: the top's ECO repair keeps 10 ps of hold
+  margin.
 
 Open, each with its figure in `signoff/pending`:
 
-- the partition misses setup by 58.7 ps on the request inputs, whose
-  budgets leave it 80 to 180 ps of the cycle on cells that are SLVT already;
-  and one M4 spacing at a macro pin of the routed partition (routing and drc);
-- the top misses setup by 12.2 ps at SS on three request paths into
-  `u_bank3` and by 1.3 ps on `lkp1_ready`, where one buffer drives
-  `u_bank3`'s `req_set` over 273 um of the spine (300 ps); flat timing on both levels'
-  parasitics reads -69.4 ps setup in func and mbist (the same path across
-  both levels' budgets) and -0.3 ps hold on one update input in shift at FF;
-- the top's static drop is 2.1% against its 1.0%, highest at the east
-  partitions;
-- one M6 short at `u_bank1`'s edge, which the router left (routing);
-- the top's levels check is open while the partition's run is OPEN;
-- `make signoff` has run on the cached build (S32, and the top alone in
-  S33); a rebuild of both levels from a clean checkout in one run, about
-  five hours of layout before the sign-off, has not been made;
+- the top has not been built on the partition of run 44 and signed off with
+  the changes above; its last sign-off (S36, run 42) stands with setup -12.2
+  ps, IR 2.11% against 1.4%, one routing marker and the levels check;
+- flat timing, the budget check, the views, and the scan, MBIST and reset
+  simulations have not been run on run 44's partition;
+- the budget report gives the top -69 ps of margin on `evt_parity_error`,
+  which the top counts through a 16-bit chain in the prediction statistics;
+- `make signoff` has not yet been run from a clean checkout with both levels
+  in one run;
 - the top's drc ran the deck on 370 of the die's 1,849 windows, the sample
   that the command draws; the other windows were not checked.
 
@@ -109,19 +118,20 @@ simulations, KLayout and the ASAP7 platform of OpenROAD-flow-scripts under
 
 | command | what it does |
 |---|---|
-| `make test` | the test command: function sign-off with coverage at both levels, the partition's flow through global placement, early sign-off at both levels, and the floorplan and scan target check (CI runs it through `.ci/run`) |
+| `make test` | the test command: function sign-off with coverage at both levels, the partition's flow through global placement, early sign-off at both levels, the floorplan and scan target check, and the supply shapes beside the SRAM pin tracks (CI runs it through `.ci/run`) |
 | `make place-btb_bank` | synthesis, floorplan, scan, power grid and placement of the partition |
 | `make cts-btb_bank`, `groute-btb_bank`, `route-btb_bank`, `final-btb_bank` | clock tree, global route, detailed route and hand-off views (netlist, DEF, SPEF, GDS) of the partition |
-| `make eco-<level>` | threshold-voltage swaps on the routed database for the last setup, hold and slew misses; at the top a second step (`flow/stage/eco_repair.tcl`) then sizes clock leaves, adds hold buffers and sizes setup paths, placed and routed incrementally; the final stage reads its database at both levels |
+| `make eco-<level>` | threshold-voltage swaps on the routed database for the last setup, hold and slew misses; then a second step (`flow/stage/eco_repair.tcl`) sizes clock leaves, adds hold buffers and sizes setup paths, placed and routed incrementally; the final stage reads its database at both levels |
 | `make abstract-btb_bank` | the partition's LEF and one Liberty per corner, each corner in its own session (`ABSTRACT_STAGE` = place, cts, route or eco) |
 | `make place-iridium_btb`, `cts-iridium_btb`, ..., `final-iridium_btb` | the top level on the partition's abstract, from the routed partition by default (`ABSTRACT_STAGE`) |
 | `make views` | hand-off views of both levels from their final databases (GDS, LEF, Liberty, SPEF and SDC per corner, netlists for timing and LVS) with a manifest, each opened once in OpenROAD or KLayout; `make views-bad` shows the check failing on a truncated LEF and an unknown cell |
-| `make budgets`, `make budgets-update` | the partition's port budgets from the top's placement, and their copy into the partition's SDC |
+| `make budgets`, `make budgets-update` | the partition's port budgets, each path's slack split between the routed partition's allowances (`flow/btb_bank/allowance.tcl`) and the top's placement, and their copy into the partition's SDC |
+| `make check-pin-tracks`, `make power-axes-bad` | supply shapes beside the tracks of the partition's SRAM pins, with its bad case; the top's power stage stopping on partitions off its strap pitches |
 | `make check-budgets`, `make budget-table` | the partition's budgets against the final top at every pin of the four copies (`BUDGET_CHECK_SDC` picks the partition's SDC, `check-budgets-bad` runs it on a tight one); the specification's budget table from the budget report |
 | `make units-btb_bank`, `make units-iridium_btb` | cell count of each unit, from a synthesis that keeps the hierarchy |
 | `make scan-sim`, `mbist-sim`, `reset-sim` | scan shift through every chain, the MBIST march and the four-state reset check on the netlists (`SIM_STAGE` picks the database) |
 | `make check-structure-<level>`, `clock-tree`, `flat-sta` | read capture, BIST muxes, hold buffers, SLVT share, utilization, channels and chains; insertion and skew across levels; flat timing in every mode and corner |
-| `make signoff` | both levels from the checkout to GDS, the sign-off command at each level, and the project's own checks on the routed databases; `SIGNOFF_LEVELS=iridium_btb` runs the top's sign-off alone, `SIGNOFF_THREADS` sets its cores |
+| `make signoff` | both levels from the checkout to GDS, the sign-off command at each level (the partition's beside the top's layout), and the project's own checks on the routed databases; `SIGNOFF_LEVELS=iridium_btb` runs the top's sign-off alone; `PARTITION_THREADS` (14), `FLOW_THREADS` (8, the top), `SIGNOFF_THREADS` (6, the partition) and `TOP_SIGNOFF_THREADS` (10) pin the cores |
 | `make lint` | Verilator lint of the RTL |
 
 `build/` may be a link to a cache folder; every result is rebuilt from the
