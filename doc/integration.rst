@@ -329,18 +329,18 @@ shows it on a truncated LEF and a netlist with an unknown cell). A manifest
 in the same folder gives each file's size and SHA-256, the commit and the
 database it was built from.
 
-==========  ==============================================================  ==========================
-view        contents                                                        corners or modes
-==========  ==============================================================  ==========================
-GDS         routed block with the partitions' and cells' layouts
-LEF         abstract with pins and obstructions, supplies on M9 (top) or M6
-Liberty     timing model of the block, each corner in a session of its own  SS, TT, FF
-netlist     Verilog, partitions as instances, without taps and fill
-LVS netlist Verilog with supplies, taps and fill
-SPEF        extracted parasitics, the sign-off's extraction                  SS, TT, FF
-SDC         constraints as signed off, units set with ``set_units``         func, mbist, shift by corner
-manifest    the files of the set with sizes and checksums
-==========  ==============================================================  ==========================
+===========  ===============================================================  ============================
+view         contents                                                         corners or modes
+===========  ===============================================================  ============================
+GDS          routed block with the partitions' and cells' layouts
+LEF          abstract with pins and obstructions, supplies on M9 (top) or M6
+Liberty      timing model of the block, each corner in a session of its own   SS, TT, FF
+netlist      Verilog, partitions as instances, without taps and fill
+LVS netlist  Verilog with supplies, taps and fill
+SPEF         extracted parasitics, the sign-off's extraction                  SS, TT, FF
+SDC          constraints as signed off, units set with ``set_units``          func, mbist, shift by corner
+manifest     the files of the set with sizes and checksums
+===========  ===============================================================  ============================
 
 The corners are SS at 0.63 V and 100 C, TT at 0.70 V and 25 C and FF at 0.77 V
 and 0 C. ASAP7 has one set of extraction rules, so every corner's SPEF holds
