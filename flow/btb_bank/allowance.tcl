@@ -11,6 +11,10 @@ set ::clock_tree_built 1
 set corner [lindex $kit_corners 0]
 load_design $::env(BUILD_DIR)/final/btb_bank.odb
 read_spef $::env(BUILD_DIR)/final/btb_bank_$corner.spef
+# The constraints are read again after the parasitics, so that the budgets
+# count from the register that sign-off picks (run 44: 8.1 ps on req_set[6]
+# read before them, -5.6 ps at sign-off).
+apply_constraints
 set_propagated_clock [all_clocks]
 
 # budgets in the constraint file, per port and kind
