@@ -37,9 +37,10 @@ ROUTE_REPAIR_ROUNDS_iridium_btb ?= 0
 # A second ECO step on the routed database, after the Vt swaps: hold buffers,
 # setup sizing and clock leaf sizing, placed and routed incrementally. The
 # top's hold at FF read -1.3 ps in the swaps' session and -13.4 ps at sign-off
-# (run 41), on the update inputs. The partition of run 44 read -5.6 ps on
-# req_set[6] and -1.8 ps of hold on one scan path at sign-off.
-ECO_REPAIR_btb_bank ?= $(FLOW_DIR)/stage/eco_repair.tcl
+# (run 41), on the update inputs. At the partition the step's incremental
+# route stopped twice on a capture flop's D pin without an access point
+# (DRT-1231, run 44), so it runs at the top alone.
+ECO_REPAIR_btb_bank ?=
 ECO_REPAIR_iridium_btb ?= $(FLOW_DIR)/stage/eco_repair.tcl
 
 # the partition's views that the top is placed on: place, cts, route or eco;

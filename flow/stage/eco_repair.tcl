@@ -74,19 +74,6 @@ puts "eco repair: $upsized clock drivers up a size"
 repair_timing -hold -hold_margin $eco_hold_margin_ps -setup_margin $setup_margin_ps
 repair_timing -setup -setup_margin $setup_margin_ps -skip_gate_cloning -skip_buffer_removal
 
-# Registers keep their masters. Run 44's partition lost the only access point
-# of a capture flop's D pin after repair had swapped the flop, and the
-# incremental route stopped there (DRT-1231).
-set kept 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] ne [[$inst getMaster] getName]
-      && [[$inst getMaster] isSequential]} {
-    $inst swapMaster [[ord::get_db] findMaster [dict get $before $name]]
-    incr kept
-  }
-}
-puts "eco repair: $kept registers kept their masters"
 puts "after the repair, on the read parasitics:"
 report_corners
 
