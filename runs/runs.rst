@@ -72,8 +72,11 @@ no.    run                         stage       WNS (ps)   TNS (ns)  hold    over
 44     partition, detailed route   route       n/m        n/m       n/m     0         0      12,358 markers after the first pass, 0 after the seventh; 76 minutes on 8 threads
 44     partition, ECO              eco         -6.1       -0.0      -1.8    0         0      Vt swaps; worst on the scan outputs (shift-only); 52.0% without fill, SLVT 7.6%, hold buffers 0.2%
 44     partition, ECO repair 1     eco         -0.5       -0.0      +10.4   0         n/m    from -5.6 ps and -1.8 ps at SS and FF, SDC after the SPEF; 17 cells; its route stopped in its third pass: a capture flop's D pin had no access point (DRT-1231)
+44     partition, ECO repair 2     eco         -0.5       -0.0      +10.4   0         n/m    with a site of padding around the new cells: the route stopped at the same pin, in its third pass
+44     partition, ECO repair 3     eco         -0.5       -0.0      +10.4   0         n/m    repair had changed no register's master; stopped before its route, the step left at the top alone
 45     top, placement 21           placement   -27.3      -0.1      n/m     n/m       n/m    32,468 cells; on run 44's placed views; grid on the partitions' axes, edge-track blockages; 679 spine repeaters; worst on a scan path at the core clock (shift-only); SLVT 14.2%
 45     top, clock tree             cts         +1.8       0.0       -0.0    n/m       n/m    33,233 cells, on run 36's timing views with run 44's outline; 504 hold buffers (1.1%), SLVT 15.0%
+45     top, global route           groute      -55.1      -0.1      +10.2   2         n/m    after repair, with the 40 ps margin into the partitions (about -15 ps without it); worst into u_bank2/req_tag[22], where an AOI21x1 drives the first spine repeater at 150 ps; 32 minutes of global routing; SLVT 16.0%, hold buffers 1.3%; detailed route stopped in its first pass to free the cores for the partition
 =====  ==========================  ==========  =========  ========  ======  ========  =====  ==============================
 
 n/m: not measured at this stage. Hold is the worse of the two corners (FF
