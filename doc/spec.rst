@@ -669,16 +669,20 @@ Status
 RTL freeze is declared at commit ``fecb196``. Later RTL changes need a reason
 from a report, a review or a failing test, and CI runs coverage from then
 on. The cell estimates above are corrected from synthesis, and the
-partition's port budgets are read from the top's placed timing. The
-outlines are 197.10 x 173.34 um for the partition (die 34,165 um2, core
-33,766 um2, 50.9% used without fill when routed, run 36) and 429.62 x
-425.79 um for the top (die 182,928 um2). They are fixed at RTL freeze, and the
-die areas are held to ceilings of 34,200 and 183,000 um2.
-Both levels are routed, with ECO and GDS (runs 36 and 42), and have been
-through a sign-off run with every check (S32 for the partition, S33 for the
-top). The top's own trunk meets the insertion and skew limits across both
-levels (551.6 ps and 84.8 ps on extracted parasitics). The partition's
-request inputs miss setup by 58.7 ps, whose budgets leave them 80 to 180 ps
-of the cycle; the top, after the second step of its ECO, misses setup by
-12.2 ps and meets hold in every mode and corner, and its static drop is
-2.1%.
+partition's port budgets split each path's slack between the routed
+partition and the top's placement. The partition's core is 196.02 x 168.48
+um (die 197.10 x 169.56 um, 33,420 um2), which its routed layout uses at
+52.0% without fill (run 44); the top is 429.62 x 425.79 um on the earlier
+partition (182,928 um2) and 429.62 x 418.23 um on this one. Both die areas
+are held to ceilings of 34,200 and 183,000 um2.
+
+Both levels have been routed, with ECO and GDS, and been through a sign-off
+run with every check: the top on run 42 (S36) and the partition on runs 36
+(S32) and 44 (S40). The partition of run 44, built with the split budgets,
+the lower core and on-track supply landings, has no routing marker. The top
+has not yet been built on it with the later flow changes (spine repeaters, the repair
+margin into the partitions, edge-track blockages and the grid on the
+partitions' axes); its last sign-off misses setup by 12.2 ps and reads
+2.1% of static drop. The top's own trunk meets the insertion and skew
+limits across both levels (551.6 ps and 84.8 ps on extracted parasitics,
+run 42).
