@@ -125,6 +125,7 @@ S36    top, full sign-off on run 42, recorded            OPEN: 25 passed (drc on
 S37    ``.ci/run`` on a clean clone of bcdd5c7           9 of 9 steps passed in 19 minutes
 S38    top ``--only coverage``, twice on 1d54647         both pass with the same figures as S27 and S36: lines 958 of 958, branches 393 of 394 (99.746%), own bench alone 99.2%; every point's count equal
 S39    partition ``--only slack,routing``, run 44        routing passes (the M4 marker gone); slack fails: setup -5.6 ps on req_set[6] at SS, hold -1.8 ps on one scan path at FF; 15 minutes on 6 threads
+S40    partition, full sign-off on run 44, recorded       FAIL: 26 passed (routing, drc, ir, lvs, equiv, gatesim, coverage, mutants, goals); setup +22.8 ps with the second split; open: hold -1.8 ps (one scan path); failed: electrical, 50 slews over 320 ps at SS (334.6 ps); 15 figures to signoff.csv; 45 minutes on 6 threads
 S41    ``.ci/run`` on a clean clone of 6fec62c           9 of 10 steps passed in 17 minutes; the pin-track check's bad case looked for the landing at run 36's coordinates, which the lower core moved (fixed in the next commit)
 S42    ``.ci/run`` on a clean clone of 1178ba1           10 of 10 steps passed in 21 minutes, beside the partition's sign-off S40 on 6 threads (partition flow 938 s, pin tracks 46 s)
 =====  ================================================  =========================================================

@@ -2,18 +2,18 @@ name,figure,value
 btb_bank,bench_lookup_latency_cycles,7
 btb_bank,bench_lookups_per_kcycle,1614
 btb_bank,bench_mbist_cycles,2566
-btb_bank,cell_area_um2,4644.24
-btb_bank,core_area_um2,33766.4
-btb_bank,die_area_um2,34165.3
+btb_bank,cell_area_um2,4634.06
+btb_bank,core_area_um2,33025.4
+btb_bank,die_area_um2,33420.3
 btb_bank,excepted_endpoints,32
 btb_bank,exceptions,6
-btb_bank,hold_slack_ns,0.008099
+btb_bank,hold_slack_ns,-0.001774
 btb_bank,period_ns,1
-btb_bank,power_mw,48.3845
-btb_bank,setup_slack_ns,-0.058658
+btb_bank,power_mw,48.3817
+btb_bank,setup_slack_ns,0.022807
 btb_bank,synth_cells,26482
 btb_bank,timed_endpoints,40000
-btb_bank,wire_length_um,535228
+btb_bank,wire_length_um,532723
 iridium_btb,bench_lookup_latency_cycles,7
 iridium_btb,bench_lookups_per_kcycle,1614
 iridium_btb,bench_mbist_cycles,2566

@@ -24,9 +24,9 @@ declared at commit `fecb196`, and no RTL has changed since.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 1.0 GHz, setup at SS 0.63 V 100 C with 5% OCV, 30 ps uncertainty | partition (run 44, before its ECO repair): -5.6 ps on one request input (`req_set[6]`); top on run 36's partition: -12.2 ps at sign-off (3 endpoints), lkp1_ready -1.3 ps; flat, both levels extracted (runs 36 and 42): -69.4 ps in func and mbist | S39 (slack only), S36, flat timing of S33 |
-| hold at SS, TT and FF, 8 ps | no violation | partition (run 44, before its ECO repair): -1.8 ps at FF on one scan path; top passes in every mode and corner (+1.5 ps at FF); flat passes but for one endpoint in shift at FF (-0.3 ps, an update input into the region filter) | S39 (slack only), S36, flat timing of S33 |
-| port budgets | fetch 400/450 ps, update 550 ps, AXI4-Lite 900 ps two cycles, scan 4 ns | top SDC as specified; partition budgets one per pin, each path's slack split between the partition of run 36 and the top's placement of run 43 | 43 |
+| clock | 1.0 GHz, setup at SS 0.63 V 100 C with 5% OCV, 30 ps uncertainty | partition (run 44): +22.8 ps with the budgets split again against its own timing (S40), -5.6 ps on `req_set[6]` with the first split (S39); top on run 36's partition: -12.2 ps at sign-off (3 endpoints), lkp1_ready -1.3 ps; flat, both levels extracted (runs 36 and 42): -69.4 ps in func and mbist | S40, S39, S36, flat timing of S33 |
+| hold at SS, TT and FF, 8 ps | no violation | partition (run 44): -1.8 ps at FF on one scan path inside it; top passes in every mode and corner (+1.5 ps at FF); flat passes but for one endpoint in shift at FF (-0.3 ps, an update input into the region filter) | S40, S36, flat timing of S33 |
+| port budgets | fetch 400/450 ps, update 550 ps, AXI4-Lite 900 ps two cycles, scan 4 ns | top SDC as specified; partition budgets one per pin, each path's slack split between the routed partition of run 44 and the top's placement of run 45 | 44, 45 |
 | lookup to prediction | at most 7 cycles | 7 on every port and bank | S27 |
 | throughput, sustained workload | 1.5 lookups a cycle | 1.614 | S27 |
 | MBIST march over 34 macros | at most 4,000 cycles, pass/fail per macro | 2,566 cycles; planted faults found in their bits, also on the routed netlists | S27, own MBIST simulation of S33 |
@@ -35,13 +35,13 @@ declared at commit `fecb196`, and no RTL has changed since.
 | partition utilization | 52% | 52.0% routed, without fill, on a core 14 rows lower (196.02 x 168.48 um) | 44 |
 | die area | partition at most 34,200 um2, top at most 183,000 um2 | partition 197.10 x 169.56 um, 33,420 um2; top 429.62 x 425.79 um, 182,928 um2 on run 36's outline (429.62 x 418.23 um, 179,680 um2, on run 44's, run 45) | 44, 42 |
 | top channels | at most 12 um | spine 11.80, east-west 11.75, strips 11.80 and 11.82 um from the die edge | 42 |
-| static IR drop | 2% per rail: 0.6% partition, 1.4% top | partition 0.43% (run 36); top 2.11% on VDD and 2.04% on VSS at the east partitions (run 42); OpenROAD's estimate for the top's grid as now built, 0.72% and 0.71% | S32, S36, estimate on run 42 |
+| static IR drop | 2% per rail: 0.6% partition, 1.4% top | partition passes (run 44, S40; 0.43% on run 36); top 2.11% on VDD and 2.04% on VSS at the east partitions (run 42); OpenROAD's estimate for the top's grid as now built, 0.72% and 0.71% | S32, S36, estimate on run 42 |
 | scan | 8 chains per partition and 8 top segments, within 10% | partition 8 x 697-698, top segments 8 x 388-389; shift simulation on the ECO netlists passes through all eight block chains (3,176 to 3,181 flops) | 36, 42 |
 | read data and BIST muxes | read data drives only its capture flop; at most one BIST mux per macro input | both pass at both levels on the routed databases | 36, 42 |
 | cells | 24,000 per partition, 17,000 top (corrected from 22,000 and 14,000) | 24,076 and 17,067 logic cells after synthesis | S26, S27 |
 | mutants | 26 of 30, 14 of 20 control | top's own bench alone 30 of 30, 19 of 20; partition passes at sign-off | S33, S32 |
 | coverage | 90% of lines and branches | top 100% of lines and 99.7% of branches (393 of 394) with the directed bench, 99.2% of branches (391 of 394) by its own bench alone, which binds at a release; partition 100% and 100% | S27, S36, S38, S32 |
-| sign-off | SIGNOFF PASS at both levels | partition: see the status below; top OPEN on run 42 (S36): 25 checks pass; slack, ir, routing (one M6 short) and levels open | S36 |
+| sign-off | SIGNOFF PASS at both levels | partition on run 44 (S40): FAIL, 26 checks pass, among them routing, drc, ir, lvs, equiv, gatesim, coverage, mutants and goals, setup +22.8 ps; hold -1.8 ps on one scan path open; electrical failed on 50 slews over 320 ps at SS (334.6 ps). Top on run 42 (S36): OPEN, 25 checks pass; slack, ir, routing (one M6 short) and levels open | S40, S36 |
 
 ## What is closed and what is open
 
@@ -62,13 +62,13 @@ show each fix so far (runs/records.rst):
 
 - the M4 spacing at an SRAM pin: the rail-to-strap stacks land on the M3
   and M4 tracks at both levels; the routed partition of run 44 has no
-  marker and passes sign-off's routing check (S39);
+  marker and passes sign-off's routing and drc checks (S40);
 - the partition's utilization, 52.0% on a core 14 rows lower (run 44);
 - setup on the request cycle: repeaters planned on the spine at placement,
   the top's repair into the partitions with a margin for the two levels'
   views, and budgets that split each path's slack between the levels (runs
-  43 and 44; the partition's request inputs went from -58.7 ps to -5.6 ps,
-  and an ECO repair step now runs at both levels);
+  43 to 45; the partition's request inputs went from -58.7 ps to -5.6 ps
+  with the first split and pass with the second, +22.8 ps at SS in S40);
 - the top's static drop: M7 straps and M9 columns on the partitions' axes
   and M8 rows twice as dense, 2.11% to 0.72% in OpenROAD's estimate, not yet
   measured by sign-off on a routed top;
@@ -79,6 +79,11 @@ show each fix so far (runs/records.rst):
 
 Open, each with its figure in `signoff/pending`:
 
+- the partition of run 44 misses hold by 1.8 ps at FF on one scan path
+  inside it and has 50 pin slews over 320 ps at SS (334.6 ps at worst,
+  S40); the ECO repair step, which fixed the hold, stopped three times in its
+  incremental route on a capture flop's D pin without an access point
+  (DRT-1231), whose cause is not found, and runs at the top alone;
 - the top has not been built on the partition of run 44 and signed off with
   the changes above; its last sign-off (S36, run 42) stands with setup -12.2
   ps, IR 2.11% against 1.4%, one routing marker and the levels check;
