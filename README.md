@@ -13,9 +13,10 @@ tables at the top).
 
 The design is **not signed off**. The picture is the routed top of run 42
 (a larger one is `runs/img/iridium_btb_eco_run42.png`): the four partitions
-around the spine and the two region tables in the north band. Each figure
-below names the run that produced it (runs/runs.rst); the table holds the
-last measured figure of each target. The flow changed after those runs at
+around the spine and the two region tables in the north band. The figures
+below come from commit `d8594ac` and the commits before it, and each names
+the run that produced it (runs/runs.rst); the table holds the last measured
+figure of each target. The flow changed after those runs at
 both levels, and the partition has been built again with the changes (run
 44); the top has not yet been built and signed off with them. RTL freeze is
 declared at commit `fecb196`, and no RTL has changed since.
