@@ -128,6 +128,7 @@ S39    partition ``--only slack,routing``, run 44        routing passes (the M4 
 S40    partition, full sign-off on run 44, recorded       FAIL: 26 passed (routing, drc, ir, lvs, equiv, gatesim, coverage, mutants, goals); setup +22.8 ps with the second split; open: hold -1.8 ps (one scan path); failed: electrical, 50 slews over 320 ps at SS (334.6 ps); 15 figures to signoff.csv; 45 minutes on 6 threads
 S41    ``.ci/run`` on a clean clone of 6fec62c           9 of 10 steps passed in 17 minutes; the pin-track check's bad case looked for the landing at run 36's coordinates, which the lower core moved (fixed in the next commit)
 S42    ``.ci/run`` on a clean clone of 1178ba1           10 of 10 steps passed in 21 minutes, beside the partition's sign-off S40 on 6 threads (partition flow 938 s, pin tracks 46 s)
+S43    ``.ci/run`` on a clean clone of cc1a3f7           10 of 10 steps passed in 20 minutes (partition flow 779 s, pin tracks 28 s)
 =====  ================================================  =========================================================
 
 Run records
