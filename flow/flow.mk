@@ -37,10 +37,9 @@ ROUTE_REPAIR_ROUNDS_iridium_btb ?= 0
 # A second ECO step on the routed database, after the Vt swaps: hold buffers,
 # setup sizing and clock leaf sizing, placed and routed incrementally. The
 # top's hold at FF read -1.3 ps in the swaps' session and -13.4 ps at sign-off
-# (run 41), on the update inputs. At the partition the step's incremental
-# route stopped twice on a capture flop's D pin without an access point
-# (DRT-1231, run 44), so it runs at the top alone.
-ECO_REPAIR_btb_bank ?=
+# (run 41), on the update inputs. At the partition it repairs hold on a scan
+# path and the slews of one buffer's 111 loads (run 44).
+ECO_REPAIR_btb_bank ?= $(FLOW_DIR)/stage/eco_repair.tcl
 ECO_REPAIR_iridium_btb ?= $(FLOW_DIR)/stage/eco_repair.tcl
 
 # the partition's views that the top is placed on: place, cts, route or eco;
@@ -68,6 +67,21 @@ define run_stage
 	  || { tail -20 $(BUILD)/$(1)/logs/$(3).log; exit 1; }; \
 	echo "$(3) $$(( $$(date +%s) - start )) s" >> $(BUILD)/$(1)/logs/runtime.txt; \
 	echo "$(1) $(3): $$(( $$(date +%s) - start )) s"
+endef
+
+# The ECO repair step, tried again while its route stops on a new pin
+# without an access point (DRT-1231): each attempt routes the nets of the
+# pins that the earlier ones recorded (build/<level>/eco/access_pins.txt).
+ECO_ATTEMPTS ?= 3
+define run_eco_repair
+	@for attempt in $$(seq 1 $(ECO_ATTEMPTS)); do \
+	  pins=$$(cat $(BUILD)/$(1)/eco/access_pins.txt 2>/dev/null | wc -l); \
+	  $(MAKE) --no-print-directory eco-repair-once-$(1) ECO_REPAIR_SCRIPT=$(2) && exit 0; \
+	  now=$$(cat $(BUILD)/$(1)/eco/access_pins.txt 2>/dev/null | wc -l); \
+	  [ "$$now" -gt "$$pins" ] || exit 1; \
+	  echo "$(1) eco_repair: attempt $$attempt stopped on a pin without an access point; again"; \
+	  cp $(BUILD)/$(1)/logs/eco_repair.log $(BUILD)/$(1)/logs/eco_repair_$$attempt.log; \
+	done; exit 1
 endef
 
 define level_rules
@@ -120,7 +134,7 @@ $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/groute.odb $$(call sums,$(1),$(FLOW_DIR)/
 
 $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/route.odb $$(call sums,$(1),$(FLOW_DIR)/stage/eco.tcl $$(ECO_REPAIR_$(1)) $$(SDC_$(1)) $$($(1)_SETUP))
 	$$(call run_stage,$(1),$(FLOW_DIR)/stage/eco.tcl,eco)
-	$$(if $$(ECO_REPAIR_$(1)),$$(call run_stage,$(1),$$(ECO_REPAIR_$(1)),eco_repair))
+	$$(if $$(ECO_REPAIR_$(1)),$$(call run_eco_repair,$(1),$$(ECO_REPAIR_$(1))))
 
 $(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/$(FINAL_FROM_$(1)).odb $$(call sums,$(1),$(FLOW_DIR)/stage/final.tcl $(FLOW_DIR)/lib/stream.py $$(SDC_$(1)) $$($(1)_SETUP))
 	$$(call run_stage,$(1),$(FLOW_DIR)/stage/final.tcl,final)
@@ -129,6 +143,11 @@ $(BUILD)/$(1)/place.png: $(BUILD)/$(1)/place.odb $(FLOW_DIR)/lib/image.tcl
 	@DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) STAGE=place QT_QPA_PLATFORM=offscreen \
 	$(OPENROAD) -no_init -no_splash -gui $(FLOW_DIR)/lib/image.tcl < /dev/null > $(BUILD)/$(1)/logs/image.log 2>&1 \
 	  || { tail -20 $(BUILD)/$(1)/logs/image.log; exit 1; }
+
+# one attempt of the ECO repair step, for run_eco_repair
+.PHONY: eco-repair-once-$(1)
+eco-repair-once-$(1):
+	$$(call run_stage,$(1),$$(ECO_REPAIR_SCRIPT),eco_repair)
 
 .PHONY: synth-$(1) units-$(1) floorplan-$(1) scan-$(1) power-$(1) gplace-$(1) place-$(1) cts-$(1) groute-$(1) route-$(1) eco-$(1) final-$(1)
 .PHONY: image-$(1) check-floorplan-$(1) clean-$(1)

@@ -59,6 +59,8 @@ fi
   step clock-tree $make clock-tree CLOCK_TREE_BANK=build/btb_bank/eco.odb CLOCK_TREE_TOP=build/iridium_btb/eco.odb \
     CLOCK_TREE_BANK_SPEF=build/btb_bank/final/btb_bank_SS.spef CLOCK_TREE_TOP_SPEF=build/iridium_btb/final/iridium_btb_SS.spef
   step flat-timing $make flat-sta
+  step budgets $make check-budgets
+  step views $make views
 } &
 step scan-shift $make scan-sim SIM_STAGE=eco &
 {

@@ -109,12 +109,17 @@ proc sta_pin {iterm} {
 
 # Repeaters every spacing microns or less on the route from the driver to the
 # sink: across to the spine, along it, and across to the sink. Points that
-# fall beyond the spine's ends are held at them.
+# fall beyond the spine's ends are held at them. A gate that drives the net
+# gets one more repeater beside it: in run 45 the request mux's last AOI21x1,
+# which has no larger size, drove the wire from the north band to the first
+# repeater at the spine's end in 150 ps (380 ps of slew). The caller joins
+# these repeaters to the band they stand in.
 proc plan_spine_repeaters {pattern skip spine_x spine_low spine_high spacing cell} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set planned {}
   set removed 0
+  set beside 0
   foreach sink [partition_sinks $pattern $skip] {
     set found [buffer_chain $sink]
     if {$found eq ""} {
@@ -150,7 +155,14 @@ proc plan_spine_repeaters {pattern skip spine_x spine_low spine_high spacing cel
       lappend planned $inst
       set load [inst_input $inst]
     }
+    if {![[[$driver getInst] getMaster] isBlock] && ($count >= 1 || [llength $chain])} {
+      set name [format "spine_repeater_%d" [llength $planned]]
+      insert_buffer -buffer_cell $cell -load_pins [sta_pin $load] \
+        -location [list [expr {double($driver_x) / $dbu}] [expr {double($driver_y) / $dbu}]] -buffer_name $name
+      lappend planned [[net_driver [$load getNet]] getInst]
+      incr beside
+    }
   }
-  puts "spine repeaters: [llength $planned] placed, $removed chain buffers removed"
+  puts "spine repeaters: [llength $planned] placed, $beside of them beside their driving gate, $removed chain buffers removed"
   return $planned
 }

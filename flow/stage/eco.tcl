@@ -17,6 +17,8 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 set eco_dir $::env(BUILD_DIR)/eco
 file mkdir $eco_dir
+# pins that an earlier layout's ECO repair found without an access point
+file delete -force $eco_dir/access_pins.txt
 extract_corners $eco_dir/$design
 puts "before the ECO:"
 report_corners

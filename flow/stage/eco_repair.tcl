@@ -30,6 +30,20 @@ set eco_hold_margin_ps 10
 set eco_clock_slew_ss_ps 64
 set eco_clock_buffer BUFx12f_ASAP7_75t_SL
 set eco_route_threads 10
+# Slew margin of the electrical repair, in percent of the limit. Placement
+# and global route repair on estimated wires; extraction then read one
+# buffer's 111 loads at 365 ps at FF against 320 ps (partition, run 44).
+set eco_slew_margin 5
+# Cells within this distance (um) of a new or resized cell, beside it in its
+# row or the rows next to it, have their nets routed again too. The
+# incremental route of the partition (run 44) stopped three times on a
+# capture flop's D pin without an access point (DRT-1231), on a net that the
+# repair had not touched; the router keeps an old wire's pin access.
+set eco_neighbour_x 2.0
+set eco_neighbour_rows 1
+# reach (um) around a pin that an earlier attempt found without an access
+# point
+set eco_access_reach 5.0
 
 set ::clock_tree_built 1
 load_design $::env(BUILD_DIR)/eco.odb
@@ -71,6 +85,8 @@ foreach name [dict keys $leaves] {
 }
 puts "eco repair: $upsized clock drivers up a size"
 
+# electrical repair on the read parasitics, every corner
+repair_design -slew_margin $eco_slew_margin
 repair_timing -hold -hold_margin $eco_hold_margin_ps -setup_margin $setup_margin_ps
 repair_timing -setup -setup_margin $setup_margin_ps -skip_gate_cloning -skip_buffer_removal
 
@@ -121,6 +137,85 @@ foreach inst $changed {
     }
   }
 }
+# and the nets of the cells beside them
+set units [$block getDbUnitsPerMicron]
+set reach_x [expr {round($eco_neighbour_x * $units)}]
+set row_height [[lindex [$block getRows] 0] getSite]
+set reach_y [expr {[$row_height getHeight] * $eco_neighbour_rows}]
+set neighbours 0
+# cells binned by 10 um columns, for the search
+set bin [expr {10 * $units}]
+set bins [dict create]
+foreach other [$block getInsts] {
+  if {[[$other getMaster] isBlock] || [[$other getMaster] getType] ne "CORE"} {
+    continue
+  }
+  set near [$other getBBox]
+  for {set column [expr {[$near xMin] / $bin}]} {$column <= [$near xMax] / $bin} {incr column} {
+    dict lappend bins $column $other
+  }
+}
+# the signal nets of the cells within reach of a cell, into the dict nets
+proc add_nets_near {inst reach_x reach_y} {
+  upvar 1 bins bins bin bin nets nets
+  set added 0
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $reach_x}]
+  set x1 [expr {[$box xMax] + $reach_x}]
+  set y0 [expr {[$box yMin] - $reach_y}]
+  set y1 [expr {[$box yMax] + $reach_y}]
+  for {set column [expr {$x0 / $bin}]} {$column <= $x1 / $bin} {incr column} {
+    if {![dict exists $bins $column]} {
+      continue
+    }
+    foreach other [dict get $bins $column] {
+      set near [$other getBBox]
+      if {[$near xMax] <= $x0 || [$near xMin] >= $x1 || [$near yMax] <= $y0 || [$near yMin] >= $y1} {
+        continue
+      }
+      foreach iterm [$other getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} {
+          continue
+        }
+        if {![dict exists $nets [$net getName]]} {
+          dict set nets [$net getName] $net
+          incr added
+        }
+      }
+    }
+  }
+  return $added
+}
+foreach inst $changed {
+  incr neighbours [add_nets_near $inst $reach_x $reach_y]
+}
+puts "eco repair: $neighbours nets of neighbouring cells routed again"
+
+# Pins that an earlier attempt of this step found without an access point
+# (DRT-1231): their nets are routed again as well. The neighbours above did
+# not include the partition's capture flop of run 44, which stood away from
+# every changed cell.
+set access_file $::env(BUILD_DIR)/eco/access_pins.txt
+set access_pins {}
+if {[file exists $access_file]} {
+  set handle [open $access_file]
+  set access_pins [split [string trim [read $handle]] "\n"]
+  close $handle
+}
+# The second attempt on run 44 stopped on the next capture flop of the same
+# column, 1 um from the first, so the nets of the cells around each recorded
+# pin go too.
+set access_nets 0
+foreach name $access_pins {
+  set iterm [$block findITerm $name]
+  if {$iterm eq "NULL"} {
+    utl::error FLW 33 "pin $name of an earlier attempt is not in the design"
+  }
+  set reach [expr {round($eco_access_reach * $units)}]
+  incr access_nets [add_nets_near [$iterm getInst] $reach $reach]
+}
+puts "eco repair: [llength $access_pins] pins of earlier attempts without an access point, $access_nets nets around them"
 set destroyed 0
 dict for {name net} $nets {
   if {[$net getWire] ne "NULL"} {
@@ -136,7 +231,25 @@ set violations $::env(BUILD_DIR)/reports/eco_route_drc.rpt
 # ten threads and left one marker after 60 passes; on four threads three
 # markers stood after 16 passes, when that run was stopped.
 set_thread_count $eco_route_threads
-detailed_route -output_drc $violations -verbose 1
+# A pin left without an access point stops the router. The pin is recorded
+# for the next attempt, which the flow starts (ECO_ATTEMPTS).
+# The router's error carries only its number, so its output is kept to find
+# the pin.
+set router_log $::env(BUILD_DIR)/reports/eco_route.log
+if {[catch {tee -file $router_log [list detailed_route -output_drc $violations -verbose 1]} message]} {
+  set handle [open $router_log]
+  set text [read $handle]
+  close $handle
+  if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
+    if {$pin ni $access_pins} {
+      set handle [open $access_file a]
+      puts $handle $pin
+      close $handle
+      puts "eco repair: $pin recorded for the next attempt"
+    }
+  }
+  error $message
+}
 
 # fill, as the route stage places it
 place_fill $fill_cells

@@ -26,12 +26,29 @@ foreach {layers adjustment} $groute_adjustments {
 # (GROUTE_CONGESTED_LIMIT), and the stage fails above it.
 set congestion $::env(BUILD_DIR)/reports/congestion.rpt
 set congested_limit [expr {[info exists ::env(GROUTE_CONGESTED_LIMIT)] && $::env(GROUTE_CONGESTED_LIMIT) ne "" ? $::env(GROUTE_CONGESTED_LIMIT) : 0}]
+# The router writes the congestion report only when overflow is left (run
+# 46 left none, and the stage stopped on the missing file), so the total
+# overflow is read from its final congestion table as well.
 if {$congested_limit > 0} {
-  global_route -congestion_report_file $congestion -verbose -allow_congestion
-  set handle [open $congestion]
-  set congested [regexp -all -line {^violation type:} [read $handle]]
+  file delete -force $congestion
+  set router_log $::env(BUILD_DIR)/reports/global_route.log
+  tee -file $router_log [list global_route -congestion_report_file $congestion -verbose -allow_congestion]
+  set handle [open $router_log]
+  set text [read $handle]
   close $handle
-  puts "global route: $congested congested gcells, at most $congested_limit"
+  if {![regexp {Final congestion report:.*\nTotal\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $text -> overflow]} {
+    utl::error FLW 34 "no final congestion table in the global router's output ($router_log)"
+  }
+  if {[file exists $congestion]} {
+    set handle [open $congestion]
+    set congested [regexp -all -line {^violation type:} [read $handle]]
+    close $handle
+  } elseif {$overflow == 0} {
+    set congested 0
+  } else {
+    utl::error FLW 35 "global route left $overflow overflow and wrote no congestion report"
+  }
+  puts "global route: total overflow $overflow, $congested congested gcells, at most $congested_limit"
   if {$congested > $congested_limit} {
     utl::error FLW 21 "global route left $congested congested gcells, over $congested_limit"
   }
