@@ -10,7 +10,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_
 
 # electrical repair
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $repair_slew_margin
 detailed_placement
 optimize_mirroring
 

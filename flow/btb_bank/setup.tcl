@@ -60,6 +60,12 @@ set ram_clock_delay_buffer BUFx2_ASAP7_75t_R
 set ram_clock_max_lead 70
 set ram_clock_rounds 4
 set hold_margin_ps 10
+# Slew margin of the electrical repair at placement and global route, in
+# percent of the limit. Extraction read one buffer's 111 loads at 365 ps at FF
+# against 320 ps where the placement estimate had them under the limit (run
+# 44), and the routed ECO repair with a 5% margin still left five pins at 337
+# to 340 ps (run 44, ECO repair attempt 3).
+set repair_slew_margin 20
 set hold_buffer_pattern hold*
 set hold_buffer_limit 0.10
 

@@ -32,8 +32,9 @@ set eco_clock_buffer BUFx12f_ASAP7_75t_SL
 set eco_route_threads 10
 # Slew margin of the electrical repair, in percent of the limit. Placement
 # and global route repair on estimated wires; extraction then read one
-# buffer's 111 loads at 365 ps at FF against 320 ps (partition, run 44).
-set eco_slew_margin 5
+# buffer's 111 loads at 365 ps at FF against 320 ps (partition, run 44), and
+# a 5% margin here left five new nets at 337 to 340 ps after extraction.
+set eco_slew_margin 15
 # Cells within this distance (um) of a new or resized cell, beside it in its
 # row or the rows next to it, have their nets routed again too. The
 # incremental route of the partition (run 44) stopped three times on a

@@ -58,8 +58,12 @@ if {$congested_limit > 0} {
 estimate_parasitics -global_routing
 report_corners
 
-# repair on the routed parasitics
-repair_design
+# repair on the routed parasitics; a level may keep a slew margin
+if {[info exists repair_slew_margin]} {
+  repair_design -slew_margin $repair_slew_margin
+} else {
+  repair_design
+}
 if {![info exists repair_setup_options]} {
   set repair_setup_options {}
 }
