@@ -42,10 +42,21 @@ ROUTE_REPAIR_ROUNDS_iridium_btb ?= 0
 ECO_REPAIR_btb_bank ?= $(FLOW_DIR)/stage/eco_repair.tcl
 ECO_REPAIR_iridium_btb ?= $(FLOW_DIR)/stage/eco_repair.tcl
 
-# the partition's views that the top is placed on: place, cts, route or eco;
-# at route and eco the abstract also holds the partition's netlist and GDS
+# The partition's views. The top is laid out up to its route on the early
+# views, from the partition's clock tree stage (EARLY_STAGE), so that its
+# layout runs beside the partition's route; its ECO steps, final stage and
+# sign-off read the views of the partition's ECO'd layout (ABSTRACT_STAGE),
+# with its netlist and GDS. The two LEF files must agree, since the top's
+# database holds the early one (checked before the top's ECO stage).
 ABSTRACT_STAGE ?= eco
+EARLY_STAGE ?= cts
 BLOCK_VIEWS := $(BUILD)/btb_bank/abstract
+EARLY_VIEWS := $(BUILD)/btb_bank/early
+BLOCK_LIBS = $(foreach corner,SS FF TT,$(1)/btb_bank_$(corner).lib)
+
+# the views that a top stage reads: the early ones up to its route
+LAYOUT_STAGES := floorplan scan power gplace place cts groute route
+stage_views = $(if $(filter iridium_btb,$(1)),$(if $(filter $(LAYOUT_STAGES),$(2)),$(EARLY_VIEWS),$(BLOCK_VIEWS)),$(BLOCK_VIEWS))
 
 FLOW_LIBRARY := $(wildcard $(FLOW_DIR)/lib/*.tcl)
 
@@ -59,7 +70,7 @@ FORCE:
 define run_stage
 	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
 	@start=$$(date +%s); \
-	DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) SDC=$(SDC_$(1)) BLOCK_VIEWS=$(BLOCK_VIEWS) FINAL_FROM=$(FINAL_FROM_$(1)) \
+	DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) SDC=$(SDC_$(1)) BLOCK_VIEWS=$(call stage_views,$(1),$(3)) FINAL_FROM=$(FINAL_FROM_$(1)) \
 	GROUTE_CONGESTED_LIMIT=$(GROUTE_CONGESTED_LIMIT_$(1)) \
 	ROUTE_MARKER_LIMIT=$(ROUTE_MARKER_LIMIT_$(1)) ROUTE_REPAIR_ROUNDS=$(ROUTE_REPAIR_ROUNDS_$(1)) \
 	FLOW_THREADS=$(FLOW_THREADS) FLOW_HOME=$(FLOW_HOME) \
@@ -176,8 +187,16 @@ endef
 $(eval $(call level_rules,btb_bank))
 $(eval $(call level_rules,iridium_btb))
 
-# the top reads the partition's abstract
-$(BUILD)/iridium_btb/floorplan.odb: $(BLOCK_VIEWS)/btb_bank.lef $(call sums,iridium_btb,$(FLOW_DIR)/iridium_btb/blockages.tcl)
+# The top reads the partition's early views up to its route, and the final
+# ones from its ECO stage on, each by content.
+$(BUILD)/iridium_btb/floorplan.odb: $(call sums,iridium_btb,$(EARLY_VIEWS)/btb_bank.lef $(call BLOCK_LIBS,$(EARLY_VIEWS)) $(FLOW_DIR)/iridium_btb/blockages.tcl)
+$(BUILD)/iridium_btb/eco.odb: $(call sums,iridium_btb,$(BLOCK_VIEWS)/btb_bank.lef $(call BLOCK_LIBS,$(BLOCK_VIEWS))) check-block-lef
+$(BUILD)/iridium_btb/final/iridium_btb.gds: $(call sums,iridium_btb,$(BLOCK_VIEWS)/btb_bank.gds $(BLOCK_VIEWS)/btb_bank.v)
+
+# The top's database holds the partition's early LEF: the final one must be the same.
+.PHONY: check-block-lef
+check-block-lef: $(EARLY_VIEWS)/btb_bank.lef $(BLOCK_VIEWS)/btb_bank.lef
+	@cmp -s $^ || { diff $^ | head -20; echo "the partition's LEF at $(ABSTRACT_STAGE) differs from the one at $(EARLY_STAGE), which the top was laid out on"; exit 1; }
 
 # the top's band regions
 $(BUILD)/iridium_btb/gplace.odb $(BUILD)/iridium_btb/place.odb $(BUILD)/iridium_btb/cts.odb $(BUILD)/iridium_btb/groute.odb: $(call sums,iridium_btb,$(FLOW_DIR)/iridium_btb/bands.tcl)
@@ -191,19 +210,28 @@ $(BUILD)/iridium_btb/cts.odb: $(call sums,iridium_btb,$(FLOW_DIR)/clock/trunk.tc
 # Each timing view is written in a session of its own: with several corners
 # loaded, the fast view gets the slow clock-to-output. The views' SDC has no
 # driving cell, which write_timing_model would add into every arc.
-$(BLOCK_VIEWS)/btb_bank.lef: $(BUILD)/btb_bank/$(ABSTRACT_STAGE).odb $(call sums,btb_bank,$(FLOW_DIR)/btb_bank/abstract.tcl $(FLOW_DIR)/lib/stream.py $(btb_bank_SETUP))
-	@mkdir -p $(BLOCK_VIEWS)
-	grep -v 'set_driving_cell' $(SDC_btb_bank) > $(BLOCK_VIEWS)/btb_bank_views.sdc
+# abstract_rules: views folder, stage, log prefix
+define abstract_rules
+$(1)/btb_bank.lef: $(BUILD)/btb_bank/$(2).odb $(call sums,btb_bank,$(FLOW_DIR)/btb_bank/abstract.tcl $(FLOW_DIR)/lib/stream.py $(btb_bank_SETUP))
+	@mkdir -p $(1)
+	grep -v 'set_driving_cell' $(SDC_btb_bank) > $(1)/btb_bank_views.sdc
 	@for corner in SS FF TT LEF; do \
-	  DESIGN=btb_bank BUILD_DIR=$(BUILD)/btb_bank SDC=$(BLOCK_VIEWS)/btb_bank_views.sdc ABSTRACT_STAGE=$(ABSTRACT_STAGE) \
-	  VIEW=$$corner BLOCK_VIEWS=$(BLOCK_VIEWS) FLOW_THREADS=$(FLOW_THREADS) FLOW_HOME=$(FLOW_HOME) \
+	  DESIGN=btb_bank BUILD_DIR=$(BUILD)/btb_bank SDC=$(1)/btb_bank_views.sdc ABSTRACT_STAGE=$(2) \
+	  VIEW=$$$$corner BLOCK_VIEWS=$(1) FLOW_THREADS=$(FLOW_THREADS) FLOW_HOME=$(FLOW_HOME) \
 	  $(OPENROAD) -no_init -no_splash -exit $(FLOW_DIR)/btb_bank/abstract.tcl \
-	    > $(BUILD)/btb_bank/logs/abstract_$$corner.log 2>&1 \
-	    || { tail -20 $(BUILD)/btb_bank/logs/abstract_$$corner.log; exit 1; }; \
+	    > $(BUILD)/btb_bank/logs/$(3)_$$$$corner.log 2>&1 \
+	    || { tail -20 $(BUILD)/btb_bank/logs/$(3)_$$$$corner.log; exit 1; }; \
 	done
 
-.PHONY: abstract-btb_bank
+# the other files of the same sessions
+$(call BLOCK_LIBS,$(1)) $(if $(filter route eco,$(2)),$(1)/btb_bank.gds $(1)/btb_bank.v): $(1)/btb_bank.lef ;
+endef
+$(eval $(call abstract_rules,$(BLOCK_VIEWS),$(ABSTRACT_STAGE),abstract))
+$(eval $(call abstract_rules,$(EARLY_VIEWS),$(EARLY_STAGE),early))
+
+.PHONY: abstract-btb_bank early-btb_bank
 abstract-btb_bank: $(BLOCK_VIEWS)/btb_bank.lef
+early-btb_bank: $(EARLY_VIEWS)/btb_bank.lef
 
 # the partition's port allowances, one corner a session
 ALLOWANCES := $(BUILD)/btb_bank/reports/allowance_SS.tsv $(BUILD)/btb_bank/reports/allowance_FF.tsv

@@ -24,24 +24,34 @@ step() {
 }
 
 # layout and sign-off
-# The partition is built alone on most of the machine. Its sign-off then runs
-# beside the top's layout, and the top's sign-off, which reads the
-# partition's run for its levels check, follows the top's layout. Each
-# level's thread count is pinned, since the router's result depends on it.
+# The partition is built up to its clock tree, and its early views written.
+# The top's layout up to its route then runs on those views beside the rest
+# of the partition's layout. Once both are done, the partition's sign-off
+# runs beside the top's ECO steps and final stage, which read the partition's
+# final views; the top's sign-off, which reads the partition's run for its
+# levels check, follows.
+# Each level's thread count is pinned, since the router's result depends on
+# it, and the two together fill the machine's 15 cores.
 # SIGNOFF_LEVELS names the levels whose sign-off runs (default both); a
 # level left out keeps its last run.
-partition_threads=${PARTITION_THREADS:-14}
+partition_threads=${PARTITION_THREADS:-7}
 signoff_jobs=${SIGNOFF_THREADS:-6}
 top_signoff_jobs=${TOP_SIGNOFF_THREADS:-10}
 levels=${SIGNOFF_LEVELS:-btb_bank iridium_btb}
-step partition-gds $make final-btb_bank FLOW_THREADS="$partition_threads"
-step partition-views $make abstract-btb_bank ABSTRACT_STAGE=eco FLOW_THREADS="$partition_threads"
+step partition-early $make early-btb_bank FLOW_THREADS="$partition_threads"
+{
+  step partition-gds $make final-btb_bank FLOW_THREADS="$partition_threads"
+  step partition-views $make abstract-btb_bank FLOW_THREADS="$partition_threads"
+} &
+partition=$!
+step top-route $make route-iridium_btb FLOW_THREADS="$threads"
+wait "$partition"
 if [[ " $levels " == *" btb_bank "* ]]; then
   step partition-signoff signoff run signoff/btb_bank.toml -j "$signoff_jobs" &
   partition_signoff=$!
 fi
 step structure-partition $make check-structure-btb_bank STRUCTURE_STAGE=eco
-step top-gds $make final-iridium_btb ABSTRACT_STAGE=eco FLOW_THREADS="$threads"
+step top-gds $make final-iridium_btb FLOW_THREADS="$threads"
 [ -n "${partition_signoff:-}" ] && wait "$partition_signoff"
 for level in $levels; do
   case $level in
