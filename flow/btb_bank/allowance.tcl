@@ -18,14 +18,30 @@ apply_constraints
 set_propagated_clock [all_clocks]
 
 # budgets in the constraint file, per port and kind
-set budgets {}
+# Each port's budget is the last line of the SDC whose port patterns match
+# it, as the constraints apply. Ports that only a wildcard line named (the
+# specification's first budgets, repair_req and evt_parity_error among them)
+# were once left out, and budgets.tcl then gave their whole path to the top.
+set budget_lines {}
 set handle [open $::env(SDC)]
 foreach line [split [read $handle] "\n"] {
-  if {[regexp {^set_(input|output)_delay \{\*\}\$outside -(max|min) ([0-9.]+) \[get_ports \{([^*\}]+)\}\]$} $line -> direction kind value port]} {
-    dict set budgets $port $kind $value
+  if {[regexp {^set_(input|output)_delay \{\*\}\$outside -(max|min) ([0-9.]+) \[get_ports \{([^\}]+)\}\]$} $line -> direction kind value patterns]} {
+    lappend budget_lines [list $kind $value $patterns]
   }
 }
 close $handle
+set budgets {}
+foreach port [get_ports *] {
+  set name [get_full_name $port]
+  foreach entry $budget_lines {
+    lassign $entry kind value patterns
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        dict set budgets $name $kind $value
+      }
+    }
+  }
+}
 
 set report $::env(BUILD_DIR)/reports/allowance_$corner.tsv
 set handle [open $report w]
