@@ -193,10 +193,16 @@ $(BUILD)/iridium_btb/floorplan.odb: $(call sums,iridium_btb,$(EARLY_VIEWS)/btb_b
 $(BUILD)/iridium_btb/eco.odb: $(call sums,iridium_btb,$(BLOCK_VIEWS)/btb_bank.lef $(call BLOCK_LIBS,$(BLOCK_VIEWS))) check-block-lef
 $(BUILD)/iridium_btb/final/iridium_btb.gds: $(call sums,iridium_btb,$(BLOCK_VIEWS)/btb_bank.gds $(BLOCK_VIEWS)/btb_bank.v)
 
-# The top's database holds the partition's early LEF: the final one must be the same.
+# The top's database holds the partition's early LEF: the final one must have
+# the same outline and pins. Its obstruction, the box of every shape, may grow
+# by the fill cells at the partition's edge (run 47: 96 nm at the north edge);
+# the difference is printed, and the top's DRC on the merged GDS judges the
+# partition's real shapes against the top's wires.
 .PHONY: check-block-lef
 check-block-lef: $(EARLY_VIEWS)/btb_bank.lef $(BLOCK_VIEWS)/btb_bank.lef
-	@cmp -s $^ || { diff $^ | head -20; echo "the partition's LEF at $(ABSTRACT_STAGE) differs from the one at $(EARLY_STAGE), which the top was laid out on"; exit 1; }
+	@diff <(sed '/^  OBS$$/,/^  END$$/d' $(word 1,$^)) <(sed '/^  OBS$$/,/^  END$$/d' $(word 2,$^)) \
+	  || { echo "the partition's outline or pins at $(ABSTRACT_STAGE) differ from those at $(EARLY_STAGE), which the top was laid out on"; exit 1; }
+	@cmp -s $^ || { echo "the partition's obstruction at $(ABSTRACT_STAGE) differs from the one at $(EARLY_STAGE):"; diff $^ | sort | uniq -c; }
 
 # the top's band regions
 $(BUILD)/iridium_btb/gplace.odb $(BUILD)/iridium_btb/place.odb $(BUILD)/iridium_btb/cts.odb $(BUILD)/iridium_btb/groute.odb: $(call sums,iridium_btb,$(FLOW_DIR)/iridium_btb/bands.tcl)
