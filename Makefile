@@ -51,6 +51,10 @@ check-pin-tracks: $(BUILD)/btb_bank/power.odb
 	ODB=$< $(OPENROAD) -no_init -no_splash -exit scripts/check_pin_tracks.tcl
 	BUILD=$(BUILD) tests/cases/check_pin_tracks_bad.sh
 
+# the LEF check between the partition's early and final views must fail on a moved pin
+block-lef-bad: $(BUILD)/btb_bank/early/btb_bank.lef
+	BUILD=$(BUILD) tests/cases/block_lef_bad.sh
+
 # the top's power stage must stop on partitions off its strap pitches
 power-axes-bad: $(BUILD)/iridium_btb/scan.odb
 	BUILD=$(BUILD) tests/cases/power_axes_bad.sh

@@ -199,10 +199,8 @@ $(BUILD)/iridium_btb/final/iridium_btb.gds: $(call sums,iridium_btb,$(BLOCK_VIEW
 # the difference is printed, and the top's DRC on the merged GDS judges the
 # partition's real shapes against the top's wires.
 .PHONY: check-block-lef
-check-block-lef: $(EARLY_VIEWS)/btb_bank.lef $(BLOCK_VIEWS)/btb_bank.lef
-	@diff <(sed '/^  OBS$$/,/^  END$$/d' $(word 1,$^)) <(sed '/^  OBS$$/,/^  END$$/d' $(word 2,$^)) \
-	  || { echo "the partition's outline or pins at $(ABSTRACT_STAGE) differ from those at $(EARLY_STAGE), which the top was laid out on"; exit 1; }
-	@cmp -s $^ || { echo "the partition's obstruction at $(ABSTRACT_STAGE) differs from the one at $(EARLY_STAGE):"; diff $^ | sort | uniq -c; }
+check-block-lef: $(EARLY_VIEWS)/btb_bank.lef $(BLOCK_VIEWS)/btb_bank.lef scripts/check_block_lef.sh
+	scripts/check_block_lef.sh $(EARLY_VIEWS)/btb_bank.lef $(BLOCK_VIEWS)/btb_bank.lef
 
 # the top's band regions
 $(BUILD)/iridium_btb/gplace.odb $(BUILD)/iridium_btb/place.odb $(BUILD)/iridium_btb/cts.odb $(BUILD)/iridium_btb/groute.odb: $(call sums,iridium_btb,$(FLOW_DIR)/iridium_btb/bands.tcl)

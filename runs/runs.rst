@@ -77,6 +77,23 @@ no.    run                         stage       WNS (ps)   TNS (ns)  hold    over
 45     top, placement 21           placement   -27.3      -0.1      n/m     n/m       n/m    32,468 cells; on run 44's placed views; grid on the partitions' axes, edge-track blockages; 679 spine repeaters; worst on a scan path at the core clock (shift-only); SLVT 14.2%
 45     top, clock tree             cts         +1.8       0.0       -0.0    n/m       n/m    33,233 cells, on run 36's timing views with run 44's outline; 504 hold buffers (1.1%), SLVT 15.0%
 45     top, global route           groute      -55.1      -0.1      +10.2   2         n/m    after repair, with the 40 ps margin into the partitions (about -15 ps without it); worst into u_bank2/req_tag[22], where an AOI21x1 drives the first spine repeater at 150 ps; 32 minutes of global routing; SLVT 16.0%, hold buffers 1.3%; detailed route stopped in its first pass to free the cores for the partition
+44     partition, ECO repair 4     eco         n/m        n/m       +10.4   0         0      slew repair at 5% margin, the nets of cells within 2 um of each new cell routed again: its route stopped on capture[57]/D without an access point (DRT-1231)
+44     partition, ECO repair 5     eco         n/m        n/m       +10.4   0         0      with that pin's net: stopped on capture[63]/SE (DRT-1231), 10 um from the nearest new cell
+44     partition, ECO repair 6     eco         -5.7       -0.0      +4.8    0         0      the nets of all cells within 5 um of the recorded pins: routed to 0 markers in 25 minutes on 10 threads; 22 cells; five slews of 337 to 340 ps left after extraction
+46     top, placement 22           placement   -18.6      n/m       n/m     n/m       n/m    on run 44's routed views; 967 spine repeaters, 288 beside their driving gate, 1,318 chain buffers removed
+46     top, clock tree             cts         -39.7      n/m       n/m     n/m       n/m    worst aclken into u_regs' staged registers, with hold buffers on aclken
+46     top, global route           groute      -28.4      n/m       +7.2    0         n/m    after repair; 43 iterations, 26 minutes; the first try stopped after 26 minutes: the router writes no congestion report without overflow; detailed route ended by the session's end
+47     partition, placement 11     placement   -49.9      -0.1      n/m     n/m       n/m    33,470 cells; clean build of 2bf346b, 7 threads; slew repair at 20% margin; SLVT 4.4%; worst repair_req against the third split's 830 ps output budget
+47     partition, clock tree       cts         -64.4      -0.4      +10.0   n/m       n/m    33,912 cells; 39 hold buffers (0.1%), SLVT 6.1%; its views are the early views that the top is laid out on
+47     partition, global route     groute      -77.4      -0.5      +10.2   0         n/m    34,056 cells; 11 slew nets buffered; 11 endpoints left, all partition outputs (repair_req, evt_parity_error, scan_out); SLVT 7.0%
+47     partition, detailed route   route       n/m        n/m       n/m     0         0      12,578 markers after the first pass, 0 after the sixth stubborn pass; 31 minutes on 7 threads
+47     partition, ECO              eco         -35.1      -0.1      +6.2    0         0      Vt swaps; no slew misses
+47     partition, ECO repair       eco         -35.4      -0.1      +10.1   0         0      first attempt routed (no pin without access); 6 slew buffers, 13 hold buffers, 19 cells resized; 19 minutes
+47     partition, hand-off views   final       -35.4      -0.1      +10.1   0         0      52.0% without fill of 33,025 um2; SLVT 7.6%, hold buffers 0.1%; no slew over the limit in the stage's report
+47     top, placement 23           placement   -11.7      -0.2      n/m     n/m       n/m    32,687 cells; on run 47's early views (partition clock tree), beside the partition's route; 968 spine repeaters (288 beside drivers); SLVT 16.1%
+47     top, clock tree             cts         -60.9      -2.4      +10.0   n/m       n/m    33,629 cells; 640 hold buffers (1.3%), SLVT 16.7%
+47     top, global route           groute      -24.0      -0.1      +5.3    0         n/m    after repair; 33,840 cells; 18 minutes; SLVT 17.3%, hold buffers 1.4%
+47     top, detailed route         route       n/m        n/m       n/m     0         0      0 markers after 14 stubborn passes, 44 minutes on 8 threads: the M6 short at u_bank1's edge of runs 41 and 42 is gone
 =====  ==========================  ==========  =========  ========  ======  ========  =====  ==============================
 
 n/m: not measured at this stage. Hold is the worse of the two corners (FF

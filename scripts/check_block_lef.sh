@@ -1,0 +1,23 @@
+#!/usr/bin/env bash
+# The partition's final LEF against the early one that the top was laid out on:
+# outline and pins must be the same; an obstruction that differs is printed.
+# Usage: scripts/check_block_lef.sh EARLY.lef FINAL.lef
+set -uo pipefail
+early=$1
+final=$2
+for lef in "$early" "$final"; do
+  if [ ! -s "$lef" ] || ! grep -q '^END LIBRARY' "$lef"; then
+    echo "FAIL block LEF: $lef is missing or incomplete"
+    exit 1
+  fi
+done
+strip() { sed '/^  OBS$/,/^  END$/d' "$1"; }
+if ! diff <(strip "$early") <(strip "$final"); then
+  echo "FAIL block LEF: outline or pins of $final differ from $early, which the top was laid out on"
+  exit 1
+fi
+if ! cmp -s "$early" "$final"; then
+  echo "note: the obstruction of $final differs from $early:"
+  diff "$early" "$final" | grep '^[<>]' | sort | uniq -c
+fi
+echo "PASS block LEF: outline and pins of $final as in $early"
