@@ -140,12 +140,20 @@ foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-
     continue
   }
   foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $found] -filter "direction==output"] {
-    dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    set cell [get_cells -of_objects $driver]
+    dict set drivers [get_full_name $cell] $cell
   }
 }
 set faster 0
-foreach name [dict keys $drivers] {
-  set inst [[ord::get_db_block] findInst $name]
+dict for {name cell} $drivers {
+  # the timer's name of an instance can differ from the database's by its
+  # escapes (run 47's top stopped here on findInst), so the timer's object is
+  # mapped to the database's
+  set inst [sta::sta_to_db_inst $cell]
+  if {$inst eq "" || $inst eq "NULL"} {
+    puts "eco: the slew driver $name has no database instance, left"
+    continue
+  }
   set other [flavour [$inst getMaster] $fast_tag]
   if {$other ne ""} {
     $inst swapMaster $other
