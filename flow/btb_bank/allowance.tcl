@@ -36,7 +36,8 @@ foreach port [get_ports *] {
   foreach entry $budget_lines {
     lassign $entry kind value patterns
     foreach pattern $patterns {
-      if {[string match $pattern $name]} {
+      # brackets in a port name are bus indices, not character classes
+      if {[string match [string map {[ \\[ ] \\]} $pattern] $name]} {
         dict set budgets $name $kind $value
       }
     }
