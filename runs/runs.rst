@@ -147,6 +147,7 @@ S41    ``.ci/run`` on a clean clone of 6fec62c           9 of 10 steps passed in
 S42    ``.ci/run`` on a clean clone of 1178ba1           10 of 10 steps passed in 21 minutes, beside the partition's sign-off S40 on 6 threads (partition flow 938 s, pin tracks 46 s)
 S43    ``.ci/run`` on a clean clone of cc1a3f7           10 of 10 steps passed in 20 minutes (partition flow 779 s, pin tracks 28 s)
 S44    partition, full sign-off on run 47              FAIL: 25 passed (routing, drc, ir, lvs, equiv, gatesim, coverage, mutants, goals; electrical 19 of 20, every slew within 320 ps, the 20th the stale pending row); open: slack, -18.7 ps on repair_req at SS (830 ps output budget); hold +10.1 ps; record failed on the unrecorded setup figure; 19 minutes on 6 threads
+S45    partition ``--only slack --record``, run 47      OPEN as S44 (-18.7 ps on repair_req, hold +10.1 ps); setup and hold figures written to runs/signoff.csv
 =====  ================================================  =========================================================
 
 Run records

@@ -7,10 +7,10 @@ btb_bank,core_area_um2,33025.4
 btb_bank,die_area_um2,33420.3
 btb_bank,excepted_endpoints,32
 btb_bank,exceptions,6
-btb_bank,hold_slack_ns,-0.001774
+btb_bank,hold_slack_ns,0.010053
 btb_bank,period_ns,1
 btb_bank,power_mw,48.3817
-btb_bank,setup_slack_ns,0.022807
+btb_bank,setup_slack_ns,-0.018744
 btb_bank,synth_cells,26482
 btb_bank,timed_endpoints,40000
 btb_bank,wire_length_um,532723

@@ -43,7 +43,7 @@ declared at commit `fecb196`, and no RTL has changed since.
 | cells | 24,000 per partition, 17,000 top (corrected from 22,000 and 14,000) | 24,076 and 17,067 logic cells after synthesis | S26, S27 |
 | mutants | 26 of 30, 14 of 20 control | top's own bench alone 30 of 30, 19 of 20; partition passes at sign-off | S33, S32 |
 | coverage | 90% of lines and branches | top 100% of lines and 99.7% of branches (393 of 394) with the directed bench, 99.2% of branches (391 of 394) by its own bench alone, which binds at a release; partition 100% and 100% | S27, S36, S38, S32 |
-| sign-off | SIGNOFF PASS at both levels | partition on run 47 (S44): FAIL, 25 checks pass, among them routing, drc, ir, lvs, equiv, gatesim, coverage, mutants, goals and every electrical item (no slew over 320 ps); slack open on `repair_req` (-18.7 ps); electrical and record failed only on the stale pending row and the unrecorded setup figure. Top on run 42 (S36): OPEN, 25 checks pass; slack, ir, routing (one M6 short) and levels open | S44, S36 |
+| sign-off | SIGNOFF PASS at both levels | partition on run 47 (S44): FAIL, 25 checks pass, among them routing, drc, ir, lvs, equiv, gatesim, coverage, mutants, goals and every electrical item (no slew over 320 ps); slack open on `repair_req` (-18.7 ps); electrical and record failed only on the stale pending row (now removed) and the unrecorded setup figure (recorded by S45). Top on run 42 (S36): OPEN, 25 checks pass; slack, ir, routing (one M6 short) and levels open | S44, S36 |
 
 ## What is closed and what is open
 
