@@ -213,8 +213,8 @@ this order:
    wins. On equal waits port 0 wins if the tie bit is 0 and port 1 if it is 1,
    and the tie bit then flips.
 5. Each bank that is still free and has no update or repair in flight takes the
-   oldest queue entry for that bank, or else, if the bank raises
-   ``repair_req``, a repair.
+   oldest queue entry for that bank, or else, if the bank's ``repair_req`` was
+   high in the slot before (the top registers it before reading it), a repair.
 
 An update or repair is in flight from its read slot s through slot s+4.
 Updates to one bank therefore issue in the order they were accepted, and so do
@@ -235,7 +235,8 @@ the queue and the update input register hold at most seven updates together.
 Counters and events follow the slots. For an access read in slot s, the
 allocation and victim events change the occupancy counters at edge s+6,
 because they are registered twice on their way to the quota controller, and a
-lookup's parity error counts in ``ENTRY_ERRORS`` at edge s+4. A region error
+lookup's parity error counts in ``ENTRY_ERRORS`` at edge s+5, because the top
+registers the partitions' ``evt_parity_error`` before it counts it. A region error
 counts in ``REGION_ERRORS``, and a region repair is recorded, at the edge that
 samples the prediction.
 
@@ -245,8 +246,11 @@ Repairs
 A lookup read in slot s that meets a parity error on its matching way reports
 it at edge s+3. The bank then stores the set and way at edge s+4, unless a
 repair is pending there and does not issue in that slot, and ``repair_req``
-rises at the same edge, so the repair can issue in slot s+5 at the earliest.
-``repair_req`` falls at the edge that issues the repair. A repair issues like
+rises at the same edge. The top registers ``repair_req`` at the next edge,
+s+5, and reads only that copy, so the repair can issue in slot s+6 at the
+earliest. ``repair_req`` falls at the edge that issues the repair; its copy
+at the top still reads high in the next slot, in which the repair's own
+read keeps the bank in flight, so a repair never issues twice. A repair issues like
 an update. Its read checks the stored way again; when it
 still has a parity error the way is written as the all-zero word (a victim
 event for the thread in its bits, when its valid bit is set), and otherwise

@@ -4,7 +4,9 @@
 // write slot takes nothing, then urgent updates, the two waiting lookups, and
 // last the oldest queued update or a repair. The request leaves without a
 // register, and a four-slot issue history finds reserved slots and steers the
-// responses.
+// responses. A partition's repair request is registered here before it is
+// read, so that no path runs from one partition through the slot decision
+// into another in one cycle.
 module btb_arbiter (
   input  logic             clk,
   input  logic             core_rst,
@@ -73,6 +75,7 @@ module btb_arbiter (
   logic [1:0][3:0] pick_bank;
   logic [3:0] lookup_bank;
   logic [3:0] repair_take;
+  logic [3:0] repair_seen;
   logic [3:0] update_take;
   logic [1:0] field_want;
   logic       field_contend;
@@ -108,9 +111,20 @@ module btb_arbiter (
 
   assign lookup_bank = pick_bank[0] | pick_bank[1];
 
+  // Repair requests, one edge after the partitions raise them. The copy still
+  // reads high in the slot after the edge that issued the repair, and
+  // in_flight, set by that issue for four slots, masks it there.
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      repair_seen <= '0;
+    end else begin
+      repair_seen <= repair_req;
+    end
+  end
+
   // Queue and repairs take what is left, and a bank with nothing in flight is never reserved
   assign update_take = head_valid & ~in_flight & (head_urgent | ~lookup_bank) & {4{~core_rst}};
-  assign repair_take = repair_req & ~head_valid & ~in_flight & ~lookup_bank & {4{~core_rst}};
+  assign repair_take = repair_seen & ~head_valid & ~in_flight & ~lookup_bank & {4{~core_rst}};
   assign queue_take  = update_take;
 
   // Field select
@@ -139,7 +153,7 @@ module btb_arbiter (
     for (int b = 0; b < 4; b++) begin
       req_valid[b] = (lookup_bank[b] & ~reserved[b]) | update_take[b] | repair_take[b];
       req_op[b][0] = head_valid[b] & ~in_flight[b] & (head_urgent[b] | ~field_lookup[b]);
-      req_op[b][1] = repair_req[b] & ~head_valid[b] & ~in_flight[b] & ~field_lookup[b];
+      req_op[b][1] = repair_seen[b] & ~head_valid[b] & ~in_flight[b] & ~field_lookup[b];
       req_port[b]  = field_bank[1][b];
       if (field_bank[0][b]) begin
         req_set[b]    = held_set[0];

@@ -140,7 +140,9 @@ module btb_mbist (
     .bist_expect   (bank_bist_expect),
     .bist_clear    (bank_bist_clear),
     .bist_addr     (bank_bist_addr),
+    /* verilator lint_off PINCONNECTEMPTY */
     .last          ()
+    /* verilator lint_on PINCONNECTEMPTY */
   );
 
   btb_mbist_march #(

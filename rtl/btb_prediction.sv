@@ -72,6 +72,7 @@ module btb_prediction (
   logic [1:0]       region_error;
   logic [3:0]       bank_lookup;
   logic [3:0]       entry_error;
+  logic [3:0]       entry_error_q;
   logic [15:0]      entry_count;
   logic [15:0]      region_count;
 
@@ -166,6 +167,16 @@ module btb_prediction (
 
   assign entry_error = evt_parity_error & bank_lookup;
 
+  // The partitions' error events are registered before they are counted, so
+  // that the count's adder is not on a path from a partition's register.
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      entry_error_q <= '0;
+    end else begin
+      entry_error_q <= entry_error;
+    end
+  end
+
   // Saturating error counters
   // Cleared and masked like the prediction registers.
   always_ff @(posedge clk) begin
@@ -173,7 +184,7 @@ module btb_prediction (
       entry_count  <= '0;
       region_count <= '0;
     end else begin
-      entry_count  <= saturate(entry_errors, 3'(entry_error[0]) + 3'(entry_error[1]) + 3'(entry_error[2]) + 3'(entry_error[3]));
+      entry_count  <= saturate(entry_errors, 3'(entry_error_q[0]) + 3'(entry_error_q[1]) + 3'(entry_error_q[2]) + 3'(entry_error_q[3]));
       region_count <= saturate(region_errors, 3'(region_error[0]) + 3'(region_error[1]));
     end
   end

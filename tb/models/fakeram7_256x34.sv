@@ -18,6 +18,9 @@ module fakeram7_256x34 (
     instance_path = btb_fault_pkg::plain_path($sformatf("%m"));
   end
 
+  // Blocking writes, so that a planted flip or stuck bit is seen by the read
+  // of the same edge
+  /* verilator lint_off BLKSEQ */
   always @(posedge clk) begin
     if (btb_fault_pkg::flip_pending && btb_fault_pkg::path_matches(instance_path, btb_fault_pkg::flip_macro)) begin
       memory[btb_fault_pkg::flip_word][btb_fault_pkg::flip_bit] = ~memory[btb_fault_pkg::flip_word][btb_fault_pkg::flip_bit];
@@ -33,5 +36,6 @@ module fakeram7_256x34 (
       rd_out <= read_word;
     end
   end
+  /* verilator lint_on BLKSEQ */
 
 endmodule
