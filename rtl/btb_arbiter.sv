@@ -76,6 +76,7 @@ module btb_arbiter (
   logic [3:0] lookup_bank;
   logic [3:0] repair_take;
   logic [3:0] repair_seen;
+  logic [1:0] bank_reset_delay;
   logic [3:0] update_take;
   logic [1:0] field_want;
   logic       field_contend;
@@ -113,9 +114,15 @@ module btb_arbiter (
 
   // Repair requests, one edge after the partitions raise them. The copy still
   // reads high in the slot after the edge that issued the repair, and
-  // in_flight, set by that issue for four slots, masks it there.
+  // in_flight, set by that issue for four slots, masks it there. The
+  // partitions take their reset two edges after core_rst, so the copy stays
+  // clear until then and never loads a request that their reset clears.
   always_ff @(posedge clk) begin
-    if (core_rst) begin
+    bank_reset_delay <= {bank_reset_delay[0], core_rst};
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_rst || bank_reset_delay != 2'b00) begin
       repair_seen <= '0;
     end else begin
       repair_seen <= repair_req;
