@@ -158,3 +158,53 @@ cases.
      - The zeroing sweep runs at every MBIST exit, and the ports stay closed
        until it ends.
      - bench run mbist_exit
+
+After RTL freeze the top was changed to register the partitions'
+``repair_req`` and ``evt_parity_error`` before reading them, because those
+paths ran from a partition's register through the top's slot decision or
+error counter, and on into another partition, in one cycle. Cycle cases
+worked through the changed RTL found three more faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 31 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - A lookup read in slot s meets a parity error, and ``rst_n`` is low for
+       the one edge s+2 (or ``mbist_en`` falls there). The bank stores the
+       repair at s+4 and its own reset, two edges behind the top's, clears
+       it at s+5. The top's reset has ended by then, so its registered copy
+       loads the request at s+5 and issues a repair to a bank that has none
+       pending, and the bank's assertion ``repair_only_when_requested``
+       fails.
+     - medium
+     - The top's copy is held clear for two edges after ``core_rst``, until
+       the partitions' reset has ended.
+     - directed run entry_errors (``rst_n`` low for one edge around the
+       report)
+   * - T2
+     - The reference model still issued a repair in slot s+5 and counted
+       ``ENTRY_ERRORS`` at s+4. No run placed an access in the slots that
+       moved, so every run of both benches passed against the changed RTL.
+     - medium
+     - The model plans repairs from its own registered copy of the pending
+       repair and counts entry errors one edge later. Directed runs place a
+       lookup in each slot around the repair, read ``ENTRY_ERRORS`` after
+       each edge from s+3 to s+6, and put a second error one to three slots
+       behind the first.
+     - directed runs repair_once, repair_second and entry_errors
+   * - T3
+     - The specification's budget section still said the top reads the event
+       outputs in the cycle they arrive, and the budgets of ``repair_req``
+       and ``evt_parity_error`` in the partition's constraints were split for
+       the unregistered paths.
+     - low
+     - The budget section describes the registered paths. The budgets are
+       split again by ``make budgets`` on a placement of the changed top.
+     - make check-budgets on the final top, signoff run --only timing at both
+       levels

@@ -338,13 +338,17 @@ registers ``rst_n`` once, so for an edge e that samples it low, ``lkpN_ready`` a
 ``upd_ready`` are low in the cycle after e, and the core takes its reset state
 at edge e+1: every output that the core drives is at its reset value (0) in
 the cycle after e+1, and lookups and updates in flight are lost without a
-prediction. Let R be the first edge that samples ``rst_n`` high again. The block
+prediction. A parity error reported before e+1 is neither counted nor
+repaired, since the count, the top's copy of ``repair_req`` and the banks'
+stored repairs are all cleared. Let R be the first edge that samples ``rst_n`` high again. The block
 then writes 0 into every word of all 34 macros (256 cycles, set by the region
 tables), and ``lkpN_ready`` and ``upd_ready`` rise in the cycle after edge R+260.
 A lookup or update offered in the first cycle after the reset is therefore not
 accepted until then. The AXI4-Lite port and everything under ``axi_aresetn``
 keep working through ``rst_n``, although a read in the cycle after e+1 may still
-return a core value from before the reset.
+return a core value from before the reset. Such a read of ``ENTRY_ERRORS`` or
+``REGION_ERRORS`` returns 0 on the design, and the testbench does not check
+its value.
 
 ``axi_aresetn`` belongs to the bus clock, so it changes only at bus edges
 and is sampled only there, like every AXI4-Lite input. It resets the AXI4-Lite

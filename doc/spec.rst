@@ -578,12 +578,15 @@ partition ports                        input (ps)       minimum (ps)     output 
 =====================================  ===============  ===============  ===================
 
 The request arrives late because it leaves the arbiter without a register
-and crosses the spine, and the top reads the event outputs in the same cycle.
-The spine's request nets carry repeaters planned at placement, a BUFx12f
-every 80 um or less, which took the placed arrival at ``u_bank3`` from 903 to
-about 800 ps (run 43). The top's margin at placement is least on
-``evt_parity_error`` (-1.5 ps), which feeds the prediction counter through a
-16-bit chain, and at least 24 ps on the request inputs (run 45).
+and crosses the spine. The spine's request nets carry repeaters planned at
+placement, a BUFx12f every 80 um or less, which took the placed arrival at
+``u_bank3`` from 903 to about 800 ps (run 43). Up to run 47 the top also read
+``repair_req`` in its slot decision and ``evt_parity_error`` in the
+``ENTRY_ERRORS`` adder in the cycle they arrived, and those paths did not fit
+one cycle across both levels (top margins of -33.6 and -30.8 ps at run 47's
+placement). The top now registers both before it reads them, so each is a
+path from a partition's register to a register of the top, and the table's
+figures for them date from before that change.
 
 Scan and clock gating
 ---------------------

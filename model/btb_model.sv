@@ -145,6 +145,7 @@ module btb_model (
   logic [14:0] plru [4][128];
   access_t     bank_flight [4][6];   // second index: edges since the read slot
   logic        bank_repair_valid [4];
+  logic        bank_repair_seen [4];   // the top's copy of repair_req
   logic [6:0]  bank_repair_set [4];
   logic [3:0]  bank_repair_way [4];
   logic        bank_report_valid [4];
@@ -203,6 +204,7 @@ module btb_model (
   int          occupancy_late [2][4];
   int          entry_errors;
   int          entry_errors_pending;
+  int          entry_errors_late;
   int          region_errors;
   int          misses_pending [4];
   logic        useful_stage_valid [2];
@@ -553,6 +555,7 @@ module btb_model (
       for (int s = 0; s < 128; s++) plru[b][s] = 15'b0;
       for (int d = 0; d < 6; d++) bank_flight[b][d] = empty_access;
       bank_repair_valid[b] = 1'b0;
+      bank_repair_seen[b] = 1'b0;
       bank_repair_set[b] = 7'b0;
       bank_repair_way[b] = 4'b0;
       bank_report_valid[b] = 1'b0;
@@ -611,6 +614,7 @@ module btb_model (
     end
     entry_errors = 0;
     entry_errors_pending = 0;
+    entry_errors_late = 0;
     region_errors = 0;
     for (int i = 0; i < 2; i++) begin
       useful_stage_valid[i] = 1'b0;
@@ -880,7 +884,7 @@ module btb_model (
         if (entry >= 0) begin
           plan_bank_op[b] = OP_UPDATE;
           plan_queue_slot[b] = entry;
-        end else if (bank_repair_valid[b]) begin
+        end else if (bank_repair_seen[b]) begin
           plan_bank_op[b] = OP_REPAIR;
         end
       end
@@ -1165,7 +1169,9 @@ module btb_model (
       occupancy_late[0][t] = occupancy_pending[t];
       occupancy_pending[t] = 0;
     end
-    entry_errors = entry_errors + entry_errors_pending > 65535 ? 65535 : entry_errors + entry_errors_pending;
+    // Parity errors reported at s+3 are registered by the top at s+4 and counted at s+5
+    entry_errors = entry_errors + entry_errors_late > 65535 ? 65535 : entry_errors + entry_errors_late;
+    entry_errors_late = entry_errors_pending;
     entry_errors_pending = 0;
     for (int b = 0; b < 4; b++) begin
       report_valid[b] = bank_report_valid[b];
@@ -1263,6 +1269,11 @@ module btb_model (
               for (int q = 0; q < 4; q++) bank_memory[b][h][q][sweep_timer - 2] = 256'b0;
       end
     end
+
+    // The top registers repair_req and plans from that copy, so a repair
+    // issues two slots after its store at the earliest. The copy still reads
+    // high in the slot after the issue, where the repair itself is in flight.
+    for (int b = 0; b < 4; b++) bank_repair_seen[b] = bank_repair_valid[b];
 
     // Slot that ends at this edge
     issue_slot(slot_masks, slot_isolate);

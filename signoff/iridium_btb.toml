@@ -57,10 +57,12 @@ reason = "scan flops and the top's chain segments are inserted after placement; 
 
 # directed runs: replacement order, useful bit, parity repairs, simultaneous victims, MBIST,
 # a step kept while quota control is off, the donor by useful updates, predicted misses above 8,192,
-# region repair behind new regions
+# region repair behind new regions, the slot of a repair and of a second one behind it, the edge
+# at which ENTRY_ERRORS counts and a core reset before the count
 [[extra_bench]]
 top = "btb_directed_tb"
 files = ["tb/btb_fault_pkg.sv", "tb/models/fakeram7_64x256.sv", "tb/models/fakeram7_256x34.sv", "model/btb_model.sv",
          "tb/btb_tb_pkg.sv", "tb/btb_directed_tb.sv"]
 plusargs = ["+test=replacement", "+test=useful", "+test=parity_ways", "+test=victims", "+test=mbist_twice",
-            "+test=quota_kept", "+test=quota_useful", "+test=quota_large", "+test=region_repair"]
+            "+test=quota_kept", "+test=quota_useful", "+test=quota_large", "+test=region_repair", "+test=repair_once",
+            "+test=repair_second", "+test=entry_errors"]

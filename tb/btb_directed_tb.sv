@@ -1562,6 +1562,239 @@ module btb_directed_tb;
   endtask
 
   // ---------------------------------------------------------------------------------------------
+  // Repair timing. A lookup read in slot s that meets a parity error stores its repair at s+4,
+  // the top registers repair_req at s+5 and the repair issues in slot s+6 when the bank is free.
+  // Its write holds the bank in slot s+10, so a probe lookup to the same bank that asks for slot
+  // s+k waits one cycle for k = 10 alone. Thread 1 keeps one entry in each bank, so that a second
+  // repair of the way would show as a second victim in OCCUPANCY1 instead of stopping at 0.
+  task automatic place_keepers();
+    for (int b = 0; b < 4; b++) update(branch_address(b, 127, fresh_tag()), 2'd1, 2'd0, {32'h0000_7A00, 16'(b)});
+    settle(20);
+    expect_occupancy(1, 4, "one entry of thread 1 in each bank");
+  endtask
+
+  // Thread 1 allocates way 4 of an empty set; a flipped target bit keeps the way matching with bad parity.
+  task automatic plant_bad_entry(int bank, int set, output logic [47:0] address);
+    address = branch_address(bank, set, fresh_tag());
+    update(address, 2'd1, 2'd1, {32'h0000_7A10, 16'(set)});
+    settle(20);
+    flip_bit(bank_macro(bank, set, 4), set % 64, macro_bit(4, 3));
+  endtask
+
+  task automatic lookup_at(int port, logic [47:0] address, logic [1:0] thread, int accept_edge, output int id);
+    check(edge_count < accept_edge, $sformatf("lookup for edge %0d offered at edge %0d", accept_edge, edge_count));
+    wait_until_edge(accept_edge - 1);
+    offer_lookup(port, address, thread, id);
+    check(in_flight[port].size() != 0 && in_flight[port][$].accept_edge == accept_edge,
+          $sformatf("port %0d lookup %0d not accepted at edge %0d", port, id, accept_edge));
+  endtask
+
+  task automatic expect_latency(int id, int expected, string what);
+    prediction_t prediction;
+    wait_prediction(id, prediction);
+    check(prediction.latency == expected, $sformatf("%s: predicted after %0d cycles, expected %0d", what, prediction.latency,
+                                                    expected));
+  endtask
+
+  task automatic test_repair_once();
+    logic [47:0] entry;
+    int          accept;
+    int          id;
+    int          probe;
+    int          bank;
+    int          errors_expected;
+
+    cycle_limit = 5000;
+    start_block();
+    place_keepers();
+    errors_expected = 0;
+    for (int k = 7; k <= 12; k++) begin
+      bank = k % 4;
+      plant_bad_entry(bank, 20 + k, entry);
+
+      // slot s is accept + 1, and a probe accepted at accept + k asks for slot s+k
+      accept = edge_count + 2;
+      lookup_at(0, entry, 2'd1, accept, id);
+      lookup_at(1, branch_address(bank, 84 + k, fresh_tag()), 2'd2, accept + k, probe);
+      expect_latency(id, 7, $sformatf("bank %0d, lookup of the bad way", bank));
+      expect_latency(probe, k == 10 ? 8 : 7, $sformatf("bank %0d, probe in slot s+%0d", bank, k));
+      settle(20);
+
+      errors_expected++;
+      expect_register(REG_ENTRY_ERRORS, errors_expected, $sformatf("probe at s+%0d: error counted once", k));
+      expect_occupancy(1, 4, $sformatf("probe at s+%0d: one victim for one repair", k));
+      expect_empty_miss(0, entry, 2'd1, $sformatf("probe at s+%0d: way after its repair", k));
+      settle(20);
+      expect_register(REG_ENTRY_ERRORS, errors_expected, $sformatf("probe at s+%0d: no error from the repaired way", k));
+    end
+  endtask
+
+  // A second parity error in the same bank, read one to three slots after the first. At a gap
+  // of 1 it is stored at s+5, while the first repair is pending and does not issue, so it is
+  // dropped and found again by a later lookup. At a gap of 2 it is stored at s+6, the edge that
+  // issues the first repair, and at a gap of 3 it is reported there. Both times the second
+  // repair issues once, in slot s+11 after the first one's write, and holds the bank at s+15.
+  task automatic test_repair_second();
+    logic [47:0] first;
+    logic [47:0] second;
+    int          probe_slots [4];
+    int          accept;
+    int          id [2];
+    int          probe;
+    int          bank;
+    int          trial;
+    int          errors_expected;
+    bit          held;
+    string       what;
+
+    cycle_limit = 9000;
+    start_block();
+    place_keepers();
+    probe_slots = '{10, 11, 15, 16};
+    errors_expected = 0;
+    trial = 0;
+    for (int gap = 1; gap <= 3; gap++) begin
+      foreach (probe_slots[i]) begin
+        bank = trial % 4;
+        what = $sformatf("gap %0d, probe at s+%0d, bank %0d", gap, probe_slots[i], bank);
+        plant_bad_entry(bank, 2 * trial, first);
+        plant_bad_entry(bank, 2 * trial + 1, second);
+
+        accept = edge_count + 2;
+        lookup_at(0, first, 2'd1, accept, id[0]);
+        lookup_at(0, second, 2'd1, accept + gap, id[1]);
+        lookup_at(1, branch_address(bank, 100 + trial, fresh_tag()), 2'd2, accept + probe_slots[i], probe);
+        held = probe_slots[i] == 10 || (gap > 1 && probe_slots[i] == 15);
+        expect_latency(id[0], 7, {what, ", first bad way"});
+        expect_latency(id[1], 7, {what, ", second bad way"});
+        expect_latency(probe, held ? 8 : 7, {what, ", probe"});
+        settle(20);
+
+        errors_expected += 2;
+        expect_register(REG_ENTRY_ERRORS, errors_expected, {what, ": both errors counted"});
+        if (gap == 1) begin
+          expect_occupancy(1, 5, {what, ": second error dropped"});
+          expect_empty_miss(1, second, 2'd1, {what, ": second way found again"});
+          settle(20);
+          errors_expected++;
+          expect_register(REG_ENTRY_ERRORS, errors_expected, {what, ": second way counted again"});
+        end
+        expect_occupancy(1, 4, {what, ": each way repaired once"});
+        expect_empty_miss(0, first, 2'd1, {what, ": first way after its repair"});
+        expect_empty_miss(1, second, 2'd1, {what, ": second way after its repair"});
+        settle(20);
+        expect_register(REG_ENTRY_ERRORS, errors_expected, {what, ": no error from the repaired ways"});
+        trial++;
+      end
+    end
+  endtask
+
+  // ENTRY_ERRORS over AXI4-Lite. A read whose address handshake completes at bus edge n+1
+  // returns the register as it stood after edge n. For a lookup read in slot s the count steps
+  // at edge s+5, so the values after s+3 and s+4 are the old count and those after s+5 and s+6
+  // the new one; two errors at one edge step it by 2. Then rst_n is low for the one edge e, so
+  // that the core resets at e+1 on the report edge s+3, at s+4 between the report and the count,
+  // on the count edge s+5 and after it. The count reads 0 after each, through the sweep and once
+  // the ports are open, and an error read in flight across the reset is not counted afterwards.
+  task automatic read_after_edge(logic [7:0] address, int after_edge, output logic [31:0] data);
+    check(after_edge % 2 == 1 && edge_count <= after_edge - 3, $sformatf("read after edge %0d asked at edge %0d", after_edge,
+                                                                         edge_count));
+    wait_until_edge(after_edge - 3);
+    check(last_edge_bus, $sformatf("read after edge %0d not offered after a bus edge", after_edge));
+    axi_arvalid = 1'b1;
+    axi_araddr = address;
+    axi_rready = 1'b1;
+    wait_until_edge(after_edge + 1);
+    check(last_ar_edge == after_edge + 1, $sformatf("read handshake at edge %0d, expected %0d", last_ar_edge, after_edge + 1));
+    axi_arvalid = 1'b0;
+    wait_until_edge(after_edge + 3);
+    check(last_r_edge == after_edge + 3, $sformatf("read data at edge %0d, expected %0d", last_r_edge, after_edge + 3));
+    axi_rready = 1'b0;
+    data = last_rdata;
+  endtask
+
+  task automatic count_trial(int set, int after, bit pair, inout int errors_expected);
+    logic [47:0] entry [2];
+    logic [31:0] data;
+    int          accept;
+    int          id [2];
+    int          step;
+
+    plant_bad_entry(0, set, entry[0]);
+    if (pair) plant_bad_entry(2, set, entry[1]);
+
+    // the read returns the count after edge s + after, which has to be odd
+    accept = edge_count + 8;
+    if ((accept + 1 + after) % 2 == 0) accept++;
+    fork
+      lookup_at(0, entry[0], 2'd1, accept, id[0]);
+      if (pair) lookup_at(1, entry[1], 2'd1, accept, id[1]);
+      read_after_edge(REG_ENTRY_ERRORS, accept + 1 + after, data);
+    join
+    step = pair ? 2 : 1;
+    check(data == 32'(errors_expected + (after >= 5 ? step : 0)),
+          $sformatf("ENTRY_ERRORS after edge s+%0d with %0d errors: 0x%0h, count before 0x%0h", after, step, data, errors_expected));
+    errors_expected += step;
+    settle(20);
+    expect_register(REG_ENTRY_ERRORS, errors_expected, $sformatf("errors read at s+%0d, after their repairs", after));
+  endtask
+
+  task automatic reset_trial(int set, int reset_after, inout int errors_expected);
+    logic [47:0] counted;
+    logic [47:0] timed;
+    logic [31:0] data;
+    int          accept;
+    int          id;
+    int          reset_edge;
+    int          read_edge;
+
+    // one error counted before the reset, so that the clear shows
+    plant_bad_entry(1, set, counted);
+    plant_bad_entry(3, set, timed);
+    expect_empty_miss(0, counted, 2'd1, "error counted before the reset");
+    settle(20);
+    errors_expected++;
+    expect_register(REG_ENTRY_ERRORS, errors_expected, "error counted before the reset");
+
+    // rst_n sampled low at edge e = s + reset_after alone
+    accept = edge_count + 2;
+    lookup_at(1, timed, 2'd1, accept, id);
+    reset_edge = accept + 1 + reset_after;
+    wait_until_edge(reset_edge - 1);
+    rst_n = 1'b0;
+    wait_until_edge(reset_edge);
+    rst_n = 1'b1;
+
+    // reads during the sweep, clear of the edge after e, whose value the bench leaves unchecked
+    read_edge = accept + 1 + 7;
+    if (read_edge < reset_edge + 3) read_edge = reset_edge + 3;
+    if (read_edge % 2 == 0) read_edge++;
+    read_after_edge(REG_ENTRY_ERRORS, read_edge, data);
+    check(data == 32'd0, $sformatf("core reset at s+%0d: ENTRY_ERRORS 0x%0h after edge s+%0d", reset_after + 1, data,
+                                   read_edge - accept - 1));
+    expect_register(REG_ENTRY_ERRORS, 32'd0, $sformatf("core reset at s+%0d: during the sweep", reset_after + 1));
+    errors_expected = 0;
+    wait_core_ready();
+    expect_register(REG_ENTRY_ERRORS, 32'd0, $sformatf("core reset at s+%0d: after the sweep", reset_after + 1));
+    expect_occupancy(1, 0, $sformatf("core reset at s+%0d: after the sweep", reset_after + 1));
+  endtask
+
+  task automatic test_entry_errors();
+    int errors_expected;
+
+    cycle_limit = 5000;
+    start_block();
+    errors_expected = 0;
+    for (int after = 3; after <= 6; after++) count_trial(30 + after, after, 1'b0, errors_expected);
+    count_trial(40, 4, 1'b1, errors_expected);
+    count_trial(41, 5, 1'b1, errors_expected);
+    for (int reset_after = 3; reset_after <= 5; reset_after++) reset_trial(50 + reset_after, reset_after, errors_expected);
+
+    // core reset on the report edge
+    reset_trial(52, 2, errors_expected);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
   // MBIST twice: a march that fails on a bank macro, then one that passes, then a failing one
   // on another macro.
   task automatic run_march(string macro, int bit_index, bit value);
@@ -1681,6 +1914,30 @@ module btb_directed_tb;
     end
   end
 
+  initial begin
+    wait (test_go);
+    if (test_name == "repair_once") begin
+      test_repair_once();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "repair_second") begin
+      test_repair_second();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "entry_errors") begin
+      test_entry_errors();
+      test_done = 1'b1;
+    end
+  end
+
   // ---------------------------------------------------------------------------------------------
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -1690,7 +1947,7 @@ module btb_directed_tb;
     quiet_inputs();
     $display("bench: test %s, seed %0d, clock period %0.3f ns", test_name, seed, period_ns);
     if (!(test_name inside {"replacement", "useful", "parity_ways", "victims", "mbist_twice", "quota_kept", "quota_useful",
-                          "quota_large", "region_repair"})) begin
+                          "quota_large", "region_repair", "repair_once", "repair_second", "entry_errors"})) begin
       fail($sformatf("unknown test %s", test_name));
       test_done = 1'b1;
     end
