@@ -8,7 +8,7 @@ make=${MAKE:-make}
 threads=${FLOW_THREADS:-8}
 logs=build/release
 mkdir -p "$logs"
-rm -f "$logs"/*.result
+rm -f "$logs"/*.result "$logs"/partition-views.done
 
 step() {
   local name=$1
@@ -26,10 +26,10 @@ step() {
 # layout and sign-off
 # The partition is built up to its clock tree, and its early views written.
 # The top's layout up to its route then runs on those views beside the rest
-# of the partition's layout. Once both are done, the partition's sign-off
-# runs beside the top's ECO steps and final stage, which read the partition's
-# final views; the top's sign-off, which reads the partition's run for its
-# levels check, follows.
+# of the partition's layout, and the partition's sign-off starts once its
+# final views exist, beside the top's route. The top's ECO steps and final
+# stage read the partition's final views; the top's sign-off, which reads the
+# partition's run for its levels check, follows both.
 # Each level's thread count is pinned, since the router's result depends on
 # it, and the two together fill the machine's 15 cores.
 # SIGNOFF_LEVELS names the levels whose sign-off runs (default both); a
@@ -38,27 +38,29 @@ partition_threads=${PARTITION_THREADS:-7}
 signoff_jobs=${SIGNOFF_THREADS:-6}
 top_signoff_jobs=${TOP_SIGNOFF_THREADS:-10}
 levels=${SIGNOFF_LEVELS:-btb_bank iridium_btb}
-step partition-early $make early-btb_bank FLOW_THREADS="$partition_threads"
-{
-  step partition-gds $make final-btb_bank FLOW_THREADS="$partition_threads"
-  step partition-views $make abstract-btb_bank FLOW_THREADS="$partition_threads"
-} &
-partition=$!
-step top-route $make route-iridium_btb FLOW_THREADS="$threads"
-wait "$partition"
-if [[ " $levels " == *" btb_bank "* ]]; then
-  step partition-signoff signoff run signoff/btb_bank.toml -j "$signoff_jobs" &
-  partition_signoff=$!
-fi
-step structure-partition $make check-structure-btb_bank STRUCTURE_STAGE=eco
-step top-gds $make final-iridium_btb FLOW_THREADS="$threads"
-[ -n "${partition_signoff:-}" ] && wait "$partition_signoff"
 for level in $levels; do
   case $level in
     btb_bank|iridium_btb) ;;
     *) echo "unknown level $level" > "$logs/levels.log"; echo "FAILED 0" > "$logs/levels.result" ;;
   esac
 done
+step partition-early $make early-btb_bank FLOW_THREADS="$partition_threads"
+{
+  step partition-gds $make final-btb_bank FLOW_THREADS="$partition_threads"
+  step partition-views $make abstract-btb_bank FLOW_THREADS="$partition_threads"
+  touch "$logs/partition-views.done"
+  if [[ " $levels " == *" btb_bank "* ]]; then
+    step partition-signoff signoff run signoff/btb_bank.toml -j "$signoff_jobs"
+  fi
+} &
+partition=$!
+step top-route $make route-iridium_btb FLOW_THREADS="$threads"
+while [ ! -e "$logs/partition-views.done" ] && kill -0 "$partition" 2>/dev/null; do
+  sleep 30
+done
+step structure-partition $make check-structure-btb_bank STRUCTURE_STAGE=eco
+step top-gds $make final-iridium_btb FLOW_THREADS="$threads"
+wait "$partition"
 if [[ " $levels " == *" iridium_btb "* ]]; then
   step top-signoff signoff run signoff/iridium_btb.toml -j "$top_signoff_jobs" &
 fi
