@@ -94,6 +94,16 @@ no.    run                         stage       WNS (ps)   TNS (ns)  hold    over
 47     top, clock tree             cts         -60.9      -2.4      +10.0   n/m       n/m    33,629 cells; 640 hold buffers (1.3%), SLVT 16.7%
 47     top, global route           groute      -24.0      -0.1      +5.3    0         n/m    after repair; 33,840 cells; 18 minutes; SLVT 17.3%, hold buffers 1.4%
 47     top, detailed route         route       n/m        n/m       n/m     0         0      0 markers after 14 stubborn passes, 44 minutes on 8 threads: the M6 short at u_bank1's edge of runs 41 and 42 is gone
+48     partition, placement 12     placement   -4.6       -0.0      n/m     n/m       n/m    33,463 cells; make signoff on a clean clone of c880435 (partition inputs as at 02c67e0), 7 threads; budgets of the split after run 47 (repair_req 790 ps); SLVT 4.4%
+48     partition, clock tree       cts         -40.8      -0.3      +10.1   n/m       n/m    33,896 cells; 41 hold buffers (0.1%); early views for the top
+48     partition, global route     groute      -48.9      -0.4      +10.2   0         n/m    34,098 cells; 83 hold buffers (0.1%)
+48     partition, detailed route   route       n/m        n/m       n/m     0         0      33 minutes on 7 threads (restarted once from global route when the top was restarted)
+48     partition, ECO repair       eco         -9.8       -0.1      +6.7    0         0      Vt swaps, then the repair step (18 minutes); worst on scan_out from the lockup latches in the flow's view, which times them in func
+48     partition, hand-off views   final       -9.0       -0.0      +9.1    0         0      52.0% without fill of 33,025 um2; SLVT 7.1%, hold buffers 0.1%; 53 minutes from the restart to final, 64 from the clean start
+48     top, placement 24           placement   -0.9       -0.0      n/m     n/m       n/m    32,824 cells; RTL of 02c67e0 (repair_req and parity events registered); 973 spine repeaters (288 beside drivers); SLVT 15.5%
+48     top, clock tree             cts         -51.1      -3.0      +10.0   n/m       n/m    33,796 cells; 614 hold buffers (1.3%), SLVT 17.3%; register insertion 465 to 563 ps at SS (spread 98 ps)
+48     top, global route           groute      -85.1      -6.8      +3.6    0         n/m    after repair (-897 ps before it); 34,116 cells; 16 minutes; SLVT 18.6%, hold buffers 1.4%; late launch clocks (leaf slews up to 132 ps, arrivals to 656 ps)
+48     top, detailed route         route       n/m        n/m       n/m     0         2,361  stopped after 95 minutes in its 18th pass (447, 409, 382, 303, then 2,361 markers): not converging; no ECO, final stage or sign-off
 =====  ==========================  ==========  =========  ========  ======  ========  =====  ==============================
 
 n/m: not measured at this stage. Hold is the worse of the two corners (FF
@@ -126,7 +136,7 @@ S20    partition, full sign-off on run 28, recorded      25 passed (gatesim 24 o
 S21    top, function checks and coverage (``--only``)    region tables' kept index (fecb196): bench 15 of 15, mutants and coverage pass; 1,614 lookups/kcycle
 S22    partition, full sign-off on run 36, recorded      23 passed (gatesim 24 of 24, lvs, ir); routing and drc (one M4 spacing), electrical (4 slews 0.7 ps over) failed; slack -58.7 ps open
 S23    ``.ci/run`` on a clean clone of 5f14533           9 of 9 steps passed in 20 minutes (partition flow 889 s, top function sign-off 516 s, coverage included)
-S24    partition, layout checks on run 36 after its ECO  recorded; lvs, equiv, structure, placement, clocks and electrical's 19 items pass (slews cleared); routing, drc (one M4 spacing) and slack (-58.7 ps) open
+S24    partition, layout checks, run 36 after its ECO    recorded; lvs, equiv, structure, placement, clocks and electrical's 19 items pass (slews cleared); routing, drc (one M4 spacing) and slack (-58.7 ps) open
 S25    ``.ci/run`` on a clean clone of 132c485           9 of 9 steps passed in 20 minutes (partition flow 772 s, top function sign-off 441 s, coverage included)
 S26    partition, full sign-off after its ECO            OPEN (run 36): 25 passed (electrical, lvs, ir, gatesim 24 of 24, record); open: routing, drc (one M4 spacing), slack (-58.7 ps); 45 minutes on 6 threads
 S27    top, function checks and size (``--only``)        6 of 6 pass: bench 15 of 15, 1,614 lookups/kcycle, latency 7, march 2,566; lines 100%, branches 99.7%; mutants 30 of 30, control 19 of 20 by the bench alone
@@ -142,12 +152,17 @@ S36    top, full sign-off on run 42, recorded            OPEN: 25 passed (drc on
 S37    ``.ci/run`` on a clean clone of bcdd5c7           9 of 9 steps passed in 19 minutes
 S38    top ``--only coverage``, twice on 1d54647         both pass with the same figures as S27 and S36: lines 958 of 958, branches 393 of 394 (99.746%), own bench alone 99.2%; every point's count equal
 S39    partition ``--only slack,routing``, run 44        routing passes (the M4 marker gone); slack fails: setup -5.6 ps on req_set[6] at SS, hold -1.8 ps on one scan path at FF; 15 minutes on 6 threads
-S40    partition, full sign-off on run 44, recorded       FAIL: 26 passed (routing, drc, ir, lvs, equiv, gatesim, coverage, mutants, goals); setup +22.8 ps with the second split; open: hold -1.8 ps (one scan path); failed: electrical, 50 slews over 320 ps at SS (334.6 ps); 15 figures to signoff.csv; 45 minutes on 6 threads
+S40    partition, full sign-off on run 44, recorded      FAIL: 26 passed (routing, drc, ir, lvs, equiv, gatesim, coverage, mutants, goals); setup +22.8 ps with the second split; open: hold -1.8 ps (one scan path); failed: electrical, 50 slews over 320 ps at SS (334.6 ps); 15 figures to signoff.csv; 45 minutes on 6 threads
 S41    ``.ci/run`` on a clean clone of 6fec62c           9 of 10 steps passed in 17 minutes; the pin-track check's bad case looked for the landing at run 36's coordinates, which the lower core moved (fixed in the next commit)
 S42    ``.ci/run`` on a clean clone of 1178ba1           10 of 10 steps passed in 21 minutes, beside the partition's sign-off S40 on 6 threads (partition flow 938 s, pin tracks 46 s)
 S43    ``.ci/run`` on a clean clone of cc1a3f7           10 of 10 steps passed in 20 minutes (partition flow 779 s, pin tracks 28 s)
-S44    partition, full sign-off on run 47              FAIL: 25 passed (routing, drc, ir, lvs, equiv, gatesim, coverage, mutants, goals; electrical 19 of 20, every slew within 320 ps, the 20th the stale pending row); open: slack, -18.7 ps on repair_req at SS (830 ps output budget); hold +10.1 ps; record failed on the unrecorded setup figure; 19 minutes on 6 threads
-S45    partition ``--only slack --record``, run 47      OPEN as S44 (-18.7 ps on repair_req, hold +10.1 ps); setup and hold figures written to runs/signoff.csv
+S44    partition, full sign-off on run 47                FAIL: 25 passed (routing, drc, ir, lvs, equiv, gatesim, coverage, mutants, goals; electrical 19 of 20, every slew within 320 ps, the 20th the stale pending row); open: slack, -18.7 ps on repair_req at SS (830 ps output budget); hold +10.1 ps; record failed on the unrecorded setup figure; 19 minutes on 6 threads
+S45    partition ``--only slack --record``, run 47       OPEN as S44 (-18.7 ps on repair_req, hold +10.1 ps); setup and hold figures written to runs/signoff.csv
+S46    top, function groups (``--only``), 3922b87        bench 15 of 15 (1,614 lookups/kcycle, latency 7, march 2,566); mutants 30 of 30, control 19 of 20 (survivor 93); lines 100%, branches 99.2% by the own bench alone; 15 minutes at -j 4
+S47    top ``--early`` on run 48's synthesis (02c67e0)   PARTIAL, every judged check passed (sdc 29 of 29, exceptions 3 of 3)
+S48    partition, full, run 48 (make signoff steps)      FAIL: 26 checks pass; slack failed only on the stale pending row (setup +12.4 ps), record on the earlier setup figure; 16.5 minutes at -j 6
+S49    partition, full, run 48, ``--record``             SIGNOFF PASS, 27 checks pass (lock, frozen, antenna, rebuilt, levels, faults not applicable; record written); setup +12.4 ps at SS, hold +9.9 ps at FF, IR 0.35% VDD and 0.38% VSS; 20 minutes at -j 6
+S50    ``.ci/run`` on a clean clone of 1b6bb61           10 of 10 steps passed in 11.3 minutes, with an empty HOME
 =====  ================================================  =========================================================
 
 Run records

@@ -2,18 +2,18 @@ name,figure,value
 btb_bank,bench_lookup_latency_cycles,7
 btb_bank,bench_lookups_per_kcycle,1614
 btb_bank,bench_mbist_cycles,2566
-btb_bank,cell_area_um2,4634.06
+btb_bank,cell_area_um2,4627.39
 btb_bank,core_area_um2,33025.4
 btb_bank,die_area_um2,33420.3
 btb_bank,excepted_endpoints,32
 btb_bank,exceptions,6
-btb_bank,hold_slack_ns,0.010053
+btb_bank,hold_slack_ns,0.009921
 btb_bank,period_ns,1
-btb_bank,power_mw,48.3817
-btb_bank,setup_slack_ns,-0.018744
+btb_bank,power_mw,48.3536
+btb_bank,setup_slack_ns,0.012382
 btb_bank,synth_cells,26482
 btb_bank,timed_endpoints,40000
-btb_bank,wire_length_um,532723
+btb_bank,wire_length_um,531532
 iridium_btb,bench_lookup_latency_cycles,7
 iridium_btb,bench_lookups_per_kcycle,1614
 iridium_btb,bench_mbist_cycles,2566

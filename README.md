@@ -11,46 +11,49 @@ tables at the top).
 
 <img src="runs/img/iridium_btb_eco_run42_small.png" alt="top level of run 42: four partitions around the spine, two region tables in the north band" width="360">
 
-The design is **not signed off**. The picture is the routed top of run 42
-(a larger one is `runs/img/iridium_btb_eco_run42.png`): the four partitions
-around the spine and the two region tables in the north band. The figures
-below come from commit `2bf346b` (the partition of run 47 and its sign-off
-S44) and earlier commits, and each names the run that produced it
+The partition `btb_bank` is **signed off** (SIGNOFF PASS, S49, on run 48
+from commit `02c67e0`); the top `iridium_btb` is **not**. The picture is the
+routed top of run 42 (a larger one is `runs/img/iridium_btb_eco_run42.png`):
+the four partitions around the spine and the two region tables in the north
+band; the partition of run 48 is `runs/img/btb_bank_eco_run48.png`. The
+figures below come from commit `02c67e0` (run 48 and its partition sign-off
+S49) and earlier commits, and each names the run that produced it
 (runs/runs.rst); the table holds the last measured figure of each target.
-Run 47 built both levels from an empty build folder, the top laid out beside
-the partition on the partition's early views; the top of run 47 is routed
-with no marker but has not finished its ECO steps and sign-off. RTL freeze is
-declared at commit `fecb196`, and no RTL has changed since.
+RTL freeze was declared at commit `fecb196`. After it, the top alone was
+changed at `ea45656` and `02c67e0` to register the partitions' `repair_req`
+and `evt_parity_error` before reading them (doc/design_review.rst, rows T1
+to T3); the partition's RTL is unchanged.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 1.0 GHz, setup at SS 0.63 V 100 C with 5% OCV, 30 ps uncertainty | partition (run 47): -18.7 ps at SS in func and mbist on one output, `repair_req`, against an 830 ps output budget that the budget script gave the top whole (S44; every input passes); run 44: +22.8 ps (S40); top on run 36's partition: -12.2 ps at sign-off (3 endpoints), lkp1_ready -1.3 ps; flat, both levels extracted (runs 36 and 42): -69.4 ps in func and mbist | S44, S40, S36, flat timing of S33 |
-| hold at SS, TT and FF, 8 ps | no violation | partition (run 47): passes, +10.1 ps at FF (S44); top passes in every mode and corner (+1.5 ps at FF); flat passes but for one endpoint in shift at FF (-0.3 ps, an update input into the region filter) | S44, S36, flat timing of S33 |
-| port budgets | fetch 400/450 ps, update 550 ps, AXI4-Lite 900 ps two cycles, scan 4 ns | top SDC as specified; partition budgets one per pin, each path's slack split between the routed partition of run 47 and the top's placement of run 47 (the split that run 47 was built with had left `repair_req` and `evt_parity_error` out) | 47 |
+| clock | 1.0 GHz, setup at SS 0.63 V 100 C with 5% OCV, 30 ps uncertainty | partition (run 48): met, +12.4 ps at SS in func and mbist (`req_valid` into a collar's ce register), +59.7 ps at TT, +78.5 ps at FF; top on run 36's partition: -12.2 ps at sign-off (3 endpoints), lkp1_ready -1.3 ps; top of run 48 at global route -85.1 ps in the flow's view (not routed); flat, both levels extracted (runs 36 and 42): -69.4 ps in func and mbist | S49, S36, 48, flat timing of S33 |
+| hold at SS, TT and FF, 8 ps | no violation | partition (run 48): passes in every mode, +9.9 ps at FF (S49); top passes in every mode and corner (+1.5 ps at FF); flat passes but for one endpoint in shift at FF (-0.3 ps, an update input into the region filter) | S49, S36, flat timing of S33 |
+| port budgets | fetch 400/450 ps, update 550 ps, AXI4-Lite 900 ps two cycles, scan 4 ns | top SDC as specified; partition budgets one per pin, each path's slack split between the routed partition of run 47 and the top's placement of run 47; split again on run 48 (registered `repair_req` and `evt_parity_error`): the top keeps +298 ps and +192 ps on them and -3.4 ps on `req_valid`, not yet copied into the partition's SDC | 47, 48 |
 | lookup to prediction | at most 7 cycles | 7 on every port and bank | S27 |
 | throughput, sustained workload | 1.5 lookups a cycle | 1.614 | S27 |
 | MBIST march over 34 macros | at most 4,000 cycles, pass/fail per macro | 2,566 cycles; planted faults found in their bits, also on the routed netlists | S27, own MBIST simulation of S33 |
 | insertion delay, skew | 595 ps, 100 ps across both levels | 551.6 ps and 84.8 ps on both levels' extracted parasitics at SS (registers and SRAM clock pins) | 42, clock tree of S33 |
-| hold buffers, SLVT share | under 10% of cell area, at most 32% of cells | partition 0.1% and 7.6%; top 1.4% and 16.6% | 47, 42 |
-| partition utilization | 52% | 52.0% routed, without fill, of a 33,025 um2 core | 47 |
+| hold buffers, SLVT share | under 10% of cell area, at most 32% of cells | partition 0.1% and 7.1%; top 1.4% and 16.6% | 48, 42 |
+| partition utilization | 52% | 52.0% routed, without fill, of a 33,025 um2 core | 48 |
 | die area | partition at most 34,200 um2, top at most 183,000 um2 | partition 197.10 x 169.56 um, 33,420 um2; top 429.62 x 425.79 um, 182,928 um2 on run 36's outline (429.62 x 418.23 um, 179,680 um2, on run 44's, run 45) | 44, 42 |
 | top channels | at most 12 um | spine 11.80, east-west 11.75, strips 11.80 and 11.82 um from the die edge | 42 |
-| static IR drop | 2% per rail: 0.6% partition, 1.4% top | partition passes (run 47, S44; 0.43% on run 36); top 2.11% on VDD and 2.04% on VSS at the east partitions (run 42); OpenROAD's estimate for the top's grid as now built, 0.72% and 0.71% | S32, S36, estimate on run 42 |
+| static IR drop | 2% per rail: 0.6% partition, 1.4% top | partition 0.35% on VDD and 0.38% on VSS (run 48, S49); top 2.11% on VDD and 2.04% on VSS at the east partitions (run 42); OpenROAD's estimate for the top's grid as now built, 0.72% and 0.71% | S49, S36, estimate on run 42 |
 | scan | 8 chains per partition and 8 top segments, within 10% | partition 8 x 697-698, top segments 8 x 388-389; shift simulation on the ECO netlists passes through all eight block chains (3,176 to 3,181 flops) | 36, 42 |
 | read data and BIST muxes | read data drives only its capture flop; at most one BIST mux per macro input | both pass at both levels on the routed databases | 36, 42 |
 | cells | 24,000 per partition, 17,000 top (corrected from 22,000 and 14,000) | 24,076 and 17,067 logic cells after synthesis | S26, S27 |
-| mutants | 26 of 30, 14 of 20 control | top's own bench alone 30 of 30, 19 of 20; partition passes at sign-off | S33, S32 |
-| coverage | 90% of lines and branches | top 100% of lines and 99.7% of branches (393 of 394) with the directed bench, 99.2% of branches (391 of 394) by its own bench alone, which binds at a release; partition 100% and 100% | S27, S36, S38, S32 |
-| sign-off | SIGNOFF PASS at both levels | partition on run 47 (S44): FAIL, 25 checks pass, among them routing, drc, ir, lvs, equiv, gatesim, coverage, mutants, goals and every electrical item (no slew over 320 ps); slack open on `repair_req` (-18.7 ps); electrical and record failed only on the stale pending row (now removed) and the unrecorded setup figure (recorded by S45). Top on run 42 (S36): OPEN, 25 checks pass; slack, ir, routing (one M6 short) and levels open | S44, S36 |
+| mutants | 26 of 30, 14 of 20 control | top's own bench alone 30 of 30, 19 of 20 (survivor 93, listed in runs/records.rst); partition 28 of 30, 20 of 20 | S46, S49 |
+| coverage | 90% of lines and branches | top 100% of lines and 99.75% of branches (397 of 398) with the directed bench, 99.2% of branches by its own bench alone, which binds at a release; partition 100% and 100% | S46, S49 |
+| sign-off | SIGNOFF PASS at both levels | partition on run 48: **SIGNOFF PASS**, 27 checks pass (S49); top on run 42 (S36): OPEN, 25 checks pass; slack, ir, routing (one M6 short) and levels open; the top of run 48 did not finish its route | S49, S36 |
 
 ## What is closed and what is open
 
 Closed: the specification, interface, design review and integration notes in
 `doc/`; the reference model; the full RTL at both levels with `WAYS` = 16,
-frozen at `fecb196`; the self-checking testbench, whose runs pass against the
-model on every output every cycle and alone catch 30 of 30 mutants;
+frozen at `fecb196` and changed after it at the top only (`02c67e0`); the
+self-checking testbench, whose runs pass against the model on every output
+every cycle and alone catch 30 of 30 mutants;
 constraints for the three modes at both levels; synthesis with the cell
 estimates corrected; both levels through detailed routing, ECO and GDS; the
 project's own scripts for scan shift, MBIST and four-state reset simulation,
@@ -80,30 +83,36 @@ show each fix so far (runs/records.rst):
   margin.
 
 Closed since S40: the partition's slews (a 20% slew margin in the
-electrical repair at placement and global route; S44's electrical items all
-pass), its hold (+10.1 ps at FF, S44), and the ECO repair's route on pins
-without an access point (the nets around recorded pins are routed again;
-run 47's first attempt routed). The top of run 47 routed with no marker,
-where runs 41 and 42 left one M6 short.
+electrical repair at placement and global route), its hold, and the ECO
+repair's route on pins without an access point (runs 44 to 47). The
+partition of run 48, built by `make signoff` from an empty build folder,
+says SIGNOFF PASS (S49): setup +12.4 ps at SS, hold +9.9 ps at FF, IR 0.38%,
+every electrical item within its limit. The top's paths from a partition's
+`repair_req` and `evt_parity_error` register are now registered at the top
+(design review rows T1 to T3, with three directed runs); the budget split on
+run 48's placement leaves the top +298 and +192 ps on them, where run 47's
+left -33.6 and -30.8 ps.
 
-Open, each with its figure in `signoff/pending`:
+Open, each with its figure in `signoff/pending` where sign-off measured it:
 
-- the partition of run 47 misses setup by 18.7 ps on `repair_req` (S44); the
-  budgets split again with the corrected allowances (`repair_req` 790 ps) are
-  in the partition's SDC and have not been built;
-- the budget report gives the top -33.6 ps of margin on `repair_req` and
-  -30.8 ps on `evt_*` at its placement: those paths do not fit one cycle
-  across both levels, which only a change of the request cycle's design can
-  settle;
-- the top of run 47 has not finished its ECO repair and final stage, and has
-  not been signed off; its last sign-off (S36, run 42) stands with setup
-  -12.2 ps, IR 2.11% against 1.4%, one routing marker and the levels check;
-- the partition's ECO database of run 47 was deleted by an interrupted
-  rebuild after its final stage; the own checks that read it (structure,
-  clock tree, scan, MBIST and reset simulations) and flat timing, the
-  budget check and the views have not been run on run 47;
-- `make signoff` has not yet been run from a clean checkout as one command;
-  run 47 ran its steps by hand in the new order;
+- the top: run 48's top reached -85.1 ps at global route, its clock tree
+  leaving launch clocks up to 656 ps against a mean of 506 ps (leaf slews up
+  to 132 ps), and its detailed route was stopped after 95 minutes with 2,361
+  markers; it has no ECO, final stage or sign-off. Its last sign-off (S36,
+  run 42) stands with setup -12.2 ps, IR 2.11% against 1.4%, one routing
+  marker and the levels check;
+- the budgets split on run 48 (`req_valid` leaves the top -3.4 ps at
+  placement) are not yet copied into the partition's SDC, which keeps the
+  tighter figures that run 48's partition meets;
+- flat timing, the budget check, the hand-off views and the scan, MBIST and
+  reset simulations need the top and were not run on run 48;
+- `make signoff` as one command on a clean checkout has not yet ended with
+  both levels: run 48 was restarted once for the RTL change and its top
+  stopped in detailed route, and its later partition steps were run by hand
+  in the script's order;
+- a read of `ENTRY_ERRORS` or `REGION_ERRORS` in the cycle after a core
+  reset's first edge returns 0 on the design, which the testbench does not
+  check; control mutant 93 survives (reasoned undetectable, not proved);
 - the top's drc ran the deck on 370 of the die's 1,849 windows, the sample
   that the command draws; the other windows were not checked.
 
