@@ -90,8 +90,8 @@ set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_root_buffer BUFx12f_ASAP7_75t_SL
 set clock_min_layer M4
 set clock_wire_layer M5
-set clock_cluster_size 20
-set clock_cluster_diameter 40
+set clock_cluster_size 12
+set clock_cluster_diameter 25
 set ram_clock_buffer BUFx12f_ASAP7_75t_SL
 set ram_clock_lead 2
 set ram_clock_delay_buffer BUFx2_ASAP7_75t_R
