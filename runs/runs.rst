@@ -104,6 +104,8 @@ no.    run                         stage       WNS (ps)   TNS (ns)  hold    over
 48     top, clock tree             cts         -51.1      -3.0      +10.0   n/m       n/m    33,796 cells; 614 hold buffers (1.3%), SLVT 17.3%; register insertion 465 to 563 ps at SS (spread 98 ps)
 48     top, global route           groute      -85.1      -6.8      +3.6    0         n/m    after repair (-897 ps before it); 34,116 cells; 16 minutes; SLVT 18.6%, hold buffers 1.4%; late launch clocks (leaf slews up to 132 ps, arrivals to 656 ps)
 48     top, detailed route         route       n/m        n/m       n/m     0         2,361  stopped after 95 minutes in its 18th pass (447, 409, 382, 303, then 2,361 markers): not converging; no ECO, final stage or sign-off
+49     top, clock tree             cts         -43.3      -2.6      +9.9    n/m       n/m    34,069 cells; run 48's placement, leaf clusters of 12 sinks within 25 um (20 within 40 before); 750 hold buffers (1.5%), SLVT 17.4%; insertion spread 90.7 ps at SS
+49     top, global route           groute      -69.2      -5.3      +10.1   0         n/m    after repair; 34,447 cells; 18 minutes; worst clock pin slew 98 ps (132 in run 48); hold buffers 1.9%, SLVT 18.6%; not routed
 =====  ==========================  ==========  =========  ========  ======  ========  =====  ==============================
 
 n/m: not measured at this stage. Hold is the worse of the two corners (FF

@@ -104,8 +104,14 @@ Open, each with its figure in `signoff/pending` where sign-off measured it:
 - the budgets split on run 48 (`req_valid` leaves the top -3.4 ps at
   placement) are not yet copied into the partition's SDC, which keeps the
   tighter figures that run 48's partition meets;
-- flat timing, the budget check, the hand-off views and the scan, MBIST and
-  reset simulations need the top and were not run on run 48;
+- the partition's hand-off views of run 48 are built and checked
+  (`make views-btb_bank`, 19 files, manifest in `runs/views/`); the top's
+  views, flat timing, the budget check and the scan, MBIST and reset
+  simulations need the top and were not run on run 48;
+- smaller clock leaves at the top (run 49, not routed) took global route
+  from -85.1 to -69.2 ps; table 0's capture flops stay late, and an INVx1
+  left at a 303 ps slew after the global route's legalization is not yet
+  repaired;
 - `make signoff` as one command on a clean checkout has not yet ended with
   both levels: run 48 was restarted once for the RTL change and its top
   stopped in detailed route, and its later partition steps were run by hand
