@@ -165,6 +165,7 @@ S47    top ``--early`` on run 48's synthesis (02c67e0)   PARTIAL, every judged c
 S48    partition, full, run 48 (make signoff steps)      FAIL: 26 checks pass; slack failed only on the stale pending row (setup +12.4 ps), record on the earlier setup figure; 16.5 minutes at -j 6
 S49    partition, full, run 48, ``--record``             SIGNOFF PASS, 27 checks pass (lock, frozen, antenna, rebuilt, levels, faults not applicable; record written); setup +12.4 ps at SS, hold +9.9 ps at FF, IR 0.35% VDD and 0.38% VSS; 20 minutes at -j 6
 S50    ``.ci/run`` on a clean clone of 1b6bb61           10 of 10 steps passed in 11.3 minutes, with an empty HOME
+S51    ``.ci/run`` on a clean clone of 0b323d1           10 of 10 steps passed in 10.0 minutes, with an empty HOME
 =====  ================================================  =========================================================
 
 Run records
