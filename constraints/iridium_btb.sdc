@@ -88,8 +88,14 @@ if {$btb_mode eq "func" || $btb_mode eq "mbist"} {
   # No scan path carries data here. scan_en is 0 by case analysis, so every
   # scan flop takes D, and nothing that reaches an SI pin is captured. The
   # half-cycle paths from the partitions' lockup latches are timed in shift
-  # alone.
+  # alone, and so are the scan inputs and outputs, as in the partition.
   set_false_path -setup -through [get_pins u_bank*/scan_in*]
+  set_false_path -setup -from [get_ports scan_in*]
+  set_false_path -setup -to [get_ports scan_out*]
+  # The same holds for the top's own chain links into the SI pins, among
+  # them the link of each chain that crosses from the south band to the
+  # north band (-133.8 ps at 1 ns, run 51).
+  set_false_path -setup -to [get_pins */SI]
 }
 if {$btb_mode eq "flow"} {
   # scan_en and test_mode switch only between patterns, at the 10 ns shift clock
@@ -99,6 +105,14 @@ if {$btb_mode eq "flow"} {
   set_false_path -setup -from [get_ports {scan_en test_mode}]
   # scan outputs come from falling-edge lockup latches and matter only in shift
   set_output_delay {*}$outside -max 0 [get_ports scan_out*]
+  # Repair view only: scan paths are timed in shift at 10 ns. At this view's
+  # 1 ns the wire from a scan_in pin on the south edge to its chain's first
+  # register in the north band read -112 ps, the lockup latch paths between
+  # partitions -29 ps (run 50), and a chain's link from the south band to
+  # the north band -133.8 ps (run 51).
+  set_false_path -setup -from [get_ports scan_in*]
+  set_false_path -setup -through [get_pins u_bank*/scan_in*]
+  set_false_path -setup -to [get_pins */SI]
 
   # Repair view only: paths into the partitions are repaired with more setup uncertainty at
   # their clock pins. With ideal clocks the top times a partition's inputs from its earliest

@@ -17,26 +17,17 @@ foreach pin $ram_pins {
   $pin disconnect
 }
 
-# clock trunk (trunk.tcl), in microns: from the south-west clk pin along the
-# south band to the spine, up the spine to the middle of the east-west channel,
-# then mirrored branches of 46 to 48 um segments to the partitions' clk pins
-# (292.3 and 107.2 um) and on into the north and south bands
-set clock_trunk {6 5 58 5 110 5 162 5 214.8 8 214.8 58 214.8 108 214.8 158 214.8 199.8}
-set clock_branches {
-  north {214.8 246 214.8 292.3 214.8 340 214.8 386}
-  south {214.8 154 214.8 107.2 214.8 60 214.8 14}
-}
-set clock_pin_tap 1
-set clock_trunk_buffer BUFx12f_ASAP7_75t_SL
-set clock_trunk_tolerance 8.0
-set clock_trunk_rounds 12
+# clock trunk and register groups (trunk.tcl, settings in setup.tcl)
 source $flow_dir/clock/trunk.tcl
 set band_roots [build_trunk]
 
-# the bands' register trees under the trunk
+# the register trees under the trunk, one per band and large group
 clock_tree_synthesis -clk_nets $band_roots -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets
+# the tree builder moved the north branch's last buffer 58 um east, off
+# the spine (run 50): the trunk's buffers go back to their planned places
+restore_trunk
 
 # region table clocks on the register tree
 hang_ram_clocks $ram_pins

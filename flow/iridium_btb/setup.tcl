@@ -51,7 +51,10 @@ set mesh_column_pitch 20.89
 # the core reset (north_*). The quota's count registers (counted_*) stand at
 # the quota's end of the spine, so that the cycle that crosses the die has no
 # arithmetic in it.
-set south_modules {u_quota.* u_regs.* u_mbist.* counted_*}
+# rst_q, whose only loads are the MBIST sequencer's reset logic, joins the
+# south band: placed in the spine beside rst_n's other loads, it left six
+# repeaters between it and the quota's window registers (-63.5 ps, run 50).
+set south_modules {u_quota.* u_regs.* u_mbist.* counted_* rst_q*}
 set north_ports {lkp* pred*}
 # partition input pins whose driving gates join a band
 set north_pins {req_*}
@@ -92,6 +95,27 @@ set clock_min_layer M4
 set clock_wire_layer M5
 set clock_cluster_size 12
 set clock_cluster_diameter 25
+# clock trunk (trunk.tcl), in microns: from the south-west clk pin along the
+# south band to the spine, up the spine to the middle of the east-west channel,
+# then mirrored branches of 46 to 48 um segments to the partitions' clk pins
+# (292.3 and 107.2 um) and on into the north and south bands
+set clock_trunk {6 5 58 5 110 5 162 5 214.8 8 214.8 58 214.8 108 214.8 158 214.8 199.8}
+set clock_branches {
+  north {214.8 246 214.8 292.3 214.8 340 214.8 386}
+  south {214.8 154 214.8 107.2 214.8 60 214.8 14}
+}
+set clock_pin_tap 1
+set clock_trunk_buffer BUFx12f_ASAP7_75t_SL
+set clock_trunk_tolerance 8.0
+set clock_trunk_rounds 16
+set clock_delay_step 14.0
+# Register groups with roots of their own (trunk.tcl): bank_rst_n, the
+# register in the spine between the bands, and table 0's capture registers,
+# the only registers of the north band west of x = 190 um (run 49).
+set clock_groups {
+  spine {190 25 240 365}
+  table0 {90 365 190 426}
+}
 set ram_clock_buffer BUFx12f_ASAP7_75t_SL
 set ram_clock_lead 2
 set ram_clock_delay_buffer BUFx2_ASAP7_75t_R
