@@ -208,3 +208,36 @@ worked through the changed RTL found three more faults.
        split again by ``make budgets`` on a placement of the changed top.
      - make check-budgets on the final top, signoff run --only timing at both
        levels
+
+The top was changed again after run 52's global route read -60.5 ps from the
+prediction's copy of the core reset (``north_rst``, in the north band)
+through its fan-out tree, the spine and the read multiplexer into
+``axi_rdata``: the error counts' read mask moved from the prediction block to
+the top, beside the register block, where it takes the south band's
+``core_rst``. Both copies are loaded from the same next state
+(``~rst_n`` or the MBIST exit one edge before), so the read values are equal
+in every cycle from the first edge on; one case was worked through.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 31 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T4
+     - If the mask's reset copy differed from the counters' own by an edge, a
+       read of ``ENTRY_ERRORS`` or ``REGION_ERRORS`` in the cycle after
+       ``rst_n`` is sampled low, or after the MBIST exit, would return the
+       count that the counter clears at that edge. The bench does not check
+       a read in that cycle (interface, section Resets, sweep and MBIST), so
+       no run would fail on it.
+     - low
+     - None needed: ``north_rst`` and ``core_rst`` take the same next state
+       and equal each other from the first edge on. The bench's reads at
+       every other edge, and the directed run entry_errors around a one-edge
+       reset, pass on the changed RTL.
+     - bench, directed run entry_errors; the unchecked cycle stays a listed
+       weakness

@@ -184,13 +184,18 @@ module btb_prediction (
       entry_count  <= '0;
       region_count <= '0;
     end else begin
-      entry_count  <= saturate(entry_errors, 3'(entry_error_q[0]) + 3'(entry_error_q[1]) + 3'(entry_error_q[2]) + 3'(entry_error_q[3]));
-      region_count <= saturate(region_errors, 3'(region_error[0]) + 3'(region_error[1]));
+      entry_count  <= saturate(entry_count, 3'(entry_error_q[0]) + 3'(entry_error_q[1]) + 3'(entry_error_q[2]) + 3'(entry_error_q[3]));
+      region_count <= saturate(region_count, 3'(region_error[0]) + 3'(region_error[1]));
     end
   end
 
-  assign entry_errors  = entry_count & {16{~core_rst}};
-  assign region_errors = region_count & {16{~core_rst}};
+  // The counts leave unmasked. The top masks their reads with the register
+  // block's core_rst, which equals this copy in every cycle from the first
+  // edge on, so that the read path from the north band to the bus read data
+  // carries no reset fan-out (north_rst to axi_rdata, -60.5 ps at global
+  // route, run 52).
+  assign entry_errors  = entry_count;
+  assign region_errors = region_count;
 
   function automatic logic [15:0] saturate(input logic [15:0] count, input logic [2:0] step);
     logic [16:0] sum;

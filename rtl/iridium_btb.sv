@@ -120,6 +120,8 @@ module iridium_btb (
   logic [15:0] rollback_count;
   logic [15:0] entry_errors;
   logic [15:0] region_errors;
+  logic [15:0] entry_errors_read;
+  logic [15:0] region_errors_read;
   logic        result_done;
   logic        result_fail;
   logic [33:0] result_fail_bits;
@@ -689,6 +691,12 @@ module iridium_btb (
     .rollback_count    (rollback_count)
   );
 
+  // Error counts read as 0 while core_rst is high. The mask uses the
+  // register block's own core_rst in the south band; the prediction's copy
+  // (north_rst) is loaded from the same next state and equals it.
+  assign entry_errors_read  = entry_errors & {16{~core_rst}};
+  assign region_errors_read = region_errors & {16{~core_rst}};
+
   btb_regs u_regs (
     .clk              (clk),
     .axi_aresetn      (axi_aresetn),
@@ -722,8 +730,8 @@ module iridium_btb (
     .core_ready       (core_ready),
     .cur_mask         (cur_mask),
     .occupancy        (occupancy),
-    .entry_errors     (entry_errors),
-    .region_errors    (region_errors),
+    .entry_errors     (entry_errors_read),
+    .region_errors    (region_errors_read),
     .step_pending     (step_pending),
     .step_count       (step_count),
     .rollback_count   (rollback_count),
