@@ -108,10 +108,10 @@ no.    run                         stage       WNS (ps)   TNS (ns)  hold    over
 49     top, global route           groute      -69.2      -5.3      +10.1   0         n/m    after repair; 34,447 cells; 18 minutes; worst clock pin slew 98 ps (132 in run 48); hold buffers 1.9%, SLVT 18.6%; not routed
 50     top, clock tree             cts         -46.3      -2.8      +10.1   n/m       n/m    run 48's placement; register groups (spine registers, table 0's capture registers) with roots of their own; insertion spread 18.0 ps at SS
 50     top, global route           groute      -112.1     -6.4      n/m     0         n/m    after repair (-690 ps before); worst scan_in[2] into a chain's first register in the north band; north band 57 ps after the south; not routed
-51     top, placement 24           placement   -9.0       -0.1      n/m     n/m       n/m    rst_q in the south band; SDC with the scan inputs false in the repair view
+51     top, placement 25           placement   -9.0       -0.1      n/m     n/m       n/m    rst_q in the south band; SDC with the scan inputs false in the repair view
 51     top, clock tree             cts         +6.6       0.0       +10.0   n/m       n/m    trunk buffers back at their planned places after the tree builder (55 um for the north branch's last); spread 12.3 ps
 51     top, global route           groute      -133.8     -0.8      +10.5   0         n/m    after repair (-264 ps before); 33,757 cells; worst a scan link from the south band to the north band; north band 39 ps after the south; not routed
-52     top, placement 25           placement   +0.7       0.0       n/m     n/m       n/m    32,828 cells; scan links into SI pins false in func, mbist and the repair view; SLVT 14.4%
+52     top, placement 26           placement   +0.7       0.0       n/m     n/m       n/m    32,828 cells; scan links into SI pins false in func, mbist and the repair view; SLVT 14.4%
 52     top, clock tree             cts         -41.8      -0.5      +10.0   n/m       n/m    33,629 cells; group roots fed by taps beside the branch's last buffer; spread 15.8 ps; worst aclken into the bus staging registers
 52     top, global route           groute      -60.5      -0.6      +10.0   0         n/m    after repair (-86.3 ps before); 33,846 cells; 13 minutes; worst north_rst into axi_rdata; north band 16 ps after the south; hold buffers 0.9%, SLVT 16.9%
 =====  ==========================  ==========  =========  ========  ======  ========  =====  ==============================

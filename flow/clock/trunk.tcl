@@ -22,9 +22,9 @@
 # west ones; in the north band, table 0's 34 capture registers, 90 um west of
 # the band's other registers, shared leaves with the arbiter's and came 55 ps
 # after the band's mean (run 49, global route). Registers in a group's box
-# (clock_groups) therefore hang on a root of their own at their centroid, a
-# sibling of the branch's last buffer, and balance_trunk times each group
-# apart.
+# (clock_groups) therefore hang on a root of their own at their centroid,
+# fed by a tap beside the branch's last buffer, and balance_trunk times each
+# group apart.
 #
 # Settings (setup.tcl), in microns:
 #   clock_trunk          {x y ...} from the clk pin to the branch point
@@ -154,7 +154,10 @@ proc build_trunk {} {
       $name [llength $registers] [$source getName] $partitions [$pin_net getName]]
     lappend roots [$source getName]
 
-    # register groups: a root at the centroid, fed ahead of the branch's last buffer
+    # register groups: a root at the centroid, fed by a tap buffer beside the
+    # branch's last buffer from the net ahead of it. Fed directly, table 0's
+    # root put 80 um more wire on that net, and the north band's registers came
+    # 23 ps after the south band's on the global routes (run 51).
     dict for {group iterms} $grouped {
       set xs {}
       set ys {}
@@ -165,7 +168,8 @@ proc build_trunk {} {
       }
       set x [ord::dbu_to_microns [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]]
       set y [ord::dbu_to_microns [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
-      set root [trunk_buffer clkt_$group $x $y $ahead]
+      set tap [trunk_buffer clkt_${group}_tap [lindex $points end-1] [lindex $points end] $ahead]
+      set root [trunk_buffer clkt_$group $x $y $tap]
       set registers {}
       foreach iterm $iterms {
         $iterm connect $root
