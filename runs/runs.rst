@@ -174,6 +174,7 @@ S48    partition, full, run 48 (make signoff steps)      FAIL: 26 checks pass; s
 S49    partition, full, run 48, ``--record``             SIGNOFF PASS, 27 checks pass (lock, frozen, antenna, rebuilt, levels, faults not applicable; record written); setup +12.4 ps at SS, hold +9.9 ps at FF, IR 0.35% VDD and 0.38% VSS; 20 minutes at -j 6
 S50    ``.ci/run`` on a clean clone of 1b6bb61           10 of 10 steps passed in 11.3 minutes, with an empty HOME
 S51    ``.ci/run`` on a clean clone of 0b323d1           10 of 10 steps passed in 10.0 minutes, with an empty HOME
+S52    top, function groups (``--only``), dd3015b        bench 15 of 15 (1,614 lookups/kcycle, latency 7, march 2,566); mutants 30 of 30, control 19 of 20 (survivor 93); lines 100%, branches 99.2% by the own bench alone; 16 minutes at -j 6
 =====  ================================================  =========================================================
 
 Run records
