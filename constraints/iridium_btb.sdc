@@ -94,8 +94,12 @@ if {$btb_mode eq "func" || $btb_mode eq "mbist"} {
   set_false_path -setup -to [get_ports scan_out*]
   # The same holds for the top's own chain links into the SI pins, among
   # them the link of each chain that crosses from the south band to the
-  # north band (-133.8 ps at 1 ns, run 51).
-  set_false_path -setup -to [get_pins */SI]
+  # north band (-133.8 ps at 1 ns, run 51). A netlist before the scan swap
+  # has no SI pin.
+  set scan_si_pins [get_pins -quiet */SI]
+  if {[llength $scan_si_pins]} {
+    set_false_path -setup -to $scan_si_pins
+  }
 }
 if {$btb_mode eq "flow"} {
   # scan_en and test_mode switch only between patterns, at the 10 ns shift clock
@@ -112,7 +116,10 @@ if {$btb_mode eq "flow"} {
   # the north band -133.8 ps (run 51).
   set_false_path -setup -from [get_ports scan_in*]
   set_false_path -setup -through [get_pins u_bank*/scan_in*]
-  set_false_path -setup -to [get_pins */SI]
+  set scan_si_pins [get_pins -quiet */SI]
+  if {[llength $scan_si_pins]} {
+    set_false_path -setup -to $scan_si_pins
+  }
 
   # Repair view only: paths into the partitions are repaired with more setup uncertainty at
   # their clock pins. With ideal clocks the top times a partition's inputs from its earliest
