@@ -98,6 +98,7 @@ if {$btb_mode eq "func" || $btb_mode eq "mbist"} {
   # has no SI pin.
   set scan_si_pins [get_pins -quiet */SI]
   if {[llength $scan_si_pins]} {
+    # scan links into SI pins: timed in shift alone, at 10 ns
     set_false_path -setup -to $scan_si_pins
   }
 }
@@ -118,6 +119,7 @@ if {$btb_mode eq "flow"} {
   set_false_path -setup -through [get_pins u_bank*/scan_in*]
   set scan_si_pins [get_pins -quiet */SI]
   if {[llength $scan_si_pins]} {
+    # scan links into SI pins: timed in shift alone, at 10 ns
     set_false_path -setup -to $scan_si_pins
   }
 
