@@ -61,6 +61,20 @@ done
 step structure-partition $make check-structure-btb_bank STRUCTURE_STAGE=eco
 step top-gds $make final-iridium_btb FLOW_THREADS="$threads"
 wait "$partition"
+# The top's sign-off and the own checks read the top's ECO database and GDS.
+# If its layout failed they cannot run, and are failed without running: their
+# make targets would start the failed stage again, several at once (run 52).
+if ! grep -q '^passed' "$logs/top-gds.result"; then
+  for name in top-signoff structure-top clock-tree flat-timing budgets views scan-shift mbist reset; do
+    echo "not run: top-gds failed" > "$logs/$name.log"
+    echo "FAILED 0" > "$logs/$name.result"
+    echo "$name: not run, top-gds failed"
+  done
+  passed=$(grep -l '^passed' "$logs"/*.result | wc -l)
+  total=$(ls "$logs"/*.result | wc -l)
+  echo "make signoff: $passed of $total steps passed"
+  exit 1
+fi
 if [[ " $levels " == *" iridium_btb "* ]]; then
   step top-signoff signoff run signoff/iridium_btb.toml -j "$top_signoff_jobs" &
 fi

@@ -122,7 +122,14 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-detailed_placement
+# A level may let a cell move further (the top's repair buffers can stand
+# on a route across a partition: run 52's wire15840 found no site within the
+# placer's default reach).
+if {[info exists legalize_displacement]} {
+  detailed_placement -max_displacement $legalize_displacement
+} else {
+  detailed_placement
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
