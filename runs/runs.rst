@@ -114,6 +114,10 @@ no.    run                         stage       WNS (ps)   TNS (ns)  hold    over
 52     top, placement 26           placement   +0.7       0.0       n/m     n/m       n/m    32,828 cells; scan links into SI pins false in func, mbist and the repair view; SLVT 14.4%
 52     top, clock tree             cts         -41.8      -0.5      +10.0   n/m       n/m    33,629 cells; group roots fed by taps beside the branch's last buffer; spread 15.8 ps; worst aclken into the bus staging registers
 52     top, global route           groute      -60.5      -0.6      +10.0   0         n/m    after repair (-86.3 ps before); 33,846 cells; 13 minutes; worst north_rst into axi_rdata; north band 16 ps after the south; hold buffers 0.9%, SLVT 16.9%
+52     top, detailed route         route       n/m        n/m       n/m     0         1      12,435 markers after the first pass, 1 from the 20th (M6 at u_bank1's south-east corner, as in runs 41 and 42); 56 minutes on 8 threads; RTL of 02c67e0 on run 48's partition
+52     top, ECO                    eco         -46.2      -0.3      -4.3    0         1      685 Vt swaps, SLVT 19.9%
+52     top, ECO repair             eco         -13.8      -0.0      +10.1   0         1      on the repair's read parasitics; second attempt (the first stopped in legalization); 143 hold buffers; its route 9,131 markers to 1; 50 minutes
+52     top, hand-off views         final       -38.6      -0.2      +8.9    0         1      on the extracted parasitics; hold buffers 1.2%, SLVT 19.9%; worst u_update_queue.urgent[2] into u_bank3's request pins
 =====  ==========================  ==========  =========  ========  ======  ========  =====  ==============================
 
 n/m: not measured at this stage. Hold is the worse of the two corners (FF
@@ -175,6 +179,7 @@ S49    partition, full, run 48, ``--record``             SIGNOFF PASS, 27 checks
 S50    ``.ci/run`` on a clean clone of 1b6bb61           10 of 10 steps passed in 11.3 minutes, with an empty HOME
 S51    ``.ci/run`` on a clean clone of 0b323d1           10 of 10 steps passed in 10.0 minutes, with an empty HOME
 S52    top, function groups (``--only``), dd3015b        bench 15 of 15 (1,614 lookups/kcycle, latency 7, march 2,566); mutants 30 of 30, control 19 of 20 (survivor 93); lines 100%, branches 99.2% by the own bench alone; 16 minutes at -j 6
+S53    top ``--only`` layout, power, timing, run 52      setup +1.4 ps at SS (func, mbist), hold +5.1 ps at FF; IR 0.65% VDD, 0.71% VSS; clocks 15 of 15, electrical 19 of 19, placement, grid, power pass; slack, ir, levels fail only on their stale pending rows; routing open (one M6 marker); 30 minutes at -j 14
 =====  ================================================  =========================================================
 
 Run records
