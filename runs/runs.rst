@@ -180,6 +180,7 @@ S50    ``.ci/run`` on a clean clone of 1b6bb61           10 of 10 steps passed i
 S51    ``.ci/run`` on a clean clone of 0b323d1           10 of 10 steps passed in 10.0 minutes, with an empty HOME
 S52    top, function groups (``--only``), dd3015b        bench 15 of 15 (1,614 lookups/kcycle, latency 7, march 2,566); mutants 30 of 30, control 19 of 20 (survivor 93); lines 100%, branches 99.2% by the own bench alone; 16 minutes at -j 6
 S53    top ``--only`` layout, power, timing, run 52      setup +1.4 ps at SS (func, mbist), hold +5.1 ps at FF; IR 0.65% VDD, 0.71% VSS; clocks 15 of 15, electrical 19 of 19, placement, grid, power pass; slack, ir, levels fail only on their stale pending rows; routing open (one M6 marker); 30 minutes at -j 14
+S54    ``.ci/run`` on a clean clone of f39b810           10 of 10 steps passed in 11 minutes, with an empty HOME
 =====  ================================================  =========================================================
 
 Run records
