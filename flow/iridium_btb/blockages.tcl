@@ -6,7 +6,14 @@
 # x = 220.688, 12 nm west of u_bank1, takes a V6 whose M6 pad reaches 15 nm
 # into the partition (the M6 short of req_tag[65] in runs 41 and 42). Each such
 # track gets a blockage on its own layer along the edge, so that the router
-# has no node on it. Sourced by the floorplan once the partitions are placed.
+# has no node on it. A shape that stays outside the edge must also keep the
+# obstructed layer's spacing to it, and an obstruction is a wide shape: on
+# M4 to M7 the spacing table asks 72 nm beside a shape wider than 32 nm, not
+# the 32 nm of two minimum wires. The M7 track at x = 220.624, 76 nm west of
+# u_bank1, lands a V6 pad whose M6 end stays 49 nm from the obstruction (the
+# M6 spacing marker of run 52, at (220.68, 367.44) um). A track is therefore
+# blocked when its wire or pad comes nearer the edge than that spacing.
+# Sourced by the floorplan once the partitions are placed.
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -78,6 +85,11 @@ foreach bank [get_cells -filter "ref_name == btb_bank" $bank_pattern] {
     set sides [list [list x $x0 -1 $y0 $y1] [list x $x1 1 $y0 $y1] \
       [list y $y0 -1 $x0 $x1] [list y $y1 1 $x0 $x1]]
     set obstructed_level [$obstructed getRoutingLevel]
+    # spacing to the obstruction: the layer's table at the obstruction's
+    # width, over a run along the edge as long as the obstruction
+    set obs_width [expr {min($x1 - $x0, $y1 - $y0)}]
+    set obs_length [expr {max($x1 - $x0, $y1 - $y0)}]
+    set obs_spacing [$obstructed getSpacing $obs_width $obs_length]
     for {set level [expr {max($lowest_level, $obstructed_level - 1)}]} \
         {$level <= min($highest_level, $obstructed_level + 1)} {incr level} {
       set track_layer [$tech findRoutingLayer $level]
@@ -95,6 +107,8 @@ foreach bank [get_cells -filter "ref_name == btb_bank" $bank_pattern] {
         if {$across == 0} {
           continue
         }
+        set across [expr {$across + $obs_spacing}]
+        set along [expr {$along + $obs_spacing}]
         set lines [expr {$axis eq "x" ? [$grid getGridX] : [$grid getGridY]}]
         foreach line $lines {
           set gap [expr {$sense * ($line - $edge)}]
