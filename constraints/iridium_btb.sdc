@@ -88,9 +88,11 @@ if {$btb_mode eq "func" || $btb_mode eq "mbist"} {
   # No scan path carries data here. scan_en is 0 by case analysis, so every
   # scan flop takes D, and nothing that reaches an SI pin is captured. The
   # half-cycle paths from the partitions' lockup latches are timed in shift
-  # alone, and so are the scan inputs and outputs, as in the partition.
+  # alone, and so are the scan inputs and outputs, as in the partition. A
+  # scan_in port reaches a partition's scan_in or a top flop's SI pin, so
+  # this path and the SI pins' below cover it (a false path from the
+  # scan_in ports matched no path of its own in sign-off's exceptions check).
   set_false_path -setup -through [get_pins u_bank*/scan_in*]
-  set_false_path -setup -from [get_ports scan_in*]
   set_false_path -setup -to [get_ports scan_out*]
   # The same holds for the top's own chain links into the SI pins, among
   # them the link of each chain that crosses from the south band to the

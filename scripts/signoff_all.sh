@@ -38,6 +38,15 @@ partition_threads=${PARTITION_THREADS:-7}
 signoff_jobs=${SIGNOFF_THREADS:-6}
 top_signoff_jobs=${TOP_SIGNOFF_THREADS:-10}
 levels=${SIGNOFF_LEVELS:-btb_bank iridium_btb}
+# SIGNOFF_RECORD names the levels whose sign-off writes its figures to
+# runs/signoff.csv (--record) instead of comparing them with it, after a
+# change that moves them; commit the file after such a run. Default none.
+record=${SIGNOFF_RECORD:-}
+record_flag() {
+  if [[ " $record " == *" $1 "* ]]; then
+    echo --record
+  fi
+}
 for level in $levels; do
   case $level in
     btb_bank|iridium_btb) ;;
@@ -50,7 +59,7 @@ step partition-early $make early-btb_bank FLOW_THREADS="$partition_threads"
   step partition-views $make abstract-btb_bank FLOW_THREADS="$partition_threads"
   touch "$logs/partition-views.done"
   if [[ " $levels " == *" btb_bank "* ]]; then
-    step partition-signoff signoff run signoff/btb_bank.toml -j "$signoff_jobs"
+    step partition-signoff signoff run signoff/btb_bank.toml -j "$signoff_jobs" $(record_flag btb_bank)
   fi
 } &
 partition=$!
@@ -76,7 +85,7 @@ if ! grep -q '^passed' "$logs/top-gds.result"; then
   exit 1
 fi
 if [[ " $levels " == *" iridium_btb "* ]]; then
-  step top-signoff signoff run signoff/iridium_btb.toml -j "$top_signoff_jobs" &
+  step top-signoff signoff run signoff/iridium_btb.toml -j "$top_signoff_jobs" $(record_flag iridium_btb) &
 fi
 
 # the project's own checks on the built layouts; the simulations are single threaded

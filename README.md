@@ -183,7 +183,7 @@ simulations, KLayout and the ASAP7 platform of OpenROAD-flow-scripts under
 | `make units-btb_bank`, `make units-iridium_btb` | cell count of each unit, from a synthesis that keeps the hierarchy |
 | `make scan-sim`, `mbist-sim`, `reset-sim` | scan shift through every chain, the MBIST march and the four-state reset check on the netlists (`SIM_STAGE` picks the database) |
 | `make check-structure-<level>`, `clock-tree`, `flat-sta` | read capture, BIST muxes, hold buffers, SLVT share, utilization, channels and chains; insertion and skew across levels; flat timing in every mode and corner |
-| `make signoff` | both levels from the checkout to GDS, the sign-off command at each level (the partition's beside the top's layout), and the project's own checks on the routed databases; `SIGNOFF_LEVELS=iridium_btb` runs the top's sign-off alone; `PARTITION_THREADS` (7), `FLOW_THREADS` (8, the top), `SIGNOFF_THREADS` (6, the partition) and `TOP_SIGNOFF_THREADS` (10) pin the cores |
+| `make signoff` | both levels from the checkout to GDS, the sign-off command at each level (the partition's beside the top's layout), and the project's own checks on the routed databases; `SIGNOFF_LEVELS=iridium_btb` runs the top's sign-off alone; `PARTITION_THREADS` (7), `FLOW_THREADS` (8, the top), `SIGNOFF_THREADS` (6, the partition) and `TOP_SIGNOFF_THREADS` (10) pin the cores; `SIGNOFF_RECORD=iridium_btb` (or `btb_bank`) writes that level's figures to `runs/signoff.csv` instead of comparing them, after a change that moves them |
 | `make lint` | Verilator lint of the RTL |
 
 `build/` may be a link to a cache folder; every result is rebuilt from the
