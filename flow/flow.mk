@@ -193,11 +193,11 @@ $(BUILD)/iridium_btb/floorplan.odb: $(call sums,iridium_btb,$(EARLY_VIEWS)/btb_b
 $(BUILD)/iridium_btb/eco.odb: $(call sums,iridium_btb,$(BLOCK_VIEWS)/btb_bank.lef $(call BLOCK_LIBS,$(BLOCK_VIEWS))) check-block-lef
 $(BUILD)/iridium_btb/final/iridium_btb.gds: $(call sums,iridium_btb,$(BLOCK_VIEWS)/btb_bank.gds $(BLOCK_VIEWS)/btb_bank.v)
 
-# The top's database holds the partition's early LEF: the final one must have
-# the same outline and pins. Its obstruction, the box of every shape, may grow
-# by the fill cells at the partition's edge (run 47: 96 nm at the north edge);
-# the difference is printed, and the top's DRC on the merged GDS judges the
-# partition's real shapes against the top's wires.
+# The top's database holds the partition's early LEF: the final one must be
+# the same file (outline, pins and obstruction), which sign-off's macro check
+# also compares. The obstruction is the whole outline on each occupied layer
+# (write_block_lef), since the box of the shapes grows by the fill cells at
+# the partition's edge (run 47: 96 nm at the north edge).
 .PHONY: check-block-lef
 check-block-lef: $(EARLY_VIEWS)/btb_bank.lef $(BLOCK_VIEWS)/btb_bank.lef scripts/check_block_lef.sh
 	scripts/check_block_lef.sh $(EARLY_VIEWS)/btb_bank.lef $(BLOCK_VIEWS)/btb_bank.lef

@@ -1,6 +1,8 @@
 #!/usr/bin/env bash
 # The partition's final LEF against the early one that the top was laid out on:
-# outline and pins must be the same; an obstruction that differs is printed.
+# the two must be the same file, since the top's database keeps the early one
+# and sign-off's macro check compares it with the final one. Outline and pins
+# are compared first, so that a moved pin is named as such.
 # Usage: scripts/check_block_lef.sh EARLY.lef FINAL.lef
 set -uo pipefail
 early=$1
@@ -17,7 +19,8 @@ if ! diff <(strip "$early") <(strip "$final"); then
   exit 1
 fi
 if ! cmp -s "$early" "$final"; then
-  echo "note: the obstruction of $final differs from $early:"
+  echo "FAIL block LEF: the obstruction of $final differs from $early, which the top was laid out on:"
   diff "$early" "$final" | grep '^[<>]' | sort | uniq -c
+  exit 1
 fi
-echo "PASS block LEF: outline and pins of $final as in $early"
+echo "PASS block LEF: $final is the same as $early"

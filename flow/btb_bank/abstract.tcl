@@ -17,7 +17,7 @@ load_design $::env(BUILD_DIR)/$stage.odb
 set views $::env(BLOCK_VIEWS)
 
 if {$view eq "LEF"} {
-  write_abstract_lef -bloat_occupied_layers $views/btb_bank.lef
+  write_block_lef $views/btb_bank.lef
   # the routed partition's netlist and layout, for the top
   if {$stage in {route eco}} {
     global_connect

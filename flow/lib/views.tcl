@@ -41,3 +41,50 @@ proc write_netlist {file} {
   }
   write_verilog -remove_cells [dict keys $physical] $file
 }
+
+# Abstract LEF whose obstruction on each occupied layer is the block's whole
+# outline. write_abstract_lef gives the box of the layer's shapes, which the
+# fill cells at the edge rows grow by 96 nm at the north and south edges of
+# the routed partition (0.421 against 0.517 um at its clock tree stage). The
+# top is laid out on the early LEF and finished on the final one, and
+# sign-off's macro check compares the two, so both must be the same file.
+# The outline holds every shape of any stage; the top loses only the empty
+# 0.54 um strip at the partition's west edge and 0.42 um at the north and
+# south edges on M1 to M6.
+proc write_block_lef {file} {
+  write_abstract_lef -bloat_occupied_layers $file
+  set handle [open $file]
+  set lines [split [read -nonewline $handle] "\n"]
+  close $handle
+  set size {}
+  set in_obs 0
+  set replaced 0
+  set out {}
+  foreach line $lines {
+    if {[regexp {^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;} $line -> width height]} {
+      set size [list $width $height]
+    }
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set in_obs 1
+    } elseif {$in_obs && [regexp {^\s*END\s*$} $line]} {
+      set in_obs 0
+    } elseif {$in_obs && [regexp {^(\s*)RECT\s} $line -> indent]} {
+      if {$size eq {}} {
+        error "write_block_lef: obstruction before SIZE in $file"
+      }
+      set line "${indent}RECT  0 0 [lindex $size 0] [lindex $size 1] ;"
+      incr replaced
+      # one outline per layer
+      if {[lindex $out end] eq $line} {
+        continue
+      }
+    }
+    lappend out $line
+  }
+  if {$replaced == 0} {
+    error "write_block_lef: no obstruction in $file"
+  }
+  set handle [open $file w]
+  puts $handle [join $out "\n"]
+  close $handle
+}

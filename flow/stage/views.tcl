@@ -17,7 +17,7 @@ set ::clock_tree_built 1
 # LEF and the netlist with supplies, taps, fill and decaps
 if {$view eq "abstract"} {
   read_db $final/$design.odb
-  write_abstract_lef -bloat_occupied_layers $views/$design.lef
+  write_block_lef $views/$design.lef
   write_verilog -include_pwr_gnd $views/${design}_lvs.v
   exit
 }
