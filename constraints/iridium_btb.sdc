@@ -88,12 +88,12 @@ if {$btb_mode eq "func" || $btb_mode eq "mbist"} {
   # No scan path carries data here. scan_en is 0 by case analysis, so every
   # scan flop takes D, and nothing that reaches an SI pin is captured. The
   # half-cycle paths from the partitions' lockup latches are timed in shift
-  # alone, and so are the scan inputs and outputs, as in the partition. A
-  # scan_in port reaches a partition's scan_in or a top flop's SI pin, so
-  # this path and the SI pins' below cover it (a false path from the
-  # scan_in ports matched no path of its own in sign-off's exceptions check).
+  # alone, and so are the scan inputs, as in the partition. No path reaches
+  # a scan_out port here: each is driven by u_bank3's last lockup latch
+  # through a gate with scan_en, which is 0 (a false path to them matched no
+  # path in sign-off's exceptions check).
   set_false_path -setup -through [get_pins u_bank*/scan_in*]
-  set_false_path -setup -to [get_ports scan_out*]
+  set_false_path -setup -from [get_ports scan_in*]
   # The same holds for the top's own chain links into the SI pins, among
   # them the link of each chain that crosses from the south band to the
   # north band (-133.8 ps at 1 ns, run 51). A netlist before the scan swap
