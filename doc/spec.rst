@@ -497,8 +497,11 @@ and a further 10% on the macros, whose timing views are typical only. Setup
 is signed off at SS (0.63 V, 100 C) and hold at SS and FF.
 
 In func and mbist, setup is not checked on the scan paths: from
-``scan_in`` and to ``scan_out`` in the partition, and through the
-partitions' ``scan_in`` pins at the top. ``scan_en`` is 0 there by case
+``scan_in`` and to ``scan_out`` in the partition; at the top, through the
+partitions' ``scan_in`` pins, from the ``scan_in`` ports and into the SI
+pins of the top's own scan flops. No path reaches the top's ``scan_out``
+ports in these modes, since ``u_bank3`` drives them through a gate with
+``scan_en``. ``scan_en`` is 0 there by case
 analysis, and an ``SDFHx*`` flop with SE at 0 takes D alone, so nothing that
 reaches an SI pin is captured in those modes. The paths keep their hold
 checks, and shift times them at 10 ns. Without this exception the half-cycle
