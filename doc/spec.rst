@@ -503,7 +503,9 @@ pins of the top's own scan flops. No path reaches the top's ``scan_out``
 ports in these modes, since ``u_bank3`` drives them through a gate with
 ``scan_en``. ``scan_en`` is 0 there by case
 analysis, and an ``SDFHx*`` flop with SE at 0 takes D alone, so nothing that
-reaches an SI pin is captured in those modes. The paths keep their hold
+reaches an SI pin is captured in those modes. Sign-off's rtl check is the
+proof: it proves the final netlist, with ``scan_en`` held at 0, equal to
+the RTL, which has no scan path, register by register. The paths keep their hold
 checks, and shift times them at 10 ns. Without this exception the half-cycle
 path from a partition's lockup latch to the next partition's first flop
 would be timed at 1 GHz, where it carries no data.

@@ -181,6 +181,9 @@ S51    ``.ci/run`` on a clean clone of 0b323d1           10 of 10 steps passed i
 S52    top, function groups (``--only``), dd3015b        bench 15 of 15 (1,614 lookups/kcycle, latency 7, march 2,566); mutants 30 of 30, control 19 of 20 (survivor 93); lines 100%, branches 99.2% by the own bench alone; 16 minutes at -j 6
 S53    top ``--only`` layout, power, timing, run 52      setup +1.4 ps at SS (func, mbist), hold +5.1 ps at FF; IR 0.65% VDD, 0.71% VSS; clocks 15 of 15, electrical 19 of 19, placement, grid, power pass; slack, ir, levels fail only on their stale pending rows; routing open (one M6 marker); 30 minutes at -j 14
 S54    ``.ci/run`` on a clean clone of f39b810           10 of 10 steps passed in 11 minutes, with an empty HOME
+S55    top ``--only`` 13 static groups, run 52           FAIL: macros, lef/btb_bank: the final LEF's 12 obstructions differ from the early one in the top's database (0.421 against 0.517 um at the south edge); lock, design, size, structure, crossings, parasitics, corners pass; goals in error, its figures not measured by --only; 8 minutes at -j 4
+S56    top ``--only sdc,constrained,exceptions``         run 52: exceptions fail, the false path to the scan_out ports matches no path (its audit: 32 paths through the partitions' scan_in, 8 from the scan_in ports, 0 to scan_out); sdc 29 of 29, constrained 26 of 26; 12 minutes at -j 6
+S57    top ``--only exceptions``, twice, run 52          with the scan_in line taken out instead: the scan_out line still matches nothing; with the scan_out line taken out (0cac560): 3 of 3 pass, 15 exceptions, 7,786 excepted endpoints
 =====  ================================================  =========================================================
 
 Run records
