@@ -333,7 +333,8 @@ database it was built from.
 view         contents                                                         corners or modes
 ===========  ===============================================================  ============================
 GDS          routed block with the partitions' and cells' layouts
-LEF          abstract with pins and obstructions, supplies on M9 (top) or M6
+LEF          abstract with pins, supplies on M9 (top) or M6; the whole
+             outline is the obstruction on each occupied layer
 Liberty      timing model of the block, each corner in a session of its own   SS, TT, FF
 netlist      Verilog, partitions as instances, without taps and fill
 LVS netlist  Verilog with supplies, taps and fill
