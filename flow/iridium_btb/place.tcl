@@ -28,8 +28,12 @@ optimize_mirroring
 # spine. Later setup repair keeps every buffer (repair_setup_options).
 set west [[$block findInst u_bank0] getBBox]
 set east [[$block findInst u_bank1] getBBox]
+set south [[$block findInst u_bank2] getBBox]
 set spine_x [expr {([$west xMax] + [$east xMin]) / 2.0 / [$block getDbUnitsPerMicron]}]
-plan_spine_repeaters $bank_pattern $repeater_skip_pins $spine_x $repeater_spacing $repeater_cell
+set spine_low [expr {[$south yMin] / double([$block getDbUnitsPerMicron]) + 1.0}]
+set spine_high [expr {[$west yMax] / double([$block getDbUnitsPerMicron]) - 1.0}]
+plan_spine_repeaters $bank_pattern $repeater_skip_pins $spine_x $spine_low $spine_high \
+  $repeater_spacing $repeater_cell
 join_bands
 global_connect
 detailed_placement -max_displacement $legalize_displacement

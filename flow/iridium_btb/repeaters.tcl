@@ -108,34 +108,13 @@ proc sta_pin {iterm} {
 }
 
 # Repeaters every spacing microns or less on the route from the driver to the
-# sink: across to the spine, along it, and across to the sink, each at its
-# point of that route. Points beyond the spine's end lie on the route's run
-# through the band, not at the spine's end: held there, the last repeater
-# of every north band net went to one point (280 repeaters around (225,
-# 375) um in run 54, cell density 0.93 in three 5 um bins), where the
-# router's passes stalled in one worker for 17 minutes. A gate that drives the net
+# sink: across to the spine, along it, and across to the sink. Points that
+# fall beyond the spine's ends are held at them. A gate that drives the net
 # gets one more repeater beside it: in run 45 the request mux's last AOI21x1,
 # which has no larger size, drove the wire from the north band to the first
 # repeater at the spine's end in 150 ps (380 ps of slew). The caller joins
 # these repeaters to the band they stand in.
-# The point at distance d (dbu) from the sink on the route that runs across
-# from the sink at its height to the spine's centre line x = spine, along
-# it to the driver's height and across to the driver.
-proc route_point {sink_x sink_y spine driver_x driver_y d} {
-  set leg1 [expr {abs($sink_x - $spine)}]
-  set leg2 [expr {abs($driver_y - $sink_y)}]
-  if {$d <= $leg1} {
-    return [list [expr {$sink_x + ($spine > $sink_x ? 1 : -1) * $d}] $sink_y]
-  }
-  set d [expr {$d - $leg1}]
-  if {$d <= $leg2} {
-    return [list $spine [expr {$sink_y + ($driver_y > $sink_y ? 1 : -1) * $d}]]
-  }
-  set d [expr {$d - $leg2}]
-  return [list [expr {$spine + ($driver_x > $spine ? 1 : -1) * $d}] $driver_y]
-}
-
-proc plan_spine_repeaters {pattern skip spine_x spacing cell} {
+proc plan_spine_repeaters {pattern skip spine_x spine_low spine_high spacing cell} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set planned {}
@@ -166,11 +145,12 @@ proc plan_spine_repeaters {pattern skip spine_x spacing cell} {
     }
     set load $sink
     for {set k 1} {$k <= $count} {incr k} {
-      lassign [route_point $sink_x $sink_y $spine $driver_x $driver_y \
-        [expr {$k * $length / ($count + 1) * $dbu}]] x y
+      set distance [expr {$k * $length / ($count + 1) * $dbu - $across_sink}]
+      set y [expr {$sink_y + ($driver_y > $sink_y ? 1 : -1) * max(0, min($distance, $along))}]
+      set y [expr {max($spine_low * $dbu, min($spine_high * $dbu, $y))}]
       set name [format "spine_repeater_%d" [llength $planned]]
       insert_buffer -buffer_cell $cell -load_pins [sta_pin $load] \
-        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name
+        -location [list $spine_x [expr {double($y) / $dbu}]] -buffer_name $name
       set inst [[net_driver [$load getNet]] getInst]
       lappend planned $inst
       set load [inst_input $inst]
