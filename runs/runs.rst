@@ -118,6 +118,12 @@ no.    run                         stage       WNS (ps)   TNS (ns)  hold    over
 52     top, ECO                    eco         -46.2      -0.3      -4.3    0         1      685 Vt swaps, SLVT 19.9%
 52     top, ECO repair             eco         -13.8      -0.0      +10.1   0         1      on the repair's read parasitics; second attempt (the first stopped in legalization); 143 hold buffers; its route 9,131 markers to 1; 50 minutes
 52     top, hand-off views         final       -38.6      -0.2      +8.9    0         1      on the extracted parasitics; hold buffers 1.2%, SLVT 19.9%; worst u_update_queue.urgent[2] into u_bank3's request pins
+53     top, global route           groute      -26.1      -0.7      +10.1   0         n/m    RTL of dd3015b (read mask beside the register block) on run 48's placement flow, separate build on 7 threads; 33,920 cells; worst north_rst and repair_pending into u_bank2's request pins
+54     partition, clean rebuild    final       -9.0       -0.0      +9.1    0         0      make signoff on a clean clone of 0cac560, 7 threads; every stage's figures as run 48's; 67 minutes to the final views; LEF obstruction the whole outline
+54     top, placement 27           placement   -7.7       -0.0      n/m     n/m       n/m    32,918 cells; RTL of dd3015b; 86 keep-out tracks beside the partitions; 280 repeaters beside the request muxes at the spine's north end (cell density 0.94 in a 5 um bin)
+54     top, clock tree             cts         -55.9      -2.1      -48.4   n/m       n/m    33,732 cells
+54     top, global route           groute      -19.2      -0.6      +9.9    0         n/m    after repair (-158.8 ps before); 33,896 cells; 11 minutes; global route resources 2.4% below run 52's (the partitions' whole outline obstructed)
+54     top, detailed route         route       n/m        n/m       n/m     0         1,223  stopped in its 19th pass after 2 hours 6 minutes, not converging: 333 markers after the 17th pass, 1,223 after the 18th; one worker of 17 minutes; no ECO, final stage or sign-off
 =====  ==========================  ==========  =========  ========  ======  ========  =====  ==============================
 
 n/m: not measured at this stage. Hold is the worse of the two corners (FF
@@ -184,6 +190,8 @@ S54    ``.ci/run`` on a clean clone of f39b810           10 of 10 steps passed i
 S55    top ``--only`` 13 static groups, run 52           FAIL: macros, lef/btb_bank: the final LEF's 12 obstructions differ from the early one in the top's database (0.421 against 0.517 um at the south edge); lock, design, size, structure, crossings, parasitics, corners pass; goals in error, its figures not measured by --only; 8 minutes at -j 4
 S56    top ``--only sdc,constrained,exceptions``         run 52: exceptions fail, the false path to the scan_out ports matches no path (its audit: 32 paths through the partitions' scan_in, 8 from the scan_in ports, 0 to scan_out); sdc 29 of 29, constrained 26 of 26; 12 minutes at -j 6
 S57    top ``--only exceptions``, twice, run 52          with the scan_in line taken out instead: the scan_out line still matches nothing; with the scan_out line taken out (0cac560): 3 of 3 pass, 15 exceptions, 7,786 excepted endpoints
+S58    partition, ``make signoff``, run 54               SIGNOFF PASS, 28 checks pass (lock, frozen, antenna, rebuilt, levels, faults not applicable); record 17 of 17, every figure as S49: setup +12.4 ps at SS, hold +9.9 ps at FF, IR 0.35% VDD and 0.38% VSS; 19 minutes at -j 6
+S59    partition ``--release``, run 54                   SIGNOFF PASS, 28 checks pass, on the same build in a folder of its own, beside the top's route; 18 minutes at -j 6
 =====  ================================================  =========================================================
 
 Run records

@@ -11,45 +11,51 @@ tables at the top).
 
 <img src="runs/img/iridium_btb_eco_run52.png" alt="top level of run 52: four partitions around the spine, two region tables in the north band" width="360">
 
-The partition `btb_bank` is **signed off** (SIGNOFF PASS, S49, on run 48
-from commit `02c67e0`); the top `iridium_btb` is **not**. The picture is the
-routed top of run 52 (`runs/img/iridium_btb_eco_run52.png`): the four
-partitions around the spine and the two region tables in the north band; the
-partition of run 48 is `runs/img/btb_bank_eco_run48.png`. Run 52's top was
-built by the flow of commit `c0265d6` on the RTL of `02c67e0` and run 48's
-partition, and timed by a partial sign-off (S53: layout, power and timing
-groups). The other figures below come from commit `02c67e0` (run 48 and its
-partition sign-off S49) and earlier commits, and each names the run that
+The partition `btb_bank` is **signed off**: `make signoff` on a clean clone
+of commit `0cac560`, with an empty build folder (run 54), built it from the
+RTL to GDS in 67 minutes and its sign-off says SIGNOFF PASS (S58, 28 checks
+pass), also under `signoff run --release` (S59). Every figure of that run
+equals those of run 48 and S49, which `record` compares. The top
+`iridium_btb` is **not** signed off. In run 54 its layout reached detailed
+routing on run 54's early partition views, and the router did not converge:
+333 markers after 17 passes and 1,223 after 18, in 2 hours and 6 minutes,
+with the last passes held up by one worker around the request muxes and
+their 280 repeaters at the spine's north end. The run was stopped there. The
+top's last routed layout is run 52's (RTL of `02c67e0`, flow of `c0265d6`),
+timed by a partial sign-off (S53). The picture is that top
+(`runs/img/iridium_btb_eco_run52.png`): the four partitions around the
+spine and the two region tables in the north band; run 54's partition is
+`runs/img/btb_bank_eco_run54.png`. Each figure below names the run that
 produced it (runs/runs.rst); the table holds the last measured figure of
 each target. RTL freeze was declared at commit `fecb196`. After it, the top
 alone was changed: at `ea45656` and `02c67e0`, to register the partitions'
 `repair_req` and `evt_parity_error` before reading them (doc/design_review.rst,
 rows T1 to T3), and at `dd3015b`, to mask the error counts' reads beside the
 register block (row T4). The partition's RTL is unchanged. Run 52 predates
-`dd3015b`.
+`dd3015b`; run 54 has it.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 1.0 GHz, setup at SS 0.63 V 100 C with 5% OCV, 30 ps uncertainty | partition (run 48): met, +12.4 ps at SS in func and mbist (`req_valid` into a collar's ce register), +59.7 ps at TT, +78.5 ps at FF; top (run 52, on run 48's partition, RTL of `02c67e0`): met at sign-off, +1.4 ps at SS in func and mbist (`u_update_queue.urgent[2]` into `u_bank3`'s request pins), +112.9 ps at TT, +162.5 ps at FF; flat, both levels extracted: last measured on runs 36 and 42, -69.4 ps in func and mbist, not run on run 52 | S49, S53, flat timing of S33 |
-| hold at SS, TT and FF, 8 ps | no violation | partition (run 48): passes in every mode, +9.9 ps at FF (S49); top (run 52) passes in every mode and corner, +5.1 ps at FF, +15.9 ps at TT, +20.6 ps at SS; flat last measured on runs 36 and 42: one endpoint in shift at FF at -0.3 ps | S49, S53, flat timing of S33 |
+| clock | 1.0 GHz, setup at SS 0.63 V 100 C with 5% OCV, 30 ps uncertainty | partition (runs 48 and 54): met, +12.4 ps at SS in func and mbist (`req_valid` into a collar's ce register), +54.1 ps at TT, +69.5 ps at FF; top (run 52, on run 48's partition, RTL of `02c67e0`): met at sign-off, +1.4 ps at SS in func and mbist (`u_update_queue.urgent[2]` into `u_bank3`'s request pins), +112.9 ps at TT, +162.5 ps at FF; flat, both levels extracted: last measured on runs 36 and 42, -69.4 ps in func and mbist, not run on runs 52 and 54 | S58, S53, flat timing of S33 |
+| hold at SS, TT and FF, 8 ps | no violation | partition (runs 48 and 54): passes in every mode, +9.9 ps at FF; top (run 52) passes in every mode and corner, +5.1 ps at FF, +15.9 ps at TT, +20.6 ps at SS; flat last measured on runs 36 and 42: one endpoint in shift at FF at -0.3 ps | S58, S53, flat timing of S33 |
 | port budgets | fetch 400/450 ps, update 550 ps, AXI4-Lite 900 ps two cycles, scan 4 ns | top SDC as specified; partition budgets one per pin, each path's slack split between the routed partition of run 47 and the top's placement of run 47; split again on run 48 (registered `repair_req` and `evt_parity_error`): the top keeps +298 ps and +192 ps on them and -3.4 ps on `req_valid`, not yet copied into the partition's SDC | 47, 48 |
 | lookup to prediction | at most 7 cycles | 7 on every port and bank | S27 |
 | throughput, sustained workload | 1.5 lookups a cycle | 1.614 | S27 |
 | MBIST march over 34 macros | at most 4,000 cycles, pass/fail per macro | 2,566 cycles; planted faults found in their bits, also on the routed netlists | S27, own MBIST simulation of S33 |
 | insertion delay, skew | 595 ps, 100 ps across both levels | across both levels: 551.6 ps and 84.8 ps on both levels' extracted parasitics at SS (runs 36 and 42); top of run 52 alone: register clocks at 532.0 ps at SS, skew 30.6 ps, port skew 18.7 ps; across both levels not measured on run 52 | clock tree of S33, S53 |
-| hold buffers, SLVT share | under 10% of cell area, at most 32% of cells | partition 0.1% and 7.1%; top 1.2% and 19.9% | 48, 52 |
-| partition utilization | 52% | 52.0% routed, without fill, of a 33,025 um2 core | 48 |
-| die area | partition at most 34,200 um2, top at most 183,000 um2 | partition 197.10 x 169.56 um, 33,420 um2; top 429.62 x 418.23 um, 179,682 um2 | 44, S53 |
+| hold buffers, SLVT share | under 10% of cell area, at most 32% of cells | partition 0.1% and 7.1%; top 1.2% and 19.9% | 54, 52 |
+| partition utilization | 52% | 52.0% routed, without fill, of a 33,025 um2 core | 54 |
+| die area | partition at most 34,200 um2, top at most 183,000 um2 | partition 197.10 x 169.56 um, 33,420 um2; top 429.62 x 418.23 um, 179,682 um2 | S58, S53 |
 | top channels | at most 12 um | spine 11.80, east-west 11.75, strips 11.80 and 11.82 um from the die edge | 42 |
-| static IR drop | 2% per rail: 0.6% partition, 1.4% top | partition 0.35% on VDD and 0.38% on VSS (run 48); top 0.65% on VDD and 0.71% on VSS (run 52), 2.11% and 2.04% in run 42 before the grid was aligned on the partitions' axes | S49, S53 |
+| static IR drop | 2% per rail: 0.6% partition, 1.4% top | partition 0.35% on VDD and 0.38% on VSS (run 54); top 0.65% on VDD and 0.71% on VSS (run 52), 2.11% and 2.04% in run 42 before the grid was aligned on the partitions' axes | S58, S53 |
 | scan | 8 chains per partition and 8 top segments, within 10% | partition 8 x 697-698, top segments 8 x 388-389; shift simulation on the ECO netlists passes through all eight block chains (3,176 to 3,181 flops) | 36, 42 |
 | read data and BIST muxes | read data drives only its capture flop; at most one BIST mux per macro input | both pass at both levels on the routed databases | 36, 42 |
 | cells | 24,000 per partition, 17,000 top (corrected from 22,000 and 14,000) | 24,076 and 17,067 logic cells after synthesis | S26, S27 |
-| mutants | 26 of 30, 14 of 20 control | top's own bench alone 30 of 30, 19 of 20 (survivor 93, listed in runs/records.rst); partition 28 of 30, 20 of 20 | S46, S49 |
-| coverage | 90% of lines and branches | top 100% of lines and 99.75% of branches (397 of 398) with the directed bench, 99.2% of branches by its own bench alone, which binds at a release; partition 100% and 100% | S46, S49 |
-| sign-off | SIGNOFF PASS at both levels | partition on run 48: **SIGNOFF PASS**, 27 checks pass (S49); top on run 52: partial run only (S53), placement, grid, electrical, power, clocks pass, slack, ir and levels pass every measured item and failed only on their stale pending rows (since removed), routing open on one M6 marker; the top's other checks were not run on run 52 | S49, S53 |
+| mutants | 26 of 30, 14 of 20 control | top's own bench alone 30 of 30, 19 of 20 (survivor 93, listed in runs/records.rst); partition 28 of 30, 20 of 20 | S52, S58 |
+| coverage | 90% of lines and branches | top 100% of lines and 99.75% of branches (397 of 398) with the directed bench, 99.2% of branches by its own bench alone, which binds at a release; partition 100% and 100% | S52, S58 |
+| sign-off | SIGNOFF PASS at both levels | partition on run 54, built by `make signoff` from a clean clone of `0cac560`: **SIGNOFF PASS**, 28 checks pass, and PASS under `--release`; top: not signed off; run 54's top stopped in detailed routing, not converging; run 52's top had a partial run only (S53): placement, grid, electrical, power, clocks, slack, ir pass, routing open on one M6 marker (its cause found and fixed since, not yet routed) | S58, S59, S53 |
 
 ## What is closed and what is open
 
@@ -82,9 +88,18 @@ show each fix so far (runs/records.rst):
 - the top's static drop: M7 straps and M9 columns on the partitions' axes
   and M8 rows twice as dense, 2.11% to 0.72% in OpenROAD's estimate, and
   0.65% on VDD and 0.71% on VSS measured by sign-off on run 52 (S53);
-- the M6 short at `u_bank1`'s edge: routing blockages on the 18 track lines
-  whose vias landed inside a partition's obstruction; run 52 still leaves one
-  M6 spacing marker at that corner (open, below);
+- the M6 marker at `u_bank1`'s edge: its cause is ASAP7's 72 nm spacing
+  beside a wide shape, which a V6 pad on the M7 track 76 nm outside the
+  partition's obstruction broke by 23 nm; the blockages beside the
+  partitions now keep every track whose wire or pad would come nearer than
+  that layer's spacing (86 track lines in run 54, 18 before); not yet
+  routed to the end;
+- the partition's LEF: the top's database and sign-off's macro check compare
+  the early LEF the top is laid out on with the final one, whose obstruction
+  the fill cells grew by 96 nm (S55); both are now one file, with the
+  whole outline as obstruction on each occupied layer;
+- the top's exceptions: the false path to the `scan_out` ports matched no
+  path (S56) and is taken out (S57: 3 of 3 pass);
 - the flat hold miss in shift: the top's ECO repair keeps 10 ps of hold
   margin.
 
@@ -107,25 +122,38 @@ band and the scan links timed in shift alone took the register clocks from
 run 52 meets setup (+1.4 ps at SS) and hold (+5.1 ps at FF) in every mode and
 corner at sign-off, and its static drop is 0.65% and 0.71% against 1.4%.
 
-Open, each with its figure in `signoff/pending` where sign-off measured it:
+Closed in run 54 (`make signoff` on a clean clone of `0cac560` with an
+empty build folder): the partition's rebuild. Its layout took 67 minutes on
+7 threads and its sign-off 19 minutes on 6, and every figure equals run 48's
+and S49's: record passes 17 of 17, and setup reads +12.382 ps at SS and
+hold +9.921 ps at FF in both runs.
 
-- the top's full sign-off: S53 ran only the layout, power and timing groups
-  on run 52; equiv, rtl, structure, gatesim, drc, lvs, sdc, constrained,
-  exceptions, rebuilt, goals, faults and record were not run on it, nor the
-  own checks (flat timing, budgets, views, scan, MBIST and reset
-  simulations). Run 52's RTL is that of `02c67e0`, before the read mask of
-  `dd3015b`; a trial of the committed RTL (run 53, not routed) read -26.1 ps
-  at global route in the flow's view against run 52's -60.5 ps;
-- the top's one routing marker, an M6 spacing between net `_08928_` and
-  `u_bank1`'s edge at (220.68, 367.44) um, where runs 41 and 42 left a short;
-  its geometric cause is not yet found;
+Open (`signoff/pending` is empty, since sign-off has not measured the top
+since the changes above):
+
+- the top's detailed route: in run 54 (RTL of `dd3015b`, the blockages and
+  LEF above, 8 threads) it reached 333 markers after 17 passes and 1,223
+  after 18, in 2 hours and 6 minutes; one worker of the next pass ran 17
+  minutes on one thread, and the run was stopped. The cell density reads
+  0.92 to 0.94 in three 5 um bins at the spine's north end, around
+  (220, 375) um, where the 280 repeaters beside the request muxes'
+  driving gates stand (BUFx12f, 73 um2 of the 266 um2 of cells in a 26 x 16
+  um box). Run 52 had the same cluster (0.95) and routed in 56 minutes. A
+  trial with a smaller cell beside those gates is not finished;
+- the top's sign-off and own checks on the committed RTL and flow: none has
+  run on a routed top since run 52 (S53, partial); equiv, rtl, structure,
+  gatesim, drc, lvs, levels, goals and record have not run on any top since
+  run 42 (S36);
+- item 9 of the closure, one `make signoff` of both levels within six hours:
+  run 54's partition fits (86 minutes to its sign-off), the top did not reach
+  its ECO;
 - the budgets split on run 48 (`req_valid` leaves the top -3.4 ps at
   placement) are not yet copied into the partition's SDC, which keeps the
-  tighter figures that run 48's partition meets;
-- the partition's hand-off views of run 48 are built and checked
+  tighter figures that the partition meets;
+- the partition's hand-off views were built and checked on run 48
   (`make views-btb_bank`, 19 files, manifest in `runs/views/`); the top's
   views, flat timing, the budget check and the scan, MBIST and reset
-  simulations need the top and were not run on run 48;
+  simulations need a routed top and were not run;
 - the scan stitch splits each column's registers by count, so each chain
   with registers in both bands has a link across the die; those links are
   timed in shift at 10 ns only;
@@ -133,15 +161,11 @@ Open, each with its figure in `signoff/pending` where sign-off measured it:
   repair after it with OpenROAD's EST-0104 and was taken out; the north
   band's registers come 16 ps after the south band's on run 52's global
   routes;
-- `make signoff` as one command on a clean checkout has not yet ended with
-  both levels: run 52's top ran its stages in run 48's build, with `-o` on
-  the stages that its changes do not reach, and its first ECO repair
-  stopped in legalization (fixed in `c0265d6`);
 - a read of `ENTRY_ERRORS` or `REGION_ERRORS` in the cycle after a core
   reset's first edge returns 0 on the design, which the testbench does not
   check; control mutant 93 survives (reasoned undetectable, not proved);
-- the top's drc ran the deck on 370 of the die's 1,849 windows, the sample
-  that the command draws; the other windows were not checked.
+- the top's drc ran the deck on 370 of the die's 1,849 windows in S36, the
+  sample that the command draws; the other windows were not checked.
 
 ## Layout of the repository
 
