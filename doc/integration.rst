@@ -8,11 +8,13 @@ the top level. Port behaviour is given in the Iridium-BTB interface and the
 design in the Iridium-BTB specification.
 
 Figures below come from the routed top of run 42 (after its ECO repair, on
-the routed partition of run 36) and from its last full sign-off run, S36.
-Partition figures come from the partition's sign-off S32. Run and sign-off
-numbers are those of the table of runs. The block is not signed off, and
-several flow changes made since run 42 have not been built yet (section What
-is not signed off), so each figure holds for the run it names.
+the routed partition of run 36) and from its last full sign-off run, S36,
+unless they name a later run. Partition figures come from the partition's
+sign-off S58 on run 54, which rebuilt the partition from a clean checkout and
+signed it off. Run and sign-off numbers are those of the table of runs. The
+top is not signed off, and several flow changes made since run 42 have not
+been routed to the end yet (section What is not signed off), so each figure
+holds for the run it names.
 
 Outline and pins
 ----------------
@@ -180,7 +182,7 @@ between the levels, because their drops add.
 =====================================  ==========  ==============  ===============  =======  ===============
 level                                  power       current, 0.7 V  drop, VDD / VSS  share    run
 =====================================  ==========  ==============  ===============  =======  ===============
-``btb_bank``, each copy                48.4 mW     about 69 mA     0.39% / 0.43%    0.6%     S32, run 36
+``btb_bank``, each copy                48.4 mW     about 69 mA     0.35% / 0.38%    0.6%     S58, run 54
 ``iridium_btb``, partitions included   209.9 mW    about 300 mA    2.11% / 2.04%    1.4%     S36, run 42
 =====================================  ==========  ==============  ===============  =======  ===============
 
@@ -362,19 +364,24 @@ south), and both GDS bounding boxes equal to the die.
 What is not signed off
 ----------------------
 
-The block is not signed off. The Iridium-BTB readme, section What is closed
-and what is open, gives the current status, and the sign-off's pending list
-gives each open item with its figure. The last full runs (S36 for the top on
-run 42, S32 for the partition on run 36) are both OPEN, on setup at the
+The partition is signed off: run 54 built it with ``make signoff`` from a
+clean checkout of commit ``0cac560`` and its sign-off says SIGNOFF PASS
+(S58), also with the release bars (S59). The top is not. The Iridium-BTB
+readme, section What is closed and what is open, gives the current status.
+The top's last full sign-off run (S36, on run 42) was OPEN on setup at the
 partition's request interface, the top's static drop, one routing marker at
-a partition's edge and the partition's own open items.
+a partition's edge and the partition's own open items, which run 42's
+partition then had. Run 52's top, timed by a partial sign-off (S53), met
+setup (+1.4 ps at SS) and hold (+5.1 ps at FF) with a static drop of 0.65%
+and 0.71%, and had one routing marker.
 
 The flow has changed since run 42 in ways that move figures given here. The
-partition's core is 14 rows lower, which lowers the die. The top has routing
-blockages on the tracks beside the partitions' edges and repeaters planned
-along the spine. The drop shares are 0.6% and 1.4%. None of these has been
-built or signed off, so the outline, pin positions, clock arrivals, chain
-lengths, power and drop above hold for run 42 only, and the next build's
-figures are not yet measured. The top's LEF, Liberty and TT SPEF and the
-manifest have not been built, and a rebuild of both levels from a clean
-checkout has not been made.
+partition's core is 14 rows lower, which lowers the die to 429.62 x 418.23
+um (run 52). The top has routing blockages on the tracks beside the
+partitions' edges, repeaters planned along the spine and a grid on the
+partitions' axes. The partition's LEF has its whole outline as obstruction
+on M1 to M6. The drop shares are 0.6% and 1.4%. The outline, pin positions,
+clock arrivals, chain lengths, power and drop above therefore hold for run
+42 only, and the top's figures on the committed flow are not yet
+measured. The top's LEF, Liberty and TT SPEF and its manifest have not been
+built.
