@@ -33,7 +33,7 @@ set spine_x [expr {([$west xMax] + [$east xMin]) / 2.0 / [$block getDbUnitsPerMi
 set spine_low [expr {[$south yMin] / double([$block getDbUnitsPerMicron]) + 1.0}]
 set spine_high [expr {[$west yMax] / double([$block getDbUnitsPerMicron]) - 1.0}]
 plan_spine_repeaters $bank_pattern $repeater_skip_pins $spine_x $spine_low $spine_high \
-  $repeater_spacing $repeater_cell
+  $repeater_spacing $repeater_cell $repeater_beside_cell
 join_bands
 global_connect
 detailed_placement -max_displacement $legalize_displacement

@@ -114,7 +114,7 @@ proc sta_pin {iterm} {
 # which has no larger size, drove the wire from the north band to the first
 # repeater at the spine's end in 150 ps (380 ps of slew). The caller joins
 # these repeaters to the band they stand in.
-proc plan_spine_repeaters {pattern skip spine_x spine_low spine_high spacing cell} {
+proc plan_spine_repeaters {pattern skip spine_x spine_low spine_high spacing cell beside_cell} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set planned {}
@@ -157,7 +157,7 @@ proc plan_spine_repeaters {pattern skip spine_x spine_low spine_high spacing cel
     }
     if {![[[$driver getInst] getMaster] isBlock] && ($count >= 1 || [llength $chain])} {
       set name [format "spine_repeater_%d" [llength $planned]]
-      insert_buffer -buffer_cell $cell -load_pins [sta_pin $load] \
+      insert_buffer -buffer_cell $beside_cell -load_pins [sta_pin $load] \
         -location [list [expr {double($driver_x) / $dbu}] [expr {double($driver_y) / $dbu}]] -buffer_name $name
       lappend planned [[net_driver [$load getNet]] getInst]
       incr beside

@@ -79,6 +79,11 @@ set setup_margin_ps 10
 # every 60 to 100 um, against 1.1 ps/um for the BUFx4 chains of run 41.
 set repeater_spacing 80.0
 set repeater_cell BUFx12f_ASAP7_75t_SL
+# The repeater beside a driving gate drives only the wire to the first spine
+# repeater, 80 um at most. 288 of them stand beside the request muxes at the
+# spine's north end, where BUFx12f cells took the cell density to 0.93 in
+# 5 um bins and the router's passes stalled (run 54).
+set repeater_beside_cell BUFx6f_ASAP7_75t_SL
 set repeater_skip_pins {clk rst_n test_mode scan_*}
 # Setup repair on the global route removed 242 buffers in run 41 and left a
 # 273 um spine wire, so it keeps them at the top.
