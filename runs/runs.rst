@@ -124,6 +124,11 @@ no.    run                         stage       WNS (ps)   TNS (ns)  hold    over
 54     top, clock tree             cts         -55.9      -2.1      -48.4   n/m       n/m    33,732 cells
 54     top, global route           groute      -19.2      -0.6      +9.9    0         n/m    after repair (-158.8 ps before); 33,896 cells; 11 minutes; global route resources 2.4% below run 52's (the partitions' whole outline obstructed)
 54     top, detailed route         route       n/m        n/m       n/m     0         1,223  stopped in its 19th pass after 2 hours 6 minutes, not converging: 333 markers after the 17th pass, 1,223 after the 18th; one worker of 17 minutes; no ECO, final stage or sign-off
+53     top, detailed route         route       n/m        n/m       n/m     0         1,080  run 53's global route (earlier blockages and LEF), 7 threads beside run 54: 279 markers after 16 passes, 267 after 17, 1,080 after 18, as run 54; stopped after 101 minutes
+55     top, placement 28           placement   +2.9       0.0       n/m     n/m       n/m    run 54's build, BUFx6f beside the driving gates (0da7010); 32,908 cells; cell density 0.83 in the spine's north end bin (0.94 in run 54)
+55     top, clock tree             cts         -55.9      -2.1      -48.4   n/m       n/m    33,719 cells
+55     top, global route           groute      -20.5      -0.6      +10.1   0         n/m    after repair; 33,866 cells; 9 minutes; density 0.84 at the spine's north end
+55     top, detailed route         route       n/m        n/m       n/m     0         0      10,336 markers after the first pass, 235 after the fourth, 6 after the sixth, 0 after the 13th; 26 minutes on 8 threads
 =====  ==========================  ==========  =========  ========  ======  ========  =====  ==============================
 
 n/m: not measured at this stage. Hold is the worse of the two corners (FF

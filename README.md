@@ -20,9 +20,11 @@ equals those of run 48 and S49, which `record` compares. The top
 routing on run 54's early partition views, and the router did not converge:
 333 markers after 17 passes and 1,223 after 18, in 2 hours and 6 minutes,
 with the last passes held up by one worker around the request muxes and
-their 280 repeaters at the spine's north end. The run was stopped there. The
-top's last routed layout is run 52's (RTL of `02c67e0`, flow of `c0265d6`),
-timed by a partial sign-off (S53). The picture is that top
+their 280 repeaters at the spine's north end. The run was stopped there.
+With smaller repeaters beside those muxes (`0da7010`), the top rebuilt in
+run 54's build (run 55) routed to 0 markers in 26 minutes; it has not been
+signed off. The top's last layout timed by sign-off is run 52's (RTL of
+`02c67e0`, flow of `c0265d6`, partial sign-off S53). The picture is that top
 (`runs/img/iridium_btb_eco_run52.png`): the four partitions around the
 spine and the two region tables in the north band; run 54's partition is
 `runs/img/btb_bank_eco_run54.png`. Each figure below names the run that
@@ -131,15 +133,13 @@ hold +9.921 ps at FF in both runs.
 Open (`signoff/pending` is empty, since sign-off has not measured the top
 since the changes above):
 
-- the top's detailed route: in run 54 (RTL of `dd3015b`, the blockages and
-  LEF above, 8 threads) it reached 333 markers after 17 passes and 1,223
-  after 18, in 2 hours and 6 minutes; one worker of the next pass ran 17
-  minutes on one thread, and the run was stopped. The cell density reads
-  0.92 to 0.94 in three 5 um bins at the spine's north end, around
-  (220, 375) um, where the 280 repeaters beside the request muxes'
-  driving gates stand (BUFx12f, 73 um2 of the 266 um2 of cells in a 26 x 16
-  um box). Run 52 had the same cluster (0.95) and routed in 56 minutes. A
-  trial with a smaller cell beside those gates is not finished;
+- the top's detailed route of run 54 stalled (333 markers after 17 passes,
+  1,223 after 18, stopped at 2 hours 6 minutes) around the 280 BUFx12f
+  repeaters beside the request muxes at the spine's north end (cell density
+  0.93 in a 5 um bin). They are BUFx6f since `0da7010`: run 55, the top
+  rebuilt with it in run 54's build, reads 0.84 there and routed to 0
+  markers in 26 minutes. Run 55 has not been through sign-off, and a
+  `make signoff` from a clean checkout with it has not been run;
 - the top's sign-off and own checks on the committed RTL and flow: none has
   run on a routed top since run 52 (S53, partial); equiv, rtl, structure,
   gatesim, drc, lvs, levels, goals and record have not run on any top since
