@@ -197,6 +197,7 @@ S56    top ``--only sdc,constrained,exceptions``         run 52: exceptions fail
 S57    top ``--only exceptions``, twice, run 52          with the scan_in line taken out instead: the scan_out line still matches nothing; with the scan_out line taken out (0cac560): 3 of 3 pass, 15 exceptions, 7,786 excepted endpoints
 S58    partition, ``make signoff``, run 54               SIGNOFF PASS, 28 checks pass (lock, frozen, antenna, rebuilt, levels, faults not applicable); record 17 of 17, every figure as S49: setup +12.4 ps at SS, hold +9.9 ps at FF, IR 0.35% VDD and 0.38% VSS; 19 minutes at -j 6
 S59    partition ``--release``, run 54                   SIGNOFF PASS, 28 checks pass, on the same build in a folder of its own, beside the top's route; 18 minutes at -j 6
+S60    ``.ci/run`` on a clean clone of 5230eca           10 of 10 steps passed in 8.3 minutes, with an empty HOME, beside run 55's ECO repair
 =====  ================================================  =========================================================
 
 Run records
