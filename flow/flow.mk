@@ -190,7 +190,7 @@ $(eval $(call level_rules,iridium_btb))
 # The top reads the partition's early views up to its route, and the final
 # ones from its ECO stage on, each by content.
 $(BUILD)/iridium_btb/floorplan.odb: $(call sums,iridium_btb,$(EARLY_VIEWS)/btb_bank.lef $(call BLOCK_LIBS,$(EARLY_VIEWS)) $(FLOW_DIR)/iridium_btb/blockages.tcl)
-$(BUILD)/iridium_btb/eco.odb: $(call sums,iridium_btb,$(BLOCK_VIEWS)/btb_bank.lef $(call BLOCK_LIBS,$(BLOCK_VIEWS))) check-block-lef
+$(BUILD)/iridium_btb/eco.odb: $(call sums,iridium_btb,$(BLOCK_VIEWS)/btb_bank.lef $(call BLOCK_LIBS,$(BLOCK_VIEWS))) | check-block-lef
 $(BUILD)/iridium_btb/final/iridium_btb.gds: $(call sums,iridium_btb,$(BLOCK_VIEWS)/btb_bank.gds $(BLOCK_VIEWS)/btb_bank.v)
 
 # The top's database holds the partition's early LEF: the final one must be
@@ -198,6 +198,10 @@ $(BUILD)/iridium_btb/final/iridium_btb.gds: $(call sums,iridium_btb,$(BLOCK_VIEW
 # also compares. The obstruction is the whole outline on each occupied layer
 # (write_block_lef), since the box of the shapes grows by the fill cells at
 # the partition's edge (run 47: 96 nm at the north edge).
+# The check is an order-only prerequisite of the ECO stage: it runs each
+# time make looks at eco.odb, and fails the build, but being phony it would
+# otherwise make eco.odb out of date at every make that reads it, and each
+# of make signoff's own checks started the ECO stage again (run 56).
 .PHONY: check-block-lef
 check-block-lef: $(EARLY_VIEWS)/btb_bank.lef $(BLOCK_VIEWS)/btb_bank.lef scripts/check_block_lef.sh
 	scripts/check_block_lef.sh $(EARLY_VIEWS)/btb_bank.lef $(BLOCK_VIEWS)/btb_bank.lef
