@@ -29,6 +29,13 @@ if {$view eq "LEF"} {
   if {$stage in {route eco}} {
     extract_corners $views/btb_bank
   } else {
+    # The clock wires are estimated with the clock layer's RC, as the
+    # partition's clock tree stage builds them. With the platform's default
+    # clock RC (51 ohm/um, the lower layers) the early view put the clock
+    # tree paths at 185.8 to 264.9 ps at SS, against 161.6 to 219.5 ps in the
+    # routed partition's, and the top balanced its registers 35 ps late
+    # against the partitions' (run 56).
+    set_wire_rc -clock -layer $clock_wire_layer
     estimate_parasitics -placement
   }
   write_timing_model -library_name btb_bank_$view $views/btb_bank_$view.lib
