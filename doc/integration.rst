@@ -364,24 +364,20 @@ south), and both GDS bounding boxes equal to the die.
 What is not signed off
 ----------------------
 
-The partition is signed off: run 54 built it with ``make signoff`` from a
-clean checkout of commit ``0cac560`` and its sign-off says SIGNOFF PASS
-(S58), also with the release bars (S59). The top is not. The Iridium-BTB
+The partition is signed off: run 56 built it with ``make signoff`` from a
+clean checkout of commit ``721db3f`` and its sign-off says SIGNOFF PASS
+(S61), also with the release bars (S62). The top is not. The Iridium-BTB
 readme, section What is closed and what is open, gives the current status.
-The top's last full sign-off run (S36, on run 42) was OPEN on setup at the
-partition's request interface, the top's static drop, one routing marker at
-a partition's edge and the partition's own open items, which run 42's
-partition then had. Run 52's top, timed by a partial sign-off (S53), met
-setup (+1.4 ps at SS) and hold (+5.1 ps at FF) with a static drop of 0.65%
-and 0.71%, and had one routing marker.
+The top's last full sign-off (S65, on run 57) fails setup by 4.2 ps at one
+request input of ``u_bank2``, the static drop on VSS (5.04% along one rail
+in the north band), 7,292 M4 width markers at the spine's north end and the
+rtl check's register comparison. Flat timing across both levels reads -41.2
+ps at SS on run 57, and the partition's budgets are broken at 25 pins.
 
-The flow has changed since run 42 in ways that move figures given here. The
-partition's core is 14 rows lower, which lowers the die to 429.62 x 418.23
-um (run 52). The top has routing blockages on the tracks beside the
-partitions' edges, repeaters planned along the spine and a grid on the
-partitions' axes. The partition's LEF has its whole outline as obstruction
-on M1 to M6. The drop shares are 0.6% and 1.4%. The outline, pin positions,
-clock arrivals, chain lengths, power and drop above therefore hold for run
-42 only, and the top's figures on the committed flow are not yet
-measured. The top's LEF, Liberty and TT SPEF and its manifest have not been
-built.
+The figures in the sections above are from run 42 unless they name a later
+run, and several flow changes since then move them. Run 57's die is 179,682
+um2, its top registers are clocked 477.5 to 519.9 ps at SS, and across both
+levels its latest sink is at 537.7 ps with 70.8 ps of skew. Its scan segments
+hold 390 and 391 flops, and its chains 3,178 to 3,183. Its static drop is
+0.65% on VDD and 5.04% on VSS. Its hand-off views (19 files, 541 MB) were
+written by ``make views`` but belong to a top that is not signed off.

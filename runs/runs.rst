@@ -129,6 +129,19 @@ no.    run                         stage       WNS (ps)   TNS (ns)  hold    over
 55     top, clock tree             cts         -55.9      -2.1      -48.4   n/m       n/m    33,719 cells
 55     top, global route           groute      -20.5      -0.6      +10.1   0         n/m    after repair; 33,866 cells; 9 minutes; density 0.84 at the spine's north end
 55     top, detailed route         route       n/m        n/m       n/m     0         0      10,336 markers after the first pass, 235 after the fourth, 6 after the sixth, 0 after the 13th; 26 minutes on 8 threads
+56     partition, clean rebuild    final       -9.0       -0.0      +9.1    0         0      make signoff on a clean clone of 721db3f on a new machine, 7 threads; every figure as runs 48 and 54; 61 minutes to the final views
+56     top, placement 29           placement   +2.9       0.0       n/m     n/m       n/m    32,908 cells; as run 55
+56     top, clock tree             cts         -55.9      -2.1      -48.4   n/m       n/m    33,719 cells; registers' target 543.8 ps at SS
+56     top, global route           groute      -19.1      -0.6      +10.0   0         n/m    33,883 cells (run 55: 33,866 and -20.5 ps on the same inputs)
+56     top, detailed route         route       n/m        n/m       n/m     0         0      10,677 markers after the first pass, 0 after the 29th; 32 minutes on 8 threads
+56     top, ECO                    eco         -60.6      -0.5      -3.4    0         0      503 Vt swaps
+56     top, hand-off views         final       -85.0      -1.5      +8.4    0         0      sign-off -45.0 ps (S63); SLVT 18.9%, hold buffers 1.3%; own checks restarted the ECO stage (phony prerequisite), run stopped
+57     top, placement 30           placement   -6.8       -0.0      n/m     n/m       n/m    run 56's build, the partition's early views with the clock layer's RC (7642c15); 32,911 cells
+57     top, clock tree             cts         +3.6       0.0       +10.0   n/m       n/m    33,661 cells; registers' target 511.3 ps at SS
+57     top, global route           groute      -2.7       -0.0      +10.0   0         n/m    34,267 cells; 9 minutes
+57     top, detailed route         route       n/m        n/m       n/m     0         0      10,524 markers after the first pass, 0 after the ninth; 28 minutes on 8 threads
+57     top, ECO                    eco         -30.1      -0.1      -4.3    0         0      661 Vt swaps; ECO repair -0.7 ps on its read parasitics
+57     top, hand-off views         final       -44.2      -0.1      +11.5   0         0      sign-off -4.2 ps (S65); SLVT 19.8%, hold buffers 1.6%, 77.4% without fill of 178,767 um2
 =====  ==========================  ==========  =========  ========  ======  ========  =====  ==============================
 
 n/m: not measured at this stage. Hold is the worse of the two corners (FF
@@ -198,6 +211,11 @@ S57    top ``--only exceptions``, twice, run 52          with the scan_in line t
 S58    partition, ``make signoff``, run 54               SIGNOFF PASS, 28 checks pass (lock, frozen, antenna, rebuilt, levels, faults not applicable); record 17 of 17, every figure as S49: setup +12.4 ps at SS, hold +9.9 ps at FF, IR 0.35% VDD and 0.38% VSS; 19 minutes at -j 6
 S59    partition ``--release``, run 54                   SIGNOFF PASS, 28 checks pass, on the same build in a folder of its own, beside the top's route; 18 minutes at -j 6
 S60    ``.ci/run`` on a clean clone of 5230eca           10 of 10 steps passed in 8.3 minutes, with an empty HOME, beside run 55's ECO repair
+S61    partition, ``make signoff``, run 56               SIGNOFF PASS, 28 checks pass; record 17 of 17, every figure as S49 and S58; 19 minutes at -j 6
+S62    partition ``--release``, run 56                   SIGNOFF PASS, 28 checks pass, in a folder of its own; 17 minutes at -j 6
+S63    top ``--only slack``, run 56                      FAIL: setup -45.0 ps at SS in func and mbist (update_history[6] into u_bank2/req_valid, 14 endpoints), lkp1_ready -6.0 ps; hold +3.0 ps
+S64    ``.ci/run`` on a clean clone of 7642c15           10 of 10 steps passed in 9.3 minutes, with an empty HOME, beside run 57's route
+S65    top, ``make signoff``, run 57, recorded           FAIL: 24 passed; slack -4.2 ps (one endpoint), ir 5.04% on VSS, drc M4.W.3 (7,292), rtl 67 registers; levels, goals, lvs, equiv, routing pass; 33 minutes at -j 10
 =====  ================================================  =========================================================
 
 Run records

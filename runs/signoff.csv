@@ -17,16 +17,16 @@ btb_bank,wire_length_um,531532
 iridium_btb,bench_lookup_latency_cycles,7
 iridium_btb,bench_lookups_per_kcycle,1614
 iridium_btb,bench_mbist_cycles,2566
-iridium_btb,cell_area_um2,3475.06
-iridium_btb,core_area_um2,182007
-iridium_btb,die_area_um2,182930
-iridium_btb,excepted_endpoints,1528
-iridium_btb,exceptions,13
-iridium_btb,hold_slack_ns,0.001545
+iridium_btb,cell_area_um2,3551.32
+iridium_btb,core_area_um2,178767
+iridium_btb,die_area_um2,179682
+iridium_btb,excepted_endpoints,7786
+iridium_btb,exceptions,15
+iridium_btb,hold_slack_ns,0.010335
 iridium_btb,multicycles,3
 iridium_btb,period_ns,1
-iridium_btb,power_mw,209.937
-iridium_btb,setup_slack_ns,-0.01216
-iridium_btb,synth_cells,18819
-iridium_btb,timed_endpoints,21190
-iridium_btb,wire_length_um,390408
+iridium_btb,power_mw,210.844
+iridium_btb,setup_slack_ns,-0.004173
+iridium_btb,synth_cells,18767
+iridium_btb,timed_endpoints,15008
+iridium_btb,wire_length_um,380673

@@ -9,55 +9,54 @@ controller moves at run time. It is built on ASAP7 at 1.0 GHz as the top level
 SRAM macros (32 `fakeram7_64x256` in the banks, two `fakeram7_256x34` region
 tables at the top).
 
-<img src="runs/img/iridium_btb_eco_run52.png" alt="top level of run 52: four partitions around the spine, two region tables in the north band" width="360">
+<img src="runs/img/iridium_btb_eco_run57.png" alt="top level of run 57: four partitions around the spine, two region tables in the north band" width="360">
 
 The partition `btb_bank` is **signed off**: `make signoff` on a clean clone
-of commit `0cac560`, with an empty build folder (run 54), built it from the
-RTL to GDS in 67 minutes and its sign-off says SIGNOFF PASS (S58, 28 checks
-pass), also under `signoff run --release` (S59). Every figure of that run
-equals those of run 48 and S49, which `record` compares. The top
-`iridium_btb` is **not** signed off. In run 54 its layout reached detailed
-routing on run 54's early partition views, and the router did not converge:
-333 markers after 17 passes and 1,223 after 18, in 2 hours and 6 minutes,
-with the last passes held up by one worker around the request muxes and
-their 280 repeaters at the spine's north end. The run was stopped there.
-With smaller repeaters beside those muxes (`0da7010`), the top rebuilt in
-run 54's build (run 55) routed to 0 markers in 26 minutes; it has not been
-signed off. The top's last layout timed by sign-off is run 52's (RTL of
-`02c67e0`, flow of `c0265d6`, partial sign-off S53). The picture is that top
-(`runs/img/iridium_btb_eco_run52.png`): the four partitions around the
-spine and the two region tables in the north band; run 54's partition is
-`runs/img/btb_bank_eco_run54.png`. Each figure below names the run that
-produced it (runs/runs.rst); the table holds the last measured figure of
-each target. RTL freeze was declared at commit `fecb196`. After it, the top
-alone was changed: at `ea45656` and `02c67e0`, to register the partitions'
+of commit `721db3f` with an empty build folder, on a new machine (run 56),
+built it from the RTL to GDS in 61 minutes, and its sign-off says SIGNOFF
+PASS (S61, 28 checks pass), also under `signoff run --release` (S62). Every
+figure equals those of runs 48 and 54. The top `iridium_btb` is **not**
+signed off. Run 56's top routed to 0 markers and missed setup at sign-off
+by 45.0 ps (S63), because the partition's early views put its clock 35 ps
+late and the top balanced its registers to them. With that fixed
+(`7642c15`), the top rebuilt on run 56's partition (run 57) misses setup by
+4.2 ps at one endpoint, and its full sign-off (S65) fails on that, on a
+static drop of 5.04% on VSS along one rail in the north band, on 7,292 M4
+width markers at the spine's north end and on the rtl check's register
+comparison; 24 checks pass. Flat timing across both levels reads -41.2 ps
+at SS on run 57. The figures of the README come from commit `7642c15`
+(runs 56 and 57), unless a row names an earlier run. The picture is run
+57's top (`runs/img/iridium_btb_eco_run57.png`): the four partitions around
+the spine and the two region tables in the north band; run 54's partition,
+the same layout as run 56's, is `runs/img/btb_bank_eco_run54.png`. RTL
+freeze was declared at commit `fecb196`. After it, the top alone was
+changed: at `ea45656` and `02c67e0`, to register the partitions'
 `repair_req` and `evt_parity_error` before reading them (doc/design_review.rst,
 rows T1 to T3), and at `dd3015b`, to mask the error counts' reads beside the
-register block (row T4). The partition's RTL is unchanged. Run 52 predates
-`dd3015b`; run 54 has it.
+register block (row T4). The partition's RTL is unchanged.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 1.0 GHz, setup at SS 0.63 V 100 C with 5% OCV, 30 ps uncertainty | partition (runs 48 and 54): met, +12.4 ps at SS in func and mbist (`req_valid` into a collar's ce register), +54.1 ps at TT, +69.5 ps at FF; top (run 52, on run 48's partition, RTL of `02c67e0`): met at sign-off, +1.4 ps at SS in func and mbist (`u_update_queue.urgent[2]` into `u_bank3`'s request pins), +112.9 ps at TT, +162.5 ps at FF; flat, both levels extracted: last measured on runs 36 and 42, -69.4 ps in func and mbist, not run on runs 52 and 54 | S58, S53, flat timing of S33 |
-| hold at SS, TT and FF, 8 ps | no violation | partition (runs 48 and 54): passes in every mode, +9.9 ps at FF; top (run 52) passes in every mode and corner, +5.1 ps at FF, +15.9 ps at TT, +20.6 ps at SS; flat last measured on runs 36 and 42: one endpoint in shift at FF at -0.3 ps | S58, S53, flat timing of S33 |
-| port budgets | fetch 400/450 ps, update 550 ps, AXI4-Lite 900 ps two cycles, scan 4 ns | top SDC as specified; partition budgets one per pin, each path's slack split between the routed partition of run 47 and the top's placement of run 47; split again on run 48 (registered `repair_req` and `evt_parity_error`): the top keeps +298 ps and +192 ps on them and -3.4 ps on `req_valid`, not yet copied into the partition's SDC | 47, 48 |
+| clock | 1.0 GHz, setup at SS 0.63 V 100 C with 5% OCV, 30 ps uncertainty | partition (runs 48, 54 and 56): met, +12.4 ps at SS in func and mbist (`req_valid` into a collar's ce register), +54.1 ps at TT, +69.5 ps at FF; top (run 57): **missed by 4.2 ps** at SS in func and mbist, one endpoint (`u_update_queue.head_select[26]` into `u_bank2/req_valid`); run 56: -45.0 ps; flat, both levels extracted (run 57): **-41.2 ps** at SS in func and mbist, met at TT and FF | S61, S65, S63, flat timing of run 57 |
+| hold at SS, TT and FF, 8 ps | no violation | partition: passes in every mode, +9.9 ps at FF; top (run 57): passes in every mode and corner, +10.3 ps; flat (run 57): +9.9 ps at FF, met in every session | S61, S65, flat timing of run 57 |
+| port budgets | fetch 400/450 ps, update 550 ps, AXI4-Lite 900 ps two cycles, scan 4 ns | top SDC as specified; partition budgets one per pin, split on run 48's placement; run 57's top breaks 25 of them (`req_valid` at `u_bank2` by 75.7 ps, `make check-budgets`) | 48, 57 |
 | lookup to prediction | at most 7 cycles | 7 on every port and bank | S27 |
 | throughput, sustained workload | 1.5 lookups a cycle | 1.614 | S27 |
-| MBIST march over 34 macros | at most 4,000 cycles, pass/fail per macro | 2,566 cycles; planted faults found in their bits, also on the routed netlists | S27, own MBIST simulation of S33 |
-| insertion delay, skew | 595 ps, 100 ps across both levels | across both levels: 551.6 ps and 84.8 ps on both levels' extracted parasitics at SS (runs 36 and 42); top of run 52 alone: register clocks at 532.0 ps at SS, skew 30.6 ps, port skew 18.7 ps; across both levels not measured on run 52 | clock tree of S33, S53 |
-| hold buffers, SLVT share | under 10% of cell area, at most 32% of cells | partition 0.1% and 7.1%; top 1.2% and 19.9% | 54, 52 |
+| MBIST march over 34 macros | at most 4,000 cycles, pass/fail per macro | 2,566 cycles; on run 57's ECO netlists good macros read MBIST_FAIL 0 and a planted stuck bit in `u_bank1.u_ram_h1_q2` reads MBIST_FAIL 0x00004000 | S65, own MBIST simulation of run 57 |
+| insertion delay, skew | 595 ps, 100 ps across both levels | across both levels on run 57's extracted parasitics at SS: latest sink 537.7 ps, skew 70.8 ps; the top's registers 477.5 to 519.9 ps | clock tree of run 57 |
+| hold buffers, SLVT share | under 10% of cell area, at most 32% of cells | partition 0.1% and 7.1%; top 1.6% and 19.8% | 56, 57 |
 | partition utilization | 52% | 52.0% routed, without fill, of a 33,025 um2 core | 54 |
-| die area | partition at most 34,200 um2, top at most 183,000 um2 | partition 197.10 x 169.56 um, 33,420 um2; top 429.62 x 418.23 um, 179,682 um2 | S58, S53 |
+| die area | partition at most 34,200 um2, top at most 183,000 um2 | partition 197.10 x 169.56 um, 33,420 um2; top 179,682 um2 (goals pass) | S61, S65 |
 | top channels | at most 12 um | spine 11.80, east-west 11.75, strips 11.80 and 11.82 um from the die edge | 42 |
-| static IR drop | 2% per rail: 0.6% partition, 1.4% top | partition 0.35% on VDD and 0.38% on VSS (run 54); top 0.65% on VDD and 0.71% on VSS (run 52), 2.11% and 2.04% in run 42 before the grid was aligned on the partitions' axes | S58, S53 |
-| scan | 8 chains per partition and 8 top segments, within 10% | partition 8 x 697-698, top segments 8 x 388-389; shift simulation on the ECO netlists passes through all eight block chains (3,176 to 3,181 flops) | 36, 42 |
+| static IR drop | 2% per rail: 0.6% partition, 1.4% top | partition 0.35% on VDD and 0.38% on VSS; top (run 57) 0.65% on VDD and **5.04% on VSS**, along one VSS rail at y = 372.6 um that reaches the grid only near x = 210 um; run 52 read 0.71% on VSS | S61, S65, S53 |
+| scan | 8 chains per partition and 8 top segments, within 10% | partition 8 x 697-698, top segments 8 x 390-391; shift simulation on run 57's ECO netlists passes through all eight block chains (3,178 to 3,183 flops) | own scan simulation of run 57 |
 | read data and BIST muxes | read data drives only its capture flop; at most one BIST mux per macro input | both pass at both levels on the routed databases | 36, 42 |
 | cells | 24,000 per partition, 17,000 top (corrected from 22,000 and 14,000) | 24,076 and 17,067 logic cells after synthesis | S26, S27 |
 | mutants | 26 of 30, 14 of 20 control | top's own bench alone 30 of 30, 19 of 20 (survivor 93, listed in runs/records.rst); partition 28 of 30, 20 of 20 | S52, S58 |
 | coverage | 90% of lines and branches | top 100% of lines and 99.75% of branches (397 of 398) with the directed bench, 99.2% of branches by its own bench alone, which binds at a release; partition 100% and 100% | S52, S58 |
-| sign-off | SIGNOFF PASS at both levels | partition on run 54, built by `make signoff` from a clean clone of `0cac560`: **SIGNOFF PASS**, 28 checks pass, and PASS under `--release`; top: not signed off; run 54's top stopped in detailed routing, not converging; run 52's top had a partial run only (S53): placement, grid, electrical, power, clocks, slack, ir pass, routing open on one M6 marker (its cause found and fixed since, not yet routed) | S58, S59, S53 |
+| sign-off | SIGNOFF PASS at both levels | partition (run 56, `make signoff` from a clean clone of `721db3f`): **SIGNOFF PASS**, 28 checks pass, and PASS under `--release`; top (run 57): **SIGNOFF FAIL**, 24 checks pass; slack, ir, drc and rtl fail (signoff/pending) | S61, S62, S65 |
 
 ## What is closed and what is open
 
@@ -94,16 +93,17 @@ show each fix so far (runs/records.rst):
   beside a wide shape, which a V6 pad on the M7 track 76 nm outside the
   partition's obstruction broke by 23 nm; the blockages beside the
   partitions now keep every track whose wire or pad would come nearer than
-  that layer's spacing (86 track lines in run 54, 18 before); not yet
-  routed to the end;
+  that layer's spacing (86 track lines in run 54, 18 before); runs 55 to
+  57 routed to 0 markers, and sign-off's routing check passes on run 57
+  (S65);
 - the partition's LEF: the top's database and sign-off's macro check compare
   the early LEF the top is laid out on with the final one, whose obstruction
   the fill cells grew by 96 nm (S55); both are now one file, with the
-  whole outline as obstruction on each occupied layer;
+  whole outline as obstruction on each occupied layer (S65: macros 11 of 11);
 - the top's exceptions: the false path to the `scan_out` ports matched no
   path (S56) and is taken out (S57: 3 of 3 pass);
 - the flat hold miss in shift: the top's ECO repair keeps 10 ps of hold
-  margin.
+  margin (run 57: flat hold +9.9 ps at FF, met in every session).
 
 Closed since S40: the partition's slews (a 20% slew margin in the
 electrical repair at placement and global route), its hold, and the ECO
@@ -130,42 +130,49 @@ empty build folder): the partition's rebuild. Its layout took 67 minutes on
 and S49's: record passes 17 of 17, and setup reads +12.382 ps at SS and
 hold +9.921 ps at FF in both runs.
 
-Open (`signoff/pending` is empty, since sign-off has not measured the top
-since the changes above):
+Closed in runs 56 and 57: the partition's rebuild from a clean checkout on
+a new machine (S61, S62: every figure as runs 48 and 54); the clock of the
+partition's early views, which now estimate the clock wires with the clock
+layer's RC and read 162.3 to 217.7 ps at SS against 161.6 to 219.5 ps
+routed (185.8 to 264.9 ps before), so that the top's registers are balanced
+against the partitions' real clock (run 57: -4.2 ps at sign-off against
+-45.0 ps); the top's ECO stage, which every `make` of the own checks started
+again through a phony prerequisite (`09e92b1`); the top's detailed route,
+0 markers in 9 passes and 28 minutes; the top's macros, levels, goals,
+routing, lvs and equiv checks on run 57 (S65); the top's scan, MBIST and
+reset simulations, structure and clock-tree checks and views on run 57.
 
-- the top's detailed route of run 54 stalled (333 markers after 17 passes,
-  1,223 after 18, stopped at 2 hours 6 minutes) around the 280 BUFx12f
-  repeaters beside the request muxes at the spine's north end (cell density
-  0.93 in a 5 um bin). They are BUFx6f since `0da7010`: run 55, the top
-  rebuilt with it in run 54's build, reads 0.84 there and routed to 0
-  markers in 26 minutes. Run 55 has not been through sign-off, and a
-  `make signoff` from a clean checkout with it has not been run;
-- the top's sign-off and own checks on the committed RTL and flow: none has
-  run on a routed top since run 52 (S53, partial); equiv, rtl, structure,
-  gatesim, drc, lvs, levels, goals and record have not run on any top since
-  run 42 (S36);
-- item 9 of the closure, one `make signoff` of both levels within six hours:
-  run 54's partition fits (86 minutes to its sign-off), the top did not reach
-  its ECO;
-- the budgets split on run 48 (`req_valid` leaves the top -3.4 ps at
-  placement) are not yet copied into the partition's SDC, which keeps the
-  tighter figures that the partition meets;
-- the partition's hand-off views were built and checked on run 48
-  (`make views-btb_bank`, 19 files, manifest in `runs/views/`); the top's
-  views, flat timing, the budget check and the scan, MBIST and reset
-  simulations need a routed top and were not run;
+Open (`signoff/pending` lists each with its figure):
+
+- the top's setup, -4.2 ps at SS at one endpoint into `u_bank2/req_valid`
+  (S65), and flat timing, -41.2 ps at SS in func and mbist on run 57. The
+  ECO repair reads its own result 43.5 ps better than the extraction that
+  follows and ends 14.1 ps worse than before it on the routed wires; this
+  is not yet understood;
+- the partition's budgets: run 57's top breaks 25 of them (`req_valid` at
+  `u_bank2` by 75.7 ps); they were split on run 48's placement and are to be
+  derived again from the new top;
+- the top's static drop on VSS, 5.04% against 1.4% (S65): one VSS rail in
+  the north band reaches the grid only near x = 210 um; run 52 read 0.71%;
+- the top's drc: 7,292 M4.W.3 markers from (222.31, 370.70) um at the
+  spine's north end (S65); the top's drc had not run since run 42;
+- the top's rtl check: 67 of 3,119 registers' next states differ from the
+  RTL, while equiv and gatesim pass on the same netlist (S65);
+- the top's `--release` run, and one `make signoff` of both levels from a
+  clean checkout that signs both off (closure item 9): run 56 took 2 hours
+  16 minutes to both levels' GDS and the partition's sign-off, run 57's top
+  sign-off 33 minutes, so the whole fits in six hours with room;
+- runs 55 and 56 had the same inputs and thread counts, and their tops
+  differ from the global route on (-20.5 ps and 33,866 cells against -19.1
+  ps and 33,883 cells), so the top's layout does not repeat exactly;
 - the scan stitch splits each column's registers by count, so each chain
   with registers in both bands has a link across the die; those links are
   timed in shift at 10 ns only;
-- a balance of the clock trunk on the global routes' parasitics stopped the
-  repair after it with OpenROAD's EST-0104 and was taken out; the north
-  band's registers come 16 ps after the south band's on run 52's global
-  routes;
 - a read of `ENTRY_ERRORS` or `REGION_ERRORS` in the cycle after a core
   reset's first edge returns 0 on the design, which the testbench does not
   check; control mutant 93 survives (reasoned undetectable, not proved);
-- the top's drc ran the deck on 370 of the die's 1,849 windows in S36, the
-  sample that the command draws; the other windows were not checked.
+- sign-off's drc runs the deck on the windows that it samples, not the whole
+  die.
 
 ## Layout of the repository
 
