@@ -49,13 +49,18 @@ hierarchy -check -top $design
 
 # generic synthesis, flattened
 # SYNTH_UNITS keeps the hierarchy and only counts each unit's cells.
+# No FSM recoding: it gives a recoded register new bits and names, which the
+# sign-off's register comparison with the RTL cannot pair. On run 57 it
+# recoded the quota's record_way (4 bits) into 15 one-hot registers, and 67
+# of the top's 3,119 registers' next states could not be proved equal to the
+# RTL's.
 set units [info exists ::env(SYNTH_UNITS)]
 if {$units} {
-  synth -top $design -run :fine
+  synth -top $design -nofsm -run :fine
 } else {
-  synth -top $design -flatten -run :fine
+  synth -top $design -nofsm -flatten -run :fine
 }
-synth -top $design -run fine: -noabc
+synth -top $design -nofsm -run fine: -noabc
 chformal -remove
 delete t:\$print
 renames -wire
