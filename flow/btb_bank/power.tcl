@@ -35,6 +35,7 @@ add_pdn_connect -grid ram -layers {M4 M5}
 pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
+check_rail_feeds M2 12.0
 
 report_stage power
 write_db $::env(BUILD_DIR)/power.odb

@@ -58,7 +58,13 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # partitions: M7 straps onto their M6 pins
-define_pdn_grid -name bank -macro -cells btb_bank -halo "$macro_halo $macro_halo $macro_halo $macro_halo"
+# The core grid stops at this halo. Above and below a partition it is half
+# the placement halo, so that the straps cross the rail of the first row
+# beyond it: at the full halo (1.0 um) the first row above each partition
+# stood 56 nm past the grid's edge, pdngen left its rail's vias out and
+# trimmed the straps back to the next rail, and on run 57 that VSS rail was
+# fed only at the spine for 210 um (5.04% static drop at sign-off, S65).
+define_pdn_grid -name bank -macro -cells btb_bank -halo "$macro_halo [expr {$macro_halo / 2}] $macro_halo [expr {$macro_halo / 2}]"
 add_pdn_connect -grid bank -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # region tables: M5 straps across their M4 supply rails
@@ -70,6 +76,7 @@ add_pdn_connect -grid table -layers {M5 M6}
 pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
+check_rail_feeds M2 12.0
 
 report_stage power
 write_db $::env(BUILD_DIR)/power.odb

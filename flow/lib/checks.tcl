@@ -230,3 +230,75 @@ proc check_routing {report} {
     utl::error FLW 24 "signal nets left unrouted"
   }
 }
+
+# Rail feeds: every point of a standard-cell rail on layer rail_layer lies
+# within limit microns of a via that joins the rail to the layer above.
+# pdngen drops a rail's vias where they would come too near another grid's
+# halo and trims the straps back to the next via, without a warning: on
+# run 57's top, the first rows above the north partitions, 56 nm above the
+# partitions' grid halo, had a VSS rail fed only at the spine for 210 um,
+# and sign-off read 5.04% of static drop on it.
+proc check_rail_feeds {rail_layer limit} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {round($limit * $dbu)}]
+  set starved {}
+  set count 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] || [$net getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    set rails {}
+    set feeds [dict create]
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          set via [$box getTechVia]
+          if {$via eq "NULL"} {
+            set via [$box getBlockVia]
+          }
+          if {[[$via getBottomLayer] getName] eq $rail_layer} {
+            dict lappend feeds [expr {([$box yMin] + [$box yMax]) / 2}] [expr {([$box xMin] + [$box xMax]) / 2}]
+          }
+        } elseif {[[$box getTechLayer] getName] eq $rail_layer && [$box getWireShapeType] eq "FOLLOWPIN"} {
+          lappend rails [list [$box xMin] [$box xMax] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+      }
+    }
+    foreach rail $rails {
+      lassign $rail x0 x1 y
+      incr count
+      set xs {}
+      if {[dict exists $feeds $y]} {
+        foreach x [lsort -integer [dict get $feeds $y]] {
+          if {$x >= $x0 && $x <= $x1} {
+            lappend xs $x
+          }
+        }
+      }
+      if {![llength $xs]} {
+        set gap [expr {$x1 - $x0}]
+      } else {
+        set gap [expr {max([lindex $xs 0] - $x0, $x1 - [lindex $xs end])}]
+        for {set i 1} {$i < [llength $xs]} {incr i} {
+          set gap [expr {max($gap, ([lindex $xs $i] - [lindex $xs $i-1]) / 2)}]
+        }
+      }
+      if {$gap > $reach} {
+        lappend starved [format "%s rail at y = %.3f um, x = %.3f to %.3f um: %d vias, a point %.1f um from the nearest" \
+          [$net getName] [expr {double($y) / $dbu}] [expr {double($x0) / $dbu}] [expr {double($x1) / $dbu}] \
+          [llength $xs] [expr {double($gap) / $dbu}]]
+      }
+    }
+  }
+  if {!$count} {
+    utl::error FLW 42 "no followpin rails on $rail_layer"
+  }
+  foreach line [lrange $starved 0 19] {
+    puts "rail feeds: $line"
+  }
+  if {[llength $starved]} {
+    utl::error FLW 43 "[llength $starved] of $count rails on $rail_layer have a point more than $limit um from a via to the layer above"
+  }
+  puts "rail feeds: $count rails on $rail_layer, each point within $limit um of a via"
+}
