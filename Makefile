@@ -134,4 +134,14 @@ BUDGET_REPORT ?= $(BUILD)/iridium_btb/reports/budgets.rpt
 budget-table:
 	python3 scripts/budget_table.py $(BUDGET_REPORT) doc/spec.rst
 
-.PHONY: clock-tree flat-sta flat-sta-placed check-budgets check-budgets-bad budget-table
+# The top's drc markers that the sign-off command finds on the partitions' SRAM pins, which it
+# reads without their LEF pins at the top (signoff/pending): every marker of the rule must lie
+# inside an SRAM of a placed partition; and the case it must fail on
+DRC_NESTED_RULES ?= M4.W.3
+check-drc-nested:
+	python3 scripts/check_drc_nested.py $(BUILD)/signoff/iridium_btb/drc/violations.txt \
+	  $(BUILD)/iridium_btb/final/iridium_btb.def $(BUILD)/btb_bank/final/btb_bank.def btb_bank \
+	  $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef fakeram7_64x256 $(DRC_NESTED_RULES)
+	tests/cases/drc_nested_bad.sh
+
+.PHONY: clock-tree flat-sta flat-sta-placed check-budgets check-budgets-bad budget-table check-drc-nested

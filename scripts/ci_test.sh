@@ -43,6 +43,10 @@ flow_checks() {
   step $current make place-btb_bank FLOW_THREADS=8
   current=partition-flow-checks-fail-on-bad-input
   step $current tests/cases/gplace_checks_bad.sh
+  current=rail-feed-check-fails-on-bad-input
+  step $current tests/cases/rail_feeds_bad.sh
+  current=drc-nested-check-fails-on-bad-input
+  step $current tests/cases/drc_nested_bad.sh
   current=partition-early
   step $current signoff_run signoff/btb_bank.toml --early build/btb_bank/place.odb
   current=floorplan-and-scan-targets

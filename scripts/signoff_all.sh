@@ -74,7 +74,7 @@ wait "$partition"
 # If its layout failed they cannot run, and are failed without running: their
 # make targets would start the failed stage again, several at once (run 52).
 if ! grep -q '^passed' "$logs/top-gds.result"; then
-  for name in top-signoff structure-top clock-tree flat-timing budgets views scan-shift mbist reset; do
+  for name in top-signoff drc-nested structure-top clock-tree flat-timing budgets views scan-shift mbist reset; do
     echo "not run: top-gds failed" > "$logs/$name.log"
     echo "FAILED 0" > "$logs/$name.result"
     echo "$name: not run, top-gds failed"
@@ -84,8 +84,12 @@ if ! grep -q '^passed' "$logs/top-gds.result"; then
   echo "make signoff: $passed of $total steps passed"
   exit 1
 fi
+# The nested-SRAM marker check reads the top's drc markers (signoff/pending).
 if [[ " $levels " == *" iridium_btb "* ]]; then
-  step top-signoff signoff run signoff/iridium_btb.toml -j "$top_signoff_jobs" $(record_flag iridium_btb) &
+  {
+    step top-signoff signoff run signoff/iridium_btb.toml -j "$top_signoff_jobs" $(record_flag iridium_btb)
+    step drc-nested $make check-drc-nested
+  } &
 fi
 
 # the project's own checks on the built layouts; the simulations are single threaded
