@@ -46,6 +46,23 @@ set eco_neighbour_rows 1
 # point
 set eco_access_reach 5.0
 
+# an instance's signal pins and their nets, in pin order
+proc pin_nets {inst} {
+  set pairs {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend pairs [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  return $pairs
+}
+
+# A cell's threshold-voltage flavours share one footprint and pin layout
+# (eco.tcl), so a swap between them keeps the cell's place and wires.
+proc vt_base {name} {
+  regsub {_ASAP7_75t_(R|L|SL)$} $name {} base
+  return $base
+}
+
 set ::clock_tree_built 1
 load_design $::env(BUILD_DIR)/eco.odb
 set spef_prefix $::env(BUILD_DIR)/eco/$design
@@ -57,9 +74,12 @@ puts "before the repair, SDC read after the parasitics:"
 report_corners
 
 set block [ord::get_db_block]
+# masters and pin connections before the repair
 set before [dict create]
+set before_nets [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
+  dict set before_nets [$inst getName] [pin_nets $inst]
 }
 remove_fillers
 global_route -start_incremental
@@ -94,15 +114,36 @@ repair_timing -setup -setup_margin $setup_margin_ps -skip_gate_cloning -skip_buf
 puts "after the repair, on the read parasitics:"
 report_corners
 
-# new and resized cells
+# New and resized cells are placed and their nets routed again. A swap to
+# another threshold-voltage flavour keeps the cell's place and wires, so
+# its nets and neighbours keep their wires and extracted parasitics: in
+# run 57 the top's repair counted 45 such swaps among its 72 resized cells,
+# sent 1,899 nets with their neighbours' back to the router, and ended
+# 14.1 ps worse than it had read before the route (-44.2 against -30.1 ps).
+# A cell whose pins the repair swapped keeps its place, and the nets of
+# those pins are routed again.
 set changed {}
+set flavoured 0
+set rewired {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+  set master [[$inst getMaster] getName]
+  if {![dict exists $before $name]} {
     lappend changed $inst
+  } elseif {[dict get $before $name] ne $master} {
+    if {[vt_base [dict get $before $name]] eq [vt_base $master]} {
+      incr flavoured
+      if {[dict get $before_nets $name] ne [pin_nets $inst]} {
+        lappend rewired $inst
+      }
+    } else {
+      lappend changed $inst
+    }
+  } elseif {[dict get $before_nets $name] ne [pin_nets $inst]} {
+    lappend rewired $inst
   }
 }
-puts "eco repair: [llength $changed] cells added or resized"
+puts "eco repair: [llength $changed] cells added or resized, $flavoured swapped to another Vt in place, [llength $rewired] with pins on other nets"
 
 # placement of those cells alone; at a level with band regions the new
 # cells first join the band that they stand in, since the placer keeps every
@@ -135,13 +176,32 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# the nets on their pins are routed again
+# the nets on their pins are routed again; on a rewired cell, the nets of
+# the pins whose net changed
 set nets [dict create]
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
       dict set nets [$net getName] $net
+    }
+  }
+}
+foreach inst $rewired {
+  set old [dict get $before_nets [$inst getName]]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    set pin [[$iterm getMTerm] getName]
+    set was [expr {[dict exists $old $pin] ? [dict get $old $pin] : ""}]
+    set now [expr {$net eq "NULL" ? "" : [$net getName]}]
+    if {$was eq $now} {
+      continue
+    }
+    foreach name [list $was $now] {
+      set other [expr {$name eq "" ? "NULL" : [$block findNet $name]}]
+      if {$other ne "NULL" && ![$other isSpecial]} {
+        dict set nets $name $other
+      }
     }
   }
 }
