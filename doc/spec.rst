@@ -445,9 +445,14 @@ a tap buffer beside them, and ends in its band, where the tree builder makes
 the band's register tree under the branch's last buffer. Both branches have
 the same length and the same cells, so the north and south partitions are
 clocked alike at every corner. Delay buffers ahead of each band's tree put
-the band's registers at the partitions' clock pins plus the middle of the
-partition's own insertion, as its timing view gives it (157 to 224 ps at
-SS). The tree builder's own H-tree over the two thin bands had put its
+the band's registers at the partitions' clock pins plus the partition's
+shortest insertion, as its timing view gives it (161.6 ps at SS in a range
+to 219.5 ps, run 56), which is that of the collars' enable registers. These
+capture the request from the bands in the cycle that binds the block, while
+the partitions' outputs into the top's registers have room: balanced to the
+middle of the range, the north band launched the request 98 ps after the
+collars captured it (flat timing -41.2 ps, run 57), and the partitions'
+outputs kept +77 ps of setup at SS (run 56). The tree builder's own H-tree over the two thin bands had put its
 branch points inside the partitions, and clocked the top's registers 603 to
 886 ps at SS on global-route parasitics (run 39).
 

@@ -12,8 +12,15 @@
 #
 # The band trees come out earlier than the partitions' own insertion, so
 # balance_trunk puts delay buffers ahead of each band's root until its
-# registers' mean lies at the partitions' clk pins plus the middle of the
-# partition's own range, which its timing view gives as clock tree paths.
+# registers' mean lies at the partitions' clk pins plus the shortest clock
+# tree path of the partition's timing view, the insertion of its earliest
+# registers. Those are the collars' enable registers, which capture the
+# request from the top's bands in the cycle that binds the block: balanced
+# to the middle of the partition's range (190.6 ps against 161.6 ps), the
+# north band launched head_select[26] 98 ps after u_bank2's collar registers
+# captured it, and flat timing read -41.2 ps on that path (run 57), while
+# the partitions' outputs into the top's registers kept +77 ps of setup at
+# SS and the top's paths into the partitions +106 ps of hold at FF (run 56).
 #
 # A band's tree is built over the box of its sinks. Two registers in the
 # spine (rst_q and bank_rst_n) stretched the south band's box from 20 to 174
@@ -187,9 +194,9 @@ proc build_trunk {} {
   return $roots
 }
 
-# The partition's own clock insertion at SS, from its timing view: the middle
-# of the rising min and max clock tree paths, in ps.
-proc block_clock_middle {master} {
+# The partition's own clock insertion at SS, from its timing view: its
+# rising min clock tree path, in ps.
+proc block_clock_earliest {master} {
   set lib [file join $::env(BLOCK_VIEWS) ${master}_SS.lib]
   set text [read [open $lib]]
   set paths {}
@@ -201,7 +208,7 @@ proc block_clock_middle {master} {
     lappend paths $value
   }
   puts [format "%s clock tree paths at SS: %.1f to %.1f ps" $master {*}$paths]
-  expr {([lindex $paths 0] + [lindex $paths 1]) / 2.0}
+  lindex $paths 0
 }
 
 proc mean_arrival {pins} {
@@ -236,7 +243,7 @@ proc delay_ahead {head name} {
 # from below. Needs the constraints with the clock tree built.
 proc balance_trunk {} {
   set block [ord::get_db_block]
-  set middle [block_clock_middle btb_bank]
+  set earliest [block_clock_earliest btb_bank]
   set added 0
   for {set round 0} {$round < $::clock_trunk_rounds} {incr round} {
     estimate_parasitics -placement
@@ -246,7 +253,7 @@ proc balance_trunk {} {
     }
     set latest_pins [tcl::mathfunc::max {*}[dict values $pins]]
     set pin_mean [expr {[tcl::mathop::+ {*}[dict values $pins]] / [dict size $pins]}]
-    set target [expr {$pin_mean + $middle}]
+    set target [expr {$pin_mean + $earliest}]
     set delays {}
     dict for {name branch} $::trunk_branches {
       set pin_arrival [dict get $pins $name]
