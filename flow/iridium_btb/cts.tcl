@@ -40,12 +40,6 @@ detailed_placement -max_displacement $legalize_displacement
 set ::clock_tree_built 1
 apply_constraints
 balance_trunk
-# The region tables' clocks come at most 10 ps ahead of the registers' mean
-# here, not the 70 ps of setup.tcl: with the bands balanced to the
-# partitions' earliest registers (trunk.tcl), u_region0's clock, at 433.4 ps
-# at SS, was the block's earliest sink, 101.3 ps before the partitions'
-# latest (534.8 ps), against 100 ps of skew across both levels (run 59).
-set ram_clock_max_lead 10
 balance_ram_clocks $ram_pins
 set_max_transition $max_slew_ps [current_design]
 estimate_parasitics -placement
