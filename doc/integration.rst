@@ -11,7 +11,8 @@ Figures below come from the routed top of run 42 (after its ECO repair, on
 the routed partition of run 36) and from its last full sign-off run, S36,
 unless they name a later run. Partition figures come from the partition's
 sign-off S58 on run 54, which rebuilt the partition from a clean checkout and
-signed it off. Run and sign-off numbers are those of the table of runs. The
+signed it off; run 59 rebuilt it again with the same layout figures and
++13.6 ps of setup at SS (S68). Run and sign-off numbers are those of the table of runs. The
 top is not signed off, and several flow changes made since run 42 have not
 been routed to the end yet (section What is not signed off), so each figure
 holds for the run it names.
@@ -364,20 +365,40 @@ south), and both GDS bounding boxes equal to the die.
 What is not signed off
 ----------------------
 
-The partition is signed off: run 56 built it with ``make signoff`` from a
-clean checkout of commit ``721db3f`` and its sign-off says SIGNOFF PASS
-(S61), also with the release bars (S62). The top is not. The Iridium-BTB
-readme, section What is closed and what is open, gives the current status.
-The top's last full sign-off (S65, on run 57) fails setup by 4.2 ps at one
-request input of ``u_bank2``, the static drop on VSS (5.04% along one rail
-in the north band), 7,292 M4 width markers at the spine's north end and the
-rtl check's register comparison. Flat timing across both levels reads -41.2
-ps at SS on run 57, and the partition's budgets are broken at 25 pins.
+The partition is signed off: run 59 built both levels with ``make signoff``
+from a clean checkout of commit ``a8cca30``, and the partition's sign-off
+says SIGNOFF PASS (S68), also with the release bars (S70). The top is not.
+The Iridium-BTB readme, section What is closed and what is open, gives the
+current status. The top's sign-off on run 59 (S69) passes 26 checks, setup
+(+3.8 ps at SS) and hold (+6.5 ps at FF) among them, and fails one pin's
+slew (338.9 ps against 320 ps at SS, ``wire16006/A``, inside the block). Its
+drc is open: the sign-off command reads the partitions' SRAMs at the top
+without their LEF pins, and the 7,362 M4.W.3 markers lie on those SRAMs'
+supply pins. Flat timing across both levels is met in every mode and corner
+(+3.6 ps setup at SS, +10.0 ps hold at FF). The partition's budgets are
+broken at 21 pins by run 59's top; they bind the partition's own layout, not
+the core.
 
 The figures in the sections above are from run 42 unless they name a later
-run, and several flow changes since then move them. Run 57's die is 179,682
-um2, its top registers are clocked 477.5 to 519.9 ps at SS, and across both
-levels its latest sink is at 537.7 ps with 70.8 ps of skew. Its scan segments
-hold 390 and 391 flops, and its chains 3,178 to 3,183. Its static drop is
-0.65% on VDD and 5.04% on VSS. Its hand-off views (19 files, 541 MB) were
-written by ``make views`` but belong to a top that is not signed off.
+run, and several flow changes since then move them. Run 59's figures, for
+the top that the next release is to hand over:
+
+=============================================  ======================================
+item (run 59)                                  figure
+=============================================  ======================================
+die                                            429.624 x 418.230 um, 179,682 um2
+mean register clock arrival (the insertion     465.5 ps at SS, 377.6 ps at TT,
+the core balances to, S69)                     332.3 ps at FF
+port registers' spread about the mean (S69)    17.3 ps at SS, against 50 ps
+across both levels at SS (clock-tree check)    latest sink 534.8 ps, skew 101.3 ps
+                                               against 100 ps
+static drop, VDD / VSS (S69)                   0.65% / 0.71%, against 1.4%
+scan                                           top segments of 388 and 389 flops,
+                                               chains of 3,176 to 3,181
+hand-off views (``make views``)                19 files for each level, 350 MB for
+                                               the partition and 535 MB for the top
+=============================================  ======================================
+
+The bands' registers were balanced earlier in run 59 than in run 42 (to the
+partitions' shortest clock tree path), so the core's tree must balance the
+block to the means above, not to those of section Clock.

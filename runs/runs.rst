@@ -142,6 +142,16 @@ no.    run                         stage       WNS (ps)   TNS (ns)  hold    over
 57     top, detailed route         route       n/m        n/m       n/m     0         0      10,524 markers after the first pass, 0 after the ninth; 28 minutes on 8 threads
 57     top, ECO                    eco         -30.1      -0.1      -4.3    0         0      661 Vt swaps; ECO repair -0.7 ps on its read parasitics
 57     top, hand-off views         final       -44.2      -0.1      +11.5   0         0      sign-off -4.2 ps (S65); SLVT 19.8%, hold buffers 1.6%, 77.4% without fill of 178,767 um2
+58     top, ECO repair again       eco         -0.7       -0.0      +11.5   0         0      run 57's routed top in a scratch folder, Vt swaps kept in place (5a64a5a): 969 nets routed again (1,899 in run 57), 1,371 s
+58     top, hand-off views         final       -39.8      -0.1      -4.3    0         0      sign-off +0.2 ps (S66), hold +10.4 ps; the flow's final view reads FF hold -4.3 ps as run 57's read -4.6 ps
+59     partition, clean rebuild    final       -9.0       -0.0      +9.1    0         0      make signoff on a clean clone of a8cca30, empty build folder; 459 s to the early views, 3,129 s to GDS; 52.0% of 33,025 um2, SLVT 7.1%, hold buffers 0.1%; sign-off +13.6 ps (S68)
+59     top, placement 31           placement   -25.4      -0.0      n/m     n/m       n/m    32,744 cells; synthesis without FSM recoding (3,106 flops); SLVT 13.5%
+59     top, clock tree             cts         +2.6       0.0       +10.4   n/m       n/m    33,411 cells; bands balanced to the partitions' shortest clock tree path: registers 442.0 to 460.2 ps at SS
+59     top, global route           groute      +1.9       0.0       +10.0   0         n/m    33,567 cells; 558 s; SLVT 15.6%, hold buffers 0.6%
+59     top, detailed route         route       n/m        n/m       n/m     0         0      0 markers after 14 passes; 2,424 s on 8 threads
+59     top, ECO                    eco         -23.1      -0.0      +1.1    0         0      350 Vt swaps; the repair: 117 hold buffers, 11 resized, 845 nets routed again; +6.1 ps on its read parasitics
+59     top, hand-off views         final       +7.4       0.0       +10.3   0         0      sign-off +3.8 ps (S69); flat +3.6 ps; SLVT 17.0%, hold buffers 0.9%, 77.3% without fill of 178,767 um2; 8,150 s for the whole make signoff
+60     both, from run 59's build   eco         n/m        n/m       n/m     n/m       n/m    9cfd346 and 6315558 on a copy of run 59's build: the partition's repair stopped at once (EST-0104); stopped, and both commits reverted
 =====  ==========================  ==========  =========  ========  ======  ========  =====  ==============================
 
 n/m: not measured at this stage. Hold is the worse of the two corners (FF
@@ -216,6 +226,11 @@ S62    partition ``--release``, run 56                   SIGNOFF PASS, 28 checks
 S63    top ``--only slack``, run 56                      FAIL: setup -45.0 ps at SS in func and mbist (update_history[6] into u_bank2/req_valid, 14 endpoints), lkp1_ready -6.0 ps; hold +3.0 ps
 S64    ``.ci/run`` on a clean clone of 7642c15           10 of 10 steps passed in 9.3 minutes, with an empty HOME, beside run 57's route
 S65    top, ``make signoff``, run 57, recorded           FAIL: 24 passed; slack -4.2 ps (one endpoint), ir 5.04% on VSS, drc M4.W.3 (7,292), rtl 67 registers; levels, goals, lvs, equiv, routing pass; 33 minutes at -j 10
+S66    top ``--only slack``, run 58 (scratch)            PARTIAL, slack passes: setup +0.2 ps at SS in func and mbist, hold +10.4 ps at FF; 8 minutes at -j 2
+S67    ``.ci/run`` on a clean clone of a8cca30           12 of 12 steps passed in 14.8 minutes, with an empty HOME, beside run 59's layout
+S68    partition, ``make signoff``, run 59, recorded     SIGNOFF PASS, 27 checks pass (record not compared: written); setup +13.6 ps at SS, hold +9.95 ps at FF, IR 0.35% / 0.38%; 1,113 s at -j 6
+S69    top, ``make signoff``, run 59, recorded           FAIL: 26 passed; electrical fails (one pin at 338.9 ps of slew at SS, wire16006/A); drc open (M4.W.3, 7,362, 'tool:' row); slack +3.8 ps, hold +6.5 ps, IR 0.65% / 0.71%, rtl 3,120 of 3,120; 43 minutes at -j 10
+S70    partition ``--release``, run 59                   SIGNOFF PASS, 28 checks pass, record 17 of 17, in a folder of its own; 28 minutes at -j 5 beside the top's sign-off
 =====  ================================================  =========================================================
 
 Run records

@@ -9,54 +9,57 @@ controller moves at run time. It is built on ASAP7 at 1.0 GHz as the top level
 SRAM macros (32 `fakeram7_64x256` in the banks, two `fakeram7_256x34` region
 tables at the top).
 
-<img src="runs/img/iridium_btb_eco_run57.png" alt="top level of run 57: four partitions around the spine, two region tables in the north band" width="360">
+<img src="runs/img/iridium_btb_eco_run59.png" alt="top level of run 59: four partitions around the spine, two region tables in the north band" width="360">
 
-The partition `btb_bank` is **signed off**: `make signoff` on a clean clone
-of commit `721db3f` with an empty build folder, on a new machine (run 56),
-built it from the RTL to GDS in 61 minutes, and its sign-off says SIGNOFF
-PASS (S61, 28 checks pass), also under `signoff run --release` (S62). Every
-figure equals those of runs 48 and 54. The top `iridium_btb` is **not**
-signed off. Run 56's top routed to 0 markers and missed setup at sign-off
-by 45.0 ps (S63), because the partition's early views put its clock 35 ps
-late and the top balanced its registers to them. With that fixed
-(`7642c15`), the top rebuilt on run 56's partition (run 57) misses setup by
-4.2 ps at one endpoint, and its full sign-off (S65) fails on that, on a
-static drop of 5.04% on VSS along one rail in the north band, on 7,292 M4
-width markers at the spine's north end and on the rtl check's register
-comparison; 24 checks pass. Flat timing across both levels reads -41.2 ps
-at SS on run 57. The figures of the README come from commit `7642c15`
-(runs 56 and 57), unless a row names an earlier run. The picture is run
-57's top (`runs/img/iridium_btb_eco_run57.png`): the four partitions around
-the spine and the two region tables in the north band; run 54's partition,
-the same layout as run 56's, is `runs/img/btb_bank_eco_run54.png`. RTL
-freeze was declared at commit `fecb196`. After it, the top alone was
-changed: at `ea45656` and `02c67e0`, to register the partitions'
-`repair_req` and `evt_parity_error` before reading them (doc/design_review.rst,
-rows T1 to T3), and at `dd3015b`, to mask the error counts' reads beside the
-register block (row T4). The partition's RTL is unchanged.
+The figures of this README come from run 59, `make signoff` on a clean clone
+of commit `a8cca30` with an empty build folder, which built both levels from
+the RTL to GDS, signed them and ran the project's own checks in 2 hours 16
+minutes, unless a row names an earlier run. The flow of the current commit
+is that of `a8cca30`; the commits after it change records and documents only.
+
+The partition `btb_bank` is **signed off**: SIGNOFF PASS (S68, 27 checks
+pass), also under `signoff run --release` (S70, 28 checks pass). The top
+`iridium_btb` is **not** signed off: its sign-off (S69) says SIGNOFF FAIL,
+with 26 checks passing, setup met (+3.8 ps at SS), hold met (+6.5 ps at FF),
+static drop 0.65% and 0.71%, and the rtl check passing; electrical fails on
+one pin's slew (338.9 ps against 320 ps at SS), and drc is open under a
+pending row whose reason starts with 'tool:' (the sign-off command reads the
+partitions' SRAMs at the top without their LEF pins; `make check-drc-nested`
+stands in and passes). Flat timing across both levels is met in every mode
+and corner (+3.6 ps setup at SS, +10.0 ps hold at FF). The clock skew across
+both levels is 101.3 ps against 100 ps, and 21 partition pin budgets are
+broken by the new top. The picture is run 59's top
+(`runs/img/iridium_btb_eco_run59.png`): the four partitions around the spine
+and the two region tables in the north band; run 59's partition is
+`runs/img/btb_bank_eco_run59.png`. RTL freeze was declared at commit
+`fecb196`. After it, the top alone was changed: at `ea45656` and `02c67e0`,
+to register the partitions' `repair_req` and `evt_parity_error` before
+reading them (doc/design_review.rst, rows T1 to T3), and at `dd3015b`, to
+mask the error counts' reads beside the register block (row T4). The
+partition's RTL is unchanged.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 1.0 GHz, setup at SS 0.63 V 100 C with 5% OCV, 30 ps uncertainty | partition (runs 48, 54 and 56): met, +12.4 ps at SS in func and mbist (`req_valid` into a collar's ce register), +54.1 ps at TT, +69.5 ps at FF; top (run 57): **missed by 4.2 ps** at SS in func and mbist, one endpoint (`u_update_queue.head_select[26]` into `u_bank2/req_valid`); run 56: -45.0 ps; flat, both levels extracted (run 57): **-41.2 ps** at SS in func and mbist, met at TT and FF | S61, S65, S63, flat timing of run 57 |
-| hold at SS, TT and FF, 8 ps | no violation | partition: passes in every mode, +9.9 ps at FF; top (run 57): passes in every mode and corner, +10.3 ps; flat (run 57): +9.9 ps at FF, met in every session | S61, S65, flat timing of run 57 |
-| port budgets | fetch 400/450 ps, update 550 ps, AXI4-Lite 900 ps two cycles, scan 4 ns | top SDC as specified; partition budgets one per pin, split on run 48's placement; run 57's top breaks 25 of them (`req_valid` at `u_bank2` by 75.7 ps, `make check-budgets`) | 48, 57 |
+| clock | 1.0 GHz, setup at SS 0.63 V 100 C with 5% OCV, 30 ps uncertainty | partition: met, +13.6 ps at SS in func and mbist (`req_valid` into a collar's ce register), +59.9 ps at TT, +78.4 ps at FF; top: met, +3.8 ps at SS (`lkp0_ready` output), +13.5 ps inside the block, +127.9 ps at TT, +170.8 ps at FF; flat, both levels extracted: met in all nine sessions, +3.6 ps at SS in func and mbist (run 57: -41.2 ps) | S68, S69, flat timing of run 59 |
+| hold at SS, TT and FF, 8 ps | no violation | partition: +43.5, +23.4 and +9.95 ps at SS, TT and FF; top: +34.2, +20.2 and +6.5 ps; flat: +34.2, +21.4 and +10.0 ps, met in every session | S68, S69, flat timing of run 59 |
+| port budgets | fetch 400/450 ps, update 550 ps, AXI4-Lite 900 ps two cycles, scan 4 ns | top SDC as specified (S69: every port path met, port skew 17.3 ps against 50 ps); partition budgets one per pin, split on run 48's placement; run 59's top breaks 21 of them (`rsp_*` at `u_bank2` by 39.0 ps, `make check-budgets`) | S69, 59 |
 | lookup to prediction | at most 7 cycles | 7 on every port and bank | S27 |
 | throughput, sustained workload | 1.5 lookups a cycle | 1.614 | S27 |
-| MBIST march over 34 macros | at most 4,000 cycles, pass/fail per macro | 2,566 cycles; on run 57's ECO netlists good macros read MBIST_FAIL 0 and a planted stuck bit in `u_bank1.u_ram_h1_q2` reads MBIST_FAIL 0x00004000 | S65, own MBIST simulation of run 57 |
-| insertion delay, skew | 595 ps, 100 ps across both levels | across both levels on run 57's extracted parasitics at SS: latest sink 537.7 ps, skew 70.8 ps; the top's registers 477.5 to 519.9 ps | clock tree of run 57 |
-| hold buffers, SLVT share | under 10% of cell area, at most 32% of cells | partition 0.1% and 7.1%; top 1.6% and 19.8% | 56, 57 |
-| partition utilization | 52% | 52.0% routed, without fill, of a 33,025 um2 core | 54 |
-| die area | partition at most 34,200 um2, top at most 183,000 um2 | partition 197.10 x 169.56 um, 33,420 um2; top 179,682 um2 (goals pass) | S61, S65 |
+| MBIST march over 34 macros | at most 4,000 cycles, pass/fail per macro | 2,566 cycles; on run 59's ECO netlists good macros read MBIST_FAIL 0 and a planted stuck bit in `u_bank1.u_ram_h1_q2` reads MBIST_FAIL 0x00004000 | S69, own MBIST simulation of run 59 |
+| insertion delay, skew | 595 ps, 100 ps across both levels | across both levels on run 59's extracted parasitics at SS: latest sink 534.8 ps; skew **101.3 ps** (the region table `u_region0`'s clock at 433.4 ps); the top's registers 438.3 to 492.0 ps; run 57: 537.7 ps and 70.8 ps | clock tree of run 59 |
+| hold buffers, SLVT share | under 10% of cell area, at most 32% of cells | partition 0.1% and 7.1%; top 0.9% and 17.0% | 59 |
+| partition utilization | 52% | 52.0% routed, without fill, of a 33,025 um2 core | 59 |
+| die area | partition at most 34,200 um2, top at most 183,000 um2 | partition 197.10 x 169.56 um, 33,420 um2; top 429.624 x 418.230 um, 179,682 um2 (goals pass) | S68, S69 |
 | top channels | at most 12 um | spine 11.80, east-west 11.75, strips 11.80 and 11.82 um from the die edge | 42 |
-| static IR drop | 2% per rail: 0.6% partition, 1.4% top | partition 0.35% on VDD and 0.38% on VSS; top (run 57) 0.65% on VDD and **5.04% on VSS**, along one VSS rail at y = 372.6 um that reaches the grid only near x = 210 um; run 52 read 0.71% on VSS | S61, S65, S53 |
-| scan | 8 chains per partition and 8 top segments, within 10% | partition 8 x 697-698, top segments 8 x 390-391; shift simulation on run 57's ECO netlists passes through all eight block chains (3,178 to 3,183 flops) | own scan simulation of run 57 |
+| static IR drop | 2% per rail: 0.6% partition, 1.4% top | partition 0.35% on VDD and 0.38% on VSS; top 0.65% on VDD and 0.71% on VSS (run 57: 5.04% on VSS, on two rails that the grid did not reach) | S68, S69 |
+| scan | 8 chains per partition and 8 top segments, within 10% | partition 8 x 697-698, top segments 8 x 388-389; shift simulation on run 59's ECO netlists passes through all eight block chains (3,176 to 3,181 flops) | own scan simulation of run 59 |
 | read data and BIST muxes | read data drives only its capture flop; at most one BIST mux per macro input | both pass at both levels on the routed databases | 36, 42 |
 | cells | 24,000 per partition, 17,000 top (corrected from 22,000 and 14,000) | 24,076 and 17,067 logic cells after synthesis | S26, S27 |
 | mutants | 26 of 30, 14 of 20 control | top's own bench alone 30 of 30, 19 of 20 (survivor 93, listed in runs/records.rst); partition 28 of 30, 20 of 20 | S52, S58 |
 | coverage | 90% of lines and branches | top 100% of lines and 99.75% of branches (397 of 398) with the directed bench, 99.2% of branches by its own bench alone, which binds at a release; partition 100% and 100% | S52, S58 |
-| sign-off | SIGNOFF PASS at both levels | partition (run 56, `make signoff` from a clean clone of `721db3f`): **SIGNOFF PASS**, 28 checks pass, and PASS under `--release`; top (run 57): **SIGNOFF FAIL**, 24 checks pass; slack, ir, drc and rtl fail (signoff/pending) | S61, S62, S65 |
+| sign-off | SIGNOFF PASS at both levels | partition (run 59, `make signoff` from a clean clone of `a8cca30`): **SIGNOFF PASS**, 27 checks pass, and PASS under `--release` (28); top (run 59): **SIGNOFF FAIL**, 26 checks pass; electrical fails on one pin's slew, drc is open under a 'tool:' row (signoff/pending) | S68, S70, S69 |
 
 ## What is closed and what is open
 
@@ -142,29 +145,44 @@ again through a phony prerequisite (`09e92b1`); the top's detailed route,
 routing, lvs and equiv checks on run 57 (S65); the top's scan, MBIST and
 reset simulations, structure and clock-tree checks and views on run 57.
 
+Closed in run 59 (`make signoff` on a clean clone of `a8cca30`): the
+rebuild of both levels from a clean checkout in one run, 2 hours 16 minutes
+of wall-clock time with the sign-offs and own checks; the partition's
+sign-off again (S68, S70: setup +13.6 ps, hold +9.95 ps); the top's setup
+(+3.8 ps at SS), by balancing the bands to the partitions' shortest clock
+tree path and by an ECO repair that leaves cells swapped to another Vt in
+place (run 58 on run 57's layout: +0.2 ps at sign-off, S66); flat timing,
++3.6 ps at SS and met in every session; the top's static drop, 0.71% on VSS,
+with the grid's halo above and below the partitions halved so that the
+straps reach the first rows' rails, and a rail-feed check in every power
+stage; the top's rtl check (3,120 of 3,120 registers), with synthesis that
+recodes no register as a state machine.
+
 Open (`signoff/pending` lists each with its figure):
 
-- the top's setup, -4.2 ps at SS at one endpoint into `u_bank2/req_valid`
-  (S65), and flat timing, -41.2 ps at SS in func and mbist on run 57. The
-  ECO repair reads its own result 43.5 ps better than the extraction that
-  follows and ends 14.1 ps worse than before it on the routed wires; this
-  is not yet understood;
-- the partition's budgets: run 57's top breaks 25 of them (`req_valid` at
-  `u_bank2` by 75.7 ps); they were split on run 48's placement and are to be
-  derived again from the new top;
-- the top's static drop on VSS, 5.04% against 1.4% (S65): one VSS rail in
-  the north band reaches the grid only near x = 210 um; run 52 read 0.71%;
-- the top's drc: 7,292 M4.W.3 markers from (222.31, 370.70) um at the
-  spine's north end (S65); the top's drc had not run since run 42;
-- the top's rtl check: 67 of 3,119 registers' next states differ from the
-  RTL, while equiv and gatesim pass on the same netlist (S65);
-- the top's `--release` run, and one `make signoff` of both levels from a
-  clean checkout that signs both off (closure item 9): run 56 took 2 hours
-  16 minutes to both levels' GDS and the partition's sign-off, run 57's top
-  sign-off 33 minutes, so the whole fits in six hours with room;
+- the top's electrical check: one pin at 338.9 ps of slew at SS against
+  320 ps (`wire16006/A`), behind a repeater that the ECO repair added while
+  it timed the new net without its wire (EST-0027). The fix tried in run 60,
+  a placement estimate ahead of the SPEF, stopped the repair at once
+  (EST-0104) and was taken back;
+- the top's drc: 7,362 M4.W.3 markers, every one on a partition SRAM's
+  supply pin, which the sign-off command reads without the SRAM's LEF pins at
+  the top; the row's reason starts with 'tool:', and `make check-drc-nested`
+  stands in and passes (S69);
+- the clock skew across both levels, 101.3 ps against 100 ps (`make
+  clock-tree`): the region tables' clocks come 5 ps before the top's
+  earliest register. A smaller SRAM clock lead (`6315558`) was committed and
+  taken back before it was laid out;
+- the partition's budgets: run 59's top breaks 21 of them; they were split
+  on run 48's placement, and deriving them again changes the partition's
+  constraints, layout and sign-off;
+- the top's `--release` run, and release 1.0: both wait for the top's
+  SIGNOFF PASS;
+- the integration notes give most figures from run 42 and S36, and the
+  figures of run 59 in their section What is not signed off;
 - runs 55 and 56 had the same inputs and thread counts, and their tops
-  differ from the global route on (-20.5 ps and 33,866 cells against -19.1
-  ps and 33,883 cells), so the top's layout does not repeat exactly;
+  differ from the global route on, so the top's layout does not repeat
+  exactly; the cause is not known;
 - the scan stitch splits each column's registers by count, so each chain
   with registers in both bands has a link across the die; those links are
   timed in shift at 10 ns only;
@@ -195,7 +213,12 @@ The machine's `signoff` command (version 1.6d) is the project's sign-off; only
 SIGNOFF PASS signs the design off. The flow needs OpenROAD (with OpenSTA as
 `sta`), Yosys with `read_slang`, Verilator 5, Icarus Verilog for the netlist
 simulations, KLayout and the ASAP7 platform of OpenROAD-flow-scripts under
-`$FLOW_HOME/platforms/asap7`, and `jq`.
+`$FLOW_HOME/platforms/asap7`, and `jq`. Where the command cannot serve the
+design, the item stays open in `signoff/pending` with a reason starting
+'tool:', and a small check of the project's own stands in: at the top, its
+drc run reads the partitions' SRAMs without their LEF pins, so the M4.W.3
+markers on their supply pins stay open, and `make check-drc-nested` checks
+that every such marker lies on a partition SRAM.
 
 ## Commands
 
@@ -209,7 +232,8 @@ simulations, KLayout and the ASAP7 platform of OpenROAD-flow-scripts under
 | `make place-iridium_btb`, `cts-iridium_btb`, ..., `final-iridium_btb` | the top level on the partition's abstract, from the routed partition by default (`ABSTRACT_STAGE`) |
 | `make views` | hand-off views of both levels from their final databases (GDS, LEF, Liberty, SPEF and SDC per corner, netlists for timing and LVS) with a manifest, each opened once in OpenROAD or KLayout; `make views-bad` shows the check failing on a truncated LEF and an unknown cell |
 | `make budgets`, `make budgets-update` | the partition's port budgets, each path's slack split between the routed partition's allowances (`flow/btb_bank/allowance.tcl`) and the top's placement, and their copy into the partition's SDC |
-| `make check-pin-tracks`, `make power-axes-bad` | supply shapes beside the tracks of the partition's SRAM pins, with its bad case; the top's power stage stopping on partitions off its strap pitches |
+| `make check-pin-tracks`, `make power-axes-bad` | supply shapes beside the tracks of the partition's SRAM pins, with its bad case; the top's power stage stopping on partitions off its strap pitches (the rail-feed check of every power stage has its bad case in `tests/cases/rail_feeds_bad.sh`) |
+| `make check-drc-nested` | the top's M4.W.3 drc markers against the partitions' SRAM outlines, which must hold every one (it stands in for the pending 'tool:' row), and its bad case |
 | `make check-budgets`, `make budget-table` | the partition's budgets against the final top at every pin of the four copies (`BUDGET_CHECK_SDC` picks the partition's SDC, `check-budgets-bad` runs it on a tight one); the specification's budget table from the budget report |
 | `make units-btb_bank`, `make units-iridium_btb` | cell count of each unit, from a synthesis that keeps the hierarchy |
 | `make scan-sim`, `mbist-sim`, `reset-sim` | scan shift through every chain, the MBIST march and the four-state reset check on the netlists (`SIM_STAGE` picks the database) |
