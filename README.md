@@ -15,7 +15,9 @@ The figures of this README come from run 59, `make signoff` on a clean clone
 of commit `a8cca30` with an empty build folder, which built both levels from
 the RTL to GDS, signed them and ran the project's own checks in 2 hours 16
 minutes, unless a row names an earlier run. The flow of the current commit
-is that of `a8cca30`; the commits after it change records and documents only.
+is that of `a8cca30`: two flow changes made after it (`6315558`, `9cfd346`)
+were taken back in `36113e6`, and the other commits after it change records
+and documents only.
 
 The partition `btb_bank` is **signed off**: SIGNOFF PASS (S68, 27 checks
 pass), also under `signoff run --release` (S70, 28 checks pass). The top
