@@ -231,6 +231,7 @@ S67    ``.ci/run`` on a clean clone of a8cca30           12 of 12 steps passed i
 S68    partition, ``make signoff``, run 59, recorded     SIGNOFF PASS, 27 checks pass (record not compared: written); setup +13.6 ps at SS, hold +9.95 ps at FF, IR 0.35% / 0.38%; 1,113 s at -j 6
 S69    top, ``make signoff``, run 59, recorded           FAIL: 26 passed; electrical fails (one pin at 338.9 ps of slew at SS, wire16006/A); drc open (M4.W.3, 7,362, 'tool:' row); slack +3.8 ps, hold +6.5 ps, IR 0.65% / 0.71%, rtl 3,120 of 3,120; 43 minutes at -j 10
 S70    partition ``--release``, run 59                   SIGNOFF PASS, 28 checks pass, record 17 of 17, in a folder of its own; 28 minutes at -j 5 beside the top's sign-off
+S71    ``.ci/run`` on a clean clone of f9115fd           12 of 12 steps passed in 11.6 minutes, with an empty HOME (code as a8cca30)
 =====  ================================================  =========================================================
 
 Run records
