@@ -38,7 +38,9 @@ ROUTE_REPAIR_ROUNDS_iridium_btb ?= 0
 # setup sizing and clock leaf sizing, placed and routed incrementally. The
 # top's hold at FF read -1.3 ps in the swaps' session and -13.4 ps at sign-off
 # (run 41), on the update inputs. At the partition it repairs hold on a scan
-# path and the slews of one buffer's 111 loads (run 44).
+# path and the slews of one buffer's 111 loads (run 44). The Vt swaps then
+# run once more on the repaired database (log eco_again), on a fresh
+# extraction of its new wires.
 ECO_REPAIR_btb_bank ?= $(FLOW_DIR)/stage/eco_repair.tcl
 ECO_REPAIR_iridium_btb ?= $(FLOW_DIR)/stage/eco_repair.tcl
 
@@ -66,11 +68,12 @@ sums = $(addprefix $(BUILD)/$(1)/stamps/,$(addsuffix .sum,$(2)))
 .PHONY: FORCE
 FORCE:
 
-# run one stage script: level, script, log name
+# run one stage script: level, script, log name, and for the ECO script the
+# stage whose database it starts from (route when empty)
 define run_stage
 	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
 	@start=$$(date +%s); \
-	DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) SDC=$(SDC_$(1)) BLOCK_VIEWS=$(call stage_views,$(1),$(3)) FINAL_FROM=$(FINAL_FROM_$(1)) \
+	DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) SDC=$(SDC_$(1)) BLOCK_VIEWS=$(call stage_views,$(1),$(3)) FINAL_FROM=$(FINAL_FROM_$(1)) ECO_FROM=$(4) \
 	GROUTE_CONGESTED_LIMIT=$(GROUTE_CONGESTED_LIMIT_$(1)) \
 	ROUTE_MARKER_LIMIT=$(ROUTE_MARKER_LIMIT_$(1)) ROUTE_REPAIR_ROUNDS=$(ROUTE_REPAIR_ROUNDS_$(1)) \
 	FLOW_THREADS=$(FLOW_THREADS) FLOW_HOME=$(FLOW_HOME) \
@@ -146,6 +149,7 @@ $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/groute.odb $$(call sums,$(1),$(FLOW_DIR)/
 $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/route.odb $$(call sums,$(1),$(FLOW_DIR)/stage/eco.tcl $$(ECO_REPAIR_$(1)) $$(SDC_$(1)) $$($(1)_SETUP))
 	$$(call run_stage,$(1),$(FLOW_DIR)/stage/eco.tcl,eco)
 	$$(if $$(ECO_REPAIR_$(1)),$$(call run_eco_repair,$(1),$$(ECO_REPAIR_$(1))))
+	$$(if $$(ECO_REPAIR_$(1)),$$(call run_stage,$(1),$(FLOW_DIR)/stage/eco.tcl,eco_again,eco))
 
 $(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/$(FINAL_FROM_$(1)).odb $$(call sums,$(1),$(FLOW_DIR)/stage/final.tcl $(FLOW_DIR)/lib/stream.py $$(SDC_$(1)) $$($(1)_SETUP))
 	$$(call run_stage,$(1),$(FLOW_DIR)/stage/final.tcl,final)

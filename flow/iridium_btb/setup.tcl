@@ -124,7 +124,14 @@ set clock_groups {
 set ram_clock_buffer BUFx12f_ASAP7_75t_SL
 set ram_clock_lead 2
 set ram_clock_delay_buffer BUFx2_ASAP7_75t_R
-set ram_clock_max_lead 70
+# The region tables' clocks come at most 10 ps ahead of the registers' mean.
+# With the bands balanced to the partitions' shortest clock tree path
+# (trunk.tcl), u_region0's clock (18 ps ahead at the tree, 433.4 ps at SS
+# at sign-off) was the block's earliest sink in run 59, 101.3 ps before the
+# partitions' latest (534.8 ps), against 100 ps of skew across both levels.
+# The tables' read paths keep about 700 ps of setup there, and their address
+# inputs gain what the clock loses (+13.5 ps at SS, the top's worst).
+set ram_clock_max_lead 10
 set ram_clock_rounds 4
 set hold_margin_ps 10
 set hold_buffer_pattern hold*

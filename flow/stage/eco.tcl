@@ -9,8 +9,14 @@ source $flow_dir/lib/load.tcl
 source $flow_dir/lib/report.tcl
 source $flow_dir/lib/views.tcl
 
+# ECO_FROM names the stage whose database the swaps start from: route, or
+# eco for a second round on the repaired and routed database (flow.mk), whose
+# incremental route can leave a new slew or setup miss that only a fresh
+# extraction shows (run 59's top: one pin at 338.9 ps of slew at sign-off,
+# behind a BUFx2 LVT repeater that drives 168 um of wire).
+set eco_from [expr {[info exists ::env(ECO_FROM)] && $::env(ECO_FROM) ne "" ? $::env(ECO_FROM) : "route"}]
 set ::clock_tree_built 1
-load_design $::env(BUILD_DIR)/route.odb
+load_design $::env(BUILD_DIR)/$eco_from.odb
 set routed {}
 foreach inst [[ord::get_db_block] getInsts] {
   dict set routed [$inst getName] [[$inst getMaster] getName]
@@ -18,7 +24,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 set eco_dir $::env(BUILD_DIR)/eco
 file mkdir $eco_dir
 # pins that an earlier layout's ECO repair found without an access point
-file delete -force $eco_dir/access_pins.txt
+if {$eco_from eq "route"} {
+  file delete -force $eco_dir/access_pins.txt
+}
 extract_corners $eco_dir/$design
 puts "before the ECO:"
 report_corners
@@ -174,7 +182,7 @@ report_stage eco 1
 # database, and the GDS then misses them (sign-off's gds/wires).
 set block [ord::get_db_block]
 set handle [open $eco_dir/swaps.tcl w]
-puts $handle "read_db $::env(BUILD_DIR)/route.odb"
+puts $handle "read_db $::env(BUILD_DIR)/$eco_from.odb"
 puts $handle "set block \[ord::get_db_block\]"
 set count 0
 dict for {name master} $routed {

@@ -65,6 +65,20 @@ proc vt_base {name} {
 
 set ::clock_tree_built 1
 load_design $::env(BUILD_DIR)/eco.odb
+# Fill out and the global router in incremental mode before any timing, then
+# parasitics estimated from the placement, then the extracted ones read over
+# them. With the SPEF alone the resizer had no estimate for a net that it
+# made or changed ("EST-0027 no estimated parasitics. Using wire load
+# models"), so it timed such a net without its wire: in run 59 it split a
+# slow net of the top with two BUFx2 repeaters, one of which then drove
+# 168 um of wire, and sign-off read 338.9 ps of slew at the next one's input
+# against 320 ps. The SPEF read after the estimate replaces it on every net
+# that the repair leaves alone. An estimate made before remove_fillers
+# stopped the partition's repair at its first command (EST-0104, inconsistent
+# parasitics state, run 60), so both come first here.
+remove_fillers
+global_route -start_incremental
+estimate_parasitics -placement
 set spef_prefix $::env(BUILD_DIR)/eco/$design
 foreach corner [sta::scenes] {
   read_spef -corner $corner ${spef_prefix}_$corner.spef
@@ -81,8 +95,6 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
   dict set before_nets [$inst getName] [pin_nets $inst]
 }
-remove_fillers
-global_route -start_incremental
 
 # clock leaves whose sink pins exceed the slew setting at SS get a larger
 # driver
