@@ -152,6 +152,9 @@ no.    run                         stage       WNS (ps)   TNS (ns)  hold    over
 59     top, ECO                    eco         -23.1      -0.0      +1.1    0         0      350 Vt swaps; the repair: 117 hold buffers, 11 resized, 845 nets routed again; +6.1 ps on its read parasitics
 59     top, hand-off views         final       +7.4       0.0       +10.3   0         0      sign-off +3.8 ps (S69); flat +3.6 ps; SLVT 17.0%, hold buffers 0.9%, 77.3% without fill of 178,767 um2; 8,150 s for the whole make signoff
 60     both, from run 59's build   eco         n/m        n/m       n/m     n/m       n/m    9cfd346 and 6315558 on a copy of run 59's build: the partition's repair stopped at once (EST-0104); stopped, and both commits reverted
+61     partition, ECO again        eco         -9.0       -0.0      +9.1    0         0      copy of run 59's build, the repair's placement estimate after the fill is out (6c17da9): no EST-0104, no EST-0027; 7 slew buffers, 12 hold buffers; the second round of Vt swaps found nothing
+61     top, ECO repair again       eco         +11.6      0.0       +10.0   0         0      on the read parasitics after the repair; 93 hold buffers (run 59: 117), 109 cells added or resized, 0 markers; 924 s
+61     top, hand-off views         final       -14.8      -0.0      +10.4   0         0      sign-off +2.3 ps, hold +7.1 ps, no slew over the limit (S72)
 =====  ==========================  ==========  =========  ========  ======  ========  =====  ==============================
 
 n/m: not measured at this stage. Hold is the worse of the two corners (FF
@@ -232,6 +235,8 @@ S68    partition, ``make signoff``, run 59, recorded     SIGNOFF PASS, 27 checks
 S69    top, ``make signoff``, run 59, recorded           FAIL: 26 passed; electrical fails (one pin at 338.9 ps of slew at SS, wire16006/A); drc open (M4.W.3, 7,362, 'tool:' row); slack +3.8 ps, hold +6.5 ps, IR 0.65% / 0.71%, rtl 3,120 of 3,120; 43 minutes at -j 10
 S70    partition ``--release``, run 59                   SIGNOFF PASS, 28 checks pass, record 17 of 17, in a folder of its own; 28 minutes at -j 5 beside the top's sign-off
 S71    ``.ci/run`` on a clean clone of f9115fd           12 of 12 steps passed in 11.6 minutes, with an empty HOME (code as a8cca30)
+S72    top ``--only electrical,slack``, run 61           FAIL only on the stale pending row: electrical 19 of 20, no pin over the slew limit; slack 54 of 54, setup +2.3 ps at SS, hold +7.1 ps at FF; 8 minutes at -j 4
+S73    ``.ci/run`` on a clean clone of 6c17da9           12 of 12 steps passed in 13.7 minutes, with an empty HOME, beside run 62's layout
 =====  ================================================  =========================================================
 
 Run records
