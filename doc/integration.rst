@@ -7,37 +7,32 @@ which holds four placed copies of the hardened partition ``btb_bank``, two
 the top level. Port behaviour is given in the Iridium-BTB interface and the
 design in the Iridium-BTB specification.
 
-Figures below come from the routed top of run 42 (after its ECO repair, on
-the routed partition of run 36) and from its last full sign-off run, S36,
-unless they name a later run. Partition figures come from the partition's
-sign-off S58 on run 54, which rebuilt the partition from a clean checkout and
-signed it off; run 59 rebuilt it again with the same layout figures and
-+13.6 ps of setup at SS (S68). Run and sign-off numbers are those of the table of runs. The
-top is not signed off, and several flow changes made since run 42 have not
-been routed to the end yet (section What is not signed off), so each figure
-holds for the run it names.
+Figures below come from run 62, which built both levels with ``make
+signoff`` from a clean checkout of commit ``6c17da9``, and from its sign-off
+runs S74 (partition) and S77 (top), unless they name an earlier run. Run and
+sign-off numbers are those of the table of runs.
 
 Outline and pins
 ----------------
 
-The die of run 42 is 429.624 x 425.790 um, and the standard-cell rows start
+The die is 429.624 x 418.230 um, and the standard-cell rows start
 0.54 um inside each edge. Signal pins sit on the die edge, on M4 and M6 on the
 east edge and on M5 and M7 on the north and south edges. The west edge has no
 pins. The regions are fixed by the floorplan, and the pin placer chooses the
-positions inside them, so the positions below are run 42's and move between
+positions inside them, so the positions below are run 62's and move between
 builds. ``clk`` and ``rst_n`` are placed at fixed points and do not move.
 
 ======  ==============================================  =====  ==============  ======================
 edge    ports                                           pins   layers          position (um)
 ======  ==============================================  =====  ==============  ======================
-north   ``lkp0_*``, ``lkp1_*`` (fetch lookups)          104    M5 82, M7 22    x 196.37 to 286.67
-north   ``pred0_*``, ``pred1_*`` (predictions)          104    M5 103, M7 1    x 139.88 to 289.74
-east    ``upd_*`` (branch resolution)                   103    M4 86, M6 17    y 335.82 to 418.00
+north   ``lkp0_*``, ``lkp1_*`` (fetch lookups)          104    M5 82, M7 22    x 189.04 to 286.67
+north   ``pred0_*``, ``pred1_*`` (predictions)          104    M5 104          x 139.88 to 289.74
+east    ``upd_*`` (branch resolution)                   103    M4 84, M6 19    y 328.24 to 410.22
 south   ``clk``                                         1      M5              x 4.00
 south   ``rst_n``                                       1      M5              x 7.98
-south   ``axi_*``, ``axi_aresetn``, ``aclken``          100    M5 49, M7 51    x 20.08 to 274.38
-south   ``scan_*``, ``test_mode``                       18     M5 16, M7 2     x 115.22 to 225.13
-south   ``mbist_*``                                     4      M5              x 212.56 to 227.53
+south   ``axi_*``, ``axi_aresetn``, ``aclken``          100    M5 42, M7 58    x 20.08 to 273.32
+south   ``scan_*``, ``test_mode``                       18     M5 16, M7 2     x 114.32 to 221.29
+south   ``mbist_*``                                     4      M5 2, M7 2      x 208.02 to 226.76
 ======  ==============================================  =====  ==============  ======================
 
 The 435 signal pins use the following shapes and pitches. The pitch is the
@@ -54,7 +49,7 @@ M7     0.032 x 0.069         0.128           north, south
 =====  ====================  ==============  ===========
 
 ``clk`` and ``rst_n`` are 0.024 x 0.200 um on M5. All pin figures are read
-from the DEF of run 42.
+from the final database of run 62.
 
 Clock
 -----
@@ -71,24 +66,24 @@ to. In other words, the core treats the ``clk`` pin as a clock sink with the
 insertion of the table below. The figure differs by corner, so the balance
 is checked at each corner the core signs off.
 
-======  ====================  ====================  ===========  ======================
-corner  mean arrival (ps)     top registers (ps)    spread (ps)  latest port register
-======  ====================  ====================  ===========  ======================
-SS      501.1                 478.7 to 541.8        63.1         541.8 ps
-TT      406.5                 not yet measured                   445.3 ps
-FF      358.1                 336.9 to 395.8        58.9         395.8 ps
-======  ====================  ====================  ===========  ======================
+======  ====================  ======================
+corner  mean arrival (ps)     top registers (ps)
+======  ====================  ======================
+SS      475.1                 446.8 to 501.7
+TT      386.4                 not measured
+FF      340.7                 not measured
+======  ====================  ======================
 
-The mean arrivals and the port registers are from S36, and the ranges of the
-top's 3,111 registers from the final stage of run 42, on the same parasitics.
-The registers on port paths lie within 40.7 ps of the mean at SS (S36), where
-sign-off allows 50 ps. The clock slew at the registers is at most 53.9 ps at
-TT (S36), against a limit of 60 ps.
+The mean arrivals are from S77 and the range of the top's 3,106 registers
+from the clock-tree check of run 62, on the same parasitics. The registers on
+port paths lie within 17.3 ps of the mean at SS (S77), where sign-off allows
+50 ps, and the clock slews pass sign-off's limit of 60 ps at TT (S77).
 
 Across both levels, with each level's extracted parasitics at SS, the latest
-sink is clocked 551.6 ps after the pin and the skew over every register and
-SRAM clock of the block is 84.8 ps (run 42, clock-tree check of S33). The
-limits are 595 ps and 100 ps.
+sink is clocked 545.3 ps after the pin and the skew over every register and
+SRAM clock of the block is 98.5 ps (clock-tree check of run 62). The limits
+are 595 ps and 100 ps. The region tables' clocks lie at 473.4 to 512.8 ps,
+inside the registers' range.
 
 The AXI4-Lite bus runs at 500 MHz, divided from ``clk`` outside the block.
 The divider must drive ``aclken`` high in exactly the ``clk`` cycle that ends
@@ -104,7 +99,7 @@ Each budget is the external part of the cycle, on the core's side of the
 pin. The committed constraints set it against the block's register clock
 with ``at_mean_arrival`` from the sign-off's SDC library, which references
 every budget to the register whose clock arrival is nearest the mean at each
-corner (in S36 at SS, ``u_update_queue.tag[6]`` at 501.1 ps). A core register
+corner (in S77 at SS, ``bank_rst_n``, near the mean of 475.1 ps). A core register
 clocked at that mean therefore sees the budgets as written. Every minimum
 delay is 0 ps, every input is driven by a ``BUFx4_ASAP7_75t_R`` and every
 output drives 5 fF.
@@ -123,9 +118,11 @@ ports                                                      input       output   
 ``scan_in``, ``scan_out``                                  4 ns        4 ns        shift
 =========================================================  ==========  ==========  =======================
 
-At the ports S36 reads a setup miss of 1.3 ps on ``lkp1_ready`` at SS, an
-input hold slack of 1.5 ps at FF (``upd_target[4]`` into the region filter)
-and an output hold slack of 59.1 ps at FF (``axi_bresp[1]``).
+At the ports S77 reads a setup slack of 9.2 ps on ``lkp0_ready`` at SS, the
+top's worst path, and a hold slack of 8.8 ps at FF on ``upd_addr[30]`` into
+the region filter. Flat timing across both levels counts the budgets from
+the mean arrival of both levels' registers, 538.4 ps at SS in run 62, and
+there ``upd_valid`` misses by 0.6 ps (section What is not signed off).
 
 Fetch and branch resolution
 ---------------------------
@@ -160,19 +157,21 @@ Power
 The block has one supply pair. Its pins are vertical M9 stripes over the
 whole height of the die, and the core's bump array connects to them from
 above. The block's grid is complete below M9, so the core connects to
-nothing else. Pins and grid are as built in run 42.
+nothing else. Pins and grid are as built in run 62.
 
 =====  =====  ======  ======  =====================================  ================
 net    layer  shapes  width   x of the centres                       y
 =====  =====  ======  ======  =====================================  ================
-VDD    M9     20      1.6 um  4.54 to 414.94 um, every 21.6 um       0.53 to 425.26 um
-VSS    M9     20      1.6 um  2.54 to 412.94 um, every 21.6 um       0.53 to 425.26 um
+VDD    M9     21      1.6 um  6.90 to 424.70 um, every 20.89 um      0.53 to 417.70 um
+VSS    M9     21      1.6 um  4.90 to 422.70 um, every 20.89 um      0.53 to 417.70 um
 =====  =====  ======  ======  =====================================  ================
 
 Below the pins the top has rails on M1 and M2, straps on M5 and M6 every
 5.4 um in the bands, spine and strips, M5 straps over the region tables' M4
-supply pins, M7 straps every 10.8 um down to the partitions' M6 pins, and a
-mesh on M8 and M9 every 21.6 um. Each partition has its own rails on M1 and
+supply pins, M7 straps every 10.445 um down to the partitions' M6 pins, M8
+rows every 10.8 um and M9 columns every 20.89 um. The M7 straps and M9
+columns are placed on the partitions' axes, so that they land alike on the
+mirrored and unmirrored copies. Each partition has its own rails on M1 and
 M2, straps on M5 and M6, and 32 supply pin shapes per net on M6 (S32).
 
 The static drop limit is 2% per rail, measured from the M9 pins with each
@@ -183,15 +182,12 @@ between the levels, because their drops add.
 =====================================  ==========  ==============  ===============  =======  ===============
 level                                  power       current, 0.7 V  drop, VDD / VSS  share    run
 =====================================  ==========  ==============  ===============  =======  ===============
-``btb_bank``, each copy                48.4 mW     about 69 mA     0.35% / 0.38%    0.6%     S58, run 54
-``iridium_btb``, partitions included   209.9 mW    about 300 mA    2.11% / 2.04%    1.4%     S36, run 42
+``btb_bank``, each copy                48.4 mW     about 69 mA     0.35% / 0.38%    0.6%     S74, run 62
+``iridium_btb``, partitions included   210.7 mW    about 301 mA    0.65% / 0.71%    1.4%     S77, run 62
 =====================================  ==========  ==============  ===============  =======  ===============
 
-Power is the workload bench run's activity at TT. The top's drop is highest
-at the two east partitions, at (319.25, 290.77) um on VDD and (319.25,
-105.30) um on VSS, and S36 judged it against the 1.0% share that held before
-the split was moved to 1.4%. The analysis takes 2.0 mW per
-``fakeram7_64x256`` and 1.0 mW per ``fakeram7_256x34``, so the power and
+Power is the workload bench run's activity at TT. The analysis takes 2.0 mW
+per ``fakeram7_64x256`` and 1.0 mW per ``fakeram7_256x34``, so the power and
 drop figures are estimates.
 
 Keep-outs and routing layers
@@ -226,8 +222,8 @@ R+260. A lookup or update offered in the first cycle after the reset is held
 by ready low until then. ``STATUS.core_ready`` is set when the sweep ends.
 The AXI4-Lite port works throughout, although a read in the cycle after e+1
 may still return a core value from before the reset.
-The reset check on the ECO netlists of run 42 shows the ports opening in the
-cycle after R+260, with no control output unknown in 287 edges (S33).
+The reset check on the ECO netlists of run 62 shows the ports opening in the
+cycle after R+260, with no control output unknown in 287 edges.
 
 ``axi_aresetn`` resets the AXI4-Lite interface, the configuration registers
 and the MBIST result registers. At every bus edge n that samples it low the
@@ -237,7 +233,7 @@ that samples it low is discarded, and a transfer offered at a bus edge that
 samples it high is taken as usual. Lookups and updates go on through it.
 
 The bench's resets run covers each reset alone, in mid-traffic, and an
-access in the first cycle after each (bench 15 of 15 in S36).
+access in the first cycle after each (bench 15 of 15 in S77).
 
 MBIST
 -----
@@ -273,12 +269,12 @@ offset   register          fields
 0x44     ``MBIST_STATUS``  0 done, 1 fail, 2 region table 0 failed, 3 region table 1 failed
 =======  ================  ========================================================
 
-On the ECO netlists of run 42 the march on good macros reads ``mbist_done``
+On the ECO netlists of run 62 the march on good macros reads ``mbist_done``
 2,566 edges after its start edge, with ``MBIST_FAIL`` 0x00000000 and
 ``MBIST_STATUS`` 0x00000001. A stuck bit planted in
 ``u_bank1.u_ram_h1_q2`` reads ``MBIST_FAIL`` 0x00004000 and ``MBIST_STATUS``
-0x00000003 (S33). The bench measures 2,566 cycles against a limit of 4,000
-(S36).
+0x00000003. The bench measures 2,566 cycles against a limit of 4,000
+(S77).
 
 Scan
 ----
@@ -288,18 +284,18 @@ the top's segment i and then chain i of ``u_bank0``, ``u_bank1``, ``u_bank2``
 and ``u_bank3`` to ``scan_out[i]``. Every flop is an ``SDFHx*`` scan flop,
 whose output inverts, so a chain with an odd number of flops returns its
 data inverted. Lengths below are from the scan shift simulation on the ECO
-netlists of run 42 and the partition of run 36 (S33).
+netlists of both levels of run 62.
 
 =====  ===========  ==============  =====  ===============
 chain  top segment  each partition  total  ``scan_out``
 =====  ===========  ==============  =====  ===============
 0      388          697             3,176  as shifted in
-1      389          698             3,181  inverted
-2      389          697             3,177  inverted
+1      388          698             3,180  as shifted in
+2      388          697             3,176  as shifted in
 3      389          698             3,181  inverted
-4      389          697             3,177  inverted
-5      389          698             3,181  inverted
-6      389          698             3,181  inverted
+4      388          697             3,176  as shifted in
+5      388          698             3,180  as shifted in
+6      388          698             3,180  as shifted in
 7      389          698             3,181  inverted
 =====  ===========  ==============  =====  ===============
 
@@ -308,7 +304,7 @@ Each partition chain ends in a ``DLLx1`` lockup latch beside its
 segments none. The latches do not invert. The last one, in ``u_bank3``,
 drives ``scan_out[i]`` through a gate with ``scan_en``, so ``scan_out`` is
 low whenever ``scan_en`` is low. In shift it changes after the falling edge
-of ``clk``, and shift timing passes at every corner (S36).
+of ``clk``, and shift timing passes at every corner (S77).
 
 Shift runs with ``scan_en`` and ``test_mode`` high and ``clk`` at 10 ns.
 ``test_mode`` opens every clock gate and must be low in functional use.
@@ -357,48 +353,30 @@ that the arcs hold the block alone. The SRAMs' timing views are typical only,
 so every corner derates them by 10%, and timing that rests on them is an
 estimate.
 
-On the final databases of runs 36 and 42 the set took 29 minutes and came to
-353 MB for the partition and 545 MB for the top. Every view opened: 217
-partition pins on its east edge, 435 top pins (103 east, 208 north, 124
-south), and both GDS bounding boxes equal to the die.
+On the final databases of run 62 the set took 18 minutes and came to 20
+files and 351 MB for the partition and 20 files and 535 MB for the top. Every
+view opened, and both GDS bounding boxes equal the die.
 
 What is not signed off
 ----------------------
 
-The partition is signed off: run 59 built both levels with ``make signoff``
-from a clean checkout of commit ``a8cca30``, and the partition's sign-off
-says SIGNOFF PASS (S68), also with the release bars (S70). The top is not.
-The Iridium-BTB readme, section What is closed and what is open, gives the
-current status. The top's sign-off on run 59 (S69) passes 26 checks, setup
-(+3.8 ps at SS) and hold (+6.5 ps at FF) among them, and fails one pin's
-slew (338.9 ps against 320 ps at SS, ``wire16006/A``, inside the block). Its
-drc is open: the sign-off command reads the partitions' SRAMs at the top
-without their LEF pins, and the 7,362 M4.W.3 markers lie on those SRAMs'
-supply pins. Flat timing across both levels is met in every mode and corner
-(+3.6 ps setup at SS, +10.0 ps hold at FF). The partition's budgets are
-broken at 21 pins by run 59's top; they bind the partition's own layout, not
-the core.
+The partition is signed off: run 62 built both levels with ``make signoff``
+from a clean checkout of commit ``6c17da9``, and the partition's sign-off
+says SIGNOFF PASS (S74), also with the release bars (S75). The top is not.
+Its sign-off on run 62 (S77) passes 27 checks, setup (+9.2 ps at SS), hold
+(+8.8 ps at FF), slew, static drop and the clock checks among them, and
+leaves drc open: the sign-off command reads the partitions' SRAMs at the top
+without their LEF pins, and the 7,466 M4.W.3 markers lie on those SRAMs'
+supply pins. The Iridium-BTB readme, section What is closed and what is
+open, gives the current status.
 
-The figures in the sections above are from run 42 unless they name a later
-run, and several flow changes since then move them. Run 59's figures, for
-the top that the next release is to hand over:
+Flat timing across both levels misses by 0.6 ps at SS in func and mbist, on
+one input path from ``upd_valid`` into ``u_region_filter.held_target[32]``,
+and is met in the other seven sessions (hold +9.6 ps at FF). The core's
+budget for ``upd_valid`` holds at the top's own reference, and the miss
+appears only when the reference is the mean of both levels' registers. The
+partition's budgets are broken at 18 pins by run 62's top. They bind the
+partition's own layout, not the core.
 
-=============================================  ======================================
-item (run 59)                                  figure
-=============================================  ======================================
-die                                            429.624 x 418.230 um, 179,682 um2
-mean register clock arrival (the insertion     465.5 ps at SS, 377.6 ps at TT,
-the core balances to, S69)                     332.3 ps at FF
-port registers' spread about the mean (S69)    17.3 ps at SS, against 50 ps
-across both levels at SS (clock-tree check)    latest sink 534.8 ps, skew 101.3 ps
-                                               against 100 ps
-static drop, VDD / VSS (S69)                   0.65% / 0.71%, against 1.4%
-scan                                           top segments of 388 and 389 flops,
-                                               chains of 3,176 to 3,181
-hand-off views (``make views``)                19 files for each level, 350 MB for
-                                               the partition and 535 MB for the top
-=============================================  ======================================
-
-The bands' registers were balanced earlier in run 59 than in run 42 (to the
-partitions' shortest clock tree path), so the core's tree must balance the
-block to the means above, not to those of section Clock.
+The clock pin's load (2.90 fF at SS) is from S36 on run 42 and was not
+measured again.

@@ -455,6 +455,12 @@ collars captured it (flat timing -41.2 ps, run 57), and the partitions'
 outputs kept +77 ps of setup at SS (run 56). The tree builder's own H-tree over the two thin bands had put its
 branch points inside the partitions, and clocked the top's registers 603 to
 886 ps at SS on global-route parasitics (run 39).
+The two region tables are clocked at most 10 ps ahead of the top's
+registers' mean, by a delay buffer ahead of a table's clock buffer. Their
+read paths have about 700 ps to spare, and with the bands balanced to the
+partitions' shortest insertion a table clocked 18 ps ahead was the earliest
+sink of the block, 101.3 ps before the partitions' latest against 100 ps of
+skew across both levels (run 59). Run 62 reads 98.5 ps.
 
 =========================================  ==============
 item                                       budget

@@ -155,6 +155,13 @@ no.    run                         stage       WNS (ps)   TNS (ns)  hold    over
 61     partition, ECO again        eco         -9.0       -0.0      +9.1    0         0      copy of run 59's build, the repair's placement estimate after the fill is out (6c17da9): no EST-0104, no EST-0027; 7 slew buffers, 12 hold buffers; the second round of Vt swaps found nothing
 61     top, ECO repair again       eco         +11.6      0.0       +10.0   0         0      on the read parasitics after the repair; 93 hold buffers (run 59: 117), 109 cells added or resized, 0 markers; 924 s
 61     top, hand-off views         final       -14.8      -0.0      +10.4   0         0      sign-off +2.3 ps, hold +7.1 ps, no slew over the limit (S72)
+62     partition, clean rebuild    final       -9.0       -0.0      +9.1    0         0      make signoff on a clean clone of 6c17da9, empty build folder; 527 s to the early views, 3,882 s to GDS; 52.0% of 33,025 um2, SLVT 7.1%, hold buffers 0.1%; sign-off +12.1 ps (S74)
+62     top, placement 32           placement   -25.4      -0.0      n/m     n/m       n/m    32,744 cells, as run 59
+62     top, clock tree             cts         +3.1       0.0       +10.2   n/m       n/m    33,413 cells; region tables' clocks at 462.9 and 473.3 ps at SS, registers' mean 449.5 ps (at most 10 ps ahead; 431.3 and 439.3 ps before)
+62     top, global route           groute      -2.2       -0.0      +10.0   0         n/m    33,574 cells; 765 s (run 59: 558 s)
+62     top, detailed route         route       n/m        n/m       n/m     0         0      0 markers after the 41st pass, one M2 short from the 12th to the 40th; 6,432 s on 8 threads (run 59: 14 passes, 2,424 s)
+62     top, ECO                    eco         +4.8       0.0       +9.6    0         0      377 Vt swaps; the repair: 6 slew buffers, 128 hold buffers, 859 nets routed again, +9.5 ps on its read parasitics; the second Vt round: 6 cells to SLVT, -2.3 to +4.8 ps
+62     top, hand-off views         final       +4.8       0.0       +9.6    0         0      flat -0.6 ps at SS (one endpoint); clock skew 98.5 ps across both levels; SLVT 17.0%, hold buffers 0.9%; 9,949 s from the start to the top's GDS
 =====  ==========================  ==========  =========  ========  ======  ========  =====  ==============================
 
 n/m: not measured at this stage. Hold is the worse of the two corners (FF
@@ -237,6 +244,11 @@ S70    partition ``--release``, run 59                   SIGNOFF PASS, 28 checks
 S71    ``.ci/run`` on a clean clone of f9115fd           12 of 12 steps passed in 11.6 minutes, with an empty HOME (code as a8cca30)
 S72    top ``--only electrical,slack``, run 61           FAIL only on the stale pending row: electrical 19 of 20, no pin over the slew limit; slack 54 of 54, setup +2.3 ps at SS, hold +7.1 ps at FF; 8 minutes at -j 4
 S73    ``.ci/run`` on a clean clone of 6c17da9           12 of 12 steps passed in 13.7 minutes, with an empty HOME, beside run 62's layout
+S74    partition, ``make signoff``, run 62, recorded     SIGNOFF PASS, 27 checks pass (record written); setup +12.1 ps at SS, hold +9.7 ps at FF, IR 0.35% / 0.38%; 1,325 s at -j 6
+S75    partition ``--release``, run 62                   SIGNOFF PASS, 28 checks pass, record 17 of 17, in a folder of its own; at -j 5 beside the top's layout
+S76    top, ``make signoff``, run 62, recorded           stopped in drc after electrical failed only on the stale pending row for the slew (19 of 20, no pin over the limit); slack 54 of 54, setup +9.2 ps
+S77    top, run 62's build at 922839f, recorded          SIGNOFF OPEN: 27 pass, drc open (M4.W.3, 7,466, 'tool:' row); setup +9.2 ps at SS, hold +8.8 ps at FF, IR 0.65% / 0.71%, electrical 19 of 19; 2,207 s at -j 12
+S78    ``.ci/run`` on a clean clone of e3abb4f           12 of 12 steps passed in 10.0 minutes, with an empty HOME
 =====  ================================================  =========================================================
 
 Run records

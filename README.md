@@ -9,31 +9,33 @@ controller moves at run time. It is built on ASAP7 at 1.0 GHz as the top level
 SRAM macros (32 `fakeram7_64x256` in the banks, two `fakeram7_256x34` region
 tables at the top).
 
-<img src="runs/img/iridium_btb_eco_run59.png" alt="top level of run 59: four partitions around the spine, two region tables in the north band" width="360">
+<img src="runs/img/iridium_btb_eco_run62.png" alt="top level of run 62: four partitions around the spine, two region tables in the north band" width="360">
 
-The figures of this README come from run 59, `make signoff` on a clean clone
-of commit `a8cca30` with an empty build folder, which built both levels from
-the RTL to GDS, signed them and ran the project's own checks in 2 hours 16
-minutes, unless a row names an earlier run. The flow of the current commit
-is that of `a8cca30`: two flow changes made after it (`6315558`, `9cfd346`)
-were taken back in `36113e6`, and the other commits after it change records
-and documents only.
+The figures of this README come from run 62, `make signoff` on a clean clone
+of commit `6c17da9` with an empty build folder, which built both levels from
+the RTL to GDS, signed them and ran the project's own checks in 3 hours 23
+minutes, unless a row names an earlier run. The commits after `6c17da9`
+change records, documents and `signoff/pending` only, so their flow is run
+62's.
 
-The partition `btb_bank` is **signed off**: SIGNOFF PASS (S68, 27 checks
-pass), also under `signoff run --release` (S70, 28 checks pass). The top
-`iridium_btb` is **not** signed off: its sign-off (S69) says SIGNOFF FAIL,
-with 26 checks passing, setup met (+3.8 ps at SS), hold met (+6.5 ps at FF),
-static drop 0.65% and 0.71%, and the rtl check passing; electrical fails on
-one pin's slew (338.9 ps against 320 ps at SS), and drc is open under a
-pending row whose reason starts with 'tool:' (the sign-off command reads the
-partitions' SRAMs at the top without their LEF pins; `make check-drc-nested`
-stands in and passes). Flat timing across both levels is met in every mode
-and corner (+3.6 ps setup at SS, +10.0 ps hold at FF). The clock skew across
-both levels is 101.3 ps against 100 ps, and 21 partition pin budgets are
-broken by the new top. The picture is run 59's top
-(`runs/img/iridium_btb_eco_run59.png`): the four partitions around the spine
-and the two region tables in the north band; run 59's partition is
-`runs/img/btb_bank_eco_run59.png`. RTL freeze was declared at commit
+The partition `btb_bank` is **signed off**: SIGNOFF PASS (S74, 27 checks
+pass), also under `signoff run --release` (S75, 28 checks pass).
+The top `iridium_btb` is **not** signed off: its sign-off on run 62's
+build (S77) says SIGNOFF OPEN, with 27 checks passing, setup met (+9.2 ps
+at SS), hold met (+8.8 ps at FF), no pin over the slew limit, static drop
+0.65% and 0.71%, and drc open under a pending row whose reason starts with
+'tool:' (the sign-off command reads the partitions' SRAMs at the top without
+their LEF pins; `make check-drc-nested` stands in and passes). The top's
+sign-off inside `make signoff` (S76) had failed only on the stale pending
+row of the slew, which was then taken out (`922839f`), and S77 ran on the
+same build at that commit.
+Flat timing across both levels misses by 0.6 ps at SS in func and mbist on
+one input path (`upd_valid` into the region filter) and is met in the other
+seven sessions; the clock skew across both levels is 98.5 ps against 100 ps;
+18 partition pin budgets are broken by the new top. The picture is run 62's
+top (`runs/img/iridium_btb_eco_run62.png`): the four partitions around the
+spine and the two region tables in the north band; run 62's partition is
+`runs/img/btb_bank_eco_run62.png`. RTL freeze was declared at commit
 `fecb196`. After it, the top alone was changed: at `ea45656` and `02c67e0`,
 to register the partitions' `repair_req` and `evt_parity_error` before
 reading them (doc/design_review.rst, rows T1 to T3), and at `dd3015b`, to
@@ -44,24 +46,24 @@ partition's RTL is unchanged.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 1.0 GHz, setup at SS 0.63 V 100 C with 5% OCV, 30 ps uncertainty | partition: met, +13.6 ps at SS in func and mbist (`req_valid` into a collar's ce register), +59.9 ps at TT, +78.4 ps at FF; top: met, +3.8 ps at SS (`lkp0_ready` output), +13.5 ps inside the block, +127.9 ps at TT, +170.8 ps at FF; flat, both levels extracted: met in all nine sessions, +3.6 ps at SS in func and mbist (run 57: -41.2 ps) | S68, S69, flat timing of run 59 |
-| hold at SS, TT and FF, 8 ps | no violation | partition: +43.5, +23.4 and +9.95 ps at SS, TT and FF; top: +34.2, +20.2 and +6.5 ps; flat: +34.2, +21.4 and +10.0 ps, met in every session | S68, S69, flat timing of run 59 |
-| port budgets | fetch 400/450 ps, update 550 ps, AXI4-Lite 900 ps two cycles, scan 4 ns | top SDC as specified (S69: every port path met, port skew 17.3 ps against 50 ps); partition budgets one per pin, split on run 48's placement; run 59's top breaks 21 of them (`rsp_*` at `u_bank2` by 39.0 ps, `make check-budgets`) | S69, 59 |
+| clock | 1.0 GHz, setup at SS 0.63 V 100 C with 5% OCV, 30 ps uncertainty | partition: met, +12.1 ps at SS in func and mbist, +54.6 ps at TT, +69.8 ps at FF; top: met, +9.2 ps at SS (`lkp0_ready` output), +126.7 ps at TT, +170.7 ps at FF; flat, both levels extracted: **-0.6 ps** at SS in func and mbist on one endpoint (`upd_valid` into the region filter), met at TT (+103.4 ps) and FF (+151.3 ps) | S74, S77, flat timing of run 62 |
+| hold at SS, TT and FF, 8 ps | no violation | partition: +43.5, +23.3 and +9.7 ps at SS, TT and FF; top: +37.8, +20.7 and +8.8 ps; flat: +37.8, +23.3 and +9.6 ps, met in every session | S74, S77, flat timing of run 62 |
+| port budgets | fetch 400/450 ps, update 550 ps, AXI4-Lite 900 ps two cycles, scan 4 ns | top SDC as specified (S77: every port path met, port skew 17.3 ps against 50 ps); partition budgets one per pin, split on run 48's placement; run 62's top breaks 18 of them (`bist_fail*` at `u_bank0` by 43.3 ps, `make check-budgets`) | S77, 62 |
 | lookup to prediction | at most 7 cycles | 7 on every port and bank | S27 |
 | throughput, sustained workload | 1.5 lookups a cycle | 1.614 | S27 |
-| MBIST march over 34 macros | at most 4,000 cycles, pass/fail per macro | 2,566 cycles; on run 59's ECO netlists good macros read MBIST_FAIL 0 and a planted stuck bit in `u_bank1.u_ram_h1_q2` reads MBIST_FAIL 0x00004000 | S69, own MBIST simulation of run 59 |
-| insertion delay, skew | 595 ps, 100 ps across both levels | across both levels on run 59's extracted parasitics at SS: latest sink 534.8 ps; skew **101.3 ps** (the region table `u_region0`'s clock at 433.4 ps); the top's registers 438.3 to 492.0 ps; run 57: 537.7 ps and 70.8 ps | clock tree of run 59 |
-| hold buffers, SLVT share | under 10% of cell area, at most 32% of cells | partition 0.1% and 7.1%; top 0.9% and 17.0% | 59 |
-| partition utilization | 52% | 52.0% routed, without fill, of a 33,025 um2 core | 59 |
-| die area | partition at most 34,200 um2, top at most 183,000 um2 | partition 197.10 x 169.56 um, 33,420 um2; top 429.624 x 418.230 um, 179,682 um2 (goals pass) | S68, S69 |
-| top channels | at most 12 um | spine 11.80, east-west 11.75, strips 11.80 and 11.82 um from the die edge | 42 |
-| static IR drop | 2% per rail: 0.6% partition, 1.4% top | partition 0.35% on VDD and 0.38% on VSS; top 0.65% on VDD and 0.71% on VSS (run 57: 5.04% on VSS, on two rails that the grid did not reach) | S68, S69 |
-| scan | 8 chains per partition and 8 top segments, within 10% | partition 8 x 697-698, top segments 8 x 388-389; shift simulation on run 59's ECO netlists passes through all eight block chains (3,176 to 3,181 flops) | own scan simulation of run 59 |
-| read data and BIST muxes | read data drives only its capture flop; at most one BIST mux per macro input | both pass at both levels on the routed databases | 36, 42 |
+| MBIST march over 34 macros | at most 4,000 cycles, pass/fail per macro | 2,566 cycles; on run 62's ECO netlists good macros read MBIST_FAIL 0 and a planted stuck bit in `u_bank1.u_ram_h1_q2` reads MBIST_FAIL 0x00004000 | S77, own MBIST simulation of run 62 |
+| insertion delay, skew | 595 ps, 100 ps across both levels | across both levels on run 62's extracted parasitics at SS: latest sink 545.3 ps, skew 98.5 ps (run 59: 101.3 ps); the top's registers 446.8 to 501.7 ps, the region tables 473.4 to 512.8 ps | clock tree of run 62 |
+| hold buffers, SLVT share | under 10% of cell area, at most 32% of cells | partition 0.1% and 7.1%; top 0.9% and 17.0% | 62 |
+| partition utilization | 52% | 52.0% routed, without fill, of a 33,025 um2 core | S74, 62 |
+| die area | partition at most 34,200 um2, top at most 183,000 um2 | partition 197.10 x 169.56 um, 33,420 um2; top 429.624 x 418.230 um, 179,682 um2 (goals pass) | S74, S77 |
+| top channels | at most 12 um | spine 11.80, east-west 11.88, strips 11.80 and 11.82 um from the die edge | 62 |
+| static IR drop | 2% per rail: 0.6% partition, 1.4% top | partition 0.35% on VDD and 0.38% on VSS; top 0.65% on VDD and 0.71% on VSS | S74, S77 |
+| scan | 8 chains per partition and 8 top segments, within 10% | partition 8 x 697-698, top segments 8 x 388-389; shift simulation on run 62's ECO netlists passes through all eight block chains (3,176 to 3,181 flops) | own scan simulation of run 62 |
+| read data and BIST muxes | read data drives only its capture flop; at most one BIST mux per macro input | both pass at both levels on the routed databases | 62 |
 | cells | 24,000 per partition, 17,000 top (corrected from 22,000 and 14,000) | 24,076 and 17,067 logic cells after synthesis | S26, S27 |
 | mutants | 26 of 30, 14 of 20 control | top's own bench alone 30 of 30, 19 of 20 (survivor 93, listed in runs/records.rst); partition 28 of 30, 20 of 20 | S52, S58 |
 | coverage | 90% of lines and branches | top 100% of lines and 99.75% of branches (397 of 398) with the directed bench, 99.2% of branches by its own bench alone, which binds at a release; partition 100% and 100% | S52, S58 |
-| sign-off | SIGNOFF PASS at both levels | partition (run 59, `make signoff` from a clean clone of `a8cca30`): **SIGNOFF PASS**, 27 checks pass, and PASS under `--release` (28); top (run 59): **SIGNOFF FAIL**, 26 checks pass; electrical fails on one pin's slew, drc is open under a 'tool:' row (signoff/pending) | S68, S70, S69 |
+| sign-off | SIGNOFF PASS at both levels | partition (run 62, `make signoff` from a clean clone of `6c17da9`): **SIGNOFF PASS**, 27 checks pass, and PASS under `--release` (28); top (run 62): **SIGNOFF OPEN**, 27 checks pass, drc open under a 'tool:' row (signoff/pending) | S74, S75, S77 |
 
 ## What is closed and what is open
 
@@ -160,31 +162,33 @@ straps reach the first rows' rails, and a rail-feed check in every power
 stage; the top's rtl check (3,120 of 3,120 registers), with synthesis that
 recodes no register as a state machine.
 
+Closed in run 62 (`make signoff` on a clean clone of `6c17da9`): the top's
+slew, with an ECO repair that estimates the wires of the nets it makes (no
+pin over the limit, S77); the clock skew across both levels, 98.5 ps against
+100 ps, with the region tables' clocks at most 10 ps ahead of the top's
+registers; a second round of Vt swaps after the ECO repair, which took the
+top's flow view from -2.3 to +4.8 ps; the partition's sign-off again (S74,
+S75: setup +12.1 ps, hold +9.7 ps).
+
 Open (`signoff/pending` lists each with its figure):
 
-- the top's electrical check: one pin at 338.9 ps of slew at SS against
-  320 ps (`wire16006/A`), behind a repeater that the ECO repair added while
-  it timed the new net without its wire (EST-0027). The fix tried in run 60,
-  a placement estimate ahead of the SPEF, stopped the repair at once
-  (EST-0104) and was taken back;
-- the top's drc: 7,362 M4.W.3 markers, every one on a partition SRAM's
-  supply pin, which the sign-off command reads without the SRAM's LEF pins at
-  the top; the row's reason starts with 'tool:', and `make check-drc-nested`
-  stands in and passes (S69);
-- the clock skew across both levels, 101.3 ps against 100 ps (`make
-  clock-tree`): the region tables' clocks come 5 ps before the top's
-  earliest register. A smaller SRAM clock lead (`6315558`) was committed and
-  taken back before it was laid out;
-- the partition's budgets: run 59's top breaks 21 of them; they were split
-  on run 48's placement, and deriving them again changes the partition's
-  constraints, layout and sign-off;
-- the top's `--release` run, and release 1.0: both wait for the top's
-  SIGNOFF PASS;
-- the integration notes give most figures from run 42 and S36, and the
-  figures of run 59 in their section What is not signed off;
-- runs 55 and 56 had the same inputs and thread counts, and their tops
-  differ from the global route on, so the top's layout does not repeat
-  exactly; the cause is not known;
+- flat timing: -0.6 ps at SS in func and mbist on one endpoint (`upd_valid`
+  into `u_region_filter.held_target[32]`). Flat timing counts the port
+  budgets from the mean clock arrival of both levels' registers (538.4 ps),
+  73 ps later than the top's own, so the top's sign-off and ECO meet this
+  input path and do not see it fail. Run 59 met it by +3.6 ps;
+- the partition's budgets: run 62's top breaks 18 of them. A new split can
+  mend `bist_fail*`, but not `req_valid`, where the partition's slack and the
+  top's margin add up to less than zero because the check counts the 30 ps
+  setup uncertainty once on each side of the pin;
+- the top's drc: the M4.W.3 markers on the partitions' SRAM supply pins,
+  which the sign-off command reads without the SRAMs' LEF pins at the top;
+  the row's reason starts with 'tool:', and `make check-drc-nested` stands in
+  and passes on run 62 (7,466 markers, all inside the partitions' SRAMs);
+- the top's `--release` run, and release 1.0;
+- the top's detailed route took 41 passes and 6,432 s in run 62 against 14
+  passes and 2,424 s in run 59, on nearly the same placement; the top's
+  layout does not repeat exactly between runs, and the cause is not known;
 - the scan stitch splits each column's registers by count, so each chain
   with registers in both bands has a link across the die; those links are
   timed in shift at 10 ns only;
@@ -229,7 +233,7 @@ that every such marker lies on a partition SRAM.
 | `make test` | the test command: function sign-off with coverage at both levels, the partition's flow through global placement, early sign-off at both levels, the floorplan and scan target check, and the supply shapes beside the SRAM pin tracks (CI runs it through `.ci/run`) |
 | `make place-btb_bank` | synthesis, floorplan, scan, power grid and placement of the partition |
 | `make cts-btb_bank`, `groute-btb_bank`, `route-btb_bank`, `final-btb_bank` | clock tree, global route, detailed route and hand-off views (netlist, DEF, SPEF, GDS) of the partition |
-| `make eco-<level>` | threshold-voltage swaps on the routed database for the last setup, hold and slew misses; then a second step (`flow/stage/eco_repair.tcl`) sizes clock leaves, adds hold buffers and sizes setup paths, placed and routed incrementally; the final stage reads its database at both levels |
+| `make eco-<level>` | threshold-voltage swaps on the routed database for the last setup, hold and slew misses; then a second step (`flow/stage/eco_repair.tcl`) sizes clock leaves, adds hold buffers and sizes setup paths, placed and routed incrementally, and the Vt swaps run once more on its database after a fresh extraction; the final stage reads its database at both levels |
 | `make abstract-btb_bank` | the partition's LEF and one Liberty per corner, each corner in its own session (`ABSTRACT_STAGE` = place, cts, route or eco) |
 | `make place-iridium_btb`, `cts-iridium_btb`, ..., `final-iridium_btb` | the top level on the partition's abstract, from the routed partition by default (`ABSTRACT_STAGE`) |
 | `make views` | hand-off views of both levels from their final databases (GDS, LEF, Liberty, SPEF and SDC per corner, netlists for timing and LVS) with a manifest, each opened once in OpenROAD or KLayout; `make views-bad` shows the check failing on a truncated LEF and an unknown cell |
