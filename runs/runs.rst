@@ -249,6 +249,7 @@ S75    partition ``--release``, run 62                   SIGNOFF PASS, 28 checks
 S76    top, ``make signoff``, run 62, recorded           stopped in drc after electrical failed only on the stale pending row for the slew (19 of 20, no pin over the limit); slack 54 of 54, setup +9.2 ps
 S77    top, run 62's build at 922839f, recorded          SIGNOFF OPEN: 27 pass, drc open (M4.W.3, 7,466, 'tool:' row); setup +9.2 ps at SS, hold +8.8 ps at FF, IR 0.65% / 0.71%, electrical 19 of 19; 2,207 s at -j 12
 S78    ``.ci/run`` on a clean clone of e3abb4f           12 of 12 steps passed in 10.0 minutes, with an empty HOME
+S79    ``.ci/run`` on a clean clone of 6ea8430           12 of 12 steps passed in 10.0 minutes, with an empty HOME
 =====  ================================================  =========================================================
 
 Run records
