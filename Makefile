@@ -129,10 +129,10 @@ check-budgets:
 check-budgets-bad:
 	BUILD=$(BUILD) MAKE=$(MAKE) tests/cases/check_budgets_bad.sh
 
-# the specification's partition budget table, from the report of make budgets
-BUDGET_REPORT ?= $(BUILD)/iridium_btb/reports/budgets.rpt
+# the specification's partition budget table, from the budgets in the partition's SDC and the
+# final top's margins on them (make check-budgets)
 budget-table:
-	python3 scripts/budget_table.py $(BUDGET_REPORT) doc/spec.rst
+	python3 scripts/budget_table.py $(BUDGET_CHECK_SDC) $(BUDGET_CHECK_DIR)/margins.tsv doc/spec.rst
 
 # The top's drc markers that the sign-off command finds on the partitions' SRAM pins, which it
 # reads without their LEF pins at the top (signoff/pending): every marker of the rule must lie
