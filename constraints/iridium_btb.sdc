@@ -56,28 +56,19 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram7_256x34]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# Repair view only, once the tree is built: flat timing counts these budgets
-# from the register nearest the mean clock arrival over both levels'
-# registers, most of them in the partitions, which at SS lies 73 ps later than
-# the top's own (run 62). An input path that the top meets by less than that
-# missed flat timing (upd_valid into the region filter, -0.6 ps), and the
-# repairs and Vt swaps, which time this view, never saw it. They now see every
-# input 80 ps later.
-set input_margin [expr {$btb_mode eq "flow" && [info exists ::clock_tree_built] ? 80 : 0}]
-
 set all_data_inputs [lsearch -all -inline -not -exact [all_inputs] [get_ports clk]]
 set_input_delay {*}$outside -min 0 $all_data_inputs
-set_input_delay {*}$outside -max [expr {400 + $input_margin}] $all_data_inputs
+set_input_delay {*}$outside -max 400 $all_data_inputs
 set_output_delay {*}$outside -min 0 [all_outputs]
 set_output_delay {*}$outside -max 450 [all_outputs]
 
 # Update interface, east edge
-set_input_delay {*}$outside -max [expr {550 + $input_margin}] [get_ports {upd_valid upd_addr* upd_thread* upd_type* upd_target* upd_correct}]
+set_input_delay {*}$outside -max 550 [get_ports {upd_valid upd_addr* upd_thread* upd_type* upd_target* upd_correct}]
 
 # AXI4-Lite, south edge
 set axi_inputs [get_ports {axi_aresetn axi_awvalid axi_awaddr* axi_wvalid axi_wdata* axi_wstrb* axi_bready axi_arvalid axi_araddr* axi_rready}]
 set axi_outputs [get_ports {axi_awready axi_wready axi_bvalid axi_bresp* axi_arready axi_rvalid axi_rdata* axi_rresp*}]
-set_input_delay {*}$outside -max [expr {900 + $input_margin}] $axi_inputs
+set_input_delay {*}$outside -max 900 $axi_inputs
 set_output_delay {*}$outside -max 900 $axi_outputs
 # The bus runs at 500 MHz in phase with clk. AXI4-Lite registers load only in cycles with aclken
 # high, so bus inputs are sampled and bus outputs change every second clk edge; the testbench
