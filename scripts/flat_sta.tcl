@@ -21,12 +21,10 @@ proc spef_path {name corner} {
   string map [list "{corner}" [dict get $::spef_corner $corner]] $::env($name)
 }
 
-# One session: a corner and a mode. The last line gives the figures.
-if {[info exists ::env(FLAT_STA_SESSION)]} {
-  lassign $::env(FLAT_STA_SESSION) corner mode
+# both levels' netlists on one corner's cells
+proc link_flat {corner} {
   suppress_msg 1212
-
-  foreach vt $kit_vts {
+  foreach vt $::kit_vts {
     foreach lib [kit_liberty $corner $vt] {
       read_liberty $lib
     }
@@ -37,12 +35,93 @@ if {[info exists ::env(FLAT_STA_SESSION)]} {
   read_verilog $::env(TOP_NETLIST)
   read_verilog $::env(BANK_NETLIST)
   link_design iridium_btb
+}
+
+proc read_flat_spef {corner} {
+  read_spef [spef_path TOP_SPEF $corner]
+  foreach bank $::banks {
+    read_spef -path $bank [spef_path BANK_SPEF $corner]
+  }
+}
+
+# The port budgets' reference register. The top's SDC counts its port budgets
+# from the register nearest the mean clock arrival (at_mean_arrival), and at
+# the top's sign-off, where the partitions are timing views, that mean is the
+# top's own registers' (the sign-off's helper leaves out every block: the
+# partitions and the SRAMs). The integration notes give the core that
+# register's arrival as the insertion to balance to. In the flat netlist the
+# same helper would take the mean over both levels' registers, most of them
+# in the partitions, 73 ps later at SS than the top's (run 62), and time every
+# port against a core clock that the hand-off does not ask for. So this
+# session picks the register as the top's sign-off does, from the flat
+# netlist's registers outside the partitions and the SRAMs, on the extracted
+# clock tree, and the flat sessions of its corner count the budgets from it.
+# The last line gives the register, its arrival and the mean, in ps.
+if {[info exists ::env(FLAT_STA_REFERENCE)]} {
+  set corner $::env(FLAT_STA_REFERENCE)
+  link_flat $corner
+  source /opt/signoff/sdc.tcl
+  create_clock -name clk -period 1000 [get_ports clk]
+  set_propagated_clock [all_clocks]
+  read_flat_spef $corner
+  set found [::clock_arrival::latencies {fakeram7_64x256 fakeram7_256x34}]
+  if {![dict exists $found clk]} {
+    puts "flat_sta: no register arrival of clk"
+    exit 1
+  }
+  set arrivals {}
+  dict for {pin corners} [dict get $found clk] {
+    set name [sta::get_full_name $pin]
+    if {[lsearch -exact $banks [lindex [split $name /] 0]] >= 0} {
+      continue
+    }
+    if {[dict size $corners] != 1} {
+      puts "flat_sta: $name has [dict size $corners] corners, expected 1"
+      exit 1
+    }
+    dict set arrivals $name [lindex [dict values $corners] 0]
+  }
+  if {![dict size $arrivals]} {
+    puts "flat_sta: no register of the top outside the partitions"
+    exit 1
+  }
+  set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+  set ranked [lsort -real -index 0 [lsort -index 1 [lmap {name time} $arrivals {list [expr {abs($time - $mean)}] $name $time}]]]
+  lassign [lindex $ranked 0] - name time
+  if {[llength [get_pins -quiet $name]] != 1} {
+    puts "flat_sta: the reference register's clock pin $name is not found again by its name"
+    exit 1
+  }
+  puts [format "reference %s %.1f %.1f %d" $name [sta::time_sta_ui $time] [sta::time_sta_ui $mean] [dict size $arrivals]]
+  exit 0
+}
+
+# One session: a corner and a mode. The last line gives the figures.
+if {[info exists ::env(FLAT_STA_SESSION)]} {
+  lassign $::env(FLAT_STA_SESSION) corner mode
+  link_flat $corner
 
   # The port budgets follow the tree once it is built (the SDC reads clock_tree_built).
   if {$clocks eq "propagated"} {
     set ::clock_tree_built 1
   }
   set ::env(SIGNOFF_MODE) $mode
+  if {[info exists ::env(FLAT_STA_REFERENCE_PIN)]} {
+    # the SDC with its reference register named, from the corner's reference session
+    set handle [open $sdc]
+    set text [read $handle]
+    close $handle
+    set call {[at_mean_arrival clk]}
+    if {[llength [regexp -all -inline -indices {\[at_mean_arrival clk\]} $text]] != 1} {
+      puts "flat_sta: $sdc does not call at_mean_arrival once"
+      exit 1
+    }
+    set text [string map [list $call "\[list -clock clk -reference_pin \[get_pins {$::env(FLAT_STA_REFERENCE_PIN)}\]\]"] $text]
+    set sdc $::env(LOG_DIR)/${mode}_$corner.sdc
+    set handle [open $sdc w]
+    puts -nonewline $handle $text
+    close $handle
+  }
   read_sdc $sdc
   # The top's constraints derate only its own SRAMs; the partitions' SRAMs
   # have the same typical-only view.
@@ -59,10 +138,7 @@ if {[info exists ::env(FLAT_STA_SESSION)]} {
   }
 
   # parasitics after the SDC, so that its loads are timed with them
-  read_spef [spef_path TOP_SPEF $corner]
-  foreach bank $banks {
-    read_spef -path $bank [spef_path BANK_SPEF $corner]
-  }
+  read_flat_spef $corner
   sta::redirect_string_begin
   report_parasitic_annotation -report_unannotated
   set annotation [sta::redirect_string_end]
@@ -131,6 +207,29 @@ file mkdir $log_dir
 set failures 0
 puts [format "%-6s %-4s %10s %10s %10s %10s %12s %9s" mode corner "setup ps" "TNS ps" "hold ps" "TNS ps" unannotated unchecked]
 foreach corner $corners {
+  array unset ::env FLAT_STA_REFERENCE_PIN
+  if {$clocks eq "propagated"} {
+    set log $log_dir/reference_$corner.log
+    set ::env(FLAT_STA_REFERENCE) $corner
+    set status [catch {exec sta -no_init -no_splash -threads $threads -exit $script > $log 2>@1}]
+    unset ::env(FLAT_STA_REFERENCE)
+    set line ""
+    set handle [open $log]
+    foreach text [split [read $handle] "\n"] {
+      if {[string match "reference *" $text]} {
+        set line $text
+      }
+    }
+    close $handle
+    if {$status || [llength $line] != 5} {
+      puts [format "%-6s %-4s reference register not found, see %s" - $corner $log]
+      incr failures [llength $modes]
+      continue
+    }
+    lassign $line - pin arrival mean count
+    puts [format "%-6s %-4s reference %s at %.1f ps, the mean of the top's %d registers %.1f ps" - $corner $pin $arrival $count $mean]
+    set ::env(FLAT_STA_REFERENCE_PIN) $pin
+  }
   foreach mode $modes {
     set log $log_dir/${mode}_$corner.log
     set ::env(FLAT_STA_SESSION) [list $corner $mode]
