@@ -129,6 +129,13 @@ check-budgets:
 check-budgets-bad:
 	BUILD=$(BUILD) MAKE=$(MAKE) tests/cases/check_budgets_bad.sh
 
+# the budgets split again between the final layouts of both levels: the routed partition's
+# allowances against the final top's margins (make check-budgets); writes split.sdc for the
+# partition's generated section and split.rpt with the ports where no split meets both
+budget-split: $(ALLOWANCES)
+	python3 scripts/budget_split.py $(ALLOWANCES) $(BUDGET_CHECK_SDC) $(BUDGET_CHECK_DIR)/margins.tsv \
+	  $(BUDGET_CHECK_DIR)/split.sdc $(BUDGET_CHECK_DIR)/split.rpt
+
 # the specification's partition budget table, from the budgets in the partition's SDC and the
 # final top's margins on them (make check-budgets)
 budget-table:
@@ -144,4 +151,4 @@ check-drc-nested:
 	  $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef fakeram7_64x256 $(DRC_NESTED_RULES)
 	tests/cases/drc_nested_bad.sh
 
-.PHONY: clock-tree flat-sta flat-sta-placed check-budgets check-budgets-bad budget-table check-drc-nested
+.PHONY: clock-tree flat-sta flat-sta-placed check-budgets check-budgets-bad budget-split budget-table check-drc-nested

@@ -1,0 +1,176 @@
+#!/usr/bin/env python3
+"""Partition port budgets split again on the final layouts of both levels.
+
+python3 scripts/budget_split.py ALLOWANCE_SS ALLOWANCE_FF SDC MARGINS OUT_SDC OUT_REPORT
+
+ALLOWANCE_SS and ALLOWANCE_FF are the routed partition's allowances (flow/btb_bank/allowance.tcl):
+the latest input and output delay that it meets at SS and the earliest input delay that it holds
+at FF, per port. SDC is the partition's constraints, whose generated section holds the budgets in
+force. MARGINS is the final top's margin on each of them at each copy's pin (make check-budgets).
+
+The top's figure on a port is the budget that would leave its worst copy a margin of zero: the
+budget less the setup margin, for an input its latest arrival and for an output what it needs
+after the pin, and the -min budget plus the hold margin, its earliest arrival. Both layouts are
+final, so unlike flow/iridium_btb/budgets.tcl, which splits a placement's figure and keeps 20 ps
+for the partition, a budget lies halfway between the two figures: the multiple of 5 ps nearest
+the midpoint that lies between them, or the whole picosecond nearest it where no multiple of 5
+does. A port whose two figures leave no room is split at the midpoint and listed in the report
+as short: there one level misses its budget by half the shortfall.
+
+OUT_SDC gets the lines of the generated section, for make budgets-update; OUT_REPORT gives each
+port's figures and the short ones.
+"""
+
+import math
+import re
+import sys
+
+STEP = 5
+LINE = re.compile(r"^set_(input|output)_delay \{\*\}\$outside -(max|min) (-?[0-9.]+) "
+                  r"\[get_ports \{([^}]+)\}\]$")
+# the section's first lines, as flow/iridium_btb/budgets.tcl writes them
+FIRST = [
+    "set_input_delay {*}$outside -max 600 [get_ports {req_*}]",
+    "set_input_delay {*}$outside -max 450 [get_ports {rst_n cfg_* bist_en bist_ce bist_we "
+    "bist_wdata bist_check bist_expect bist_clear bist_addr*}]",
+    "set_output_delay {*}$outside -max 600 [get_ports {rsp_* repair_req}]",
+    "set_output_delay {*}$outside -max 550 [get_ports {evt_* bist_fail*}]",
+]
+
+
+def fail(message):
+    sys.exit(f"budget_split: {message}")
+
+
+def split(low, high):
+    """Budget between low and high (the top's figure and the partition's, in either order)."""
+    low, high = min(low, high), max(low, high)
+    middle = (low + high) / 2
+    for step in (STEP, 1):
+        inside = [value for value in range(math.ceil(low / step) * step, math.floor(high) + 1, step)
+                  if value <= high]
+        if inside:
+            return min(inside, key=lambda value: (abs(value - middle), value))
+    return round(middle)
+
+
+def read_allowances(path):
+    allowances = {}
+    with open(path) as handle:
+        for line in handle:
+            line = line.rstrip("\n")
+            if not line or line.startswith("#"):
+                continue
+            fields = line.split("\t")
+            if len(fields) != 5:
+                fail(f"{path}: line not understood: {line}")
+            try:
+                allowances[fields[0]] = (fields[1], float(fields[4]))
+            except ValueError:
+                fail(f"{path}: line not understood: {line}")
+    if not allowances:
+        fail(f"{path}: no allowance")
+    return allowances
+
+
+def read_budgets(path):
+    with open(path) as handle:
+        text = handle.read()
+    found = re.search(r"\n# begin generated budgets\n(.*)\n# end generated budgets\n", text, re.S)
+    if not found:
+        fail(f"{path}: no generated budget section")
+    budgets = {}
+    for line in found.group(1).split("\n"):
+        if not line.strip() or line.lstrip().startswith("#"):
+            continue
+        match = LINE.match(line)
+        if not match:
+            fail(f"{path}: budget line not understood: {line}")
+        kind, side, delay, patterns = match.groups()
+        for port in patterns.split():
+            if not any(char in port for char in "*?"):
+                budgets.setdefault(port, {"dir": kind})[side] = float(delay)
+    return budgets
+
+
+def read_margins(path):
+    margins = {}
+    with open(path) as handle:
+        for line in handle:
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 3 or fields[1] not in ("setup", "hold"):
+                fail(f"{path}: line not understood: {line.rstrip()}")
+            pin, check, value = fields
+            port = pin.split("/", 1)[-1]
+            worst = margins.setdefault(port, {})
+            worst[check] = min(float(value), worst.get(check, float(value)))
+    if not margins:
+        fail(f"{path}: no margin")
+    return margins
+
+
+def main():
+    if len(sys.argv) != 7:
+        fail("usage: budget_split.py ALLOWANCE_SS ALLOWANCE_FF SDC MARGINS OUT_SDC OUT_REPORT")
+    setup_allowances = read_allowances(sys.argv[1])
+    hold_allowances = read_allowances(sys.argv[2])
+    budgets = read_budgets(sys.argv[3])
+    margins = read_margins(sys.argv[4])
+    out_sdc, out_report = sys.argv[5:]
+
+    lines = [
+        "# Generated by scripts/budget_split.py from the routed partition's allowances and the final "
+        "top's margins (make check-budgets).",
+        "# Port budgets of btb_bank in ps, each path's slack split between the final layouts of the "
+        "levels: setup at the slow corner, hold (-min) at the fast corner.",
+        "# Ports that no register of the top reads keep the first budgets of the specification.",
+    ] + FIRST
+    rows = []
+    short = []
+    for port in sorted(margins, key=lambda name: [int(t) if t.isdigit() else t
+                                                  for t in re.split(r"(\d+)", name)]):
+        if port not in budgets or "max" not in budgets[port]:
+            fail(f"{port} has a margin but no budget of its own")
+        direction = budgets[port]["dir"]
+        if "setup" not in margins[port]:
+            fail(f"{port} has no setup margin")
+        top = budgets[port]["max"] - margins[port]["setup"]
+        if port not in setup_allowances:
+            fail(f"{port} has no setup allowance")
+        allowance = setup_allowances[port][1]
+        delay = split(top, allowance)
+        room = allowance - top
+        if room < 0:
+            short.append(f"{port} setup: the partition meets {allowance:.1f}, the top needs {top:.1f}")
+        row = [port, direction, f"{top:.1f}", f"{allowance:.1f}", f"{room:.1f}", f"{delay:.0f}"]
+        lines.append(f"set_{direction}_delay {{*}}$outside -max {delay:.0f} [get_ports {{{port}}}]")
+        if direction == "input":
+            if "hold" not in margins[port] or port not in hold_allowances:
+                fail(f"{port} has no hold margin or hold allowance")
+            early_top = budgets[port].get("min", 0.0) + margins[port]["hold"]
+            hold_allowance = hold_allowances[port][1]
+            early = max(0, split(hold_allowance, early_top))
+            if hold_allowance > early_top:
+                short.append(f"{port} hold: the partition holds {hold_allowance:.1f}, "
+                             f"the top's earliest arrival is {early_top:.1f}")
+            row += [f"{early_top:.1f}", f"{hold_allowance:.1f}", f"{early:.0f}"]
+            lines.append(f"set_input_delay {{*}}$outside -min {early:.0f} [get_ports {{{port}}}]")
+        rows.append(row)
+    with open(out_sdc, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    with open(out_report, "w") as handle:
+        handle.write("# budgets split on the final layouts (ps); room is the partition's allowance "
+                     "less the top's figure\n")
+        handle.write("# port\tdirection\ttop\tallowance\troom\tbudget\ttop early\thold allowance\tmin budget\n")
+        for row in rows:
+            handle.write("\t".join(row) + "\n")
+        for item in short:
+            handle.write(f"short: {item}\n")
+        handle.write(f"{len(rows)} ports, {len(short)} short\n")
+    print(f"budget_split: {len(rows)} ports, {len(short)} short")
+    for item in short:
+        print(f"  short: {item}")
+
+
+if __name__ == "__main__":
+    main()
