@@ -7,9 +7,11 @@ which holds four placed copies of the hardened partition ``btb_bank``, two
 the top level. Port behaviour is given in the Iridium-BTB interface and the
 design in the Iridium-BTB specification.
 
-Figures below come from run 62, which built both levels with ``make
-signoff`` from a clean checkout of commit ``6c17da9``, and from its sign-off
-runs S74 (partition) and S77 (top), unless they name an earlier run. Run and
+Figures below come from run 64, which built both levels with ``make
+signoff`` from a clean checkout of commit ``397fb2d``, and from its sign-off
+runs S81 (partition) and S82 (top), unless they name an earlier run. Run 64's
+layout inputs are run 62's (commit ``6c17da9``); its partition repeated run
+62's figure for figure, and its top did not (runs/records.rst). Run and
 sign-off numbers are those of the table of runs.
 
 Outline and pins
@@ -19,8 +21,8 @@ The die is 429.624 x 418.230 um, and the standard-cell rows start
 0.54 um inside each edge. Signal pins sit on the die edge, on M4 and M6 on the
 east edge and on M5 and M7 on the north and south edges. The west edge has no
 pins. The regions are fixed by the floorplan, and the pin placer chooses the
-positions inside them, so the positions below are run 62's and move between
-builds. ``clk`` and ``rst_n`` are placed at fixed points and do not move.
+positions inside them, so the positions below can move between builds; run
+64's are the same as run 62's. ``clk`` and ``rst_n`` are placed at fixed points and do not move.
 
 ======  ==============================================  =====  ==============  ======================
 edge    ports                                           pins   layers          position (um)
@@ -48,8 +50,9 @@ M6     0.069 x 0.032         0.128           east
 M7     0.032 x 0.069         0.128           north, south
 =====  ====================  ==============  ===========
 
-``clk`` and ``rst_n`` are 0.024 x 0.200 um on M5. All pin figures are read
-from the final database of run 62.
+``clk`` and ``rst_n`` are 0.024 x 0.200 um on M5. The pin figures were read
+from the final database of run 62, and run 64's final DEF gives the same
+counts, layers and ranges.
 
 Clock
 -----
@@ -57,8 +60,8 @@ Clock
 ``clk`` is the only clock. It runs at 1.0 GHz in functional and MBIST use
 and at 100 MHz in scan shift. Its pin is on the south edge, 4.0 um from the
 south-west corner, and it drives one ``BUFx12f_ASAP7_75t_SL``, the first of
-the block's own clock trunk. The pin's load is 2.90 fF at SS, wire included
-(S36).
+the block's own clock trunk. The pin's load is 2.85 fF at SS in the top's Liberty
+view of run 64.
 
 The port budgets count from the mean clock arrival at the block's
 registers, so that mean is the insertion the core's tree balances the block
@@ -69,20 +72,20 @@ is checked at each corner the core signs off.
 ======  ====================  ======================
 corner  mean arrival (ps)     top registers (ps)
 ======  ====================  ======================
-SS      475.1                 446.8 to 501.7
-TT      386.4                 not measured
-FF      340.7                 not measured
+SS      462.6                 439.0 to 485.7
+TT      375.0                 not measured
+FF      330.0                 not measured
 ======  ====================  ======================
 
-The mean arrivals are from S77 and the range of the top's 3,106 registers
-from the clock-tree check of run 62, on the same parasitics. The registers on
-port paths lie within 17.3 ps of the mean at SS (S77), where sign-off allows
-50 ps, and the clock slews pass sign-off's limit of 60 ps at TT (S77).
+The mean arrivals are from S82 and the range of the top's 3,106 registers
+from the clock-tree check of run 64, on the same parasitics. The registers on
+port paths lie within 14.0 ps of the mean at SS (S82), where sign-off allows
+50 ps, and the clock slews pass sign-off's limit of 60 ps at TT (S82).
 
 Across both levels, with each level's extracted parasitics at SS, the latest
-sink is clocked 545.3 ps after the pin and the skew over every register and
-SRAM clock of the block is 98.5 ps (clock-tree check of run 62). The limits
-are 595 ps and 100 ps. The region tables' clocks lie at 473.4 to 512.8 ps,
+sink is clocked 532.2 ps after the pin and the skew over every register and
+SRAM clock of the block is 93.2 ps (clock-tree check of run 64). The limits
+are 595 ps and 100 ps. The region tables' clocks lie at 458.2 to 496.8 ps,
 inside the registers' range.
 
 The AXI4-Lite bus runs at 500 MHz, divided from ``clk`` outside the block.
@@ -99,7 +102,8 @@ Each budget is the external part of the cycle, on the core's side of the
 pin. The committed constraints set it against the block's register clock
 with ``at_mean_arrival`` from the sign-off's SDC library, which references
 every budget to the register whose clock arrival is nearest the mean at each
-corner (in S77 at SS, ``bank_rst_n``, near the mean of 475.1 ps). A core register
+corner (in run 64's views, ``u_region_filter.stage_word[45]`` at SS and
+``u_region_filter.fill[0]`` at FF). A core register
 clocked at that mean therefore sees the budgets as written. Every minimum
 delay is 0 ps, every input is driven by a ``BUFx4_ASAP7_75t_R`` and every
 output drives 5 fF.
@@ -118,11 +122,11 @@ ports                                                      input       output   
 ``scan_in``, ``scan_out``                                  4 ns        4 ns        shift
 =========================================================  ==========  ==========  =======================
 
-At the ports S77 reads a setup slack of 9.2 ps on ``lkp0_ready`` at SS, the
-top's worst path, and a hold slack of 8.8 ps at FF on ``upd_addr[30]`` into
-the region filter. Flat timing across both levels counts the budgets from
-the mean arrival of both levels' registers, 538.4 ps at SS in run 62, and
-there ``upd_valid`` misses by 0.6 ps (section What is not signed off).
+At the ports S82 reads a setup slack of 8.6 ps on ``lkp0_ready`` at SS, the
+top's worst path, and a hold slack of 8.6 ps at FF on ``lkp0_addr[6]`` into
+the arbiter. Flat timing across both levels counts the budgets from the same
+register as the top's views, and meets every port path in every mode and
+corner (run 64: +8.6 ps at SS on ``lkp0_ready``, hold +8.6 ps at FF).
 
 Fetch and branch resolution
 ---------------------------
@@ -157,7 +161,8 @@ Power
 The block has one supply pair. Its pins are vertical M9 stripes over the
 whole height of the die, and the core's bump array connects to them from
 above. The block's grid is complete below M9, so the core connects to
-nothing else. Pins and grid are as built in run 62.
+nothing else. Pins and grid are as read from run 62's final database; run
+64 was built by the same flow, and its grid was not read again.
 
 =====  =====  ======  ======  =====================================  ================
 net    layer  shapes  width   x of the centres                       y
@@ -182,8 +187,8 @@ between the levels, because their drops add.
 =====================================  ==========  ==============  ===============  =======  ===============
 level                                  power       current, 0.7 V  drop, VDD / VSS  share    run
 =====================================  ==========  ==============  ===============  =======  ===============
-``btb_bank``, each copy                48.4 mW     about 69 mA     0.35% / 0.38%    0.6%     S74, run 62
-``iridium_btb``, partitions included   210.7 mW    about 301 mA    0.65% / 0.71%    1.4%     S77, run 62
+``btb_bank``, each copy                48.4 mW     about 69 mA     0.35% / 0.38%    0.6%     S81, run 64
+``iridium_btb``, partitions included   210.7 mW    about 301 mA    0.65% / 0.71%    1.4%     S82, run 64
 =====================================  ==========  ==============  ===============  =======  ===============
 
 Power is the workload bench run's activity at TT. The analysis takes 2.0 mW
@@ -222,7 +227,7 @@ R+260. A lookup or update offered in the first cycle after the reset is held
 by ready low until then. ``STATUS.core_ready`` is set when the sweep ends.
 The AXI4-Lite port works throughout, although a read in the cycle after e+1
 may still return a core value from before the reset.
-The reset check on the ECO netlists of run 62 shows the ports opening in the
+The reset check on the ECO netlists of run 64 shows the ports opening in the
 cycle after R+260, with no control output unknown in 287 edges.
 
 ``axi_aresetn`` resets the AXI4-Lite interface, the configuration registers
@@ -233,7 +238,7 @@ that samples it low is discarded, and a transfer offered at a bus edge that
 samples it high is taken as usual. Lookups and updates go on through it.
 
 The bench's resets run covers each reset alone, in mid-traffic, and an
-access in the first cycle after each (bench 15 of 15 in S77).
+access in the first cycle after each (bench 15 of 15 in S82).
 
 MBIST
 -----
@@ -269,12 +274,12 @@ offset   register          fields
 0x44     ``MBIST_STATUS``  0 done, 1 fail, 2 region table 0 failed, 3 region table 1 failed
 =======  ================  ========================================================
 
-On the ECO netlists of run 62 the march on good macros reads ``mbist_done``
+On the ECO netlists of run 64 the march on good macros reads ``mbist_done``
 2,566 edges after its start edge, with ``MBIST_FAIL`` 0x00000000 and
 ``MBIST_STATUS`` 0x00000001. A stuck bit planted in
 ``u_bank1.u_ram_h1_q2`` reads ``MBIST_FAIL`` 0x00004000 and ``MBIST_STATUS``
 0x00000003. The bench measures 2,566 cycles against a limit of 4,000
-(S77).
+(S82).
 
 Scan
 ----
@@ -284,7 +289,7 @@ the top's segment i and then chain i of ``u_bank0``, ``u_bank1``, ``u_bank2``
 and ``u_bank3`` to ``scan_out[i]``. Every flop is an ``SDFHx*`` scan flop,
 whose output inverts, so a chain with an odd number of flops returns its
 data inverted. Lengths below are from the scan shift simulation on the ECO
-netlists of both levels of run 62.
+netlists of both levels of run 64.
 
 =====  ===========  ==============  =====  ===============
 chain  top segment  each partition  total  ``scan_out``
@@ -304,7 +309,7 @@ Each partition chain ends in a ``DLLx1`` lockup latch beside its
 segments none. The latches do not invert. The last one, in ``u_bank3``,
 drives ``scan_out[i]`` through a gate with ``scan_en``, so ``scan_out`` is
 low whenever ``scan_en`` is low. In shift it changes after the falling edge
-of ``clk``, and shift timing passes at every corner (S77).
+of ``clk``, and shift timing passes at every corner (S82).
 
 Shift runs with ``scan_en`` and ``test_mode`` high and ``clk`` at 10 ns.
 ``test_mode`` opens every clock gate and must be low in functional use.
@@ -353,30 +358,25 @@ that the arcs hold the block alone. The SRAMs' timing views are typical only,
 so every corner derates them by 10%, and timing that rests on them is an
 estimate.
 
-On the final databases of run 62 the set took 18 minutes and came to 20
+On the final databases of run 64 the set took 21 minutes and came to 20
 files and 351 MB for the partition and 20 files and 535 MB for the top. Every
 view opened, and both GDS bounding boxes equal the die.
 
 What is not signed off
 ----------------------
 
-The partition is signed off: run 62 built both levels with ``make signoff``
-from a clean checkout of commit ``6c17da9``, and the partition's sign-off
-says SIGNOFF PASS (S74), also with the release bars (S75). The top is not.
-Its sign-off on run 62 (S77) passes 27 checks, setup (+9.2 ps at SS), hold
-(+8.8 ps at FF), slew, static drop and the clock checks among them, and
+The partition is signed off: run 64 built both levels with ``make signoff``
+from a clean checkout of commit ``397fb2d``, and the partition's sign-off
+says SIGNOFF PASS (S81), also with the release bars (S83). The top is not.
+Its sign-off on run 64 (S82) passes 27 checks, setup (+8.6 ps at SS), hold
+(+8.6 ps at FF), slew, static drop and the clock checks among them, and
 leaves drc open: the sign-off command reads the partitions' SRAMs at the top
-without their LEF pins, and the 7,466 M4.W.3 markers lie on those SRAMs'
-supply pins. The Iridium-BTB readme, section What is closed and what is
-open, gives the current status.
+without their LEF pins, and the 7,362 M4.W.3 markers lie on those SRAMs'
+supply pins (``make check-drc-nested``: all 7,362 inside the partitions'
+SRAMs). The Iridium-BTB readme, section What is closed and what is open,
+gives the current status.
 
-Flat timing across both levels misses by 0.6 ps at SS in func and mbist, on
-one input path from ``upd_valid`` into ``u_region_filter.held_target[32]``,
-and is met in the other seven sessions (hold +9.6 ps at FF). The core's
-budget for ``upd_valid`` holds at the top's own reference, and the miss
-appears only when the reference is the mean of both levels' registers. The
-partition's budgets are broken at 18 pins by run 62's top. They bind the
-partition's own layout, not the core.
-
-The clock pin's load (2.90 fF at SS) is from S36 on run 42 and was not
-measured again.
+Flat timing across both levels is met in every mode and corner (run 64). The
+partition's budgets are broken at 11 pins by run 64's top, by up to 37.0 ps
+(``make check-budgets``). They bind the partition's own layout, not the core,
+and flat timing meets the paths through those pins.

@@ -162,6 +162,14 @@ no.    run                         stage       WNS (ps)   TNS (ns)  hold    over
 62     top, detailed route         route       n/m        n/m       n/m     0         0      0 markers after the 41st pass, one M2 short from the 12th to the 40th; 6,432 s on 8 threads (run 59: 14 passes, 2,424 s)
 62     top, ECO                    eco         +4.8       0.0       +9.6    0         0      377 Vt swaps; the repair: 6 slew buffers, 128 hold buffers, 859 nets routed again, +9.5 ps on its read parasitics; the second Vt round: 6 cells to SLVT, -2.3 to +4.8 ps
 62     top, hand-off views         final       +4.8       0.0       +9.6    0         0      flat -0.6 ps at SS (one endpoint); clock skew 98.5 ps across both levels; SLVT 17.0%, hold buffers 0.9%; 9,949 s from the start to the top's GDS
+63     top, clock tree (stopped)   cts         -45.3      -2.6      +10.2   n/m       n/m    clean clone of f98d0b4: the repair view timed every input 80 ps later; upd_valid into the region filter at -45.3 ps on SLVT cells; stopped, the change reverted (bd01b28)
+64     partition, clean rebuild    final       -9.0       -0.0      +9.1    0         0      make signoff on a clean clone of 397fb2d, empty build folder; 711 s to the early views, 4,808 s more to GDS; every sign-off figure as run 62 (S81)
+64     top, placement 33           placement   -25.4      -0.0      n/m     n/m       n/m    32,752 cells (run 62: 32,744 from the same inputs)
+64     top, clock tree             cts         +3.1       0.0       +10.2   n/m       n/m    33,421 cells (run 62: 33,413)
+64     top, global route           groute      -13.8      -0.1      +10.0   0         n/m    33,574 cells; upd_valid into the region filter (run 62: -2.2 ps); 886 s
+64     top, detailed route         route       n/m        n/m       n/m     0         0      0 markers after 17 passes; 3,673 s on 8 threads (run 62: 41 passes, 6,432 s)
+64     top, ECO                    eco         +8.9       0.0       +10.4   0         0      353 Vt swaps; the repair: 8 slew buffers, 101 hold buffers; the second Vt round: none
+64     top, hand-off views         final       +8.9       0.0       +10.4   0         0      sign-off +8.6 ps (S82); flat +8.6 ps; clock skew 93.2 ps across both levels; SLVT 16.8%, hold buffers 0.8%; 11,517 s for the whole make signoff
 =====  ==========================  ==========  =========  ========  ======  ========  =====  ==============================
 
 n/m: not measured at this stage. Hold is the worse of the two corners (FF
@@ -250,6 +258,9 @@ S76    top, ``make signoff``, run 62, recorded           stopped in drc after el
 S77    top, run 62's build at 922839f, recorded          SIGNOFF OPEN: 27 pass, drc open (M4.W.3, 7,466, 'tool:' row); setup +9.2 ps at SS, hold +8.8 ps at FF, IR 0.65% / 0.71%, electrical 19 of 19; 2,207 s at -j 12
 S78    ``.ci/run`` on a clean clone of e3abb4f           12 of 12 steps passed in 10.0 minutes, with an empty HOME
 S79    ``.ci/run`` on a clean clone of 6ea8430           12 of 12 steps passed in 10.0 minutes, with an empty HOME
+S80    ``.ci/run`` on a clean clone of f98d0b4           12 of 12 steps passed in 13.9 minutes, with an empty HOME
+S81    partition, ``make signoff``, run 64, recorded     SIGNOFF PASS, 27 pass; every figure as S74 (setup +12.1 ps, hold +9.7 ps, IR 0.35% / 0.38%); 1,741 s at -j 6
+S82    top, ``make signoff``, run 64, recorded           SIGNOFF OPEN: 27 pass, drc open (M4.W.3, 7,362, 'tool:' row); setup +8.6 ps at SS, hold +8.6 ps at FF, IR 0.65% / 0.71%, electrical 19 of 19
 =====  ================================================  =========================================================
 
 Run records
