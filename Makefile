@@ -100,6 +100,11 @@ flat-sta:
 	TOP_SPEF='$(FLAT_TOP_SPEF)' BANK_SPEF='$(FLAT_BANK_SPEF)' LOG_DIR=$(BUILD)/checks/flat_sta \
 	FLOW_THREADS=$(CHECK_THREADS) FLOW_HOME=$(FLOW_HOME) $(STA) -no_init -no_splash -exit scripts/flat_sta.tcl
 
+# must fail on a missing SPEF, an unannotated net, a 400 ps clock and constraints without
+# the port budgets' reference register
+flat-sta-bad:
+	BUILD=$(BUILD) tests/cases/flat_sta_bad.sh
+
 # the same on the placed databases, with estimated parasitics and ideal clocks
 PLACED_VIEWS := $(BUILD)/checks/placed_views
 flat-sta-placed: $(BUILD)/btb_bank/place.odb $(BUILD)/iridium_btb/place.odb
@@ -151,4 +156,4 @@ check-drc-nested:
 	  $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef fakeram7_64x256 $(DRC_NESTED_RULES)
 	tests/cases/drc_nested_bad.sh
 
-.PHONY: clock-tree flat-sta flat-sta-placed check-budgets check-budgets-bad budget-split budget-table check-drc-nested
+.PHONY: clock-tree flat-sta flat-sta-bad flat-sta-placed check-budgets check-budgets-bad budget-split budget-table check-drc-nested

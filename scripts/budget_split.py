@@ -25,9 +25,9 @@ import math
 import re
 import sys
 
+import budget_files
+
 STEP = 5
-LINE = re.compile(r"^set_(input|output)_delay \{\*\}\$outside -(max|min) (-?[0-9.]+) "
-                  r"\[get_ports \{([^}]+)\}\]$")
 # the section's first lines, as flow/iridium_btb/budgets.tcl writes them
 FIRST = [
     "set_input_delay {*}$outside -max 600 [get_ports {req_*}]",
@@ -73,49 +73,13 @@ def read_allowances(path):
     return allowances
 
 
-def read_budgets(path):
-    with open(path) as handle:
-        text = handle.read()
-    found = re.search(r"\n# begin generated budgets\n(.*)\n# end generated budgets\n", text, re.S)
-    if not found:
-        fail(f"{path}: no generated budget section")
-    budgets = {}
-    for line in found.group(1).split("\n"):
-        if not line.strip() or line.lstrip().startswith("#"):
-            continue
-        match = LINE.match(line)
-        if not match:
-            fail(f"{path}: budget line not understood: {line}")
-        kind, side, delay, patterns = match.groups()
-        for port in patterns.split():
-            if not any(char in port for char in "*?"):
-                budgets.setdefault(port, {"dir": kind})[side] = float(delay)
-    return budgets
-
-
-def read_margins(path):
-    margins = {}
-    with open(path) as handle:
-        for line in handle:
-            fields = line.rstrip("\n").split("\t")
-            if len(fields) != 3 or fields[1] not in ("setup", "hold"):
-                fail(f"{path}: line not understood: {line.rstrip()}")
-            pin, check, value = fields
-            port = pin.split("/", 1)[-1]
-            worst = margins.setdefault(port, {})
-            worst[check] = min(float(value), worst.get(check, float(value)))
-    if not margins:
-        fail(f"{path}: no margin")
-    return margins
-
-
 def main():
     if len(sys.argv) != 7:
         fail("usage: budget_split.py ALLOWANCE_SS ALLOWANCE_FF SDC MARGINS OUT_SDC OUT_REPORT")
     setup_allowances = read_allowances(sys.argv[1])
     hold_allowances = read_allowances(sys.argv[2])
-    budgets = read_budgets(sys.argv[3])
-    margins = read_margins(sys.argv[4])
+    budgets = budget_files.read_budgets(sys.argv[3], "budget_split")
+    margins = budget_files.read_margins(sys.argv[4], "budget_split")
     out_sdc, out_report = sys.argv[5:]
 
     lines = [

@@ -203,6 +203,21 @@ if {[llength $missing]} {
   exit 1
 }
 
+# one session of this script in sta: its exit status, and the last line of its log that
+# starts with the word given
+proc run_session {log word} {
+  set status [catch {exec sta -no_init -no_splash -threads $::threads -exit $::script > $log 2>@1}]
+  set line ""
+  set handle [open $log]
+  foreach text [split [read $handle] "\n"] {
+    if {[string match "$word *" $text]} {
+      set line $text
+    }
+  }
+  close $handle
+  return [list $status $line]
+}
+
 file mkdir $log_dir
 set failures 0
 puts [format "%-6s %-4s %10s %10s %10s %10s %12s %9s" mode corner "setup ps" "TNS ps" "hold ps" "TNS ps" unannotated unchecked]
@@ -211,16 +226,8 @@ foreach corner $corners {
   if {$clocks eq "propagated"} {
     set log $log_dir/reference_$corner.log
     set ::env(FLAT_STA_REFERENCE) $corner
-    set status [catch {exec sta -no_init -no_splash -threads $threads -exit $script > $log 2>@1}]
+    lassign [run_session $log reference] status line
     unset ::env(FLAT_STA_REFERENCE)
-    set line ""
-    set handle [open $log]
-    foreach text [split [read $handle] "\n"] {
-      if {[string match "reference *" $text]} {
-        set line $text
-      }
-    }
-    close $handle
     if {$status || [llength $line] != 5} {
       puts [format "%-6s %-4s reference register not found, see %s" - $corner $log]
       incr failures [llength $modes]
@@ -233,15 +240,7 @@ foreach corner $corners {
   foreach mode $modes {
     set log $log_dir/${mode}_$corner.log
     set ::env(FLAT_STA_SESSION) [list $corner $mode]
-    set status [catch {exec sta -no_init -no_splash -threads $threads -exit $script > $log 2>@1}]
-    set line ""
-    set handle [open $log]
-    foreach text [split [read $handle] "\n"] {
-      if {[string match "figures *" $text]} {
-        set line $text
-      }
-    }
-    close $handle
+    lassign [run_session $log figures] status line
     if {$status || $line eq ""} {
       puts [format "%-6s %-4s did not finish, see %s" $mode $corner $log]
       incr failures

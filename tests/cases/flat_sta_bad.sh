@@ -4,6 +4,8 @@
 #   missing      the partition's SPEF under a name that does not exist
 #   unannotated  the partition's SPEF without its first net
 #   slow         the top's constraints with a 400 ps clock
+#   unreferenced the top's constraints without the at_mean_arrival call that names the
+#                port budgets' reference register
 # Each runs mode func at the slow corner only.
 set -uo pipefail
 cd "$(dirname "$0")/../.."
@@ -65,6 +67,19 @@ elif run slow BANK_SPEF="$bank_spef" SDC="$cases/slow.sdc"; then
   failed=1
 elif ! grep -qE '^func +SS +-[0-9.]+ ' "$cases/slow.log"; then
   echo "FAIL slow: no negative setup slack reported"
+  failed=1
+fi
+
+# unreferenced
+sed 's/\[at_mean_arrival clk\]/[list -clock clk]/' constraints/iridium_btb.sdc > "$cases/unreferenced.sdc"
+if grep -q 'at_mean_arrival clk' "$cases/unreferenced.sdc"; then
+  echo "FAIL unreferenced: the call was not taken out of the constraints"
+  failed=1
+elif run unreferenced BANK_SPEF="$bank_spef" SDC="$cases/unreferenced.sdc"; then
+  echo "FAIL unreferenced: flat_sta passed"
+  failed=1
+elif ! grep -q "does not call at_mean_arrival once" "$cases/unreferenced/func_SS.log"; then
+  echo "FAIL unreferenced: stopped without naming the missing reference"
   failed=1
 fi
 
