@@ -373,8 +373,10 @@ Its sign-off on run 64 (S82) passes 27 checks, setup (+8.6 ps at SS), hold
 leaves drc open: the sign-off command reads the partitions' SRAMs at the top
 without their LEF pins, and the 7,362 M4.W.3 markers lie on those SRAMs'
 supply pins (``make check-drc-nested``: all 7,362 inside the partitions'
-SRAMs). The Iridium-BTB readme, section What is closed and what is open,
-gives the current status.
+SRAMs). Under the release bars, where a pending row holds no item open, the
+top's sign-off says SIGNOFF FAIL on that item alone (S84). This hand-off is
+release 1.0, commit ``397fb2d``. The Iridium-BTB readme, section What is
+closed and what is open, gives the current status.
 
 Flat timing across both levels is met in every mode and corner (run 64). The
 partition's budgets are broken at 11 pins by run 64's top, by up to 37.0 ps

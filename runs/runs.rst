@@ -261,6 +261,9 @@ S79    ``.ci/run`` on a clean clone of 6ea8430           12 of 12 steps passed i
 S80    ``.ci/run`` on a clean clone of f98d0b4           12 of 12 steps passed in 13.9 minutes, with an empty HOME
 S81    partition, ``make signoff``, run 64, recorded     SIGNOFF PASS, 27 pass; every figure as S74 (setup +12.1 ps, hold +9.7 ps, IR 0.35% / 0.38%); 1,741 s at -j 6
 S82    top, ``make signoff``, run 64, recorded           SIGNOFF OPEN: 27 pass, drc open (M4.W.3, 7,362, 'tool:' row); setup +8.6 ps at SS, hold +8.6 ps at FF, IR 0.65% / 0.71%, electrical 19 of 19
+S83    partition ``--release``, run 64                   SIGNOFF PASS, 28 checks pass, record 17 of 17, in a folder of its own; 2,600 s at -j 4
+S84    top ``--release``, run 64                         SIGNOFF FAIL on drc alone (M4.W.3, 7,362, the 'tool:' row, which holds no item open under the release bars); 28 pass, record 18 of 18; 3,487 s at -j 10
+S85    ``.ci/run`` on a clean clone of 3d154eb           12 of 12 steps passed in 16.2 minutes, with an empty HOME, beside S84
 =====  ================================================  =========================================================
 
 Run records

@@ -9,33 +9,38 @@ controller moves at run time. It is built on ASAP7 at 1.0 GHz as the top level
 SRAM macros (32 `fakeram7_64x256` in the banks, two `fakeram7_256x34` region
 tables at the top).
 
-<img src="runs/img/iridium_btb_eco_run62.png" alt="top level of run 62: four partitions around the spine, two region tables in the north band" width="360">
+<img src="runs/img/iridium_btb_eco_run64.png" alt="top level of run 64: four partitions around the spine, two region tables in the north band" width="360">
 
-The figures of this README come from run 62, `make signoff` on a clean clone
-of commit `6c17da9` with an empty build folder, which built both levels from
-the RTL to GDS, signed them and ran the project's own checks in 3 hours 23
-minutes, unless a row names an earlier run. The commits after `6c17da9`
-change records, documents and `signoff/pending` only, so their flow is run
-62's.
+Release 1.0 is commit `397fb2d`. Run 64, `make signoff` on a clean clone of
+that commit with an empty build folder, built both levels from the RTL to
+GDS, signed them, ran the project's own checks and wrote the hand-off views
+in 3 hours 12 minutes; every figure of this README comes from run 64 and its
+sign-off runs unless a row names an earlier run. The commits after
+`397fb2d` change scripts that run after the layout (`make budget-split`,
+`make flat-sta-bad`, and shared code in flat timing, which prints the same
+table on run 64's build), records, documents and `signoff/pending`, and no
+input of the layout.
+The release goes out with two items open, listed below and in
+`signoff/pending`.
 
-The partition `btb_bank` is **signed off**: SIGNOFF PASS (S74, 27 checks
-pass), also under `signoff run --release` (S75, 28 checks pass).
-The top `iridium_btb` is **not** signed off: its sign-off on run 62's
-build (S77) says SIGNOFF OPEN, with 27 checks passing, setup met (+9.2 ps
-at SS), hold met (+8.8 ps at FF), no pin over the slew limit, static drop
-0.65% and 0.71%, and drc open under a pending row whose reason starts with
-'tool:' (the sign-off command reads the partitions' SRAMs at the top without
-their LEF pins; `make check-drc-nested` stands in and passes). The top's
-sign-off inside `make signoff` (S76) had failed only on the stale pending
-row of the slew, which was then taken out (`922839f`), and S77 ran on the
-same build at that commit.
-Flat timing across both levels misses by 0.6 ps at SS in func and mbist on
-one input path (`upd_valid` into the region filter) and is met in the other
-seven sessions; the clock skew across both levels is 98.5 ps against 100 ps;
-18 partition pin budgets are broken by the new top. The picture is run 62's
-top (`runs/img/iridium_btb_eco_run62.png`): the four partitions around the
-spine and the two region tables in the north band; run 62's partition is
-`runs/img/btb_bank_eco_run62.png`. RTL freeze was declared at commit
+The partition `btb_bank` is **signed off**: SIGNOFF PASS (S81, 27 checks
+pass), also under `signoff run --release` (S83).
+The top `iridium_btb` is **not** signed off: its sign-off (S82) says SIGNOFF
+OPEN, with 27 checks passing, setup met (+8.6 ps at SS), hold met (+8.6 ps
+at FF), no pin over the slew limit, static drop 0.65% and 0.71%, and drc
+open under a pending row whose reason starts with 'tool:' (the sign-off
+command reads the partitions' SRAMs at the top without their LEF pins; `make
+check-drc-nested` stands in and passes, with all 7,362 markers inside the
+partitions' SRAMs). Under `signoff run --release` (S84), where a pending row does not hold an
+item open, the top says SIGNOFF FAIL on that drc item alone, with 28 checks
+passing and its record 18 of 18.
+Flat timing across both levels is met in every mode and corner (+8.6 ps at
+SS, hold +8.6 ps at FF); the clock skew across both levels is 93.2 ps
+against 100 ps; 11 partition pin budgets are broken by the final top, by up
+to 37.0 ps, and for one of them (`req_valid`) no split meets both levels.
+The picture is run 64's top (`runs/img/iridium_btb_eco_run64.png`): the
+four partitions around the spine and the two region tables in the north
+band; run 64's partition is `runs/img/btb_bank_eco_run64.png`. RTL freeze was declared at commit
 `fecb196`. After it, the top alone was changed: at `ea45656` and `02c67e0`,
 to register the partitions' `repair_req` and `evt_parity_error` before
 reading them (doc/design_review.rst, rows T1 to T3), and at `dd3015b`, to
@@ -46,24 +51,24 @@ partition's RTL is unchanged.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 1.0 GHz, setup at SS 0.63 V 100 C with 5% OCV, 30 ps uncertainty | partition: met, +12.1 ps at SS in func and mbist, +54.6 ps at TT, +69.8 ps at FF; top: met, +9.2 ps at SS (`lkp0_ready` output), +126.7 ps at TT, +170.7 ps at FF; flat, both levels extracted: **-0.6 ps** at SS in func and mbist on one endpoint (`upd_valid` into the region filter), met at TT (+103.4 ps) and FF (+151.3 ps) | S74, S77, flat timing of run 62 |
-| hold at SS, TT and FF, 8 ps | no violation | partition: +43.5, +23.3 and +9.7 ps at SS, TT and FF; top: +37.8, +20.7 and +8.8 ps; flat: +37.8, +23.3 and +9.6 ps, met in every session | S74, S77, flat timing of run 62 |
-| port budgets | fetch 400/450 ps, update 550 ps, AXI4-Lite 900 ps two cycles, scan 4 ns | top SDC as specified (S77: every port path met, port skew 17.3 ps against 50 ps); partition budgets one per pin, split on run 48's placement; run 62's top breaks 18 of them (`bist_fail*` at `u_bank0` by 43.3 ps, `make check-budgets`) | S77, 62 |
+| clock | 1.0 GHz, setup at SS 0.63 V 100 C with 5% OCV, 30 ps uncertainty | partition: met, +12.1 ps at SS in func and mbist, +54.6 ps at TT, +69.8 ps at FF; top: met, +8.6 ps at SS (`lkp0_ready` output), +118.4 ps at TT, +165.9 ps at FF; flat, both levels extracted: met, +8.6 ps at SS, +118.4 ps at TT, +165.9 ps at FF, every mode | S81, S82, flat timing of run 64 |
+| hold at SS, TT and FF, 8 ps | no violation | partition: +43.5, +23.3 and +9.7 ps at SS, TT and FF; top: +33.9, +20.9 and +8.6 ps; flat: +33.9, +20.9 and +8.6 ps, met in every session | S81, S82, flat timing of run 64 |
+| port budgets | fetch 400/450 ps, update 550 ps, AXI4-Lite 900 ps two cycles, scan 4 ns | top SDC as specified (S82: every port path met, port skew 14.0 ps against 50 ps); partition budgets one per pin, split on run 48's placement; run 64's top breaks 11 of them (`bist_fail[4]` at `u_bank1` by 37.0 ps, `make check-budgets`); split again on run 64's final layouts, 195 of 196 ports fit and `req_valid` is 2.2 ps short (`make budget-split`) | S82, 64 |
 | lookup to prediction | at most 7 cycles | 7 on every port and bank | S27 |
 | throughput, sustained workload | 1.5 lookups a cycle | 1.614 | S27 |
-| MBIST march over 34 macros | at most 4,000 cycles, pass/fail per macro | 2,566 cycles; on run 62's ECO netlists good macros read MBIST_FAIL 0 and a planted stuck bit in `u_bank1.u_ram_h1_q2` reads MBIST_FAIL 0x00004000 | S77, own MBIST simulation of run 62 |
-| insertion delay, skew | 595 ps, 100 ps across both levels | across both levels on run 62's extracted parasitics at SS: latest sink 545.3 ps, skew 98.5 ps (run 59: 101.3 ps); the top's registers 446.8 to 501.7 ps, the region tables 473.4 to 512.8 ps | clock tree of run 62 |
-| hold buffers, SLVT share | under 10% of cell area, at most 32% of cells | partition 0.1% and 7.1%; top 0.9% and 17.0% | 62 |
-| partition utilization | 52% | 52.0% routed, without fill, of a 33,025 um2 core | S74, 62 |
-| die area | partition at most 34,200 um2, top at most 183,000 um2 | partition 197.10 x 169.56 um, 33,420 um2; top 429.624 x 418.230 um, 179,682 um2 (goals pass) | S74, S77 |
-| top channels | at most 12 um | spine 11.80, east-west 11.88, strips 11.80 and 11.82 um from the die edge | 62 |
-| static IR drop | 2% per rail: 0.6% partition, 1.4% top | partition 0.35% on VDD and 0.38% on VSS; top 0.65% on VDD and 0.71% on VSS | S74, S77 |
-| scan | 8 chains per partition and 8 top segments, within 10% | partition 8 x 697-698, top segments 8 x 388-389; shift simulation on run 62's ECO netlists passes through all eight block chains (3,176 to 3,181 flops) | own scan simulation of run 62 |
-| read data and BIST muxes | read data drives only its capture flop; at most one BIST mux per macro input | both pass at both levels on the routed databases | 62 |
+| MBIST march over 34 macros | at most 4,000 cycles, pass/fail per macro | 2,566 cycles; on run 64's ECO netlists good macros read MBIST_FAIL 0 and a planted stuck bit in `u_bank1.u_ram_h1_q2` reads MBIST_FAIL 0x00004000 | S82, own MBIST simulation of run 64 |
+| insertion delay, skew | 595 ps, 100 ps across both levels | across both levels on run 64's extracted parasitics at SS: latest sink 532.2 ps, skew 93.2 ps; the top's registers 439.0 to 485.7 ps, the region tables 458.2 to 496.8 ps; the top's mean arrival 462.6, 375.0 and 330.0 ps at SS, TT and FF (S82) | clock tree of run 64, S82 |
+| hold buffers, SLVT share | under 10% of cell area, at most 32% of cells | partition 0.1% and 7.1%; top 0.8% and 16.8% | 64 |
+| partition utilization | 52% | 52.0% routed, without fill, of a 33,025 um2 core | S81, 64 |
+| die area | partition at most 34,200 um2, top at most 183,000 um2 | partition 197.10 x 169.56 um, 33,420 um2; top 429.624 x 418.230 um, 179,682 um2 (goals pass) | S81, S82 |
+| top channels | at most 12 um | spine 11.80, east-west 11.88, strips 11.80 and 11.82 um from the die edge | 64 |
+| static IR drop | 2% per rail: 0.6% partition, 1.4% top | partition 0.35% on VDD and 0.38% on VSS; top 0.65% on VDD and 0.71% on VSS | S81, S82 |
+| scan | 8 chains per partition and 8 top segments, within 10% | partition 8 x 697-698, top segments 8 x 388-389; shift simulation on run 64's ECO netlists passes through all eight block chains (3,176 to 3,181 flops) | own scan simulation of run 64 |
+| read data and BIST muxes | read data drives only its capture flop; at most one BIST mux per macro input | both pass at both levels on the routed databases | 64 |
 | cells | 24,000 per partition, 17,000 top (corrected from 22,000 and 14,000) | 24,076 and 17,067 logic cells after synthesis | S26, S27 |
 | mutants | 26 of 30, 14 of 20 control | top's own bench alone 30 of 30, 19 of 20 (survivor 93, listed in runs/records.rst); partition 28 of 30, 20 of 20 | S52, S58 |
 | coverage | 90% of lines and branches | top 100% of lines and 99.75% of branches (397 of 398) with the directed bench, 99.2% of branches by its own bench alone, which binds at a release; partition 100% and 100% | S52, S58 |
-| sign-off | SIGNOFF PASS at both levels | partition (run 62, `make signoff` from a clean clone of `6c17da9`): **SIGNOFF PASS**, 27 checks pass, and PASS under `--release` (28); top (run 62): **SIGNOFF OPEN**, 27 checks pass, drc open under a 'tool:' row (signoff/pending) | S74, S75, S77 |
+| sign-off | SIGNOFF PASS at both levels | partition (run 64, `make signoff` from a clean clone of `397fb2d`): **SIGNOFF PASS**, 27 checks pass, and PASS under `--release` (S83); top (run 64): **SIGNOFF OPEN**, 27 checks pass, drc open under a 'tool:' row (signoff/pending); under `--release` SIGNOFF FAIL on that drc item alone, 28 pass (S84) | S81, S82, S83, S84 |
 
 ## What is closed and what is open
 
@@ -170,25 +175,35 @@ registers; a second round of Vt swaps after the ECO repair, which took the
 top's flow view from -2.3 to +4.8 ps; the partition's sign-off again (S74,
 S75: setup +12.1 ps, hold +9.7 ps).
 
+Closed in run 64 (`make signoff` on a clean clone of `397fb2d`, a new
+machine): flat timing across both levels, met in all nine sessions, now that
+it counts the port budgets from the register that the top's sign-off and
+views use (run 62's -0.6 ps came from the mean over both levels' registers,
+73 ps later than the core is told to balance to; runs/records.rst); the
+rebuild of both levels from a clean checkout in 3 hours 12 minutes, with
+the partition repeating run 62 figure for figure (S81); release 1.0, at
+`397fb2d`.
+
 Open (`signoff/pending` lists each with its figure):
 
-- flat timing: -0.6 ps at SS in func and mbist on one endpoint (`upd_valid`
-  into `u_region_filter.held_target[32]`). Flat timing counts the port
-  budgets from the mean clock arrival of both levels' registers (538.4 ps),
-  73 ps later than the top's own, so the top's sign-off and ECO meet this
-  input path and do not see it fail. Run 59 met it by +3.6 ps;
-- the partition's budgets: run 62's top breaks 18 of them. A new split can
-  mend `bist_fail*`, but not `req_valid`, where the partition's slack and the
-  top's margin add up to less than zero because the check counts the 30 ps
-  setup uncertainty once on each side of the pin;
 - the top's drc: the M4.W.3 markers on the partitions' SRAM supply pins,
   which the sign-off command reads without the SRAMs' LEF pins at the top;
-  the row's reason starts with 'tool:', and `make check-drc-nested` stands in
-  and passes on run 62 (7,466 markers, all inside the partitions' SRAMs);
-- the top's `--release` run, and release 1.0;
-- the top's detailed route took 41 passes and 6,432 s in run 62 against 14
-  passes and 2,424 s in run 59, on nearly the same placement; the top's
-  layout does not repeat exactly between runs, and the cause is not known;
+  the row's reason starts with 'tool:', signoff 1.6d was tried again in
+  S82, and `make check-drc-nested` stands in and passes on run 64 (7,362
+  markers, all inside the partitions' SRAMs). The top is therefore at
+  SIGNOFF OPEN, not PASS;
+- the partition's budgets: run 64's top breaks 11 of them, by up to 37.0
+  ps. The budgets in the partition's SDC are the split of run 48's
+  placement. Split again between run 64's final layouts (`make
+  budget-split`), 195 of 196 ports fit, and at `req_valid` the partition
+  meets 708.6 ps where the top needs 710.8 ps, so no budget meets both.
+  That split is not in the SDC, since it changes the partition's layout and
+  needs another full build. Flat timing meets these paths. Tried: the splits
+  of runs 43 and 48, built, and the split of run 64, computed and not built;
+- the top's layout does not repeat between builds from the same inputs: run
+  64 placed 32,752 cells where run 62 placed 32,744, and its route took 17
+  passes and 3,673 s against 41 and 6,432 s; the partition repeats exactly.
+  The cause is not known;
 - the scan stitch splits each column's registers by count, so each chain
   with registers in both bands has a link across the die; those links are
   timed in shift at 10 ns only;
@@ -240,10 +255,10 @@ that every such marker lies on a partition SRAM.
 | `make budgets`, `make budgets-update` | the partition's port budgets, each path's slack split between the routed partition's allowances (`flow/btb_bank/allowance.tcl`) and the top's placement, and their copy into the partition's SDC |
 | `make check-pin-tracks`, `make power-axes-bad` | supply shapes beside the tracks of the partition's SRAM pins, with its bad case; the top's power stage stopping on partitions off its strap pitches (the rail-feed check of every power stage has its bad case in `tests/cases/rail_feeds_bad.sh`) |
 | `make check-drc-nested` | the top's M4.W.3 drc markers against the partitions' SRAM outlines, which must hold every one (it stands in for the pending 'tool:' row), and its bad case |
-| `make check-budgets`, `make budget-table` | the partition's budgets against the final top at every pin of the four copies (`BUDGET_CHECK_SDC` picks the partition's SDC, `check-budgets-bad` runs it on a tight one); the specification's budget table from the budget report |
+| `make check-budgets`, `make budget-split`, `make budget-table` | the partition's budgets against the final top at every pin of the four copies (`BUDGET_CHECK_SDC` picks the partition's SDC, `check-budgets-bad` runs it on a tight one); `make budget-split` splits the budgets again between the final layouts of both levels and lists the pins where no split meets both; `make budget-table` writes the specification's budget table from the partition's SDC and the check's margins |
 | `make units-btb_bank`, `make units-iridium_btb` | cell count of each unit, from a synthesis that keeps the hierarchy |
 | `make scan-sim`, `mbist-sim`, `reset-sim` | scan shift through every chain, the MBIST march and the four-state reset check on the netlists (`SIM_STAGE` picks the database) |
-| `make check-structure-<level>`, `clock-tree`, `flat-sta` | read capture, BIST muxes, hold buffers, SLVT share, utilization, channels and chains; insertion and skew across levels; flat timing in every mode and corner |
+| `make check-structure-<level>`, `clock-tree`, `flat-sta` | read capture, BIST muxes, hold buffers, SLVT share, utilization, channels and chains; insertion and skew across levels; flat timing in every mode and corner, with the port budgets counted from the register that the top's sign-off picks (`make flat-sta-bad` shows it failing on four bad inputs) |
 | `make signoff` | both levels from the checkout to GDS, the sign-off command at each level (the partition's beside the top's layout), and the project's own checks on the routed databases; `SIGNOFF_LEVELS=iridium_btb` runs the top's sign-off alone; `PARTITION_THREADS` (7), `FLOW_THREADS` (8, the top), `SIGNOFF_THREADS` (6, the partition) and `TOP_SIGNOFF_THREADS` (10) pin the cores; `SIGNOFF_RECORD=iridium_btb` (or `btb_bank`) writes that level's figures to `runs/signoff.csv` instead of comparing them, after a change that moves them |
 | `make lint` | Verilator lint of the RTL |
 
