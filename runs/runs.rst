@@ -264,6 +264,7 @@ S82    top, ``make signoff``, run 64, recorded           SIGNOFF OPEN: 27 pass, 
 S83    partition ``--release``, run 64                   SIGNOFF PASS, 28 checks pass, record 17 of 17, in a folder of its own; 2,600 s at -j 4
 S84    top ``--release``, run 64                         SIGNOFF FAIL on drc alone (M4.W.3, 7,362, the 'tool:' row, which holds no item open under the release bars); 28 pass, record 18 of 18; 3,487 s at -j 10
 S85    ``.ci/run`` on a clean clone of 3d154eb           12 of 12 steps passed in 16.2 minutes, with an empty HOME, beside S84
+S86    ``.ci/run`` on a clean clone of 24ddb8d           12 of 12 steps passed in 13.7 minutes, with an empty HOME
 =====  ================================================  =========================================================
 
 Run records
