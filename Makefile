@@ -141,6 +141,10 @@ budget-split: $(ALLOWANCES)
 	python3 scripts/budget_split.py $(ALLOWANCES) $(BUDGET_CHECK_SDC) $(BUDGET_CHECK_DIR)/margins.tsv \
 	  $(BUDGET_CHECK_DIR)/split.sdc $(BUDGET_CHECK_DIR)/split.rpt
 
+# the split into the partition's SDC
+budget-split-update:
+	$(call copy_budgets,$(BUDGET_CHECK_DIR)/split.sdc)
+
 # the specification's partition budget table, from the budgets in the partition's SDC and the
 # final top's margins on them (make check-budgets)
 budget-table:
@@ -156,4 +160,4 @@ check-drc-nested:
 	  $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef fakeram7_64x256 $(DRC_NESTED_RULES)
 	tests/cases/drc_nested_bad.sh
 
-.PHONY: clock-tree flat-sta flat-sta-bad flat-sta-placed check-budgets check-budgets-bad budget-split budget-table check-drc-nested
+.PHONY: clock-tree flat-sta flat-sta-bad flat-sta-placed check-budgets check-budgets-bad budget-split budget-split-update budget-table check-drc-nested

@@ -264,11 +264,14 @@ $(BUILD)/iridium_btb/reports/budgets.rpt: $(BUILD)/iridium_btb/place.odb $(FLOW_
 .PHONY: budgets
 budgets: $(BUILD)/iridium_btb/reports/budgets.rpt
 
-# Copy the budgets into the partition's SDC, between its generated-section markers.
-.PHONY: budgets-update
-budgets-update: $(BUILD)/iridium_btb/reports/budgets.rpt
-	awk -v generated=$(BUILD)/iridium_btb/reports/btb_bank_budgets.sdc \
+# Copy budgets into the partition's SDC, between its generated-section markers.
+define copy_budgets
+	awk -v generated=$(1) \
 	  '/^# begin generated budgets/ {print; while ((getline line < generated) > 0) print line; skip = 1; next} \
 	   /^# end generated budgets/ {skip = 0} !skip' $(SDC_btb_bank) > $(SDC_btb_bank).new
 	grep -q '^# end generated budgets' $(SDC_btb_bank).new
 	mv $(SDC_btb_bank).new $(SDC_btb_bank)
+endef
+.PHONY: budgets-update
+budgets-update: $(BUILD)/iridium_btb/reports/budgets.rpt
+	$(call copy_budgets,$(BUILD)/iridium_btb/reports/btb_bank_budgets.sdc)

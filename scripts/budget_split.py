@@ -9,8 +9,9 @@ at FF, per port. SDC is the partition's constraints, whose generated section hol
 force. MARGINS is the final top's margin on each of them at each copy's pin (make check-budgets).
 
 The top's figure on a port is the budget that would leave its worst copy a margin of zero: the
-budget less the setup margin, for an input its latest arrival and for an output what it needs
-after the pin, and the -min budget plus the hold margin, its earliest arrival. Both layouts are
+budget less the setup margin, for an input its latest arrival less the delay of the SDC's
+driving cell, which the partition adds, and for an output what it needs after the pin, and the
+-min budget plus the hold margin, its earliest arrival less that delay. Both layouts are
 final, so unlike flow/iridium_btb/budgets.tcl, which splits a placement's figure and keeps 20 ps
 for the partition, a budget lies halfway between the two figures: the multiple of 5 ps nearest
 the midpoint that lies between them, or the whole picosecond nearest it where no multiple of 5

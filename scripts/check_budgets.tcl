@@ -19,6 +19,12 @@
 # delay. For an output the partition requires its data by the period plus the reference, less
 # the output delay and the setup uncertainty; the top's required time at the pin must not be
 # earlier. Both required times hold the 30 ps uncertainty, so it is counted once on each side.
+#
+# An input budget is the arrival at the input of the SDC's driving cell, and the partition's
+# sign-off adds that cell's delay into the port's load, while the top's arrival at the pin
+# already holds its own driver. So an input is compared at the pin: the budget plus the driving
+# cell's delay, late at SS and early at FF, as the partition session reads them. The driving
+# cell's slew is not compared to the top's and is listed only: flat timing counts the top's.
 
 set script [file normalize [info script]]
 set root [file dirname [file dirname $script]]
@@ -155,6 +161,8 @@ if {[info exists ::env(BUDGET_SESSION)] && [lindex $::env(BUDGET_SESSION) 0] eq 
     }
   }
 
+  set side [expr {$corner eq "SS" ? "max" : "min"}]
+  set reference_arrival [clock_arrival $reference $side]
   foreach port [get_ports *] {
     set name [get_full_name $port]
     set direction [get_property $port direction]
@@ -168,13 +176,28 @@ if {[info exists ::env(BUDGET_SESSION)] && [lindex $::env(BUDGET_SESSION) 0] eq 
     if {$direction eq "input"} {
       # The SDC's -min 0 on every data input stands where the section gives none.
       set early [expr {[dict exists $budgets $name min] ? [dict get $budgets $name min] : 0}]
-      lappend rows [list input $name $delay $early]
+      # The driving cell's delay shows at the port net's load, on the worst path from the port.
+      set paths [find_timing_paths -from $port -path_delay $side]
+      set points [expr {[llength $paths] ? [get_property [lindex $paths 0] points] : {}}]
+      if {[llength $points] < 2} {
+        error "$name has no timed path from its port"
+      }
+      set driver [expr {[get_property [lindex $points 1] arrival] - [get_property [lindex $points 0] arrival]}]
+      lappend rows [list input $name $delay $early $driver]
     } else {
       set required [setup_required [sta::get_port_pin $port]]
       if {$required eq ""} {
         error "$name has no required time in the partition"
       }
       lappend rows [list output $name $delay $required]
+    }
+  }
+
+  # the driving cell's slews at the inputs
+  foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {$name ni {VDD VSS}} {
+      lappend rows [list slew $name [get_property [sta::get_port_pin $port] slew_$side]]
     }
   }
   write_rows $out_dir/btb_bank_$corner.tsv $rows
@@ -200,11 +223,15 @@ if {[info exists ::env(BUDGET_SESSION)] && [lindex $::env(BUDGET_SESSION) 0] eq 
   sta::find_requireds
 
   set rows {}
+  set side [expr {$corner eq "SS" ? "max" : "min"}]
   foreach bank $banks {
     lappend rows [list clock $bank [clock_arrival [get_pins $bank/clk] max] [clock_arrival [get_pins $bank/clk] min]]
     foreach pin [get_pins $bank/*] {
       set port [get_property $pin lib_pin_name]
       set direction [get_property $pin direction]
+      if {$direction eq "input" && $port ni {VDD VSS}} {
+        lappend rows [list slew $bank $port [get_property $pin slew_$side]]
+      }
       if {![budget_port $port] || $direction ni {input output}} {
         continue
       }
@@ -276,8 +303,9 @@ foreach corner {SS FF} {
         set reference_pin($corner) $pin
       }
       input {
-        lassign $row - port delay early
+        lassign $row - port delay early driver
         dict set budget $port [list input $delay $early]
+        set driver_delay($corner,$port) $driver
       }
       output {
         lassign $row - port delay required
@@ -285,6 +313,10 @@ foreach corner {SS FF} {
         if {$corner eq "SS"} {
           dict set bank_required $port $required
         }
+      }
+      slew {
+        lassign $row - port value
+        set transition($corner,$port) $value
       }
     }
   }
@@ -304,6 +336,8 @@ foreach corner {SS FF} {
     if {$kind eq "clock"} {
       set clock($corner,$bank,max) $port
       set clock($corner,$bank,min) $value
+    } elseif {$kind eq "slew"} {
+      set top_slew($corner,$bank/$port) $value
     } else {
       set top($corner,$bank/$port) $value
     }
@@ -330,9 +364,11 @@ dict for {port entry} $budget {
         if {![info exists top($corner,$pin)] || $top($corner,$pin) eq "none"} {
           lappend untimed "$pin ($check)"
         } elseif {$check eq "setup"} {
-          dict lappend margins $port [list setup $pin [expr {$delay - ($top($corner,$pin) - $late_reference)}]]
+          set latest [expr {$delay + $driver_delay(SS,$port)}]
+          dict lappend margins $port [list setup $pin [expr {$latest - ($top($corner,$pin) - $late_reference)}]]
         } else {
-          dict lappend margins $port [list hold $pin [expr {($top($corner,$pin) - $early_reference) - $early}]]
+          set earliest [expr {$early + $driver_delay(FF,$port)}]
+          dict lappend margins $port [list hold $pin [expr {($top($corner,$pin) - $early_reference) - $earliest}]]
         }
       }
       continue
@@ -349,6 +385,26 @@ dict for {port entry} $budget {
     }
   }
 }
+
+# the top's slews at SS against the driving cell's, listed
+set slew_rows {}
+set slower {}
+foreach key [lsort [array names transition SS,*]] {
+  set port [string range $key 3 end]
+  foreach bank $banks {
+    set pin $bank/$port
+    if {![info exists top_slew(SS,$pin)]} {
+      lappend untimed "$pin (slew)"
+      continue
+    }
+    set excess [expr {$top_slew(SS,$pin) - $transition(SS,$port)}]
+    lappend slew_rows [list $pin [format %.1f $top_slew(SS,$pin)] [format %.1f $transition(SS,$port)]]
+    if {$excess > 0} {
+      lappend slower [list $pin $excess]
+    }
+  }
+}
+write_rows $out_dir/slews.tsv $slew_rows
 
 # every margin, for the record
 set rows {}
@@ -406,6 +462,12 @@ foreach group $groups {
     }
   }
   puts $line
+}
+
+if {[llength $slower]} {
+  set worst_slew [lindex [lsort -real -decreasing -index 1 $slower] 0]
+  puts [format "not compared: at %d input pins the top's slew at SS exceeds the driving cell's, by up to %.1f ps at %s" \
+    [llength $slower] [lindex $worst_slew 1] [lindex $worst_slew 0]]
 }
 
 # ports outside every group

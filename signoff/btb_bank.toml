@@ -22,7 +22,7 @@ sdc = ["constraints/btb_bank.sdc"]
 name = "shift"
 sdc = ["constraints/btb_bank.sdc"]
 
-# Port budgets of the partition, derived from the top's placed timing
+# Port budgets of the partition, split between both levels' final layouts
 # (specification, section Partition port budgets). The SDC holds one budget
 # per pin; each entry here holds the lowest setup budget of its group,
 # rounded down, and the highest hold budget (-min), which the SDC may not
@@ -67,7 +67,7 @@ output_ns = [0.0, 0.45]
 [[timing.port]]
 name = "repair_req"
 modes = ["func", "mbist", "shift"]
-output_ns = [0.0, 0.77]
+output_ns = [0.0, 0.57]
 
 # events to the quota controller
 [[timing.port]]
