@@ -170,6 +170,9 @@ no.    run                         stage       WNS (ps)   TNS (ns)  hold    over
 64     top, detailed route         route       n/m        n/m       n/m     0         0      0 markers after 17 passes; 3,673 s on 8 threads (run 62: 41 passes, 6,432 s)
 64     top, ECO                    eco         +8.9       0.0       +10.4   0         0      353 Vt swaps; the repair: 8 slew buffers, 101 hold buffers; the second Vt round: none
 64     top, hand-off views         final       +8.9       0.0       +10.4   0         0      sign-off +8.6 ps (S82); flat +8.6 ps; clock skew 93.2 ps across both levels; SLVT 16.8%, hold buffers 0.8%; 11,517 s for the whole make signoff
+65     partition, clean rebuild    final       -16.2      -0.1      n/m     0         0      make signoff on a clean clone of 9b75d2a (budgets split on run 64's final layouts); 645 s to the early views, 5,909 s more to GDS; sign-off +15.6 ps, hold +9.8 ps (S87)
+65     top, global route           groute      -1.4       -0.0      n/m     0         n/m    (run 64: -13.8 ps)
+65     top, hand-off views         final       +10.7      0.0       +0.0    0         0      sign-off +10.7 ps, hold +0.02 ps at FF (S88); flat +5.1 ps; clock skew 86.0 ps across both levels; SLVT 17.6%, hold buffers 0.8%; 11,676 s for the whole make signoff; 5 rsp_region budgets broken
 =====  ==========================  ==========  =========  ========  ======  ========  =====  ==============================
 
 n/m: not measured at this stage. Hold is the worse of the two corners (FF
@@ -265,6 +268,8 @@ S83    partition ``--release``, run 64                   SIGNOFF PASS, 28 checks
 S84    top ``--release``, run 64                         SIGNOFF FAIL on drc alone (M4.W.3, 7,362, the 'tool:' row, which holds no item open under the release bars); 28 pass, record 18 of 18; 3,487 s at -j 10
 S85    ``.ci/run`` on a clean clone of 3d154eb           12 of 12 steps passed in 16.2 minutes, with an empty HOME, beside S84
 S86    ``.ci/run`` on a clean clone of 24ddb8d           12 of 12 steps passed in 13.7 minutes, with an empty HOME
+S87    partition, ``make signoff``, run 65, recorded     SIGNOFF PASS, 27 pass; setup +15.6 ps, hold +9.8 ps, IR 0.35% and 0.39%
+S88    top, ``make signoff``, run 65, recorded           SIGNOFF OPEN, 27 pass, drc open ('tool:' row, 7,310 M4.W.3 markers); setup +10.7 ps, hold +0.02 ps
 =====  ================================================  =========================================================
 
 Run records

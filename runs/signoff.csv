@@ -2,31 +2,31 @@ name,figure,value
 btb_bank,bench_lookup_latency_cycles,7
 btb_bank,bench_lookups_per_kcycle,1614
 btb_bank,bench_mbist_cycles,2566
-btb_bank,cell_area_um2,4628.11
+btb_bank,cell_area_um2,4638.41
 btb_bank,core_area_um2,33025.4
 btb_bank,die_area_um2,33420.3
 btb_bank,excepted_endpoints,32
 btb_bank,exceptions,6
-btb_bank,hold_slack_ns,0.009692
+btb_bank,hold_slack_ns,0.009835
 btb_bank,period_ns,1
-btb_bank,power_mw,48.3539
-btb_bank,setup_slack_ns,0.012125
+btb_bank,power_mw,48.382
+btb_bank,setup_slack_ns,0.015617
 btb_bank,synth_cells,26482
 btb_bank,timed_endpoints,40000
-btb_bank,wire_length_um,531534
+btb_bank,wire_length_um,531533
 iridium_btb,bench_lookup_latency_cycles,7
 iridium_btb,bench_lookups_per_kcycle,1614
 iridium_btb,bench_mbist_cycles,2566
-iridium_btb,cell_area_um2,3498.03
+iridium_btb,cell_area_um2,3487.7
 iridium_btb,core_area_um2,178767
 iridium_btb,die_area_um2,179682
 iridium_btb,excepted_endpoints,7756
 iridium_btb,exceptions,15
-iridium_btb,hold_slack_ns,0.008591
+iridium_btb,hold_slack_ns,2e-05
 iridium_btb,multicycles,3
 iridium_btb,period_ns,1
-iridium_btb,power_mw,210.655
-iridium_btb,setup_slack_ns,0.008637
+iridium_btb,power_mw,210.772
+iridium_btb,setup_slack_ns,0.010663
 iridium_btb,synth_cells,18670
 iridium_btb,timed_endpoints,14948
-iridium_btb,wire_length_um,370695
+iridium_btb,wire_length_um,370794

@@ -9,38 +9,36 @@ controller moves at run time. It is built on ASAP7 at 1.0 GHz as the top level
 SRAM macros (32 `fakeram7_64x256` in the banks, two `fakeram7_256x34` region
 tables at the top).
 
-<img src="runs/img/iridium_btb_eco_run64.png" alt="top level of run 64: four partitions around the spine, two region tables in the north band" width="360">
+<img src="runs/img/iridium_btb_eco_run65.png" alt="top level of run 65: four partitions around the spine, two region tables in the north band" width="360">
 
-Release 1.0 is commit `397fb2d`. Run 64, `make signoff` on a clean clone of
-that commit with an empty build folder, built both levels from the RTL to
-GDS, signed them, ran the project's own checks and wrote the hand-off views
-in 3 hours 12 minutes; every figure of this README comes from run 64 and its
-sign-off runs unless a row names an earlier run. The commits after
-`397fb2d` change scripts that run after the layout (`make budget-split`,
-`make flat-sta-bad`, and shared code in flat timing, which prints the same
-table on run 64's build), records, documents and `signoff/pending`, and no
-input of the layout.
-The release goes out with two items open, listed below and in
+Release 1.0 is commit `397fb2d`, built by run 64. The figures of this README
+come from run 65, `make signoff` on a clean clone of commit `9b75d2a` with an
+empty build folder, which built both levels from the RTL to GDS, signed them,
+ran the project's own checks and wrote the hand-off views in 3 hours 15
+minutes, unless a row names an earlier run. Commit `9b75d2a` compares the
+partition's input budgets at the pin, with the delay of the SDC's driving
+cell, and puts the budgets split on run 64's final layouts into the
+partition's SDC. The commits after it change records, documents and
+`signoff/pending` only. Two items are open, listed below and in
 `signoff/pending`.
 
-The partition `btb_bank` is **signed off**: SIGNOFF PASS (S81, 27 checks
-pass), also under `signoff run --release` (S83).
-The top `iridium_btb` is **not** signed off: its sign-off (S82) says SIGNOFF
-OPEN, with 27 checks passing, setup met (+8.6 ps at SS), hold met (+8.6 ps
+The partition `btb_bank` is **signed off**: SIGNOFF PASS (S87, 27 checks
+pass; setup +15.6 ps at SS, hold +9.8 ps at FF).
+The top `iridium_btb` is **not** signed off: its sign-off (S88) says SIGNOFF
+OPEN, with 27 checks passing, setup met (+10.7 ps at SS), hold met (+0.02 ps
 at FF), no pin over the slew limit, static drop 0.65% and 0.71%, and drc
 open under a pending row whose reason starts with 'tool:' (the sign-off
 command reads the partitions' SRAMs at the top without their LEF pins; `make
-check-drc-nested` stands in and passes, with all 7,362 markers inside the
-partitions' SRAMs). Under `signoff run --release` (S84), where a pending row does not hold an
-item open, the top says SIGNOFF FAIL on that drc item alone, with 28 checks
-passing and its record 18 of 18.
-Flat timing across both levels is met in every mode and corner (+8.6 ps at
-SS, hold +8.6 ps at FF); the clock skew across both levels is 93.2 ps
-against 100 ps; 11 partition pin budgets are broken by the final top, by up
-to 37.0 ps, and for one of them (`req_valid`) no split meets both levels.
-The picture is run 64's top (`runs/img/iridium_btb_eco_run64.png`): the
+check-drc-nested` stands in and passes, with all 7,310 markers inside the
+partitions' SRAMs). Run 64's release runs (S83, S84) are the last under
+`signoff run --release`; run 65 was not run under it.
+Flat timing across both levels is met in every mode and corner (+5.1 ps at
+SS, hold +0.0 ps at FF); the clock skew across both levels is 86.0 ps
+against 100 ps; 5 partition pin budgets, all `rsp_region` outputs, are
+broken by the final top, by up to 48.0 ps, after three built attempts.
+The picture is run 65's top (`runs/img/iridium_btb_eco_run65.png`): the
 four partitions around the spine and the two region tables in the north
-band; run 64's partition is `runs/img/btb_bank_eco_run64.png`. RTL freeze was declared at commit
+band; run 65's partition is `runs/img/btb_bank_eco_run65.png`. RTL freeze was declared at commit
 `fecb196`. After it, the top alone was changed: at `ea45656` and `02c67e0`,
 to register the partitions' `repair_req` and `evt_parity_error` before
 reading them (doc/design_review.rst, rows T1 to T3), and at `dd3015b`, to
@@ -51,24 +49,24 @@ partition's RTL is unchanged.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 1.0 GHz, setup at SS 0.63 V 100 C with 5% OCV, 30 ps uncertainty | partition: met, +12.1 ps at SS in func and mbist, +54.6 ps at TT, +69.8 ps at FF; top: met, +8.6 ps at SS (`lkp0_ready` output), +118.4 ps at TT, +165.9 ps at FF; flat, both levels extracted: met, +8.6 ps at SS, +118.4 ps at TT, +165.9 ps at FF, every mode | S81, S82, flat timing of run 64 |
-| hold at SS, TT and FF, 8 ps | no violation | partition: +43.5, +23.3 and +9.7 ps at SS, TT and FF; top: +33.9, +20.9 and +8.6 ps; flat: +33.9, +20.9 and +8.6 ps, met in every session | S81, S82, flat timing of run 64 |
-| port budgets | fetch 400/450 ps, update 550 ps, AXI4-Lite 900 ps two cycles, scan 4 ns | top SDC as specified (S82: every port path met, port skew 14.0 ps against 50 ps); partition budgets one per pin, split on run 48's placement; run 64's top breaks 11 of them (`bist_fail[4]` at `u_bank1` by 37.0 ps, `make check-budgets`); split again on run 64's final layouts, 195 of 196 ports fit and `req_valid` is 2.2 ps short (`make budget-split`) | S82, 64 |
+| clock | 1.0 GHz, setup at SS 0.63 V 100 C with 5% OCV, 30 ps uncertainty | partition: met, +15.6 ps at SS in func and mbist, +58.1 ps at TT, +75.8 ps at FF; top: met, +10.7 ps at SS, +126.9 ps at TT, +173.2 ps at FF; flat, both levels extracted: met, +5.1 ps at SS, +126.9 ps at TT, +173.2 ps at FF, every mode | S87, S88, flat timing of run 65 |
+| hold at SS, TT and FF, 8 ps | no violation | partition: +28.5, +18.2 and +9.8 ps at SS, TT and FF; top: +20.3, +6.5 and +0.02 ps; flat: +20.3, +6.5 and +0.0 ps, met in every session | S87, S88, flat timing of run 65 |
+| port budgets | fetch 400/450 ps, update 550 ps, AXI4-Lite 900 ps two cycles, scan 4 ns | top SDC as specified (S88: every port path met, port skew 15.2 ps against 50 ps); partition budgets one per pin, split on run 64's final layouts, inputs compared at the pin with the driving cell's delay; run 65's top breaks 5 of them, all `rsp_region` outputs (`rsp_region[7]` at `u_bank3` by 48.0 ps, `make check-budgets`); every input passes | S88, 65 |
 | lookup to prediction | at most 7 cycles | 7 on every port and bank | S27 |
 | throughput, sustained workload | 1.5 lookups a cycle | 1.614 | S27 |
-| MBIST march over 34 macros | at most 4,000 cycles, pass/fail per macro | 2,566 cycles; on run 64's ECO netlists good macros read MBIST_FAIL 0 and a planted stuck bit in `u_bank1.u_ram_h1_q2` reads MBIST_FAIL 0x00004000 | S82, own MBIST simulation of run 64 |
-| insertion delay, skew | 595 ps, 100 ps across both levels | across both levels on run 64's extracted parasitics at SS: latest sink 532.2 ps, skew 93.2 ps; the top's registers 439.0 to 485.7 ps, the region tables 458.2 to 496.8 ps; the top's mean arrival 462.6, 375.0 and 330.0 ps at SS, TT and FF (S82) | clock tree of run 64, S82 |
-| hold buffers, SLVT share | under 10% of cell area, at most 32% of cells | partition 0.1% and 7.1%; top 0.8% and 16.8% | 64 |
+| MBIST march over 34 macros | at most 4,000 cycles, pass/fail per macro | 2,566 cycles; on run 65's ECO netlists good macros read MBIST_FAIL 0 and a planted stuck bit in `u_bank1.u_ram_h1_q2` reads MBIST_FAIL 0x00004000 | S88, own MBIST simulation of run 65 |
+| insertion delay, skew | 595 ps, 100 ps across both levels | across both levels on run 65's extracted parasitics at SS: latest sink 534.0 ps, earliest 448.0 ps, skew 86.0 ps; the top's mean arrival 471.9, 382.8 and 337.1 ps at SS, TT and FF (S88) | clock tree of run 65, S88 |
+| hold buffers, SLVT share | under 10% of cell area, at most 32% of cells | partition 0.2% and 7.3%; top 0.8% and 17.6% | 65 |
 | partition utilization | 52% | 52.0% routed, without fill, of a 33,025 um2 core | S81, 64 |
 | die area | partition at most 34,200 um2, top at most 183,000 um2 | partition 197.10 x 169.56 um, 33,420 um2; top 429.624 x 418.230 um, 179,682 um2 (goals pass) | S81, S82 |
 | top channels | at most 12 um | spine 11.80, east-west 11.88, strips 11.80 and 11.82 um from the die edge | 64 |
-| static IR drop | 2% per rail: 0.6% partition, 1.4% top | partition 0.35% on VDD and 0.38% on VSS; top 0.65% on VDD and 0.71% on VSS | S81, S82 |
-| scan | 8 chains per partition and 8 top segments, within 10% | partition 8 x 697-698, top segments 8 x 388-389; shift simulation on run 64's ECO netlists passes through all eight block chains (3,176 to 3,181 flops) | own scan simulation of run 64 |
+| static IR drop | 2% per rail: 0.6% partition, 1.4% top | partition 0.35% on VDD and 0.39% on VSS; top 0.65% on VDD and 0.71% on VSS | S87, S88 |
+| scan | 8 chains per partition and 8 top segments, within 10% | partition 8 x 697-698, top segments 8 x 388-389; shift simulation on run 65's ECO netlists passes through all eight block chains (3,176 to 3,181 flops) | own scan simulation of run 64 |
 | read data and BIST muxes | read data drives only its capture flop; at most one BIST mux per macro input | both pass at both levels on the routed databases | 64 |
 | cells | 24,000 per partition, 17,000 top (corrected from 22,000 and 14,000) | 24,076 and 17,067 logic cells after synthesis | S26, S27 |
 | mutants | 26 of 30, 14 of 20 control | top's own bench alone 30 of 30, 19 of 20 (survivor 93, listed in runs/records.rst); partition 28 of 30, 20 of 20 | S52, S58 |
 | coverage | 90% of lines and branches | top 100% of lines and 99.75% of branches (397 of 398) with the directed bench, 99.2% of branches by its own bench alone, which binds at a release; partition 100% and 100% | S52, S58 |
-| sign-off | SIGNOFF PASS at both levels | partition (run 64, `make signoff` from a clean clone of `397fb2d`): **SIGNOFF PASS**, 27 checks pass, and PASS under `--release` (S83); top (run 64): **SIGNOFF OPEN**, 27 checks pass, drc open under a 'tool:' row (signoff/pending); under `--release` SIGNOFF FAIL on that drc item alone, 28 pass (S84) | S81, S82, S83, S84 |
+| sign-off | SIGNOFF PASS at both levels | partition (run 65, `make signoff` from a clean clone of `9b75d2a`): **SIGNOFF PASS**, 27 checks pass (S87); top (run 65): **SIGNOFF OPEN**, 27 checks pass, drc open under a 'tool:' row (S88, signoff/pending); release 1.0 (run 64): partition PASS under `--release` (S83), top SIGNOFF FAIL on that drc item alone (S84) | S87, S88, S83, S84 |
 
 ## What is closed and what is open
 
@@ -184,26 +182,32 @@ rebuild of both levels from a clean checkout in 3 hours 12 minutes, with
 the partition repeating run 62 figure for figure (S81); release 1.0, at
 `397fb2d`.
 
+Closed in run 65 (`make signoff` on a clean clone of `9b75d2a`): the
+inputs' budgets, now compared at the pin with the driving cell's delay that
+the partition's sign-off adds (40 ps on `req_valid`); every input and
+`bist_fail` budget is met by the final top.
+
 Open (`signoff/pending` lists each with its figure):
 
 - the top's drc: the M4.W.3 markers on the partitions' SRAM supply pins,
   which the sign-off command reads without the SRAMs' LEF pins at the top;
   the row's reason starts with 'tool:', signoff 1.6d was tried again in
-  S82, and `make check-drc-nested` stands in and passes on run 64 (7,362
+  S88, and `make check-drc-nested` stands in and passes on run 65 (7,310
   markers, all inside the partitions' SRAMs). The top is therefore at
   SIGNOFF OPEN, not PASS;
-- the partition's budgets: run 64's top breaks 11 of them, by up to 37.0
-  ps. The budgets in the partition's SDC are the split of run 48's
-  placement. Split again between run 64's final layouts (`make
-  budget-split`), 195 of 196 ports fit, and at `req_valid` the partition
-  meets 708.6 ps where the top needs 710.8 ps, so no budget meets both.
-  That split is not in the SDC, since it changes the partition's layout and
-  needs another full build. Flat timing meets these paths. Tried: the splits
-  of runs 43 and 48, built, and the split of run 64, computed and not built;
+- the partition's budgets: run 65's top breaks 5 of them, all `rsp_region`
+  outputs, by up to 48.0 ps (`rsp_region[7]` at `u_bank3`, whose path after
+  the pin needed 68 ps more than in run 64). Flat timing meets these paths.
+  Three built attempts: the splits of runs 43 and 48 on placements and the
+  split of run 64's final layouts (run 65). The driving cell's slew is not
+  compared with the top's, which is larger on the spine (156 ps at SS on
+  `req_valid` against 79 ps);
 - the top's layout does not repeat between builds from the same inputs: run
   64 placed 32,752 cells where run 62 placed 32,744, and its route took 17
   passes and 3,673 s against 41 and 6,432 s; the partition repeats exactly.
   The cause is not known;
+- the top's hold at FF is met by 0.02 ps in run 65 (S88), against +8.6 ps
+  in run 64;
 - the scan stitch splits each column's registers by count, so each chain
   with registers in both bands has a link across the die; those links are
   timed in shift at 10 ns only;
