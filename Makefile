@@ -100,8 +100,8 @@ flat-sta:
 	TOP_SPEF='$(FLAT_TOP_SPEF)' BANK_SPEF='$(FLAT_BANK_SPEF)' LOG_DIR=$(BUILD)/checks/flat_sta \
 	FLOW_THREADS=$(CHECK_THREADS) FLOW_HOME=$(FLOW_HOME) $(STA) -no_init -no_splash -exit scripts/flat_sta.tcl
 
-# must fail on a missing SPEF, an unannotated net, a 400 ps clock and constraints without
-# the port budgets' reference register
+# must fail on a missing SPEF, an unannotated net, a 400 ps clock, constraints without
+# the port budgets' reference register and a hold slack of -0.03 ps
 flat-sta-bad:
 	BUILD=$(BUILD) tests/cases/flat_sta_bad.sh
 

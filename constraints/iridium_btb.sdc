@@ -26,8 +26,9 @@ if {$btb_mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
   # functional mode: clock gates follow their enables
   set_case_analysis 0 [get_ports test_mode]
-  # functional mode: MBIST off
-  set_case_analysis 0 [get_ports mbist_en]
+  # mbist_en is left free. It rises and falls at clk edges to enter and
+  # leave MBIST, and the core reads it in the same cycle, so its paths are
+  # timed here at 1 ns against the 400 ps input budget.
 } elseif {$btb_mode eq "mbist"} {
   # MBIST mode: scan off
   set_case_analysis 0 [get_ports scan_en]

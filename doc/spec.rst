@@ -498,10 +498,15 @@ outputs update only at bus edges. ``aclken`` itself is a one-cycle path.
 ======  ===========  ===================================================
 mode    ``clk``      case analysis
 ======  ===========  ===================================================
-func    1.0 ns       ``scan_en`` 0, ``test_mode`` 0, ``mbist_en`` 0
+func    1.0 ns       ``scan_en`` 0, ``test_mode`` 0
 mbist   1.0 ns       ``scan_en`` 0, ``test_mode`` 0, ``mbist_en`` 1
 shift   10 ns        ``scan_en`` 1, ``test_mode`` 1
 ======  ===========  ===================================================
+
+``mbist_en`` is free in func. It rises and falls at ``clk`` edges to enter
+and leave MBIST, and the core reads it within the cycle (the core reset's
+next state, the ready and the march control), so func times its paths at
+1.0 ns against its 400 ps input budget, setup at SS and hold at SS and FF.
 
 Uncertainty is 30 ps for setup and 8 ps for hold in every mode, with 5% OCV
 and a further 10% on the macros, whose timing views are typical only. Setup

@@ -1495,12 +1495,11 @@ module btb_model (
     end else begin
       core_step(slot_masks, slot_isolate, slot_quota_enable, slot_apply && staged_values_valid());
       if (slot_apply) perform_apply();
-      // The lookups still in flight at e are lost, so the prediction due in
-      // the cycle after e is not presented either.
+      // The prediction due in the cycle after e is presented, and the
+      // lookups behind it are lost at e+1.
       if (!rst_n || mbist_exit) begin
         core_ready = 1'b0;
         update_ready = 1'b0;
-        for (int p = 0; p < 2; p++) port_flight[p][5] = '0;
       end
       if (mbist_exit) begin
         mbist_done_state = 1'b0;

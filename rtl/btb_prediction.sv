@@ -57,7 +57,7 @@ module btb_prediction (
   logic [1:0][7:0]  e5_region;
   logic [1:0][1:0]  e5_thread;
 
-  // E6 registers, and their reads masked by core_rst
+  // E6 registers
   logic [1:0]       valid_q;
   logic [1:0]       hit_q;
   logic [1:0][1:0]  type_q;
@@ -111,10 +111,8 @@ module btb_prediction (
   end
 
   // Prediction registers
-  // They clear one edge after the edge that samples rst_n low, and core_rst,
-  // high in the cycle between, masks every read of them there, so that the
-  // outputs are 0 from the cycle after the reset edge as before, and the raw
-  // rst_n input stays off these registers.
+  // They clear at e+1, one edge after the edge that samples rst_n low, so the
+  // prediction due in the cycle after e is presented.
   always_ff @(posedge clk) begin
     if (core_rst) begin
       valid_q  <= '0;
@@ -132,15 +130,11 @@ module btb_prediction (
     pred_region <= e5_region;
   end
 
-  always_comb begin
-    for (int p = 0; p < 2; p++) begin
-      pred_valid[p]  = valid_q[p] & ~core_rst;
-      entry_hit[p]   = hit_q[p] & ~core_rst;
-      pred_type[p]   = type_q[p] & {2{~core_rst}};
-      pred_low[p]    = low_q[p] & {16{~core_rst}};
-      pred_thread[p] = thread_q[p] & {2{~core_rst}};
-    end
-  end
+  assign pred_valid  = valid_q;
+  assign entry_hit   = hit_q;
+  assign pred_type   = type_q;
+  assign pred_low    = low_q;
+  assign pred_thread = thread_q;
 
   // Region check after the flops
   always_comb begin
@@ -178,7 +172,6 @@ module btb_prediction (
   end
 
   // Saturating error counters
-  // Cleared and masked like the prediction registers.
   always_ff @(posedge clk) begin
     if (core_rst) begin
       entry_count  <= '0;

@@ -39,7 +39,6 @@ module btb_region_table (
 );
 
   logic [33:0] captured;
-  logic        keep_q;
   logic        keep;
   logic        check_read;
   logic        expect_read;
@@ -68,18 +67,14 @@ module btb_region_table (
     captured <= macro_rdata;
   end
 
-  // keep clears one edge after the edge that samples rst_n low, and core_rst,
-  // high in the cycle between, masks it there, which keeps the raw rst_n input
-  // off it.
+  // keep clears at e+1 with the prediction registers
   always_ff @(posedge clk) begin
     if (core_rst) begin
-      keep_q <= 1'b0;
+      keep <= 1'b0;
     end else begin
-      keep_q <= read_keep & ~check_read;
+      keep <= read_keep & ~check_read;
     end
   end
-
-  assign keep = keep_q & ~core_rst;
 
   assign captured_odd = ^captured;
   assign word         = captured & {34{keep}};

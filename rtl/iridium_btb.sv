@@ -79,10 +79,10 @@ module iridium_btb (
   logic north_ready;
 
   // Registers follow core_rst an edge after the edge that samples rst_n low.
-  // The north band's input and output registers that would be seen in the
-  // cycle between are masked there by their copy of core_rst, so that no raw
-  // reset input reaches a north-band register. Nothing issues while core_rst
-  // is high.
+  // The north band's held lookups and updates, which would issue in the cycle
+  // between, are masked there by their copy of core_rst, so that no raw reset
+  // input reaches a north-band register. Nothing issues while core_rst is
+  // high.
   always_ff @(posedge clk) begin
     rst_q      <= rst_n;
     mbist_en_q <= mbist_en;

@@ -175,7 +175,8 @@ if {[info exists ::env(FLAT_STA_SESSION)]} {
   check_setup -no_clock -unconstrained_endpoints
   set unchecked [regexp -all -line {^Warning: } [sta::redirect_string_end]]
 
-  puts [format "figures %s %s %.1f %.1f %.1f %.1f %d %d %d" $corner $mode \
+  # Slacks leave unrounded, so that a slack just below zero is not read as 0.
+  puts [format "figures %s %s %.6f %.6f %.6f %.6f %d %d %d" $corner $mode \
     [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min] \
     {*}$unannotated $unchecked]
   exit 0
@@ -220,7 +221,7 @@ proc run_session {log word} {
 
 file mkdir $log_dir
 set failures 0
-puts [format "%-6s %-4s %10s %10s %10s %10s %12s %9s" mode corner "setup ps" "TNS ps" "hold ps" "TNS ps" unannotated unchecked]
+puts [format "%-6s %-4s %11s %11s %11s %11s %12s %9s" mode corner "setup ps" "TNS ps" "hold ps" "TNS ps" unannotated unchecked]
 foreach corner $corners {
   array unset ::env FLAT_STA_REFERENCE_PIN
   if {$clocks eq "propagated"} {
@@ -247,8 +248,11 @@ foreach corner $corners {
       continue
     }
     lassign $line - - - setup setup_tns hold hold_tns unannotated partial unchecked
-    set ok [expr {$setup >= 0 && $hold >= 0 && $unannotated == 0 && $partial == 0 && $unchecked == 0}]
-    puts [format "%-6s %-4s %10.1f %10.1f %10.1f %10.1f %12s %9d  %s" $mode $corner $setup $setup_tns \
+    # The slacks are compared as read, and printed to 0.001 ps, which is enough to tell a
+    # slack of a few hundredths below zero from zero.
+    set ok [expr {$setup >= 0 && $hold >= 0 && $setup_tns == 0 && $hold_tns == 0 \
+      && $unannotated == 0 && $partial == 0 && $unchecked == 0}]
+    puts [format "%-6s %-4s %11.3f %11.3f %11.3f %11.3f %12s %9d  %s" $mode $corner $setup $setup_tns \
       $hold $hold_tns "$unannotated+$partial" $unchecked [expr {$ok ? "PASS" : "FAIL"}]]
     if {!$ok} {
       incr failures

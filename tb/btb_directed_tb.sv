@@ -360,6 +360,8 @@ module btb_directed_tb;
   int mbist_exit_edge = 0;
   int core_reset_edges = 0;
   bit previous_rst_sampled = 1'b1;
+  bit earlier_rst_sampled = 1'b1;
+  bit lookups_lost = 1'b0;
   bit previous_aresetn_bus_low = 1'b0;
   int ready_rise_edge = 0;
   int mbist_done_edge = 0;
@@ -528,14 +530,28 @@ module btb_directed_tb;
     end
     if (log_misses) misses_up_to[edge_count] = misses_seen[logged_thread];
 
+    // The lookups in flight at a reset edge or the MBIST exit edge are lost from the edge
+    // after it, once the prediction presented in the cycle between has been taken.
+    if (lookups_lost) begin
+      in_flight[0].delete();
+      in_flight[1].delete();
+      lookups_lost = 1'b0;
+    end
+
     // core reset, sweep and MBIST entry and exit
-    if (compare_enable && previous_rst_sampled == 1'b0 && !core_outputs_zero()) begin
-      fail("core outputs not 0 in the cycle after an edge that sampled rst_n low");
-    end
-    if (compare_enable && mbist_exit_edge == edge_count - 1 && !core_outputs_zero()) begin
-      fail("core outputs not 0 in the cycle after the MBIST exit edge");
-    end
+    // The core takes its reset state one edge after the edge e that samples rst_n low, or
+    // after the exit edge F, so its outputs are 0 from the cycle after e+1 or F+1. In the
+    // cycle after e only the ready outputs must be low.
     ready_any = dut_lkp_ready[0] || dut_lkp_ready[1] || dut_upd_ready;
+    if (compare_enable && previous_rst_sampled == 1'b0 && ready_any) begin
+      fail("a ready output is high in the cycle after an edge that sampled rst_n low");
+    end
+    if (compare_enable && earlier_rst_sampled == 1'b0 && !core_outputs_zero()) begin
+      fail("core outputs not 0 in the cycle after edge e+1, e an edge that sampled rst_n low");
+    end
+    if (compare_enable && mbist_exit_edge != 0 && mbist_exit_edge == edge_count - 2 && !core_outputs_zero()) begin
+      fail("core outputs not 0 in the cycle after edge F+1, F the MBIST exit edge");
+    end
     if (compare_enable && mbist_seen_high && edge_count > mbist_first_high && ready_any) begin
       fail("a ready output is high while mbist_en is high");
     end
@@ -582,8 +598,7 @@ module btb_directed_tb;
     if (aclken && !axi_aresetn) note("axi_aresetn low at a bus edge");
     if (mbist_en && !mbist_seen_high) note("mbist_en high");
     if (!rst_n) begin
-      in_flight[0].delete();
-      in_flight[1].delete();
+      lookups_lost = 1'b1;
       shadow_filter_reset();
       core_in_reset = 1'b1;
       core_reset_edges++;
@@ -595,6 +610,7 @@ module btb_directed_tb;
       sweep_start = edge_count;
       sweep_mbist_seen = mbist_en;
     end
+    earlier_rst_sampled = previous_rst_sampled;
     previous_rst_sampled = rst_n;
 
     if (rst_n && mbist_en && !mbist_seen_high) begin
@@ -604,8 +620,7 @@ module btb_directed_tb;
       // the exit edge resets the core as rst_n does and starts the sweep there
       mbist_seen_high = 1'b0;
       mbist_exit_edge = edge_count;
-      in_flight[0].delete();
-      in_flight[1].delete();
+      lookups_lost = 1'b1;
       shadow_filter_reset();
       sweeping = 1'b1;
       sweep_start = edge_count;

@@ -353,6 +353,8 @@ module btb_tb;
   int mbist_exit_edge = 0;
   int core_reset_edges = 0;
   bit previous_rst_sampled = 1'b1;
+  bit earlier_rst_sampled = 1'b1;
+  bit lookups_lost = 1'b0;
   bit previous_aresetn_bus_low = 1'b0;
   int ready_rise_edge = 0;
   int mbist_done_edge = 0;
@@ -529,14 +531,28 @@ module btb_tb;
       end
     end
 
+    // The lookups in flight at a reset edge or the MBIST exit edge are lost from the edge
+    // after it, once the prediction presented in the cycle between has been taken.
+    if (lookups_lost) begin
+      in_flight[0].delete();
+      in_flight[1].delete();
+      lookups_lost = 1'b0;
+    end
+
     // core reset, sweep and MBIST entry and exit
-    if (compare_enable && previous_rst_sampled == 1'b0 && !core_outputs_zero()) begin
-      fail("core outputs not 0 in the cycle after an edge that sampled rst_n low");
-    end
-    if (compare_enable && mbist_exit_edge == edge_count - 1 && !core_outputs_zero()) begin
-      fail("core outputs not 0 in the cycle after the MBIST exit edge");
-    end
+    // The core takes its reset state one edge after the edge e that samples rst_n low, or
+    // after the exit edge F, so its outputs are 0 from the cycle after e+1 or F+1. In the
+    // cycle after e only the ready outputs must be low.
     ready_any = dut_lkp_ready[0] || dut_lkp_ready[1] || dut_upd_ready;
+    if (compare_enable && previous_rst_sampled == 1'b0 && ready_any) begin
+      fail("a ready output is high in the cycle after an edge that sampled rst_n low");
+    end
+    if (compare_enable && earlier_rst_sampled == 1'b0 && !core_outputs_zero()) begin
+      fail("core outputs not 0 in the cycle after edge e+1, e an edge that sampled rst_n low");
+    end
+    if (compare_enable && mbist_exit_edge != 0 && mbist_exit_edge == edge_count - 2 && !core_outputs_zero()) begin
+      fail("core outputs not 0 in the cycle after edge F+1, F the MBIST exit edge");
+    end
     if (compare_enable && mbist_seen_high && edge_count > mbist_first_high && ready_any) begin
       fail("a ready output is high while mbist_en is high");
     end
@@ -583,8 +599,7 @@ module btb_tb;
     if (aclken && !axi_aresetn) note("axi_aresetn low at a bus edge");
     if (mbist_en && !mbist_seen_high) note("mbist_en high");
     if (!rst_n) begin
-      in_flight[0].delete();
-      in_flight[1].delete();
+      lookups_lost = 1'b1;
       shadow_filter_reset();
       core_in_reset = 1'b1;
       core_reset_edges++;
@@ -596,6 +611,7 @@ module btb_tb;
       sweep_start = edge_count;
       sweep_mbist_seen = mbist_en;
     end
+    earlier_rst_sampled = previous_rst_sampled;
     previous_rst_sampled = rst_n;
 
     if (rst_n && mbist_en && !mbist_seen_high) begin
@@ -605,8 +621,7 @@ module btb_tb;
       // the exit edge resets the core as rst_n does and starts the sweep there
       mbist_seen_high = 1'b0;
       mbist_exit_edge = edge_count;
-      in_flight[0].delete();
-      in_flight[1].delete();
+      lookups_lost = 1'b1;
       shadow_filter_reset();
       sweeping = 1'b1;
       sweep_start = edge_count;
@@ -1488,6 +1503,50 @@ module btb_tb;
     update(address[0], 2'd0, 2'd3, target[0]);
     settle();
     expect_hit(1, address[0], 2'd0, target[0], 2'd3, "after a stopped march and a new update");
+
+    // the MBIST exit edge at the edge before a lookup's prediction, and one edge earlier
+    lookup_across_reset(1'b1, 6, address[0], 2'd0, target[0], 2'd3);
+    lookup_across_reset(1'b1, 5, address[0], 2'd0, target[0], 2'd3);
+  endtask
+
+  // A lookup accepted at edge A with no other traffic, and the edge that samples rst_n low (or
+  // the MBIST exit edge, with mbist_en high from A+1) at A+offset. Its prediction is due in the
+  // cycle after A+6, so it is presented when the reset edge is A+6 and lost when it is A+5.
+  task automatic lookup_across_reset(bit by_exit, int offset, logic [47:0] address, logic [1:0] thread,
+                                     logic [47:0] target, logic [1:0] branch_type);
+    string what;
+    string reset_edge;
+    int lookup_id;
+    prediction_t prediction;
+
+    reset_edge = by_exit ? "the MBIST exit edge" : "rst_n sampled low";
+    what = $sformatf("lookup at edge A and %s at A+%0d", reset_edge, offset);
+    @(negedge clk);
+    offer_lookup(0, address, thread, lookup_id);
+    if (by_exit) begin
+      mbist_en = 1'b1;
+      cycles(offset - 1);
+      mbist_en = 1'b0;
+    end else begin
+      cycles(offset - 1);
+      rst_n = 1'b0;
+    end
+    @(negedge clk);
+    rst_n = 1'b1;
+    cycles(2);
+    if (offset == 6) begin
+      check(results.exists(lookup_id), {what, ": no prediction in the cycle after A+6"});
+      if (results.exists(lookup_id)) begin
+        prediction = results[lookup_id];
+        check(prediction.latency == 7, $sformatf("%s: predicted after %0d cycles, not 7", what, prediction.latency));
+        check(prediction.hit && prediction.target == target && prediction.branch_type == branch_type,
+              $sformatf("%s: hit %0d type %0d target 0x%0h, expected a hit of type %0d to 0x%0h", what, prediction.hit,
+                        prediction.branch_type, prediction.target, branch_type, target));
+      end
+    end else begin
+      check(!results.exists(lookup_id), {what, ": predicted although due after the core reset"});
+    end
+    wait_core_ready();
   endtask
 
   // ---------------------------------------------------------------------------------------------
@@ -1685,6 +1744,14 @@ module btb_tb;
     end
     expect_occupancy(1, 6, "thread 1 with six ways in one set");
     check_mask_invariant(32'h0303_0603, "after rst_n with floors (3, 6, 3, 3)");
+
+    // rst_n sampled low at the edge before a lookup's prediction, and one edge earlier
+    address = branch_address(3, 21, 33'h6_1000);
+    target = {32'h0000_4630, 16'h1358};
+    update(address, 2'd3, 2'd3, target);
+    settle();
+    lookup_across_reset(1'b0, 6, address, 2'd3, target, 2'd3);
+    lookup_across_reset(1'b0, 5, address, 2'd3, target, 2'd3);
   endtask
 
   // ---------------------------------------------------------------------------------------------
