@@ -132,14 +132,17 @@ Fetch and branch resolution
 ---------------------------
 
 Fetch offers lookups on ``lkpN_valid`` and holds each request until
-``lkpN_ready`` is high. Ready can be low for a cycle when both ports want one
-bank or a lookup issues into a released write slot, and for longer during
-reset, the zeroing sweep and MBIST. The prediction comes back on ``predN_*``
+``lkpN_ready`` is high. Ready is low while the port's lookup waits for its
+bank (interface, section Arbitration), for which there is no fixed bound,
+and during reset, the zeroing sweep and MBIST. The prediction comes back on ``predN_*``
 with ``predN_valid`` high for exactly one cycle, in request order for each
 port. There is no backpressure, so fetch must take it in that cycle. Without
 contention fetch samples it at E7, seven cycles after acceptance. Only
 ``predN_hit`` says whether the target can be used, because a hit whose
-region word is faulty keeps its target with ``predN_hit`` low.
+region word is faulty keeps its target with ``predN_hit`` low. A hit's
+target is a prediction, which fetch checks at resolution: an entry
+whose region index the allocator has since reused hits with the new
+region's upper bits.
 
 Branch resolution sends each resolved branch on ``upd_*`` with a valid and
 ready handshake. ``upd_ready`` comes from a register and falls when the
@@ -224,7 +227,9 @@ flight are lost without a prediction. From R, the first edge that samples
 ``rst_n`` high again, the block writes zero into every word of all 34
 macros, and ``lkpN_ready`` and ``upd_ready`` rise in the cycle after edge
 R+260. A lookup or update offered in the first cycle after the reset is held
-by ready low until then. ``STATUS.core_ready`` is set when the sweep ends.
+by ready low until then. ``STATUS.core_ready`` is set when the sweep ends
+and reads 0 from the cycle after an edge that samples ``rst_n`` low or
+``mbist_en`` high.
 The AXI4-Lite port works throughout, although a read in the cycle after e+1
 may still return a core value from before the reset.
 The reset check on the ECO netlists of run 64 shows the ports opening in the

@@ -71,7 +71,7 @@ port                   dir    width  function
 ``lkpN_addr``          in     48     fetch address
 ``lkpN_thread``        in     2      requesting thread
 ``predN_valid``        out    1      prediction for the port's oldest lookup
-``predN_hit``          out    1      the entry and its region word are usable
+``predN_hit``          out    1      an entry hit, with a valid region word of good parity
 ``predN_type``         out    2      entry type; 0 when no entry hit (see Lookup)
 ``predN_target``       out    48     predicted target; 0 when no entry hit
 ``upd_valid``          in     1      update from branch resolution
@@ -153,6 +153,10 @@ its region pointer:
   turn), and a region write of ``{1, upd_target[47:16], parity}`` to that index
   in both tables is requested.
 
+After 256 further allocations the allocator reuses an index, and an entry that
+still points at it hits with the new word's upper bits until an update
+rewrites it.
+
 Updates are counted per thread as they enter the queue: ``upd_correct`` high
 adds one to the thread's useful count for the quota window at edge U+2.
 
@@ -210,8 +214,9 @@ this order:
    considered.
 4. Each port's waiting lookup issues to its bank when the bank is still free.
    When both ports want the same bank, the request that has waited more slots
-   wins. On equal waits port 0 wins if the tie bit is 0 and port 1 if it is 1,
-   and the tie bit then flips.
+   wins. On equal waits port 0 wins if the tie bit is 0 and port 1 if it is 1.
+   The tie bit flips only when it decides an issue, not when the bank is
+   reserved or taken by an urgent update, and it is 0 after a core reset.
 5. Each bank that is still free and has no update or repair in flight takes the
    oldest queue entry for that bank, or else, if the bank's ``repair_req`` was
    high in the slot before (the top registers it before reading it), a repair.
@@ -275,8 +280,13 @@ least its floor, and a staged ``WINDOW`` of at least 16 cycles. On success, at t
 window length, k and threshold take the staged values, the current masks take
 the new base masks, a pending rollback is cancelled and the window restarts.
 On failure nothing changes and ``STATUS.apply_error`` is set; a successful
-apply clears it. Restarting the window clears its counts. While
-``axi_aresetn`` is low every cycle applies the default values.
+apply clears it. Restarting the window clears its counts, and the
+predictions and updates counted at the apply's own edge are dropped with
+them. An apply keeps P, A and Q. While ``axi_aresetn`` is low every cycle
+applies the default values. The active values (base masks, floors,
+``WINDOW``, k and threshold) change only by an apply or by ``axi_aresetn``.
+``rst_n`` keeps them, and an apply that acts while the core is in reset
+still takes effect.
 
 The quota controller counts, per thread and window, lookups (every
 prediction), misses (every prediction with ``predN_hit`` low) and useful
@@ -309,8 +319,10 @@ The window counter restarts at 0 at each apply and core reset and steps at
 every edge. The edge at which it would reach ``WINDOW`` is the window end WE,
 and it restarts there. A window counts the predictions and updates counted at
 edges after the previous window end up to and including WE. Counts saturate at
-65,535. A step or rollback decided at WE changes the current masks at edge
-WE+4.
+65,535. A step or rollback decided at WE changes the current masks,
+``QUOTA_STEPS`` and ``STATUS.step_pending`` at edge WE+4. An apply that acts
+at WE, or after WE up to WE+4, drops that window end's decision, and a
+dropped step or rollback is not counted.
 
 The current masks and the isolate bit are registered in the quota controller
 (or CTRL) and again in each bank, so a change at edge n governs lookups and
@@ -370,12 +382,15 @@ up r1 w0; down r0 w1; down r1 w0; up r0) on all 34 macros at once, with all-0
 and all-1 words, one operation a cycle: 640 cycles for the bank macros and
 2,560 for the region tables. ``mbist_done`` rises in the cycle after edge
 S+2,565, together with ``mbist_fail`` when any macro failed and the result
-registers ``MBIST_FAIL`` and ``MBIST_STATUS``. ``mbist_done`` and ``mbist_fail``
+registers ``MBIST_FAIL`` and ``MBIST_STATUS``. A march whose edge S+2,565
+samples ``mbist_en`` low is stopped: it writes no results and ``mbist_done``
+does not rise. ``mbist_done`` and ``mbist_fail``
 stay high until the first edge that samples ``mbist_en`` low, or the core
 reset at e+1. The result
 registers keep their values until the next march start or ``axi_aresetn``.
-One march at most runs in each period of ``mbist_en`` high; ``mbist_start``
-is ignored after the first start until ``mbist_en`` falls.
+One march at most runs in each period of ``mbist_en`` high or until a core
+reset, which ends a running march; ``mbist_start`` is ignored after the first
+start until ``mbist_en`` falls or a core reset.
 
 Let F be the first edge that samples ``mbist_en`` low after it was high.
 ``mbist_done`` and ``mbist_fail`` fall at F. At edge F+1 the core takes its
@@ -390,7 +405,9 @@ AXI4-Lite
 
 Every AXI4-Lite register loads only at edges with ``aclken`` high (bus edges),
 so inputs are sampled and outputs change only at those edges, two ``clk``
-cycles apart. With B a bus edge and B+ the next one:
+cycles apart. The result registers ``MBIST_FAIL`` and ``MBIST_STATUS`` are
+the exception: they are cleared at S and written at S+2,565 whatever
+``aclken`` holds. With B a bus edge and B+ the next one:
 
 * Write. At B, when ``axi_bvalid``, ``axi_awready`` and ``axi_wready`` are low and
   ``axi_awvalid`` and ``axi_wvalid`` are both high, ``axi_awready`` and
@@ -414,7 +431,7 @@ offset   name                   type  fields (reset value)
 =======  =====================  ====  =========================================================
 0x00     ID                     RO    0x4254_0100
 0x04     CTRL                   RW    0 isolate (0), 1 quota_enable (0), 2 apply (write 1; reads 0)
-0x08     STATUS                 RO    0 apply_error, 1 core_ready, 2 step_pending
+0x08     STATUS                 RO    0 apply_error, 1 core_ready (see below), 2 step_pending
 0x0C     BASE_MASK01            RW    15:0 thread 0 (0x000F), 31:16 thread 1 (0x00F0), staged
 0x10     BASE_MASK23            RW    15:0 thread 2 (0x0F00), 31:16 thread 3 (0xF000), staged
 0x14     FLOORS                 RW    4:0, 12:8, 20:16, 28:24 for threads 0 to 3 (1 each), staged
@@ -430,8 +447,14 @@ offset   name                   type  fields (reset value)
 0x3C     REGION_ERRORS          RO    15:0 saturating, cleared by core reset
 0x40     MBIST_FAIL             RO    bank b macro (h, q) at bit 8b + 4h + q
 0x44     MBIST_STATUS           RO    0 done, 1 fail, 2 region table 0 failed, 3 region table 1 failed
-0x48     QUOTA_STEPS            RO    15:0 steps taken, 31:16 rollbacks, cleared by core reset
+0x48     QUOTA_STEPS            RO    15:0 steps taken, 31:16 rollbacks, each saturating at 65,535, cleared by core reset
 =======  =====================  ====  =========================================================
+
+Bits that the map does not list read 0 and ignore writes.
+``STATUS.core_ready`` is 1 while the core is ready, the condition that
+``lkpN_ready`` and ``upd_ready`` need. It is set when the zeroing sweep ends
+and reads 0 from the cycle after an edge that samples ``rst_n`` low or
+``mbist_en`` high.
 
 Where requests meet
 -------------------

@@ -640,12 +640,13 @@ Each partition chain ends in a ``DLLx1`` lockup latch at the partition's
 of the clock tree, and the latch holds the last bit for half a cycle so that
 shift hold between levels does not depend on that skew.
 
-The path from a latch to the next partition's first scan flop is timed at
-the core clock as well, because the scan flop's SI check applies whatever
-``scan_en`` holds. It has half a cycle, from the falling edge at which the
-latch opens. The flow places each latch beside its ``scan_out`` pin and
-starts each chain at the end flop nearer the pins, and the partition's scan
-budgets outside shift divide the half cycle as follows.
+The path from a latch to the next partition's first scan flop has half a
+cycle, from the falling edge at which the latch opens. Its setup is signed
+off in shift at 10 ns (section Clocks and modes). The flow's repair view
+times it at the core clock, with the partition's scan budgets outside shift
+dividing the half cycle as follows, and the flow places each latch beside
+its ``scan_out`` pin and starts each chain at the end flop nearer the
+pins.
 
 ==============================================  =======
 part of the half cycle                          ps
