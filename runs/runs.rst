@@ -173,6 +173,11 @@ no.    run                         stage       WNS (ps)   TNS (ns)  hold    over
 65     partition, clean rebuild    final       -16.2      -0.1      n/m     0         0      make signoff on a clean clone of 9b75d2a (budgets split on run 64's final layouts); 645 s to the early views, 5,909 s more to GDS; sign-off +15.6 ps, hold +9.8 ps (S87)
 65     top, global route           groute      -1.4       -0.0      n/m     0         n/m    (run 64: -13.8 ps)
 65     top, hand-off views         final       +10.7      0.0       +0.0    0         0      sign-off +10.7 ps, hold +0.02 ps at FF (S88); flat +5.1 ps; clock skew 86.0 ps across both levels; SLVT 17.6%, hold buffers 0.8%; 11,676 s for the whole make signoff; 5 rsp_region budgets broken
+66     partition, clean rebuild    final       -16.2      -0.1      n/m     0         0      make signoff on a clean clone of d2bee1b; 956 s to the early views, 9,790 s more to GDS (the ECO repair's route stopped once on DRT-1231 and passed again); every sign-off figure as run 65 (S92)
+66     top, global route           groute      +7.4       0.0       +10.3   0         n/m    33,474 cells; SLVT 15.5%, hold buffers 0.6%; 851 s
+66     top, detailed route         route       n/m        n/m       n/m     0         0      0 markers after 11 passes; 5,519 s on 8 threads
+66     top, ECO                    eco         -35.4      -0.0      +10.0   0         0      289 Vt swaps; the repair: 152 cells added or resized, 945 nets routed again (4,321 s); the second Vt round: 8 swaps, 3 endpoints into u_bank3/req_set[2] left at -35.4 ps with the 40 ps partition margin
+66     top, hand-off views         final       +4.6       0.0       +4.2    0         0      sign-off +4.6 ps, hold +4.2 ps at FF (S93); one pin over the slew limit; flat -32.8 ps at SS (one endpoint), hold +4.238 ps; clock skew 87.5 ps; SLVT 16.7%, hold buffers 0.9%; 14 of 17 make signoff steps
 =====  ==========================  ==========  =========  ========  ======  ========  =====  ==============================
 
 n/m: not measured at this stage. Hold is the worse of the two corners (FF
@@ -270,6 +275,11 @@ S85    ``.ci/run`` on a clean clone of 3d154eb           12 of 12 steps passed i
 S86    ``.ci/run`` on a clean clone of 24ddb8d           12 of 12 steps passed in 13.7 minutes, with an empty HOME
 S87    partition, ``make signoff``, run 65, recorded     SIGNOFF PASS, 27 pass; setup +15.6 ps, hold +9.8 ps, IR 0.35% and 0.39%
 S88    top, ``make signoff``, run 65, recorded           SIGNOFF OPEN, 27 pass, drc open ('tool:' row, 7,310 M4.W.3 markers); setup +10.7 ps, hold +0.02 ps
+S89    top ``--only bench``, old RTL, new bench          FAIL: resets, mbist_exit and random fail on the old RTL with the new bench and model (pred0_valid dut 0 model 1; no prediction in the cycle after A+6, by rst_n and by the MBIST exit)
+S90    top function, d2bee1b                             lock, design, bench 15 of 15, coverage (lines 100%, branches 99.2% by its own bench), mutants 30 of 30 and 19 of 20 control (survivor 93)
+S91    top ``--early``, run 66's synthesized top         exceptions 2 of 2, constrained 16 of 16, sdc 29 of 29, with mbist_en free in func
+S92    partition, ``make signoff``, run 66, recorded     SIGNOFF PASS, 27 pass; every figure as S87 (setup +15.6 ps, hold +9.8 ps, IR 0.35% and 0.39%); 2,606 s at -j 6
+S93    top, ``make signoff``, run 66, recorded           SIGNOFF FAIL: 26 pass, electrical 10 of 19 (wire12563/A 387.6 ps against 320 ps), drc open ('tool:' row, 7,392 M4.W.3 markers); setup +4.6 ps, hold +4.2 ps, IR 0.65% / 0.71%
 =====  ================================================  =========================================================
 
 Run records

@@ -17,16 +17,16 @@ btb_bank,wire_length_um,531533
 iridium_btb,bench_lookup_latency_cycles,7
 iridium_btb,bench_lookups_per_kcycle,1614
 iridium_btb,bench_mbist_cycles,2566
-iridium_btb,cell_area_um2,3487.7
+iridium_btb,cell_area_um2,3474.18
 iridium_btb,core_area_um2,178767
 iridium_btb,die_area_um2,179682
 iridium_btb,excepted_endpoints,7756
-iridium_btb,exceptions,15
-iridium_btb,hold_slack_ns,2e-05
+iridium_btb,exceptions,14
+iridium_btb,hold_slack_ns,0.004238
 iridium_btb,multicycles,3
 iridium_btb,period_ns,1
-iridium_btb,power_mw,210.772
-iridium_btb,setup_slack_ns,0.010663
-iridium_btb,synth_cells,18670
-iridium_btb,timed_endpoints,14948
-iridium_btb,wire_length_um,370794
+iridium_btb,power_mw,210.793
+iridium_btb,setup_slack_ns,0.004598
+iridium_btb,synth_cells,18617
+iridium_btb,timed_endpoints,14992
+iridium_btb,wire_length_um,363219

@@ -7,8 +7,8 @@
 #   unreferenced the top's constraints without the at_mean_arrival call that names the
 #                port budgets' reference register
 #   negative     the top's constraints with the hold uncertainty raised by the worst hold slack
-#                that they give and 0.03 ps more, so that hold misses by 0.03 ps
-# Each runs mode func at the slow corner only.
+#                that they give at FF and 0.03 ps more, so that hold alone misses by 0.03 ps
+# Each runs mode func at the slow corner only, except negative, at the fast corner.
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
@@ -85,25 +85,23 @@ elif ! grep -q "does not call at_mean_arrival once" "$cases/unreferenced/func_SS
   failed=1
 fi
 
-# negative
-if ! run reference BANK_SPEF="$bank_spef"; then
-  echo "FAIL negative: the unchanged constraints did not pass, so no hold slack to start from"
+# negative, at the fast corner, where setup has room and hold is closest
+if ! run reference CORNERS=FF BANK_SPEF="$bank_spef" > /dev/null; then
+  echo "note: the unchanged constraints do not pass at FF; the hold slack is read all the same"
+fi
+hold=$(awk '$1 == "figures" { value = $6 } END { print value }' "$cases/reference/func_FF.log")
+uncertainty=$(awk -v hold="$hold" 'BEGIN { printf "%.6f", 8 + hold + 0.03 }')
+sed "s/^set_clock_uncertainty -hold 8 /set_clock_uncertainty -hold $uncertainty /" constraints/iridium_btb.sdc > "$cases/negative.sdc"
+if [ -z "$hold" ] || ! grep -q "^set_clock_uncertainty -hold $uncertainty " "$cases/negative.sdc"; then
+  echo "FAIL negative: no hold slack read ($hold), or the hold uncertainty was not found in the constraints"
   failed=1
-else
-  hold=$(awk '$1 == "figures" { value = $5 } END { print value }' "$cases/reference/func_SS.log")
-  uncertainty=$(awk -v hold="$hold" 'BEGIN { printf "%.6f", 8 + hold + 0.03 }')
-  sed "s/^set_clock_uncertainty -hold 8 /set_clock_uncertainty -hold $uncertainty /" constraints/iridium_btb.sdc > "$cases/negative.sdc"
-  if [ -z "$hold" ] || ! grep -q "^set_clock_uncertainty -hold $uncertainty " "$cases/negative.sdc"; then
-    echo "FAIL negative: no hold slack read ($hold), or the hold uncertainty was not found in the constraints"
-    failed=1
-  elif run negative BANK_SPEF="$bank_spef" SDC="$cases/negative.sdc"; then
-    echo "FAIL negative: flat_sta passed a hold slack of about -0.03 ps"
-    failed=1
-  elif ! awk '$1 == "func" && $2 == "SS" && $5 < 0 && $5 > -0.05 && $NF == "FAIL" { found = 1 } END { exit !found }' \
-      "$cases/negative.log"; then
-    echo "FAIL negative: no hold slack between -0.05 and 0 ps reported as a failure"
-    failed=1
-  fi
+elif run negative CORNERS=FF BANK_SPEF="$bank_spef" SDC="$cases/negative.sdc"; then
+  echo "FAIL negative: flat_sta passed a hold slack of about -0.03 ps"
+  failed=1
+elif ! awk '$1 == "func" && $2 == "FF" && $3 >= 0 && $5 < 0 && $5 > -0.05 && $NF == "FAIL" { found = 1 } END { exit !found }' \
+    "$cases/negative.log"; then
+  echo "FAIL negative: no hold slack between -0.05 and 0 ps failed alone at FF"
+  failed=1
 fi
 
 exit $failed

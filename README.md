@@ -9,71 +9,78 @@ controller moves at run time. It is built on ASAP7 at 1.0 GHz as the top level
 SRAM macros (32 `fakeram7_64x256` in the banks, two `fakeram7_256x34` region
 tables at the top).
 
-<img src="runs/img/iridium_btb_eco_run65.png" alt="top level of run 65: four partitions around the spine, two region tables in the north band" width="360">
+<img src="runs/img/iridium_btb_eco_run66.png" alt="top level of run 66: four partitions around the spine, two region tables in the north band" width="360">
 
 Release 1.0 is commit `397fb2d`, built by run 64. The figures of this README
-come from run 65, `make signoff` on a clean clone of commit `9b75d2a` with an
+come from run 66, `make signoff` on a clean clone of commit `d2bee1b` with an
 empty build folder, which built both levels from the RTL to GDS, signed them,
-ran the project's own checks and wrote the hand-off views in 3 hours 15
-minutes, unless a row names an earlier run. Commit `9b75d2a` compares the
-partition's input budgets at the pin, with the delay of the SDC's driving
-cell, and puts the budgets split on run 64's final layouts into the
-partition's SDC. The commits after it change records, documents and
-`signoff/pending` only. Two items are open, listed below and in
-`signoff/pending`.
+ran the project's own checks and wrote the hand-off views in 6 hours 4 minutes, unless
+a row names an earlier run. Commit `d2bee1b` presents the prediction that is
+due in the cycle after the edge that samples `rst_n` low (or the MBIST exit
+edge), which the top used to mask one edge early; times `mbist_en`'s paths
+at 1 GHz in func against its 400 ps budget; and makes flat timing compare
+unrounded slacks. The commits after it change records, documents, a bad case
+of flat timing (`tests/cases/flat_sta_bad.sh`) and `signoff/pending` only.
+Several items are open, listed below and in `signoff/pending`.
 
-The partition `btb_bank` is **signed off**: SIGNOFF PASS (S87, 27 checks
-pass; setup +15.6 ps at SS, hold +9.8 ps at FF).
-The top `iridium_btb` is **not** signed off: its sign-off (S88) says SIGNOFF
-OPEN, with 27 checks passing, setup met (+10.7 ps at SS), hold met (+0.02 ps
-at FF), no pin over the slew limit, static drop 0.65% and 0.71%, and drc
-open under a pending row whose reason starts with 'tool:' (the sign-off
-command reads the partitions' SRAMs at the top without their LEF pins; `make
-check-drc-nested` stands in and passes, with all 7,310 markers inside the
-partitions' SRAMs). Run 64's release runs (S83, S84) are the last under
-`signoff run --release`; run 65 was not run under it.
-Flat timing across both levels is met in every mode and corner (+5.1 ps at
-SS, hold +0.0 ps at FF); the clock skew across both levels is 86.0 ps
-against 100 ps; 5 partition pin budgets, all `rsp_region` outputs, are
-broken by the final top, by up to 48.0 ps, after three built attempts.
-The picture is run 65's top (`runs/img/iridium_btb_eco_run65.png`): the
+The partition `btb_bank` is **signed off**: SIGNOFF PASS (S92, 27 checks
+pass; setup +15.6 ps at SS, hold +9.8 ps at FF), the same layout and figures
+as run 65.
+The top `iridium_btb` is **not** signed off: its sign-off (S93) says SIGNOFF
+FAIL, with 26 checks passing, setup met (+4.6 ps at SS), hold met (+4.2 ps
+at FF), static drop 0.65% and 0.71%, drc open under a pending row whose
+reason starts with 'tool:' (7,392 markers, all inside the partitions' SRAMs,
+`make check-drc-nested` passes), and electrical failing on one pin over the
+slew limit (`wire12563/A`, 387.6 ps at SS against 320 ps, behind a buffer
+that the ECO repair added 145 um away), now listed in `signoff/pending`.
+Run 64's release runs (S83, S84) are the last under `signoff run
+--release`; runs 65 and 66 were not run under it.
+Flat timing across both levels misses setup at SS by 32.8 ps on one
+endpoint in func and mbist, a request path into `u_bank3`; every other
+session passes, and hold is met in every session (+4.238 ps at FF, printed
+unrounded). `mbist_en`'s paths are met at 1 GHz: setup +21.25 ps at SS, hold
++32.37 ps at SS and +15.5 ps at FF in the flat sessions. The clock skew
+across both levels is 87.5 ps against 100 ps; 5 partition pin budgets are broken by the
+final top, by up to 53.6 ps, after three built attempts.
+The picture is run 66's top (`runs/img/iridium_btb_eco_run66.png`): the
 four partitions around the spine and the two region tables in the north
-band; run 65's partition is `runs/img/btb_bank_eco_run65.png`. RTL freeze was declared at commit
+band; run 66's partition is `runs/img/btb_bank_eco_run66.png`. RTL freeze was declared at commit
 `fecb196`. After it, the top alone was changed: at `ea45656` and `02c67e0`,
 to register the partitions' `repair_req` and `evt_parity_error` before
-reading them (doc/design_review.rst, rows T1 to T3), and at `dd3015b`, to
-mask the error counts' reads beside the register block (row T4). The
-partition's RTL is unchanged.
+reading them (doc/design_review.rst, rows T1 to T3), at `dd3015b`, to
+mask the error counts' reads beside the register block (row T4), and at
+`d2bee1b`, to present the prediction due in the cycle after a reset edge.
+The partition's RTL is unchanged.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 1.0 GHz, setup at SS 0.63 V 100 C with 5% OCV, 30 ps uncertainty | partition: met, +15.6 ps at SS in func and mbist, +58.1 ps at TT, +75.8 ps at FF; top: met, +10.7 ps at SS, +126.9 ps at TT, +173.2 ps at FF; flat, both levels extracted: met, +5.1 ps at SS, +126.9 ps at TT, +173.2 ps at FF, every mode | S87, S88, flat timing of run 65 |
-| hold at SS, TT and FF, 8 ps | no violation | partition: +28.5, +18.2 and +9.8 ps at SS, TT and FF; top: +20.3, +6.5 and +0.02 ps; flat: +20.3, +6.5 and +0.0 ps, met in every session | S87, S88, flat timing of run 65 |
-| port budgets | fetch 400/450 ps, update 550 ps, AXI4-Lite 900 ps two cycles, scan 4 ns | top SDC as specified (S88: every port path met, port skew 15.2 ps against 50 ps); partition budgets one per pin, split on run 64's final layouts, inputs compared at the pin with the driving cell's delay; run 65's top breaks 5 of them, all `rsp_region` outputs (`rsp_region[7]` at `u_bank3` by 48.0 ps, `make check-budgets`); every input passes | S88, 65 |
+| clock | 1.0 GHz, setup at SS 0.63 V 100 C with 5% OCV, 30 ps uncertainty | partition: met, +15.6 ps at SS in func and mbist, +58.1 ps at TT, +75.8 ps at FF; top: met, +4.6 ps at SS, +128.8 ps at TT, +175.4 ps at FF; flat, both levels extracted: **missed** at SS by 32.8 ps on one endpoint in func and mbist (`u_bank3/req_set[2]` to a collar address register), met at TT (+128.751 ps) and FF (+175.352 ps) | S92, S93, flat timing of run 66 |
+| hold at SS, TT and FF, 8 ps | no violation | partition: +28.5, +18.2 and +9.8 ps at SS, TT and FF; top: +32.4, +20.9 and +4.2 ps; flat: +28.513, +18.243 and +4.238 ps, met in every session (unrounded) | S92, S93, flat timing of run 66 |
+| port budgets | fetch 400/450 ps, update 550 ps, AXI4-Lite 900 ps two cycles, scan 4 ns | top SDC as specified, `mbist_en` timed at 1 GHz in func (flat: setup +21.25 ps at SS, hold +32.37 ps at SS and +15.5 ps at FF; S93: every port path met, port skew 15.5 ps against 50 ps); partition budgets one per pin, split on run 64's final layouts, inputs compared at the pin with the driving cell's delay; run 66's top breaks 5 of them (`rsp_region[0]` at `u_bank2` by 53.6 ps, `req_set[2]` at `u_bank3` by 41.8 ps, `make check-budgets`) | S93, 66 |
 | lookup to prediction | at most 7 cycles | 7 on every port and bank | S27 |
 | throughput, sustained workload | 1.5 lookups a cycle | 1.614 | S27 |
-| MBIST march over 34 macros | at most 4,000 cycles, pass/fail per macro | 2,566 cycles; on run 65's ECO netlists good macros read MBIST_FAIL 0 and a planted stuck bit in `u_bank1.u_ram_h1_q2` reads MBIST_FAIL 0x00004000 | S88, own MBIST simulation of run 65 |
-| insertion delay, skew | 595 ps, 100 ps across both levels | across both levels on run 65's extracted parasitics at SS: latest sink 534.0 ps, earliest 448.0 ps, skew 86.0 ps; the top's mean arrival 471.9, 382.8 and 337.1 ps at SS, TT and FF (S88) | clock tree of run 65, S88 |
-| hold buffers, SLVT share | under 10% of cell area, at most 32% of cells | partition 0.2% and 7.3%; top 0.8% and 17.6% | 65 |
+| MBIST march over 34 macros | at most 4,000 cycles, pass/fail per macro | 2,566 cycles; on run 66's ECO netlists good macros read MBIST_FAIL 0 and a planted stuck bit in `u_bank1.u_ram_h1_q2` reads MBIST_FAIL 0x00004000 | S93, own MBIST simulation of run 66 |
+| insertion delay, skew | 595 ps, 100 ps across both levels | across both levels on run 66's extracted parasitics at SS: latest sink 539.2 ps, skew 87.5 ps; the top's mean arrival 480.1, 390.4 and 344.5 ps at SS, TT and FF (S93) | clock tree of run 66, S93 |
+| hold buffers, SLVT share | under 10% of cell area, at most 32% of cells | partition 0.2% and 7.3%; top 0.9% and 16.7% | 66 |
 | partition utilization | 52% | 52.0% routed, without fill, of a 33,025 um2 core | S81, 64 |
 | die area | partition at most 34,200 um2, top at most 183,000 um2 | partition 197.10 x 169.56 um, 33,420 um2; top 429.624 x 418.230 um, 179,682 um2 (goals pass) | S81, S82 |
 | top channels | at most 12 um | spine 11.80, east-west 11.88, strips 11.80 and 11.82 um from the die edge | 64 |
-| static IR drop | 2% per rail: 0.6% partition, 1.4% top | partition 0.35% on VDD and 0.39% on VSS; top 0.65% on VDD and 0.71% on VSS | S87, S88 |
-| scan | 8 chains per partition and 8 top segments, within 10% | partition 8 x 697-698, top segments 8 x 388-389; shift simulation on run 65's ECO netlists passes through all eight block chains (3,176 to 3,181 flops) | own scan simulation of run 64 |
+| static IR drop | 2% per rail: 0.6% partition, 1.4% top | partition 0.35% on VDD and 0.39% on VSS; top 0.65% on VDD and 0.71% on VSS | S92, S93 |
+| scan | 8 chains per partition and 8 top segments, within 10% | partition 8 x 697-698, top segments 8 x 388-389; shift simulation on run 66's ECO netlists passes through all eight block chains | own scan simulation of run 66 |
 | read data and BIST muxes | read data drives only its capture flop; at most one BIST mux per macro input | both pass at both levels on the routed databases | 64 |
 | cells | 24,000 per partition, 17,000 top (corrected from 22,000 and 14,000) | 24,076 and 17,067 logic cells after synthesis | S26, S27 |
-| mutants | 26 of 30, 14 of 20 control | top's own bench alone 30 of 30, 19 of 20 (survivor 93, listed in runs/records.rst); partition 28 of 30, 20 of 20 | S52, S58 |
-| coverage | 90% of lines and branches | top 100% of lines and 99.75% of branches (397 of 398) with the directed bench, 99.2% of branches by its own bench alone, which binds at a release; partition 100% and 100% | S52, S58 |
-| sign-off | SIGNOFF PASS at both levels | partition (run 65, `make signoff` from a clean clone of `9b75d2a`): **SIGNOFF PASS**, 27 checks pass (S87); top (run 65): **SIGNOFF OPEN**, 27 checks pass, drc open under a 'tool:' row (S88, signoff/pending); release 1.0 (run 64): partition PASS under `--release` (S83), top SIGNOFF FAIL on that drc item alone (S84) | S87, S88, S83, S84 |
+| mutants | 26 of 30, 14 of 20 control | top's own bench alone 30 of 30, 19 of 20 (survivor 93, listed in runs/records.rst); partition 30 of 30, 20 of 20 | S90, S92 |
+| coverage | 90% of lines and branches | top 100% of lines (963 of 963) and 99.75% of branches (397 of 398) with the directed bench, 99.2% of branches by its own bench alone, which binds at a release; partition 100% and 100% | S90, S92 |
+| sign-off | SIGNOFF PASS at both levels | partition (run 66, `make signoff` from a clean clone of `d2bee1b`): **SIGNOFF PASS**, 27 checks pass (S92); top (run 66): **SIGNOFF FAIL**, 26 checks pass, electrical fails on one pin over the slew limit (now a pending row), drc open under a 'tool:' row (S93); release 1.0 (run 64): partition PASS under `--release` (S83), top SIGNOFF FAIL on that drc item alone (S84) | S92, S93, S83, S84 |
 
 ## What is closed and what is open
 
 Closed: the specification, interface, design review and integration notes in
 `doc/`; the reference model; the full RTL at both levels with `WAYS` = 16,
 frozen at `fecb196` and changed after it at the top only (`02c67e0`,
-`dd3015b`); the
+`dd3015b`, `d2bee1b`); the
 self-checking testbench, whose runs pass against the model on every output
 every cycle and alone catch 30 of 30 mutants;
 constraints for the three modes at both levels; synthesis with the cell
@@ -187,27 +194,42 @@ inputs' budgets, now compared at the pin with the driving cell's delay that
 the partition's sign-off adds (40 ps on `req_valid`); every input and
 `bist_fail` budget is met by the final top.
 
+Closed in run 66 (`make signoff` on a clean clone of `d2bee1b`): the
+prediction due in the cycle after an edge that samples `rst_n` low, or after
+the MBIST exit edge, is presented (the bench's resets and mbist_exit runs
+check it, and fail on the old RTL, S89); `mbist_en`'s paths are timed at
+1 GHz in func and met (flat: setup +21.25 ps at SS, hold +15.5 ps at FF);
+flat timing compares unrounded slacks, and `make flat-sta-bad` fails on a
+hold slack of -0.03 ps (on run 66's views it prints -0.030 ps at FF and fails, and its four older cases fail as before); the top's hold at FF, +4.238 ps
+flat (run 65 read +0.02 ps at sign-off).
+
 Open (`signoff/pending` lists each with its figure):
 
+- flat timing at SS: one endpoint misses by 32.8 ps in func and mbist, the
+  request path from `u_arbiter.update_history[0]` through four spine
+  repeaters into `u_bank3/req_set[2]`, where the partition's input buffer
+  takes 83.2 ps with the top's slew at the pin; the top's own sign-off, on the partition's timing view, meets it (S93); run 65 met
+  the path (+5.1 ps);
 - the top's drc: the M4.W.3 markers on the partitions' SRAM supply pins,
   which the sign-off command reads without the SRAMs' LEF pins at the top;
   the row's reason starts with 'tool:', signoff 1.6d was tried again in
-  S88, and `make check-drc-nested` stands in and passes on run 65 (7,310
-  markers, all inside the partitions' SRAMs). The top is therefore at
-  SIGNOFF OPEN, not PASS;
-- the partition's budgets: run 65's top breaks 5 of them, all `rsp_region`
-  outputs, by up to 48.0 ps (`rsp_region[7]` at `u_bank3`, whose path after
-  the pin needed 68 ps more than in run 64). Flat timing meets these paths.
+  S93, and `make check-drc-nested` stands in and passes on run 66 (7,392
+  markers, all inside the partitions' SRAMs). The top
+  is therefore at SIGNOFF OPEN, not PASS;
+- the top's slew: `wire12563/A` reads 387.6 ps at SS against 320 ps in
+  every mode and corner (S93), behind `wire15167`, a `BUFx16f` that the ECO
+  repair added 145 um away on the spine; the net is not yet repaired, so
+  the top's sign-off says FAIL;
+- the partition's budgets: run 66's top breaks 5 of them, by up to 53.6 ps
+  (`rsp_region[0]` at `u_bank2`), and `req_set[2]` at `u_bank3` by 41.8 ps;
+  run 65's top broke 5 other `rsp_region` budgets from the same partition.
   Three built attempts: the splits of runs 43 and 48 on placements and the
-  split of run 64's final layouts (run 65). The driving cell's slew is not
-  compared with the top's, which is larger on the spine (156 ps at SS on
-  `req_valid` against 79 ps);
+  split of run 64's final layouts (runs 65 and 66). The driving cell's slew
+  is not compared with the top's, which is larger at 640 input pins;
 - the top's layout does not repeat between builds from the same inputs: run
   64 placed 32,752 cells where run 62 placed 32,744, and its route took 17
-  passes and 3,673 s against 41 and 6,432 s; the partition repeats exactly.
-  The cause is not known;
-- the top's hold at FF is met by 0.02 ps in run 65 (S88), against +8.6 ps
-  in run 64;
+  passes and 3,673 s against 41 and 6,432 s; the partition repeats exactly
+  (runs 65 and 66). The cause is not known;
 - the scan stitch splits each column's registers by count, so each chain
   with registers in both bands has a link across the die; those links are
   timed in shift at 10 ns only;
