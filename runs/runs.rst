@@ -280,6 +280,7 @@ S90    top function, d2bee1b                             lock, design, bench 15 
 S91    top ``--early``, run 66's synthesized top         exceptions 2 of 2, constrained 16 of 16, sdc 29 of 29, with mbist_en free in func
 S92    partition, ``make signoff``, run 66, recorded     SIGNOFF PASS, 27 pass; every figure as S87 (setup +15.6 ps, hold +9.8 ps, IR 0.35% and 0.39%); 2,606 s at -j 6
 S93    top, ``make signoff``, run 66, recorded           SIGNOFF FAIL: 26 pass, electrical 10 of 19 (wire12563/A 387.6 ps against 320 ps), drc open ('tool:' row, 7,392 M4.W.3 markers); setup +4.6 ps, hold +4.2 ps, IR 0.65% / 0.71%
+S94    ``.ci/run`` on a clean clone of 7bed0f4           12 of 12 steps passed in about 20 minutes, with an empty HOME
 =====  ================================================  =========================================================
 
 Run records
