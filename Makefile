@@ -27,9 +27,12 @@ signoff-early: $(BUILD)/btb_bank/place.odb $(BUILD)/iridium_btb/synth.v
 
 # Netlist simulations in Icarus: scan shift through every chain, the MBIST march, and the
 # four-state reset check. They read the placed databases until routed ones exist.
+# SIM_TOP_STAGE names the top's stage where its last ECO step comes after the
+# partition's (FINAL_FROM_iridium_btb in flow/flow.mk).
 SIM_STAGE ?= place
+SIM_TOP_STAGE ?= $(SIM_STAGE)
 SIM_PARTITION = $(BUILD)/btb_bank/$(SIM_STAGE).odb
-SIM_TOP = $(BUILD)/iridium_btb/$(SIM_STAGE).odb
+SIM_TOP = $(BUILD)/iridium_btb/$(SIM_TOP_STAGE).odb
 
 scan-sim: $(SIM_PARTITION) $(SIM_TOP)
 	SIM_DIR=$(BUILD)/sims scripts/scan_shift.sh $(SIM_PARTITION) $(SIM_TOP)

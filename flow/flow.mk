@@ -15,9 +15,11 @@ DESIGN_JSON_iridium_btb ?= design.json
 SDC_btb_bank ?= constraints/btb_bank.sdc
 SDC_iridium_btb ?= constraints/iridium_btb.sdc
 
-# The database that final reads, the ECO stage's at both levels
+# The database that final reads: the ECO stage's at the partition, and at the
+# top the last ECO step's, which routes long nets on failing paths and nets
+# near the slew limit again on the upper layers (eco_reroute.tcl)
 FINAL_FROM_btb_bank ?= eco
-FINAL_FROM_iridium_btb ?= eco
+FINAL_FROM_iridium_btb ?= eco_reroute
 
 # Congested gcells that global routing may leave to the detailed router. The
 # top's spine kept 54 overflow after 50 iterations (run 39), all on the
@@ -196,6 +198,13 @@ $(eval $(call level_rules,iridium_btb))
 $(BUILD)/iridium_btb/floorplan.odb: $(call sums,iridium_btb,$(EARLY_VIEWS)/btb_bank.lef $(call BLOCK_LIBS,$(EARLY_VIEWS)) $(FLOW_DIR)/iridium_btb/blockages.tcl)
 $(BUILD)/iridium_btb/eco.odb: $(call sums,iridium_btb,$(BLOCK_VIEWS)/btb_bank.lef $(call BLOCK_LIBS,$(BLOCK_VIEWS))) | check-block-lef
 $(BUILD)/iridium_btb/final/iridium_btb.gds: $(call sums,iridium_btb,$(BLOCK_VIEWS)/btb_bank.gds $(BLOCK_VIEWS)/btb_bank.v)
+
+# the top's last ECO step, on the ECO stage's database
+$(BUILD)/iridium_btb/eco_reroute.odb: $(BUILD)/iridium_btb/eco.odb $(call sums,iridium_btb,$(FLOW_DIR)/stage/eco_reroute.tcl $(SDC_iridium_btb) $(iridium_btb_SETUP) $(BLOCK_VIEWS)/btb_bank.lef $(call BLOCK_LIBS,$(BLOCK_VIEWS)))
+	$(call run_stage,iridium_btb,$(FLOW_DIR)/stage/eco_reroute.tcl,eco_reroute)
+
+.PHONY: eco_reroute-iridium_btb
+eco_reroute-iridium_btb: $(BUILD)/iridium_btb/eco_reroute.odb
 
 # The top's database holds the partition's early LEF: the final one must be
 # the same file (outline, pins and obstruction), which sign-off's macro check

@@ -34,6 +34,9 @@ step() {
 # it, and the two together fill the machine's 15 cores.
 # SIGNOFF_LEVELS names the levels whose sign-off runs (default both); a
 # level left out keeps its last run.
+# the top's last layout stage, the database that its final stage reads
+# (FINAL_FROM_iridium_btb in flow/flow.mk)
+top_stage=eco_reroute
 partition_threads=${PARTITION_THREADS:-7}
 signoff_jobs=${SIGNOFF_THREADS:-6}
 top_signoff_jobs=${TOP_SIGNOFF_THREADS:-10}
@@ -94,17 +97,17 @@ fi
 
 # the project's own checks on the built layouts; the simulations are single threaded
 {
-  step structure-top $make check-structure-iridium_btb STRUCTURE_STAGE=eco
-  step clock-tree $make clock-tree CLOCK_TREE_BANK=build/btb_bank/eco.odb CLOCK_TREE_TOP=build/iridium_btb/eco.odb \
+  step structure-top $make check-structure-iridium_btb STRUCTURE_STAGE="$top_stage"
+  step clock-tree $make clock-tree CLOCK_TREE_BANK=build/btb_bank/eco.odb CLOCK_TREE_TOP=build/iridium_btb/"$top_stage".odb \
     CLOCK_TREE_BANK_SPEF=build/btb_bank/final/btb_bank_SS.spef CLOCK_TREE_TOP_SPEF=build/iridium_btb/final/iridium_btb_SS.spef
   step flat-timing $make flat-sta
   step budgets $make check-budgets
   step views $make views
 } &
-step scan-shift $make scan-sim SIM_STAGE=eco &
+step scan-shift $make scan-sim SIM_STAGE=eco SIM_TOP_STAGE="$top_stage" &
 {
-  step mbist $make mbist-sim SIM_STAGE=eco
-  step reset $make reset-sim SIM_STAGE=eco
+  step mbist $make mbist-sim SIM_STAGE=eco SIM_TOP_STAGE="$top_stage"
+  step reset $make reset-sim SIM_STAGE=eco SIM_TOP_STAGE="$top_stage"
 } &
 wait
 
