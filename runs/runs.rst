@@ -178,6 +178,8 @@ no.    run                         stage       WNS (ps)   TNS (ns)  hold    over
 66     top, detailed route         route       n/m        n/m       n/m     0         0      0 markers after 11 passes; 5,519 s on 8 threads
 66     top, ECO                    eco         -35.4      -0.0      +10.0   0         0      289 Vt swaps; the repair: 152 cells added or resized, 945 nets routed again (4,321 s); the second Vt round: 8 swaps, 3 endpoints into u_bank3/req_set[2] left at -35.4 ps with the 40 ps partition margin
 66     top, hand-off views         final       +4.6       0.0       +4.2    0         0      sign-off +4.6 ps, hold +4.2 ps at FF (S93); one pin over the slew limit; flat -32.8 ps at SS (one endpoint), hold +4.238 ps; clock skew 87.5 ps; SLVT 16.7%, hold buffers 0.9%; 14 of 17 make signoff steps
+67     top, last ECO step          reroute     +3.9       0.0       +11.3   0         0      on run 66's ECO database at dd05ee7: 10 nets routed again on M5 to M7 (1 over 272 ps of slew, 9 long nets on the two paths below 10 ps at SS), 0 markers after 6 passes; 2,514 s on 8 threads
+67     top, hand-off views         final       +9.2       0.0       +5.1    0         0      sign-off +9.2 ps, hold +5.1 ps at FF (S95); no pin over the slew limit; flat +9.028 ps at SS, hold +5.051 ps, met in all nine sessions; clock skew 87.6 ps; SLVT 16.7%, hold buffers 0.9%; 15 of 16 make signoff steps (budgets fail)
 =====  ==========================  ==========  =========  ========  ======  ========  =====  ==============================
 
 n/m: not measured at this stage. Hold is the worse of the two corners (FF
@@ -281,6 +283,7 @@ S91    top ``--early``, run 66's synthesized top         exceptions 2 of 2, cons
 S92    partition, ``make signoff``, run 66, recorded     SIGNOFF PASS, 27 pass; every figure as S87 (setup +15.6 ps, hold +9.8 ps, IR 0.35% and 0.39%); 2,606 s at -j 6
 S93    top, ``make signoff``, run 66, recorded           SIGNOFF FAIL: 26 pass, electrical 10 of 19 (wire12563/A 387.6 ps against 320 ps), drc open ('tool:' row, 7,392 M4.W.3 markers); setup +4.6 ps, hold +4.2 ps, IR 0.65% / 0.71%
 S94    ``.ci/run`` on a clean clone of 7bed0f4           12 of 12 steps passed in about 20 minutes, with an empty HOME
+S95    top, ``make signoff``, run 67, recorded           SIGNOFF OPEN: 28 pass, drc open ('tool:' row, 7,392 M4.W.3 markers); setup +9.2 ps at SS, hold +5.1 ps at FF, IR 0.65% / 0.71%, electrical 19 of 19; 5,434 s at -j 10
 =====  ================================================  =========================================================
 
 Run records

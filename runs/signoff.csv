@@ -22,11 +22,11 @@ iridium_btb,core_area_um2,178767
 iridium_btb,die_area_um2,179682
 iridium_btb,excepted_endpoints,7756
 iridium_btb,exceptions,14
-iridium_btb,hold_slack_ns,0.004238
+iridium_btb,hold_slack_ns,0.005051
 iridium_btb,multicycles,3
 iridium_btb,period_ns,1
-iridium_btb,power_mw,210.793
-iridium_btb,setup_slack_ns,0.004598
+iridium_btb,power_mw,210.794
+iridium_btb,setup_slack_ns,0.009215
 iridium_btb,synth_cells,18617
 iridium_btb,timed_endpoints,14992
-iridium_btb,wire_length_um,363219
+iridium_btb,wire_length_um,363146

@@ -9,45 +9,54 @@ controller moves at run time. It is built on ASAP7 at 1.0 GHz as the top level
 SRAM macros (32 `fakeram7_64x256` in the banks, two `fakeram7_256x34` region
 tables at the top).
 
-<img src="runs/img/iridium_btb_eco_run66.png" alt="top level of run 66: four partitions around the spine, two region tables in the north band" width="360">
+<img src="runs/img/iridium_btb_eco_reroute_run67.png" alt="top level of run 67: four partitions around the spine, two region tables in the north band" width="360">
 
 Release 1.0 is commit `397fb2d`, built by run 64. The figures of this README
-come from run 66, `make signoff` on a clean clone of commit `d2bee1b` with an
-empty build folder, which built both levels from the RTL to GDS, signed them,
-ran the project's own checks and wrote the hand-off views in 6 hours 4 minutes, unless
-a row names an earlier run. Commit `d2bee1b` presents the prediction that is
-due in the cycle after the edge that samples `rst_n` low (or the MBIST exit
-edge), which the top used to mask one edge early; times `mbist_en`'s paths
-at 1 GHz in func against its 400 ps budget; and makes flat timing compare
-unrounded slacks. The commits after it change records, documents, a bad case
-of flat timing (`tests/cases/flat_sta_bad.sh`) and `signoff/pending` only.
+come from runs 66 and 67, unless a row names an earlier run. Run 66 is
+`make signoff` on a clean clone of commit `d2bee1b` with an empty build
+folder: it built both levels from the RTL to GDS, signed them, ran the
+project's own checks and wrote the hand-off views in 6 hours 4 minutes.
+Commit `d2bee1b` presents the prediction that is due in the cycle after the
+edge that samples `rst_n` low (or the MBIST exit edge), which the top used
+to mask one edge early. It also times `mbist_en`'s paths at 1 GHz in func
+against their 400 ps budget, and makes flat timing compare unrounded slacks.
+Run 67 is `make signoff SIGNOFF_LEVELS=iridium_btb
+SIGNOFF_RECORD=iridium_btb` at commit `61b2234`, on run 66's build folder.
+Commit `dd05ee7` adds a last ECO step at the top
+(`flow/stage/eco_reroute.tcl`), which routes the long nets of failing paths
+and the nets near the slew limit again on M5 to M7. Make redid only that
+step and the top's final stage, since no other stage's inputs had changed
+content, so the rest of run 67's layout is run 66's. The partition's
+sign-off was not run again. The commits after `61b2234` change records,
+documents and `signoff/pending` only.
 Several items are open, listed below and in `signoff/pending`.
 
-The partition `btb_bank` is **signed off**: SIGNOFF PASS (S92, 27 checks
-pass; setup +15.6 ps at SS, hold +9.8 ps at FF), the same layout and figures
-as run 65.
-The top `iridium_btb` is **not** signed off: its sign-off (S93) says SIGNOFF
-FAIL, with 26 checks passing, setup met (+4.6 ps at SS), hold met (+4.2 ps
-at FF), static drop 0.65% and 0.71%, drc open under a pending row whose
-reason starts with 'tool:' (7,392 markers, all inside the partitions' SRAMs,
-`make check-drc-nested` passes), and electrical failing on one pin over the
-slew limit (`wire12563/A`, 387.6 ps at SS against 320 ps, behind a buffer
-that the ECO repair added 145 um away), now listed in `signoff/pending`.
+The partition `btb_bank` is **signed off**: SIGNOFF PASS (S92, run 66, 27
+checks pass; setup +15.6 ps at SS, hold +9.8 ps at FF), the same layout and
+figures as run 65.
+The top `iridium_btb` is at **SIGNOFF OPEN**, not signed off: its sign-off on
+run 67 (S95) passes 28 checks, with setup met (+9.2 ps at SS), hold met
+(+5.1 ps at FF), no pin over the slew limit, and static drop 0.65% on VDD
+and 0.71% on VSS. drc is open under a pending row whose reason starts with
+'tool:' (7,392 markers, all inside the partitions' SRAMs; `make
+check-drc-nested` passes).
 Run 64's release runs (S83, S84) are the last under `signoff run
---release`; runs 65 and 66 were not run under it.
-Flat timing across both levels misses setup at SS by 32.8 ps on one
-endpoint in func and mbist, a request path into `u_bank3`; every other
-session passes, and hold is met in every session (+4.238 ps at FF, printed
-unrounded). `mbist_en`'s paths are met at 1 GHz: setup +21.25 ps at SS, hold
-+32.37 ps at SS and +15.5 ps at FF in the flat sessions. The clock skew
-across both levels is 87.5 ps against 100 ps; 5 partition pin budgets are broken by the
-final top, by up to 53.6 ps, after three built attempts.
-The picture is run 66's top (`runs/img/iridium_btb_eco_run66.png`): the
+--release`. Runs 65 to 67 were not run under it.
+Flat timing across both levels is met in all nine sessions on run 67: setup
++9.028 ps at SS, hold +5.051 ps at FF (unrounded). `mbist_en`'s paths are
+met at 1 GHz: setup +17.6 ps at SS in the flat func session, and hold within
+the flat sessions' +5.051 ps. The clock skew across both levels is 87.6 ps
+against 100 ps. 5 partition pin budgets are broken by the final top, by up
+to 55.5 ps, after three built attempts, while flat timing meets the same
+paths.
+The picture is run 67's top (`runs/img/iridium_btb_eco_reroute_run67.png`): the
 four partitions around the spine and the two region tables in the north
-band; run 66's partition is `runs/img/btb_bank_eco_run66.png`. RTL freeze was declared at commit
+band. The 10 nets that its last ECO step routed again are in
+`runs/img/iridium_btb_rerouted_run67.png`, and run 66's partition is
+`runs/img/btb_bank_eco_run66.png`. RTL freeze was declared at commit
 `fecb196`. After it, the top alone was changed: at `ea45656` and `02c67e0`,
 to register the partitions' `repair_req` and `evt_parity_error` before
-reading them (doc/design_review.rst, rows T1 to T3), at `dd3015b`, to
+reading them (the design review, rows T1 to T3), at `dd3015b`, to
 mask the error counts' reads beside the register block (row T4), and at
 `d2bee1b`, to present the prediction due in the cycle after a reset edge.
 The partition's RTL is unchanged.
@@ -56,24 +65,24 @@ The partition's RTL is unchanged.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 1.0 GHz, setup at SS 0.63 V 100 C with 5% OCV, 30 ps uncertainty | partition: met, +15.6 ps at SS in func and mbist, +58.1 ps at TT, +75.8 ps at FF; top: met, +4.6 ps at SS, +128.8 ps at TT, +175.4 ps at FF; flat, both levels extracted: **missed** at SS by 32.8 ps on one endpoint in func and mbist (`u_bank3/req_set[2]` to a collar address register), met at TT (+128.751 ps) and FF (+175.352 ps) | S92, S93, flat timing of run 66 |
-| hold at SS, TT and FF, 8 ps | no violation | partition: +28.5, +18.2 and +9.8 ps at SS, TT and FF; top: +32.4, +20.9 and +4.2 ps; flat: +28.513, +18.243 and +4.238 ps, met in every session (unrounded) | S92, S93, flat timing of run 66 |
-| port budgets | fetch 400/450 ps, update 550 ps, AXI4-Lite 900 ps two cycles, scan 4 ns | top SDC as specified, `mbist_en` timed at 1 GHz in func (flat: setup +21.25 ps at SS, hold +32.37 ps at SS and +15.5 ps at FF; S93: every port path met, port skew 15.5 ps against 50 ps); partition budgets one per pin, split on run 64's final layouts, inputs compared at the pin with the driving cell's delay; run 66's top breaks 5 of them (`rsp_region[0]` at `u_bank2` by 53.6 ps, `req_set[2]` at `u_bank3` by 41.8 ps, `make check-budgets`) | S93, 66 |
+| clock | 1.0 GHz, setup at SS 0.63 V 100 C with 5% OCV, 30 ps uncertainty | partition: met, +15.6 ps at SS in func and mbist, +58.1 ps at TT, +75.8 ps at FF; top: met, +9.2 ps at SS, +128.6 ps at TT, +174.2 ps at FF; flat, both levels extracted: met, +9.028 ps at SS, +128.616 ps at TT and +174.189 ps at FF in func and mbist | S92, S95, flat timing of run 67 |
+| hold at SS, TT and FF, 8 ps | no violation | partition: +28.5, +18.2 and +9.8 ps at SS, TT and FF; top: +30.5, +20.9 and +5.1 ps; flat: +28.513, +18.243 and +5.051 ps, met in every session (unrounded) | S92, S95, flat timing of run 67 |
+| port budgets | fetch 400/450 ps, update 550 ps, AXI4-Lite 900 ps two cycles, scan 4 ns | top SDC as specified, `mbist_en` timed at 1 GHz in func (flat, run 67: setup +17.6 ps at SS, hold within the sessions' +5.051 ps; run 66 in scratch sessions: hold +32.37 ps at SS and +15.5 ps at FF); S95: every port path met (slack 54 of 54); S93: port skew 15.5 ps against 50 ps; partition budgets one per pin, split on run 64's final layouts, inputs compared at the pin with the driving cell's delay; run 67's top breaks 5 of them (`rsp_region[0]` at `u_bank2` by 55.5 ps, `req_set[2]` at `u_bank3` by 1.2 ps, `make check-budgets`) | S95, S93, 66, 67 |
 | lookup to prediction | at most 7 cycles | 7 on every port and bank | S27 |
 | throughput, sustained workload | 1.5 lookups a cycle | 1.614 | S27 |
-| MBIST march over 34 macros | at most 4,000 cycles, pass/fail per macro | 2,566 cycles; on run 66's ECO netlists good macros read MBIST_FAIL 0 and a planted stuck bit in `u_bank1.u_ram_h1_q2` reads MBIST_FAIL 0x00004000 | S93, own MBIST simulation of run 66 |
-| insertion delay, skew | 595 ps, 100 ps across both levels | across both levels on run 66's extracted parasitics at SS: latest sink 539.2 ps, skew 87.5 ps; the top's mean arrival 480.1, 390.4 and 344.5 ps at SS, TT and FF (S93) | clock tree of run 66, S93 |
-| hold buffers, SLVT share | under 10% of cell area, at most 32% of cells | partition 0.2% and 7.3%; top 0.9% and 16.7% | 66 |
+| MBIST march over 34 macros | at most 4,000 cycles, pass/fail per macro | 2,566 cycles; on run 67's ECO netlists good macros read MBIST_FAIL 0 and a planted stuck bit in `u_bank1.u_ram_h1_q2` reads MBIST_FAIL 0x00004000 | S95, own MBIST simulation of run 67 |
+| insertion delay, skew | 595 ps, 100 ps across both levels | across both levels on run 67's extracted parasitics at SS: latest sink 540.0 ps, skew 87.6 ps; the top's mean arrival on run 66: 480.1, 390.4 and 344.5 ps at SS, TT and FF (S93) | clock tree of run 67, S93 |
+| hold buffers, SLVT share | under 10% of cell area, at most 32% of cells | partition 0.2% and 7.3% (run 66); top 0.9% and 16.7% (run 67) | 66, 67 |
 | partition utilization | 52% | 52.0% routed, without fill, of a 33,025 um2 core | S81, 64 |
 | die area | partition at most 34,200 um2, top at most 183,000 um2 | partition 197.10 x 169.56 um, 33,420 um2; top 429.624 x 418.230 um, 179,682 um2 (goals pass) | S81, S82 |
 | top channels | at most 12 um | spine 11.80, east-west 11.88, strips 11.80 and 11.82 um from the die edge | 64 |
-| static IR drop | 2% per rail: 0.6% partition, 1.4% top | partition 0.35% on VDD and 0.39% on VSS; top 0.65% on VDD and 0.71% on VSS | S92, S93 |
-| scan | 8 chains per partition and 8 top segments, within 10% | partition 8 x 697-698, top segments 8 x 388-389; shift simulation on run 66's ECO netlists passes through all eight block chains | own scan simulation of run 66 |
+| static IR drop | 2% per rail: 0.6% partition, 1.4% top | partition 0.35% on VDD and 0.39% on VSS; top 0.65% on VDD and 0.71% on VSS | S92, S95 |
+| scan | 8 chains per partition and 8 top segments, within 10% | partition 8 x 697-698, top segments 8 x 388-389; shift simulation on run 67's ECO netlists passes through all eight block chains | own scan simulation of run 67 |
 | read data and BIST muxes | read data drives only its capture flop; at most one BIST mux per macro input | both pass at both levels on the routed databases | 64 |
 | cells | 24,000 per partition, 17,000 top (corrected from 22,000 and 14,000) | 24,076 and 17,067 logic cells after synthesis | S26, S27 |
 | mutants | 26 of 30, 14 of 20 control | top's own bench alone 30 of 30, 19 of 20 (survivor 93, listed in runs/records.rst); partition 30 of 30, 20 of 20 | S90, S92 |
 | coverage | 90% of lines and branches | top 100% of lines (963 of 963) and 99.75% of branches (397 of 398) with the directed bench, 99.2% of branches by its own bench alone, which binds at a release; partition 100% and 100% | S90, S92 |
-| sign-off | SIGNOFF PASS at both levels | partition (run 66, `make signoff` from a clean clone of `d2bee1b`): **SIGNOFF PASS**, 27 checks pass (S92); top (run 66): **SIGNOFF FAIL**, 26 checks pass, electrical fails on one pin over the slew limit (now a pending row), drc open under a 'tool:' row (S93); release 1.0 (run 64): partition PASS under `--release` (S83), top SIGNOFF FAIL on that drc item alone (S84) | S92, S93, S83, S84 |
+| sign-off | SIGNOFF PASS at both levels | partition (run 66, `make signoff` from a clean clone of `d2bee1b`): **SIGNOFF PASS**, 27 checks pass (S92); top (run 67): **SIGNOFF OPEN**, 28 checks pass, drc open under a 'tool:' row (S95); release 1.0 (run 64): partition PASS under `--release` (S83), top SIGNOFF FAIL on that drc item alone (S84) | S92, S95, S83, S84 |
 
 ## What is closed and what is open
 
@@ -203,29 +212,31 @@ flat timing compares unrounded slacks, and `make flat-sta-bad` fails on a
 hold slack of -0.03 ps (on run 66's views it prints -0.030 ps at FF and fails, and its four older cases fail as before); the top's hold at FF, +4.238 ps
 flat (run 65 read +0.02 ps at sign-off).
 
+Closed in run 67 (the top's last ECO step, `dd05ee7`, on run 66's build):
+the top's slew, with `wire12563/A` at 151.0 ps where run 66 read 387.6 ps
+(S95: electrical 19 of 19); flat timing at SS, +9.028 ps where run 66 read
+-32.846 ps, met in all nine sessions, with the four spine segments into
+`u_bank3/req_set[2]` on M5 and M7 in place of M3 (run records, section "Run 67"). Run 67 did not rebuild the other stages from a clean checkout: make
+found their inputs unchanged and kept run 66's databases.
+
 Open (`signoff/pending` lists each with its figure):
 
-- flat timing at SS: one endpoint misses by 32.8 ps in func and mbist, the
-  request path from `u_arbiter.update_history[0]` through four spine
-  repeaters into `u_bank3/req_set[2]`, where the partition's input buffer
-  takes 83.2 ps with the top's slew at the pin; the top's own sign-off, on the partition's timing view, meets it (S93); run 65 met
-  the path (+5.1 ps);
 - the top's drc: the M4.W.3 markers on the partitions' SRAM supply pins,
   which the sign-off command reads without the SRAMs' LEF pins at the top;
   the row's reason starts with 'tool:', signoff 1.6d was tried again in
-  S93, and `make check-drc-nested` stands in and passes on run 66 (7,392
+  S95, and `make check-drc-nested` stands in and passes on run 67 (7,392
   markers, all inside the partitions' SRAMs). The top
   is therefore at SIGNOFF OPEN, not PASS;
-- the top's slew: `wire12563/A` reads 387.6 ps at SS against 320 ps in
-  every mode and corner (S93), behind `wire15167`, a `BUFx16f` that the ECO
-  repair added 145 um away on the spine; the net is not yet repaired, so
-  the top's sign-off says FAIL;
-- the partition's budgets: run 66's top breaks 5 of them, by up to 53.6 ps
-  (`rsp_region[0]` at `u_bank2`), and `req_set[2]` at `u_bank3` by 41.8 ps;
-  run 65's top broke 5 other `rsp_region` budgets from the same partition.
+- the partition's budgets: run 67's top breaks 5 of them, by up to 55.5 ps
+  (`rsp_region[0]` at `u_bank2`), and `req_set[2]` at `u_bank3` by 1.2 ps
+  (41.8 ps in run 66); flat timing meets all five paths. Run 65's top broke
+  5 other `rsp_region` budgets from the same partition.
   Three built attempts: the splits of runs 43 and 48 on placements and the
-  split of run 64's final layouts (runs 65 and 66). The driving cell's slew
+  split of run 64's final layouts (runs 65 to 67). The driving cell's slew
   is not compared with the top's, which is larger at 640 input pins;
+- run 67's layout is run 66's with the last ECO step; the new step has not
+  yet run in a build from a clean checkout, and it has no bad case of its
+  own (the run records, section "Run 67", list its weaknesses);
 - the top's layout does not repeat between builds from the same inputs: run
   64 placed 32,752 cells where run 62 placed 32,744, and its route took 17
   passes and 3,673 s against 41 and 6,432 s; the partition repeats exactly
@@ -274,7 +285,8 @@ that every such marker lies on a partition SRAM.
 | `make test` | the test command: function sign-off with coverage at both levels, the partition's flow through global placement, early sign-off at both levels, the floorplan and scan target check, and the supply shapes beside the SRAM pin tracks (CI runs it through `.ci/run`) |
 | `make place-btb_bank` | synthesis, floorplan, scan, power grid and placement of the partition |
 | `make cts-btb_bank`, `groute-btb_bank`, `route-btb_bank`, `final-btb_bank` | clock tree, global route, detailed route and hand-off views (netlist, DEF, SPEF, GDS) of the partition |
-| `make eco-<level>` | threshold-voltage swaps on the routed database for the last setup, hold and slew misses; then a second step (`flow/stage/eco_repair.tcl`) sizes clock leaves, adds hold buffers and sizes setup paths, placed and routed incrementally, and the Vt swaps run once more on its database after a fresh extraction; the final stage reads its database at both levels |
+| `make eco-<level>` | threshold-voltage swaps on the routed database for the last setup, hold and slew misses; then a second step (`flow/stage/eco_repair.tcl`) sizes clock leaves, adds hold buffers and sizes setup paths, placed and routed incrementally, and the Vt swaps run once more on its database after a fresh extraction; the partition's final stage reads its database |
+| `make eco_reroute-iridium_btb` | the top's last ECO step (`flow/stage/eco_reroute.tcl`): nets with a pin over 272 ps of slew, and nets over 40 um on paths below the setup margin at SS, routed again on M5 to M7 with every cell in place; the top's final stage reads its database |
 | `make abstract-btb_bank` | the partition's LEF and one Liberty per corner, each corner in its own session (`ABSTRACT_STAGE` = place, cts, route or eco) |
 | `make place-iridium_btb`, `cts-iridium_btb`, ..., `final-iridium_btb` | the top level on the partition's abstract, from the routed partition by default (`ABSTRACT_STAGE`) |
 | `make views` | hand-off views of both levels from their final databases (GDS, LEF, Liberty, SPEF and SDC per corner, netlists for timing and LVS) with a manifest, each opened once in OpenROAD or KLayout; `make views-bad` shows the check failing on a truncated LEF and an unknown cell |
@@ -283,7 +295,7 @@ that every such marker lies on a partition SRAM.
 | `make check-drc-nested` | the top's M4.W.3 drc markers against the partitions' SRAM outlines, which must hold every one (it stands in for the pending 'tool:' row), and its bad case |
 | `make check-budgets`, `make budget-split`, `make budget-table` | the partition's budgets against the final top at every pin of the four copies (`BUDGET_CHECK_SDC` picks the partition's SDC, `check-budgets-bad` runs it on a tight one); `make budget-split` splits the budgets again between the final layouts of both levels and lists the pins where no split meets both; `make budget-table` writes the specification's budget table from the partition's SDC and the check's margins |
 | `make units-btb_bank`, `make units-iridium_btb` | cell count of each unit, from a synthesis that keeps the hierarchy |
-| `make scan-sim`, `mbist-sim`, `reset-sim` | scan shift through every chain, the MBIST march and the four-state reset check on the netlists (`SIM_STAGE` picks the database) |
+| `make scan-sim`, `mbist-sim`, `reset-sim` | scan shift through every chain, the MBIST march and the four-state reset check on the netlists (`SIM_STAGE` picks the database, `SIM_TOP_STAGE` the top's if it differs) |
 | `make check-structure-<level>`, `clock-tree`, `flat-sta` | read capture, BIST muxes, hold buffers, SLVT share, utilization, channels and chains; insertion and skew across levels; flat timing in every mode and corner, with the port budgets counted from the register that the top's sign-off picks (`make flat-sta-bad` shows it failing on four bad inputs) |
 | `make signoff` | both levels from the checkout to GDS, the sign-off command at each level (the partition's beside the top's layout), and the project's own checks on the routed databases; `SIGNOFF_LEVELS=iridium_btb` runs the top's sign-off alone; `PARTITION_THREADS` (7), `FLOW_THREADS` (8, the top), `SIGNOFF_THREADS` (6, the partition) and `TOP_SIGNOFF_THREADS` (10) pin the cores; `SIGNOFF_RECORD=iridium_btb` (or `btb_bank`) writes that level's figures to `runs/signoff.csv` instead of comparing them, after a change that moves them |
 | `make lint` | Verilator lint of the RTL |
