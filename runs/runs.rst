@@ -284,6 +284,7 @@ S92    partition, ``make signoff``, run 66, recorded     SIGNOFF PASS, 27 pass; 
 S93    top, ``make signoff``, run 66, recorded           SIGNOFF FAIL: 26 pass, electrical 10 of 19 (wire12563/A 387.6 ps against 320 ps), drc open ('tool:' row, 7,392 M4.W.3 markers); setup +4.6 ps, hold +4.2 ps, IR 0.65% / 0.71%
 S94    ``.ci/run`` on a clean clone of 7bed0f4           12 of 12 steps passed in about 20 minutes, with an empty HOME
 S95    top, ``make signoff``, run 67, recorded           SIGNOFF OPEN: 28 pass, drc open ('tool:' row, 7,392 M4.W.3 markers); setup +9.2 ps at SS, hold +5.1 ps at FF, IR 0.65% / 0.71%, electrical 19 of 19; 5,434 s at -j 10
+S96    ``.ci/run`` on a clean clone of 61b2234           12 of 12 steps passed in 19.1 minutes, with an empty HOME
 =====  ================================================  =========================================================
 
 Run records

@@ -28,7 +28,8 @@ and the nets near the slew limit again on M5 to M7. Make redid only that
 step and the top's final stage, since no other stage's inputs had changed
 content, so the rest of run 67's layout is run 66's. The partition's
 sign-off was not run again. The commits after `61b2234` change records,
-documents and `signoff/pending` only.
+documents and `signoff/pending`, and add `scripts/image_nets.tcl`, which
+draws the picture of the rerouted nets; no stage reads them.
 Several items are open, listed below and in `signoff/pending`.
 
 The partition `btb_bank` is **signed off**: SIGNOFF PASS (S92, run 66, 27
@@ -217,7 +218,9 @@ the top's slew, with `wire12563/A` at 151.0 ps where run 66 read 387.6 ps
 (S95: electrical 19 of 19); flat timing at SS, +9.028 ps where run 66 read
 -32.846 ps, met in all nine sessions, with the four spine segments into
 `u_bank3/req_set[2]` on M5 and M7 in place of M3 (run records, section "Run 67"). Run 67 did not rebuild the other stages from a clean checkout: make
-found their inputs unchanged and kept run 66's databases.
+found their inputs unchanged and kept run 66's databases. On run 67's views
+`make flat-sta-bad` fails in each of its five cases, as it must (-0.030 ps
+of hold at FF in the negative case).
 
 Open (`signoff/pending` lists each with its figure):
 
